@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix taken into the specification (or the reason for none), and the test or run that covers it. A second reading of the plan added the rows marked R2. The column "status" says whether the covering test or run exists and passes at the commit named in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Taps updated through the rotator ports need 130 accesses a port pair an update, against 2 x 59 = 118 slots at P = 2, so an update takes at least 65 cycles.
+     - serious
+     - The 20 tap entries have a read and write path of their own, shared by the tap update, tap return and snapshots.
+     - Schedule check of the reference model (``make model``); ``FIGURE update_cycles`` of the top's workload run.
+   * - 2
+     - Frames are separate captures far apart in time, so regressors that span two frames, and a first update without a matrix-vector product, give wrong taps.
+     - serious
+     - The first five words of a frame only fill the delay line (251 updates a frame), and a read-only pass forms the product before the first update of a frame and after a reset or reload.
+     - Level step between frames in the top bench, checked against the model, which solves each frame alone; update count per frame.
+   * - 3
+     - One-cycle strobes crossing between the 2:1 clocks are missed or seen twice, and a set and clear in one cycle has no defined winner.
+     - serious
+     - Only levels and toggles cross. Core events are sticky flags or counters read as levels, AXI commands are toggles, the core samples an AXI-domain toggle to know the phase, and set wins over clear.
+     - Top bench runs that make each event and command on both clock phases, and a set and clear of an interrupt bit in one cycle.
+   * - 4
+     - Taking the outside divider's delay as zero leaves about 300 ps of hold to repair on every crossing bit once the trees are built.
+     - serious
+     - A pin skew window of 40 ps either way is applied as early and late source latency on ``axi_clk``, and the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops.
+     - Timing in every mode at SS and FF, and the skew report on crossing registers.
+   * - 5
+     - The throughput goal of 59 cycles holds only at P = 2.
+     - serious
+     - The goal is derived again from 110/P + 4 if P moves.
+     - Trial synthesis record in the run table, with the cell count at each P tried.
+   * - 6
+     - A window read accepted just before ``rst_n`` hangs the bus, and ``axi_rst_n`` alone changes the forgetting factor in mid-update.
+     - serious
+     - The core keeps copies of the lane controls loaded at safe points, core-backed addresses are held off during ``rst_n`` and an accepted one ends with SLVERR, and the core drops responses during ``axi_rst_n``.
+     - Top bench runs with each reset alone during window accesses and in mid-update, and an access in the first cycle after each reset.
+   * - 7
+     - Flops across the die leave an asynchronously asserted reset on different edges, so a snapshot address can reset while its write enable does not.
+     - serious
+     - Both edges of each reset are synchronized by plain flops and distributed as a timed path in stages of equal depth, and SRAM chip enable is held low in reset.
+     - Timing of the reset distribution, and bench resets at the minimum length from a random start state.
+   * - 8
+     - Rounding the largest positive tap to 18 bits wraps it to the most negative value.
+     - serious
+     - Tap return rounds first and then saturates.
+     - Model and bench vectors at 0x7FFFE, 0x7FFFF, 0x80000 and 0x80001.
+   * - 9
+     - A tile IR run fed at every M6 pin hides the drop between the landing points of the top's stacks.
+     - serious
+     - The top's M8 pitch is twice the tile's M6 pitch, and the tile's run is fed only at the landing points. The stacks leave M7 tracks free, and their drop counts in the top's share.
+     - Tile and top IR runs, and the per-instance drop report at 1.25 times peak.
+   * - 10
+     - A tile tested only where it stands would be simulated at gate level as eight copies, beyond the machine.
+     - serious
+     - The tile has a bench of its own, with a sustained run for its power.
+     - ``rls_tile_tb`` and the tile's gate-level simulation in sign-off.
+   * - 11
+     - Both phases built the same regressor, so both factors stayed equal.
+     - minor
+     - Each phase's window ends at its own feedback sample.
+     - Model check that the two factors differ on uncorrelated data.
+   * - 12
+     - A 10 ns ``axi_clk`` in shift mode cannot come from a divide by 2.
+     - minor
+     - In shift mode the tester drives both clocks at 10 ns, in phase, with the outside divider bypassed.
+     - Shift-mode timing and the scan shift simulation.
+   * - 13
+     - A planned size of twice the estimate lets the size check pass at three times the estimate.
+     - minor
+     - None. The planned size is a ceiling, and the cell count is held to the estimate by the choice of P.
+     - Trial synthesis record.
+   * - 14
+     - A muted lane with a forgetting factor below 1 grows the inverse factor until it saturates.
+     - minor
+     - The specification states the tile's behaviour, and saturations are counted.
+     - Muted-lane case in both benches.
+   * - 15
+     - Update counters read at arbitrary times err by one update at each end of an interval.
+     - minor
+     - The workload run reads each counter until it has just stepped at both ends.
+     - Top workload run.
+   * - R2.1
+     - After a reset of one domain alone, a toggle request and its last-seen copy disagree, so the core repeats an old command (for example a snapshot save that overwrites a good snapshot).
+     - serious
+     - While either domain is in reset, each toggle receiver loads its last-seen copy without acting, and detection resumes once both domains have left reset.
+     - Top bench, each reset alone after odd and even numbers of requests.
+   * - R2.2
+     - A balanced tree that clocks the lane port registers at the tiles' insertion delay leaves too little of the 332 ps inside the block for the lane outputs.
+     - serious
+     - See the clock plan in the floorplan section of the specification.
+     - Timing of the lane ports at SS after the tree is built.
+   * - R2.3
+     - A capture cut short by a DAC retrain cannot be abandoned and mixes old and new samples in one frame.
+     - serious
+     - Disable or abort takes effect at once during a capture, discards the partial frame, and the next arm starts at word 0.
+     - Top bench, valid stopped in mid-frame, then abort and a new capture.
+   * - R2.4
+     - The top's IR run without the tiles' current at each stack landing can pass both shares and still break the 3% limit.
+     - serious
+     - The current at each landing is taken from the tile's workload IR run and applied at the same landing in all eight instances, and the sum is checked against the tile's power.
+     - Top IR run and the per-instance drop report.
+   * - R2.5
+     - During an AXI reset alone, the running frame could take the reset value of the forgetting factor.
+     - serious
+     - An AXI reset blocks every control load, the forgetting factor included, until the lane's current frame ends.
+     - Top bench, a short ``axi_rst_n`` in mid-frame with a forgetting factor unlike its reset value.
