@@ -1,0 +1,2 @@
+ci:
+	bash scripts/ci.sh
