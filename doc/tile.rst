@@ -108,7 +108,7 @@ The root of B (raw value b, 44 bits, b >= 2^24) is computed from integers alone:
 4. Second Newton step: t1 = (y1^2 + 2^19) >> 20, u1 = (M · t1 + 2^19) >> 20, y = (y1 · (3 · 2^20 - u1) + 2^20) >> 21.
 5. Square-root mantissa: m = (M · y + 2^19) >> 20.
 
-The table value is taken at the lower end of its interval, so B = 1 gives y = 1.0 and m = 1.0 exactly, and a muted lane keeps c = 1 and s = 0 exactly. Over all 3 · 2^20 values of M the relative error of y is below 2^-19, and y never exceeds 1.0 (``make model`` checks both).
+The table value is taken at the lower end of its interval, so B = 1 gives y = 1.0 and m = 1.0 exactly, and a muted lane keeps c = 1 and s = 0 exactly. Over all 3 · 2^20 values of M the relative error of y stays below 2.2 · 10^-6, and y never exceeds 1.0 (``make model`` checks both).
 
 Units and interfaces
 --------------------
