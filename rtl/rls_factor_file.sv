@@ -4,7 +4,7 @@ module rls_factor_file
   input  logic                                       clk,
   input  logic                                       scan_en,
 
-  // rotator ports
+  // rotator ports, rotator p on the factor of phase p
   input  logic [ROTATORS-1:0][ENTRY_INDEX_BITS-1:0]  read_index,
   output logic [ROTATORS-1:0][ENTRY_BITS-1:0]        read_data,
   input  logic [ROTATORS-1:0]                        write_enable,
@@ -18,7 +18,7 @@ module rls_factor_file
   input  logic [TAP_INDEX_BITS-1:0]                  tap_write_index,
   input  logic [ENTRY_BITS-1:0]                      tap_write_data,
 
-  // snapshot port, takes over rotator port 0
+  // snapshot port, takes over the port that owns the entry
   input  logic                                       snap_select,
   input  logic                                       snap_write,
   input  logic [ENTRY_INDEX_BITS-1:0]                snap_index,
@@ -27,89 +27,96 @@ module rls_factor_file
 );
 
   localparam int TAP_COUNT = PHASES * TAPS;
-  localparam int GROUP_SIZE = 16;
-  localparam int GROUPS = (ENTRIES + GROUP_SIZE - 1) / GROUP_SIZE;
+  localparam int GROUP_SIZE = 8;
 
-  logic [ENTRY_BITS-1:0] entry [ENTRIES];
-
-  // port 0 shared with snapshots
+  // snapshot routing by entry range
+  logic [ROTATORS-1:0]                       snap_owner;
+  logic                                      snap_tap;
   logic [ROTATORS-1:0][ENTRY_INDEX_BITS-1:0] port_read_index;
   logic [ROTATORS-1:0]                       port_write_enable;
   logic [ROTATORS-1:0][ENTRY_INDEX_BITS-1:0] port_write_index;
   logic [ROTATORS-1:0][ENTRY_BITS-1:0]       port_write_data;
+  logic [TAP_INDEX_BITS-1:0]                 port_tap_read_index;
+  logic                                      port_tap_write;
+  logic [TAP_INDEX_BITS-1:0]                 port_tap_write_index;
+  logic [ENTRY_BITS-1:0]                     port_tap_write_data;
+  logic [TAP_INDEX_BITS-1:0]                 snap_tap_index;
 
   always_comb begin
-    port_read_index = read_index;
-    port_write_enable = write_enable;
-    port_write_index = write_index;
-    port_write_data = write_data;
+    for (int r = 0; r < ROTATORS; r++) begin
+      snap_owner[r] = snap_index >= ENTRY_INDEX_BITS'(r * FACTOR_ENTRIES) && snap_index < ENTRY_INDEX_BITS'((r + 1) * FACTOR_ENTRIES);
+    end
+  end
+
+  assign snap_tap = snap_index >= ENTRY_INDEX_BITS'(ROTATED_ENTRIES);
+  assign snap_tap_index = TAP_INDEX_BITS'(snap_index - ENTRY_INDEX_BITS'(ROTATED_ENTRIES));
+
+  always_comb begin
+    for (int r = 0; r < ROTATORS; r++) begin
+      port_read_index[r] = read_index[r];
+      port_write_enable[r] = write_enable[r];
+      port_write_index[r] = write_index[r];
+      port_write_data[r] = write_data[r];
+      if (snap_select) begin
+        port_read_index[r] = snap_index;
+        port_write_enable[r] = snap_write && snap_owner[r];
+        port_write_index[r] = snap_index;
+        port_write_data[r] = snap_wdata;
+      end
+    end
+  end
+
+  always_comb begin
+    port_tap_read_index = tap_read_index;
+    port_tap_write = tap_write;
+    port_tap_write_index = tap_write_index;
+    port_tap_write_data = tap_write_data;
     if (snap_select) begin
-      port_read_index[0] = snap_index;
-      port_write_enable[0] = snap_write;
-      port_write_index[0] = snap_index;
-      port_write_data[0] = snap_wdata;
+      port_tap_read_index = snap_tap_index;
+      port_tap_write = snap_write && snap_tap;
+      port_tap_write_index = snap_tap_index;
+      port_tap_write_data = snap_wdata;
     end
   end
 
-  // entry writes, one clock gate an entry
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic [ROTATORS-1:0]   port_hit;
-    logic                  tap_hit;
-    logic                  write_hit;
-    logic [ENTRY_BITS-1:0] next_value;
-    logic                  entry_clk;
-    logic [ENTRY_BITS-1:0] value;
+  // factor entries, one clock gate an entry
+  for (genvar r = 0; r < ROTATORS; r++) begin : g_factor
+    logic [ENTRY_BITS-1:0] entry [FACTOR_ENTRIES];
 
-    for (genvar r = 0; r < ROTATORS; r++) begin : g_port
-      if (r == 0 || e < ROTATED_ENTRIES) begin : g_hit
-        assign port_hit[r] = port_write_enable[r] && port_write_index[r] == ENTRY_INDEX_BITS'(e);
-      end else begin : g_none
-        assign port_hit[r] = 1'b0;
+    for (genvar e = 0; e < FACTOR_ENTRIES; e++) begin : g_entry
+      logic                  write_hit;
+      logic                  entry_clk;
+      logic [ENTRY_BITS-1:0] value;
+
+      assign write_hit = port_write_enable[r] && port_write_index[r] == ENTRY_INDEX_BITS'(r * FACTOR_ENTRIES + e);
+
+      rls_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_hit),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= port_write_data[r];
       end
+
+      assign entry[e] = value;
     end
 
-    if (e >= ROTATED_ENTRIES) begin : g_tap
-      assign tap_hit = tap_write && tap_write_index == TAP_INDEX_BITS'(e - ROTATED_ENTRIES);
-    end else begin : g_factor
-      assign tap_hit = 1'b0;
-    end
+    // read: 8:1 within an aligned group of the entry index, then across groups, one register
+    localparam int FIRST_GROUP = r * FACTOR_ENTRIES / GROUP_SIZE;
+    localparam int LAST_GROUP = ((r + 1) * FACTOR_ENTRIES - 1) / GROUP_SIZE;
 
-    assign write_hit = |port_hit || tap_hit;
+    logic [LAST_GROUP:FIRST_GROUP][ENTRY_BITS-1:0] group_value;
+    logic [ENTRY_BITS-1:0]                         selected;
 
     always_comb begin
-      next_value = tap_write_data;
-      for (int r = 0; r < ROTATORS; r++) begin
-        if (port_hit[r]) begin
-          next_value = port_write_data[r];
-        end
-      end
-    end
-
-    rls_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write_hit),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      value <= next_value;
-    end
-
-    assign entry[e] = value;
-  end
-
-  // rotator and snapshot reads, 16:1 within a group, then across groups
-  for (genvar r = 0; r < ROTATORS; r++) begin : g_read
-    logic [GROUPS-1:0][ENTRY_BITS-1:0] group_value;
-    logic [ENTRY_BITS-1:0]             selected;
-
-    always_comb begin
-      for (int g = 0; g < GROUPS; g++) begin
+      for (int g = FIRST_GROUP; g <= LAST_GROUP; g++) begin
         group_value[g] = '0;
         for (int k = 0; k < GROUP_SIZE; k++) begin
-          if (g * GROUP_SIZE + k < (r == 0 ? ENTRIES : ROTATED_ENTRIES) && port_read_index[r][3:0] == 4'(k)) begin
-            group_value[g] = entry[g * GROUP_SIZE + k];
+          if (g * GROUP_SIZE + k >= r * FACTOR_ENTRIES && g * GROUP_SIZE + k < (r + 1) * FACTOR_ENTRIES && port_read_index[r][2:0] == 3'(k)) begin
+            group_value[g] = entry[g * GROUP_SIZE + k - r * FACTOR_ENTRIES];
           end
         end
       end
@@ -117,8 +124,8 @@ module rls_factor_file
 
     always_comb begin
       selected = '0;
-      for (int g = 0; g < GROUPS; g++) begin
-        if (port_read_index[r][ENTRY_INDEX_BITS-1:4] == (ENTRY_INDEX_BITS-4)'(g)) begin
+      for (int g = FIRST_GROUP; g <= LAST_GROUP; g++) begin
+        if (port_read_index[r][ENTRY_INDEX_BITS-1:3] == (ENTRY_INDEX_BITS-3)'(g)) begin
           selected = group_value[g];
         end
       end
@@ -129,22 +136,59 @@ module rls_factor_file
     end
   end
 
-  assign snap_rdata = read_data[0];
+  // tap entries
+  logic [ENTRY_BITS-1:0] tap_entry [TAP_COUNT];
 
-  // tap reads
+  for (genvar t = 0; t < TAP_COUNT; t++) begin : g_tap
+    logic                  write_hit;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] value;
+
+    assign write_hit = port_tap_write && port_tap_write_index == TAP_INDEX_BITS'(t);
+
+    rls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_hit),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= port_tap_write_data;
+    end
+
+    assign tap_entry[t] = value;
+  end
+
   logic [ENTRY_BITS-1:0] tap_selected;
 
   always_comb begin
     tap_selected = '0;
     for (int t = 0; t < TAP_COUNT; t++) begin
-      if (tap_read_index == TAP_INDEX_BITS'(t)) begin
-        tap_selected = entry[ROTATED_ENTRIES + t];
+      if (port_tap_read_index == TAP_INDEX_BITS'(t)) begin
+        tap_selected = tap_entry[t];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     tap_read_data <= tap_selected;
+  end
+
+  // snapshot read data, from the port that served the entry
+  logic [ROTATORS-1:0] snap_owner_read;
+
+  always_ff @(posedge clk) begin
+    snap_owner_read <= snap_owner;
+  end
+
+  always_comb begin
+    snap_rdata = tap_read_data;
+    for (int r = 0; r < ROTATORS; r++) begin
+      if (snap_owner_read[r]) begin
+        snap_rdata = read_data[r];
+      end
+    end
   end
 
 endmodule
