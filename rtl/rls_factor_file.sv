@@ -41,6 +41,7 @@ module rls_factor_file
   logic [TAP_INDEX_BITS-1:0]                 port_tap_write_index;
   logic [ENTRY_BITS-1:0]                     port_tap_write_data;
   logic [TAP_INDEX_BITS-1:0]                 snap_tap_index;
+  logic [ROTATORS-1:0][ENTRY_BITS-1:0]       port_selected;
 
   always_comb begin
     for (int r = 0; r < ROTATORS; r++) begin
@@ -134,6 +135,8 @@ module rls_factor_file
     always_ff @(posedge clk) begin
       read_data[r] <= selected;
     end
+
+    assign port_selected[r] = selected;
   end
 
   // tap entries
@@ -175,19 +178,21 @@ module rls_factor_file
     tap_read_data <= tap_selected;
   end
 
-  // snapshot read data, from the port that served the entry
-  logic [ROTATORS-1:0] snap_owner_read;
-
-  always_ff @(posedge clk) begin
-    snap_owner_read <= snap_owner;
-  end
+  // snapshot read data, registered once so that the tile can drive it straight to its port
+  logic [ENTRY_BITS-1:0] snap_selected;
 
   always_comb begin
-    snap_rdata = tap_read_data;
+    snap_selected = tap_selected;
     for (int r = 0; r < ROTATORS; r++) begin
-      if (snap_owner_read[r]) begin
-        snap_rdata = read_data[r];
+      if (snap_owner[r]) begin
+        snap_selected = port_selected[r];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snap_select) begin
+      snap_rdata <= snap_selected;
     end
   end
 
