@@ -187,7 +187,7 @@ While a domain is in reset, its ports accept no transfer. During ``rst_n``, capt
 What ``rst_n`` alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every core flop returns to its reset value, so every lane is idle with its capture and any captured frame discarded, every pending command is dropped, the status counters are zero and each tile is reset as the tile specification states. The SRAM contents are kept, because the SRAM wrappers hold chip enable low during reset. The core's copies of the lane controls are reloaded from the registers once the core leaves reset.
+Every core flop returns to its reset value, so every lane is idle with its capture and any captured frame discarded, every pending command is dropped and the status counters are zero. After the reset each tile runs a regularized start from the core's copy of ``INIT``, which takes about 60 ``clk`` cycles, and ``TILE_IDLE`` is low until it has finished. The SRAM contents are kept, because the SRAM wrappers hold chip enable low during reset. The core's copies of the lane controls are loaded from the registers once the core leaves reset.
 
 The AXI slave goes on serving the registers of the AXI domain. It holds ``s_axi_awready`` and ``s_axi_arready`` low for an address backed by the core (marked "core" in the register map) until the core has left reset. A core-backed access that was accepted before the AXI side saw the core enter reset ends with SLVERR and has no effect, and a write of a command that the core had not yet taken is lost.
 
@@ -256,7 +256,7 @@ Global registers
      - 19:0
      - RW
      - AXI
-     - regularized start value given to every tile on a restart, reset 0x08000
+     - regularized start value of every tile (L = INIT times the identity), reset 0x10000 (1.0)
    * - 0x0004
      - ``RESTART``
      - ``LANES``
@@ -485,7 +485,7 @@ The registers of lane n are at 0x0100 + 0x20 n, so lane 0 is at 0x0100 and lane 
      - core
      - saturation events of the tile, stops at 0xFFFF
 
-The counters are reset only by ``rst_n``. Each counter steps once for each pulse of the tile's ``st_update``, ``st_frame`` or ``st_saturated`` output, in the ``clk`` cycle after the pulse. Because the AXI side reads them directly as levels, a read returns the count at one ``axi_clk`` edge.
+The counters are reset only by ``rst_n``. Each counter steps once for each pulse of the tile's ``st_update``, ``st_frame`` or ``st_saturated`` output, two ``clk`` cycles after the pulse. The tile pulses ``st_saturated`` with ``st_update`` for an update in which a factor entry or tap saturated. Because the AXI side reads the counters directly as levels, a read returns the count at one ``axi_clk`` edge.
 
 Lane operation
 --------------
@@ -530,7 +530,7 @@ The registers live in the AXI domain, and the core keeps its own copy of each la
    * - ``ENABLE``, ``CONTINUOUS``
      - in every ``clk`` cycle in which the lane is not in stream, so between frames
    * - ``BETA`` (``ctl_lambda``)
-     - in every ``clk`` cycle in which ``st_idle`` is high or ``st_update`` pulses, so between updates
+     - in every ``clk`` cycle in which ``st_idle`` is high, so between frames
    * - ``INIT`` (``ctl_init``)
      - in every ``clk`` cycle in which no restart is pending or running on any lane
 
@@ -579,8 +579,8 @@ Where requests meet
      - Only ``IRQ_STATUS`` is written by both. An event that sets a bit in the same cycle as a write of 1 clears it leaves the bit set.
    * - set and clear of an interrupt bit in one cycle
      - The set wins, as above.
-   * - change of ``LANE_BETA`` during an update
-     - The copy is loaded after the update, so the update uses the old value throughout.
+   * - change of ``LANE_BETA`` during a frame
+     - The copy is loaded only while the tile is idle, and the tile keeps its own copy from the start of a frame to its end, so the whole frame uses the old value.
    * - read and write of the same address presented together
      - The write goes first, so the read returns the written value.
 
@@ -622,4 +622,10 @@ Resets during transfers
 Tile-facing behaviour
 ---------------------
 
-The top drives each tile as follows. ``smp_data`` and ``smp_first`` are stable while ``smp_valid`` is high and ``smp_ready`` low. ``ctl_lambda`` changes only while ``st_idle`` is high or in the cycle after an ``st_update`` pulse, and ``ctl_init`` changes only while no restart is pending or running on any lane. ``cmd_restart`` is a one-cycle pulse given only while the tile is idle. The snapshot port (``snap_en``, ``snap_write``, ``snap_index``, ``snap_wdata``) is driven only while the tile is idle and no frame is streaming, with at most one access a cycle. The tile's ``rst_n`` is the second stage of the core reset distribution, registered once more in the tile.
+The tile registers every input at its boundary, as the tile specification states. The top drives each tile as follows.
+
+* ``smp_valid``, ``smp_first`` and ``smp_data`` come from registers and stay stable while ``smp_valid`` is high and ``smp_ready`` low. A word is handed over in a cycle in which both are high. ``smp_first`` marks word 0 of a frame.
+* ``ctl_lambda`` changes only while ``st_idle`` is high. ``ctl_init`` changes only while no restart is pending or running on any lane, and after ``rst_n`` it already holds the copy of ``INIT`` for the tile's first regularized start.
+* ``cmd_restart`` is a one-cycle pulse, given only while ``st_idle`` is high and no frame is streaming on the lane.
+* The snapshot port is driven only while ``st_idle`` is high and no frame is streaming on the lane. ``snap_write``, ``snap_index`` and ``snap_wdata`` are shared by all tiles, and ``snap_en`` selects one. A read holds ``snap_en`` and ``snap_index`` for five cycles and takes ``snap_rdata`` at the end of the fifth, so the tile may return it up to four cycles after the index reaches its pins. A write lasts one cycle.
+* The tile's ``rst_n`` is the second stage of the core reset distribution, and the tile registers it once more.
