@@ -1,0 +1,28 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+
+# synthesis: $(call synthesize,top,file list,constraints,folder,macro libraries)
+synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(4)/synth.log 2>&1 \
+  || { tail -20 $(4)/synth.log; false; }
+
+# layout by the stock flow from a finished netlist:
+# $(call layout,config,work folder,design,netlist,constraints,target,variables)
+# The netlist and constraints are put in place by hand and named to make with -o, so
+# that the flow neither synthesizes again nor restarts from its first stage.
+layout_results = $(abspath $(2))/results/asap7/$(3)/base
+layout = mkdir -p $(layout_results) \
+  && { cmp -s $(4) $(layout_results)/1_2_yosys.v || cp $(4) $(layout_results)/1_2_yosys.v; } \
+  && { cmp -s $(5) $(layout_results)/1_2_yosys.sdc || cp $(5) $(layout_results)/1_2_yosys.sdc; } \
+  && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(4)) $(7) \
+    -o $(layout_results)/1_2_yosys.v -o $(layout_results)/1_2_yosys.sdc $(6)
+
+# a stage's database as DEF: $(call layout_def,work folder,design,stage)
+layout_def = DEF_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb DEF_FILE=$(abspath $(1))/def/$(3).def \
+  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_def.tcl > /dev/null
+
+# timing and size of a stage in one mode: $(call layout_report,work folder,design,stage,constraints,report)
+layout_report = REPORT_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb REPORT_SDC=$(abspath $(4)) \
+  REPORT_FILE=$(abspath $(5)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/report_stage.tcl \
+  > $(abspath $(5)).log 2>&1 || { tail -20 $(abspath $(5)).log; false; }
