@@ -1,0 +1,52 @@
+.PHONY: synth-tile floorplan-tile place-tile report-tile synth-top check-floorplan check-floorplan-tile
+
+TILE_BUILD := $(BUILD)/rls_tile
+TOP_BUILD := $(BUILD)/rls_solver
+
+# rtl, package first; synthesis builds only what the level's top instantiates
+DESIGN_RTL := rtl/rls_pkg.sv $(filter-out rtl/rls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TILE_RTL ?= $(DESIGN_RTL)
+TOP_RTL ?= $(DESIGN_RTL)
+SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+# synthesis
+synth-tile: $(TILE_BUILD)/synth/rls_tile.v
+$(TILE_BUILD)/synth/rls_tile.v: $(TILE_RTL) constraints/rls_tile_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(TILE_RTL)) > $(@D)/files.f
+	$(call synthesize,rls_tile,$(@D)/files.f,constraints/rls_tile_func.sdc,$(@D))
+	tail -4 $(@D)/results.txt | head -3
+
+synth-top: $(TOP_BUILD)/synth/rls_solver.v
+$(TOP_BUILD)/synth/rls_solver.v: $(TOP_RTL) constraints/rls_solver_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	printf '%s\n' $(abspath $(TOP_RTL)) > $(@D)/files.f
+	$(call synthesize,rls_solver,$(@D)/files.f,constraints/rls_solver_func.sdc,$(@D),$(SRAM_LIB))
+
+# tile layout, one database and DEF a stage
+TILE_LAYOUT := $(TILE_BUILD)/layout
+TILE_DONT_USE := DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*"
+
+TILE_NETLIST := $(TILE_BUILD)/synth/rls_tile.v
+tile_layout = $(call layout,flow/rls_tile/config.mk,$(TILE_LAYOUT),rls_tile,$(TILE_NETLIST),constraints/rls_tile_func.sdc,$(1),$(TILE_DONT_USE))
+
+floorplan-tile: $(TILE_NETLIST)
+	$(call tile_layout,floorplan)
+	$(call layout_def,$(TILE_LAYOUT),rls_tile,2_floorplan)
+
+place-tile: floorplan-tile
+	$(call tile_layout,place)
+	$(call layout_def,$(TILE_LAYOUT),rls_tile,3_place)
+	cp $(TILE_LAYOUT)/def/3_place.def $(TILE_BUILD)/place.def
+
+# placed timing in each mode, at the slow corner
+report-tile:
+	mkdir -p $(TILE_BUILD)/reports
+	$(foreach mode,func capture shift,$(call layout_report,$(TILE_LAYOUT),rls_tile,3_place,constraints/rls_tile_$(mode).sdc,$(TILE_BUILD)/reports/place_$(mode).txt) && ) true
+	grep -H . $(TILE_BUILD)/reports/place_*.txt
+
+# floorplan and scan targets of the placed layouts
+ASAP7_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
+check-floorplan: check-floorplan-tile
+check-floorplan-tile:
+	python3 scripts/check_floorplan.py rls_tile $(TILE_BUILD)/place.def flow/rls_tile/config.mk $(ASAP7_LEF)
