@@ -120,7 +120,12 @@ def read_def(path):
         place = None
         for index, word in enumerate(words):
             if word in ("PLACED", "FIXED"):
-                place = (int(words[index + 2]) / scale, int(words[index + 3]) / scale)
+                x, y = int(words[index + 2]), int(words[index + 3])
+                place = (x / scale, y / scale)
+                if layer:
+                    at = words.index("LAYER") + 2
+                    low, high = (int(words[at + 2]), int(words[at + 6])) if words[at] == "(" else (0, 0)
+                    place = (x / scale, y / scale, (y + low) / scale, (y + high) / scale)
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
         pins[name] = (layer, place, use)
     design["pins"] = pins
@@ -255,7 +260,7 @@ def main():
         for name, (layer, place, use) in signal_pins.items():
             north = name.startswith("scan_")
             edge = die_top if north else die_bottom
-            if place is None or abs(place[1] - edge) > 1e-3:
+            if place is None or min(abs(value - edge) for value in place[1:]) > 1e-3:
                 misplaced.append(name)
         check("pin sides", not misplaced,
               "%d of %d pins off their edge (scan north, the rest south)%s"

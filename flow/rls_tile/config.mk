@@ -14,8 +14,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # floorplan
-export DIE_AREA = 0 0 86.4 64.8
-export CORE_AREA = 1.08 1.08 85.32 63.72
+export DIE_AREA = 0 0 140.4 86.4
+export CORE_AREA = 1.08 1.08 139.32 85.32
 export FOOTPRINT_TCL = $(RLS_ROOT)/flow/rls_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(RLS_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(RLS_ROOT)/flow/rls_tile/pdn.tcl
@@ -29,3 +29,4 @@ export RLS_SCAN_ENABLE = scan_en
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.72
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(RLS_ROOT)/flow/rls_tile/place_repair.tcl

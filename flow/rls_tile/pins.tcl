@@ -31,13 +31,13 @@ proc place_row {names from to y} {
   set step [expr {($to - $from) / $count}]
   set x [expr {$from + $step / 2}]
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size $::pin_size
+    place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -pin_size $::pin_size -force_to_die_boundary
     set x [expr {$x + $step}]
   }
 }
 
 # clock at the middle of the south edge
-place_pin -pin_name clk -layer M5 -location [list [on_track $middle] $die_bottom] -pin_size $::pin_size
+place_pin -pin_name clk -layer M5 -location [list [on_track $middle] $die_bottom] -pin_size $::pin_size -force_to_die_boundary
 
 # south edge, west half: capture stream, lane controls and reset
 set west [port_bits {rst_n cmd_restart ctl_init* ctl_lambda* smp_ready smp_first smp_valid smp_data*}]
@@ -51,7 +51,7 @@ place_row $east [expr {$middle + 1}] [expr {$die_right - 1}] $die_bottom
 set quarter [expr {($die_right - $die_left) / 4}]
 for {set chain 0} {$chain < 4} {incr chain} {
   set left [expr {$die_left + $chain * $quarter}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [on_track [expr {$left + $quarter / 8}]] $die_top] -pin_size $::pin_size
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [on_track [expr {$left + $quarter * 7 / 8}]] $die_top] -pin_size $::pin_size
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [on_track [expr {$left + $quarter / 8}]] $die_top] -pin_size $::pin_size -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [on_track [expr {$left + $quarter * 7 / 8}]] $die_top] -pin_size $::pin_size -force_to_die_boundary
 }
-place_pin -pin_name scan_en -layer M5 -location [list [on_track $middle] $die_top] -pin_size $::pin_size
+place_pin -pin_name scan_en -layer M5 -location [list [on_track $middle] $die_top] -pin_size $::pin_size -force_to_die_boundary
