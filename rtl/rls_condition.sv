@@ -50,8 +50,10 @@ module rls_condition
     end
   end
 
-  // snapshots are served only while idle, and hold off the sequencer
-  assign snap_select = snap_en && idle;
+  // snapshots are served only while idle, and hold off the sequencer. The registered idle keeps the
+  // unit state off the read index path; it may lag by one cycle because every start leaves the factor
+  // file ports alone for at least 28 cycles.
+  assign snap_select = snap_en && st_idle;
   assign start_enable = !tap_out_busy && !snap_en;
 
   // beta stays constant over a frame
