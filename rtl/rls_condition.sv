@@ -32,7 +32,7 @@ module rls_condition
   logic restart_started;
   logic idle;
 
-  // regularized start, from reset until the sequencer has run it and again on each restart
+  // regularized start after reset and restart
   assign idle = sequencer_idle && !sample_busy && !tap_out_busy && !restarting;
   assign restart_request = cmd_restart && idle;
 
@@ -50,9 +50,8 @@ module rls_condition
     end
   end
 
-  // snapshots are served only while idle, and hold off the sequencer. The registered idle keeps the
-  // unit state off the read index path; it may lag by one cycle because every start leaves the factor
-  // file ports alone for at least 28 cycles.
+  // snapshots use the registered idle to keep the unit state off the read index path. The lag of one
+  // cycle is safe because every start leaves the factor file ports alone for at least 28 cycles.
   assign snap_select = snap_en && st_idle;
   assign start_enable = !tap_out_busy && !snap_en;
 

@@ -105,7 +105,7 @@ module rls_factor_file
       assign entry[e] = value;
     end
 
-    // read: 8:1 within an aligned group of the entry index, then across groups, one register
+    // read mux, 8:1 on the low index bits, then across groups
     localparam int FIRST_GROUP = r * FACTOR_ENTRIES / GROUP_SIZE;
     localparam int LAST_GROUP = ((r + 1) * FACTOR_ENTRIES - 1) / GROUP_SIZE;
 

@@ -44,7 +44,7 @@ module rls_sample_in
   logic                   shift;
   logic [WORD_BITS-1:0]   shift_word;
 
-  // handshake: the tile sees a transfer one cycle late, so ready stays low for two cycles after it rises
+  // ready drops for two cycles after each high cycle, because a transfer is seen one cycle late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
@@ -132,7 +132,7 @@ module rls_sample_in
     end
   end
 
-  // regressors: element i of phase p at word m is stream sample 2m + p - i
+  // element i of phase p at word m is stream sample 2m + p - i
   always_comb begin
     for (int p = 0; p < PHASES; p++) begin
       desired[p * SAMPLE_BITS +: SAMPLE_BITS] = reference[1][p];

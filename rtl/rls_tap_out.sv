@@ -28,7 +28,7 @@ module rls_tap_out
   logic [TAP_INDEX_BITS-1:0] data_index;
   logic                      data_last;
 
-  // read sequencer
+  // tap reads
   assign last_read = read_index == TAP_INDEX_BITS'(TAP_COUNT - 1);
 
   always_ff @(posedge clk) begin
