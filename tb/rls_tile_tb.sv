@@ -11,8 +11,8 @@ module rls_tile_tb;
   string test_name = "frames";
   real period_ns = 0.952;
   int errors = 0;
-  longint cycle = 0;
-  longint cycle_limit = 200000;
+  int cycle = 0;
+  int cycle_limit = 200000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -130,7 +130,7 @@ module rls_tile_tb;
   int      frames_done = 0;
   int      updates_in_frame = 0;
   int      result_index = 0;
-  longint  last_update_cycle = -1;
+  int      last_update_cycle = -1;
   int      taps_seen = 0;
   bit      tap_window = 1'b0;
   bit [TAP_COUNT-1:0] tap_mask = '0;
@@ -175,10 +175,10 @@ module rls_tile_tb;
         end
         if (last_update_cycle >= 0) begin
           if (cycle - last_update_cycle < period_min) begin
-            period_min = int'(cycle - last_update_cycle);
+            period_min = cycle - last_update_cycle;
           end
           if (cycle - last_update_cycle > period_max) begin
-            period_max = int'(cycle - last_update_cycle);
+            period_max = cycle - last_update_cycle;
           end
           if (cycle - last_update_cycle < UPDATE_CYCLES) begin
             fail($sformatf("update period %0d below %0d", cycle - last_update_cycle, UPDATE_CYCLES));
@@ -199,6 +199,7 @@ module rls_tile_tb;
         if (tap_window) begin
           fail("frame finished before the last frame's taps were returned");
         end
+        $display("frame %0d finished at cycle %0d", frames_done, cycle);
         tap_window = 1'b1;
         taps_seen = 0;
         tap_mask = '0;
@@ -210,15 +211,15 @@ module rls_tile_tb;
       if (tap_valid) begin
         if (!tap_window) begin
           fail("tap_valid outside a tap return");
-        end else if (tap_index >= TAP_COUNT) begin
+        end else if (int'(tap_index) >= TAP_COUNT) begin
           fail($sformatf("tap index %0d out of range", tap_index));
         end else if (tap_mask[tap_index]) begin
           fail($sformatf("tap %0d returned twice", tap_index));
         end else begin
           tap_mask[tap_index] = 1'b1;
-          if (tap_value !== case_taps[result_index*TAP_COUNT+tap_index]) begin
+          if (tap_value !== case_taps[result_index*TAP_COUNT+int'(tap_index)]) begin
             fail($sformatf("result %0d tap %0d: 0x%05h, model 0x%05h", result_index, tap_index, tap_value,
-                           case_taps[result_index*TAP_COUNT+tap_index]));
+                           case_taps[result_index*TAP_COUNT+int'(tap_index)]));
           end
           taps_seen = taps_seen + 1;
           if (taps_seen == TAP_COUNT) begin
@@ -287,9 +288,16 @@ module rls_tile_tb;
   // one frame from the case words; gaps in valid come from $urandom and change timing only
   task automatic stream_frame(int frame, int gap_percent);
     int word;
+    int waited;
     word = 0;
+    waited = 0;
     while (word < FRAME_WORDS) begin
       @(negedge clk);
+      waited++;
+      if (waited > 4 * UPDATE_CYCLES + 400) begin
+        fail($sformatf("word %0d of frame %0d not taken", word, frame));
+        break;
+      end
       if (gap_percent > 0 && ($urandom % 100) < gap_percent) begin
         smp_valid = 1'b0;
         smp_first = 1'($urandom);
@@ -302,6 +310,7 @@ module rls_tile_tb;
       @(posedge clk);
       if (smp_valid && smp_ready) begin
         word++;
+        waited = 0;
       end
     end
     @(negedge clk);
@@ -316,7 +325,7 @@ module rls_tile_tb;
       @(negedge clk);
       waited++;
       if (waited > limit) begin
-        fail($sformatf("frame %0d not finished", count));
+        fail($sformatf("frame %0d not finished, %0d updates seen, st_idle %0b", count, updates_in_frame, st_idle));
         return;
       end
     end
@@ -335,18 +344,18 @@ module rls_tile_tb;
     snap_write = 1'b0;
   endtask
 
-  // read data is registered, one cycle after the index
+  // reads as the top makes them: index held five cycles, data taken at the end of the fifth
   task automatic snap_check_entries(int set, string label);
-    for (int k = 0; k <= ENTRIES; k++) begin
+    for (int k = 0; k < ENTRIES; k++) begin
       @(negedge clk);
-      if (k > 0 && snap_rdata !== case_entries[set*ENTRIES+k-1]) begin
-        fail($sformatf("%s entry %0d: 0x%05h, model 0x%05h", label, k - 1, snap_rdata,
-                       case_entries[set*ENTRIES+k-1]));
-      end
-      snap_en = (k < ENTRIES);
+      snap_en = 1'b1;
       snap_write = 1'b0;
       snap_index = ENTRY_INDEX_BITS'(k);
       snap_wdata = 20'($urandom);
+      repeat (5) @(posedge clk);
+      if (snap_rdata !== case_entries[set*ENTRIES+k]) begin
+        fail($sformatf("%s entry %0d: 0x%05h, model 0x%05h", label, k, snap_rdata, case_entries[set*ENTRIES+k]));
+      end
     end
     @(negedge clk);
     snap_en = 1'b0;

@@ -19,7 +19,7 @@ BETA_SLOW = model.beta_for(1 - 2 ** -10)
 BETA_FAST = model.beta_for(1 - 2 ** -7)
 BETA_ONE = 0x80000
 BETA_MAX = 0xFFFFF
-INIT_RESET = 0x08000
+INIT_RESET = 0x10000
 INIT_SMALL = 0x04000
 
 # raw taps whose rounding to 18 bits is checked at both ends of the range
@@ -167,6 +167,160 @@ def tile_cases(generator):
     return cases
 
 
+LANES = 8
+LANE_FRAMES = 3
+RESULTS = 3
+SNAP_WORDS = 44
+
+
+def pack_snapshot(entries):
+    """Three 20-bit entries a 64-bit word, entry 3w in the low bits; word 43 holds entry 129 alone."""
+    words = []
+    for w in range(SNAP_WORDS):
+        word = 0
+        for k in range(3):
+            if 3 * w + k < ENTRIES:
+                word |= entries[3 * w + k] << (20 * k)
+        words.append(word)
+    return words
+
+
+class TopCase:
+    """Captures and results of each lane, snapshot images and control values of one top-level run."""
+
+    def __init__(self, name, limit):
+        self.name = name
+        self.setup = [limit]
+        self.words = [[[0] * FRAME_WORDS for _ in range(LANE_FRAMES)] for _ in range(LANES)]
+        self.taps = [[[0] * TAP_COUNT for _ in range(RESULTS)] for _ in range(LANES)]
+        self.snapshots = []
+
+    def frame(self, lane, index, words):
+        self.words[lane][index] = words
+        return words
+
+    def result(self, lane, index, taps):
+        self.taps[lane][index] = taps
+
+    def write(self, folder):
+        base = folder / f"top_{self.name}"
+        write_hex(f"{base}_setup.hex", self.setup, 8)
+        write_hex(f"{base}_words.hex", [w for lane in self.words for frame in lane for w in frame], 16)
+        write_hex(f"{base}_taps.hex", [t for lane in self.taps for result in lane for t in result], 5)
+        write_hex(f"{base}_snap.hex", [w for image in self.snapshots for w in image] or [0], 16)
+
+
+def top_cases(generator):
+    cases = []
+
+    # all eight lanes, two frames each
+    case = TopCase("workload", 45000)
+    case.setup += [BETA_SLOW, 12000]
+    for lane in range(LANES):
+        tile = model.Tile(INIT_RESET)
+        for index in range(2):
+            taps, _, _ = tile.run_frame(case.frame(lane, index, random_frame(generator)), BETA_SLOW)
+            case.result(lane, index, taps)
+    cases.append(case)
+
+    case = TopCase("registers", 40000)
+    cases.append(case)
+
+    # lanes 2 and 3 saved at start value 0x0C000 before the reset; lanes 0, 4 and 6 give frames
+    case = TopCase("core_reset", 60000)
+    case.setup += [BETA_SLOW]
+    case.snapshots.append(pack_snapshot(model.Tile(0x0C000).save()))
+    for lane in range(LANES):
+        for index in range(2):
+            case.frame(lane, index, random_frame(generator))
+    for lane, frames in ((0, (0, 1)), (4, (0,)), (6, (0,))):
+        for index, frame in enumerate(frames):
+            taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[lane][frame], BETA_SLOW)
+            case.result(lane, index, taps)
+    cases.append(case)
+
+    # lane 0 keeps its forgetting factor across a short AXI reset
+    case = TopCase("axi_reset", 45000)
+    case.setup += [BETA_FAST]
+    case.snapshots.append(pack_snapshot(model.Tile(0x0C000).save()))
+    for lane in range(2):
+        case.frame(lane, 0, random_frame(generator))
+    taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[0][0], BETA_FAST)
+    case.result(0, 0, taps)
+    cases.append(case)
+
+    # lane 0's first frame is cut by both resets, its second runs from the regularized start
+    case = TopCase("both_resets", 45000)
+    case.setup += [BETA_SLOW]
+    for lane in range(2):
+        for index in range(2):
+            case.frame(lane, index, random_frame(generator))
+    taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[0][1], BETA_SLOW)
+    case.result(0, 0, taps)
+    cases.append(case)
+
+    # warm restart on lane 0, save before restart on lane 1, save before reload on lane 2, rounding on lane 4
+    case = TopCase("snapshot", 55000)
+    case.setup += [BETA_SLOW, BETA_ONE]
+    images = []
+    for lane in range(3):
+        tile = model.Tile(INIT_RESET)
+        taps, _, _ = tile.run_frame(case.frame(lane, 0, random_frame(generator)), BETA_SLOW)
+        case.result(lane, 0, taps)
+        images.append(pack_snapshot(tile.save()))
+        if lane == 1:
+            tile.restart(INIT_RESET)
+        taps, _, _ = tile.run_frame(case.frame(lane, 1, random_frame(generator)), BETA_SLOW)
+        case.result(lane, 1, taps)
+    other = model.Tile(INIT_RESET)
+    other.run_frame(random_frame(generator), BETA_SLOW)
+    rounding = other.save()
+    rounding[ENTRIES - TAP_COUNT:] = ROUNDING_TAPS + [generator.getrandbits(20) for _ in range(10)]
+    tile = model.Tile(INIT_RESET)
+    tile.load(rounding)
+    taps, _, _ = tile.run_frame(case.frame(4, 0, muted_frame(generator)), BETA_ONE)
+    case.result(4, 0, taps)
+    assert taps[:4] == [0x1FFFF, 0x1FFFF, 0x20000, 0x20000]
+    case.snapshots = [images[0], images[1], pack_snapshot(other.save()), images[2], pack_snapshot(rounding)]
+    cases.append(case)
+
+    # muted lane at the largest beta, a normal lane and a muted lane at a normal beta
+    case = TopCase("saturation", 25000)
+    case.setup += [BETA_MAX, BETA_SLOW]
+    counts = []
+    for lane, words, beta in ((3, muted_frame(generator), BETA_MAX), (5, random_frame(generator), BETA_SLOW),
+                              (6, muted_frame(generator), BETA_SLOW)):
+        taps, flags, _ = model.Tile(INIT_RESET).run_frame(case.frame(lane, 0, words), beta)
+        case.result(lane, 0, taps)
+        counts.append(sum(flags))
+    case.setup += counts
+    cases.append(case)
+
+    # a level step between two frames of lane 0, two random frames with gaps on lane 7
+    case = TopCase("frames", 45000)
+    case.setup += [BETA_SLOW]
+    for lane, frames in ((0, (step_frame(generator, 1.0), step_frame(generator, 0.25))),
+                         (7, (random_frame(generator), random_frame(generator)))):
+        tile = model.Tile(INIT_RESET)
+        for index, words in enumerate(frames):
+            taps, _, _ = tile.run_frame(case.frame(lane, index, words), BETA_SLOW)
+            case.result(lane, index, taps)
+    cases.append(case)
+
+    # partial captures on lanes 0 and 1 are aborted; their second frames and lane 2's first are solved
+    case = TopCase("conflicts", 30000)
+    case.setup += [BETA_SLOW]
+    for lane in range(3):
+        for index in range(2):
+            case.frame(lane, index, random_frame(generator))
+    for lane, frame in ((0, 1), (1, 1), (2, 0)):
+        taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[lane][frame], BETA_SLOW)
+        case.result(lane, 0, taps)
+    cases.append(case)
+
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
@@ -178,6 +332,8 @@ def main():
     generator = random.Random(arguments.seed)
     for case in tile_cases(generator):
         case.write(folder, "tile")
+    for case in top_cases(generator):
+        case.write(folder)
     return 0
 
 

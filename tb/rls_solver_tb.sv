@@ -1,0 +1,1690 @@
+module rls_solver_tb;
+  import rls_pkg::*;
+
+  localparam int UPDATES = FRAME_WORDS - 5;
+  localparam int TAP_COUNT = PHASES * TAPS;
+  localparam int LANE_FRAMES_MAX = 3;
+  localparam int RESULTS_MAX = 3;
+  localparam int SNAP_WORDS = 44;
+  localparam int SNAP_SETS = 8;
+
+  // register map
+  localparam logic [15:0] INIT = 16'h0000;
+  localparam logic [15:0] RESTART = 16'h0004;
+  localparam logic [15:0] IRQ_STATUS = 16'h0008;
+  localparam logic [15:0] IRQ_ENABLE = 16'h000C;
+  localparam logic [15:0] WIN_ADDR = 16'h0010;
+  localparam logic [15:0] WIN_WDATA_LO = 16'h0014;
+  localparam logic [15:0] WIN_WDATA_HI = 16'h0018;
+  localparam logic [15:0] WIN_CMD = 16'h001C;
+  localparam logic [15:0] WIN_RDATA_LO = 16'h0020;
+  localparam logic [15:0] WIN_RDATA_HI = 16'h0024;
+  localparam logic [15:0] LANE_CTRL = 16'h0100;
+  localparam logic [15:0] LANE_BETA = 16'h0104;
+  localparam logic [15:0] LANE_CMD = 16'h0108;
+  localparam logic [15:0] LANE_STATUS = 16'h010C;
+  localparam logic [15:0] LANE_UPDATES = 16'h0110;
+  localparam logic [15:0] LANE_FRAMES = 16'h0114;
+  localparam logic [15:0] LANE_SATURATIONS = 16'h0118;
+
+  localparam logic [31:0] CMD_ARM = 32'h1;
+  localparam logic [31:0] CMD_ABORT = 32'h2;
+  localparam logic [31:0] CMD_SAVE = 32'h4;
+  localparam logic [31:0] CMD_RELOAD = 32'h8;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_CAPTURE = 1;
+  localparam int STATE_STREAM = 3;
+  localparam int CORE_RESET_MIN = 8;
+  localparam int AXI_RESET_MIN = 4;
+
+  // run control
+  string test_name = "workload";
+  real period_ns = 0.952;
+  int errors = 0;
+  int cycle = 0;
+  int cycle_limit = 120000;
+
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // ports
+  logic [15:0]                   awaddr = '0;
+  logic                          awvalid = 1'b0;
+  logic                          awready;
+  logic [31:0]                   wdata = '0;
+  logic [3:0]                    wstrb = '0;
+  logic                          wvalid = 1'b0;
+  logic                          wready;
+  logic [1:0]                    bresp;
+  logic                          bvalid;
+  logic                          bready = 1'b0;
+  logic [15:0]                   araddr = '0;
+  logic                          arvalid = 1'b0;
+  logic                          arready;
+  logic [31:0]                   rdata;
+  logic [1:0]                    rresp;
+  logic                          rvalid;
+  logic                          rready = 1'b0;
+  logic                          irq;
+  logic [LANES*WORD_BITS-1:0]      cap_data = '0;
+  logic [LANES-1:0]                cap_valid = '0;
+  logic [LANES*TAP_OUT_BITS-1:0]   tap_value;
+  logic [LANES*TAP_INDEX_BITS-1:0] tap_index;
+  logic [LANES-1:0]                tap_valid;
+  logic [SCAN_CHAINS-1:0]          scan_out;
+
+  rls_solver dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .s_axi_awaddr   (awaddr),
+    .s_axi_awvalid  (awvalid),
+    .s_axi_awready  (awready),
+    .s_axi_wdata    (wdata),
+    .s_axi_wstrb    (wstrb),
+    .s_axi_wvalid   (wvalid),
+    .s_axi_wready   (wready),
+    .s_axi_bresp    (bresp),
+    .s_axi_bvalid   (bvalid),
+    .s_axi_bready   (bready),
+    .s_axi_araddr   (araddr),
+    .s_axi_arvalid  (arvalid),
+    .s_axi_arready  (arready),
+    .s_axi_rdata    (rdata),
+    .s_axi_rresp    (rresp),
+    .s_axi_rvalid   (rvalid),
+    .s_axi_rready   (rready),
+    .irq            (irq),
+    .lane_cap_data  (cap_data),
+    .lane_cap_valid (cap_valid),
+    .lane_tap_value (tap_value),
+    .lane_tap_index (tap_index),
+    .lane_tap_valid (tap_valid),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // case data from the reference model
+  logic [WORD_BITS-1:0]    case_words [LANES*LANE_FRAMES_MAX*FRAME_WORDS];
+  logic [TAP_OUT_BITS-1:0] case_taps  [LANES*RESULTS_MAX*TAP_COUNT];
+  logic [63:0]             case_snap  [SNAP_SETS*SNAP_WORDS];
+  logic [31:0]             case_setup [64];
+
+  task automatic load_case();
+    string base;
+    base = {"tests/cases/top_", test_name};
+    $readmemh({base, "_setup.hex"}, case_setup);
+    $readmemh({base, "_words.hex"}, case_words);
+    $readmemh({base, "_taps.hex"}, case_taps);
+    $readmemh({base, "_snap.hex"}, case_snap);
+    if ($isunknown(case_setup[0])) begin
+      fail("case setup missing");
+    end
+  endtask
+
+  function automatic logic [63:0] lane_word(int lane, int frame, int word);
+    return case_words[(lane*LANE_FRAMES_MAX+frame)*FRAME_WORDS+word];
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR %0t ps cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // both clocks from one process, rising edges aligned
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+  end
+
+  // reset state as the ports see it
+  int core_reset_cycles = 0;
+  int axi_reset_cycles = 0;
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    core_reset_cycles <= rst_n ? 0 : core_reset_cycles + 1;
+  end
+
+  always @(posedge axi_clk) begin
+    axi_reset_cycles <= axi_rst_n ? 0 : axi_reset_cycles + 1;
+  end
+
+  // ports in reset accept nothing
+  always @(posedge clk) begin
+    if (checking && core_reset_cycles >= 8 && tap_valid !== '0) begin
+      fail($sformatf("lane_tap_valid 0x%02h during rst_n", tap_valid));
+    end
+    if (checking && rst_n && core_reset_cycles == 0 && $isunknown(tap_valid)) begin
+      fail("lane_tap_valid unknown");
+    end
+  end
+
+  // AXI protocol and the slave's own timing rules
+  bit write_address_accepted = 1'b0;
+  bit write_data_accepted = 1'b0;
+  bit write_outstanding = 1'b0;
+  bit read_outstanding = 1'b0;
+  bit response_due = 1'b0;
+  bit read_due = 1'b0;
+  bit window_command = 1'b0;
+  bit last_awready = 1'b0;
+  bit last_wready = 1'b0;
+  bit last_arready = 1'b0;
+  bit last_bvalid = 1'b0;
+  bit last_rvalid = 1'b0;
+  logic [1:0] last_bresp = '0;
+  logic [1:0] last_rresp = '0;
+  logic [31:0] last_rdata = '0;
+
+  always @(posedge axi_clk) begin
+    if (checking && axi_reset_cycles >= 5) begin
+      if ({awready, wready, arready, bvalid, rvalid, irq} !== '0) begin
+        fail("AXI outputs or irq not low during axi_rst_n");
+      end
+    end
+
+    if (!axi_rst_n) begin
+      write_address_accepted = 1'b0;
+      write_data_accepted = 1'b0;
+      write_outstanding = 1'b0;
+      read_outstanding = 1'b0;
+      response_due = 1'b0;
+      read_due = 1'b0;
+      last_bvalid = 1'b0;
+      last_rvalid = 1'b0;
+      last_awready = 1'b0;
+      last_wready = 1'b0;
+      last_arready = 1'b0;
+    end else if (checking && axi_reset_cycles == 0) begin
+      if ($isunknown({awready, wready, arready, bvalid, rvalid, irq})) begin
+        fail("AXI control output unknown");
+      end
+
+      // readies are registered and high for one cycle at a time
+      if (awready && last_awready) begin
+        fail("awready high for two cycles");
+      end
+      if (wready && last_wready) begin
+        fail("wready high for two cycles");
+      end
+      if (arready && last_arready) begin
+        fail("arready high for two cycles");
+      end
+
+      // responses hold until taken
+      if (last_bvalid && !bvalid) begin
+        fail("bvalid dropped before bready");
+      end
+      if (last_bvalid && bresp !== last_bresp) begin
+        fail("bresp changed while bvalid waited");
+      end
+      if (last_rvalid && !rvalid) begin
+        fail("rvalid dropped before rready");
+      end
+      if (last_rvalid && (rdata !== last_rdata || rresp !== last_rresp)) begin
+        fail("read data changed while rvalid waited");
+      end
+
+      // responses come only for accepted transfers, one cycle after the handshake
+      if (bvalid && !write_outstanding) begin
+        fail("bvalid without an accepted write");
+      end
+      if (rvalid && !read_outstanding) begin
+        fail("rvalid without an accepted read");
+      end
+      if (response_due && !bvalid) begin
+        fail("write response not one cycle after the write handshakes");
+      end
+      if (read_due && !rvalid) begin
+        fail("read data not one cycle after the read address handshake");
+      end
+      if (bvalid && !(bresp inside {OKAY, SLVERR})) begin
+        fail($sformatf("bresp %0d", bresp));
+      end
+      if (rvalid && !(rresp inside {OKAY, SLVERR})) begin
+        fail($sformatf("rresp %0d", rresp));
+      end
+      if (rvalid && rresp == SLVERR && rdata !== '0) begin
+        fail("read data not 0 with SLVERR");
+      end
+
+      // one transaction at a time, write data only with or after its address
+      if (wready && !(awvalid && awready) && !write_address_accepted) begin
+        fail("wready before the write address");
+      end
+      if (arvalid && arready && (write_outstanding || read_outstanding || (awvalid && awready))) begin
+        fail("read accepted while another transaction is open");
+      end
+      if (awvalid && awready && (write_outstanding || read_outstanding)) begin
+        fail("write accepted while another transaction is open");
+      end
+
+      response_due = 1'b0;
+      read_due = 1'b0;
+      if (awvalid && awready) begin
+        write_address_accepted = 1'b1;
+        write_outstanding = 1'b1;
+        window_command = (awaddr[15:2] == WIN_CMD[15:2]);
+      end
+      if (wvalid && wready) begin
+        write_data_accepted = 1'b1;
+      end
+      if (write_address_accepted && write_data_accepted && (awvalid && awready || wvalid && wready)) begin
+        response_due = !window_command;
+      end
+      if (bvalid && bready) begin
+        write_outstanding = 1'b0;
+        write_address_accepted = 1'b0;
+        write_data_accepted = 1'b0;
+      end
+      if (arvalid && arready) begin
+        read_outstanding = 1'b1;
+        read_due = 1'b1;
+      end
+      if (rvalid && rready) begin
+        read_outstanding = 1'b0;
+      end
+
+      last_awready = awready;
+      last_wready = wready;
+      last_arready = arready;
+      last_bvalid = bvalid && !bready;
+      last_rvalid = rvalid && !rready;
+      last_bresp = bresp;
+      last_rresp = rresp;
+      last_rdata = rdata;
+    end
+  end
+
+  // AXI master: inputs change on the falling clk edge inside the high axi_clk phase
+  task automatic axi_drive_point();
+    do begin
+      @(negedge clk);
+    end while (axi_clk !== 1'b1);
+  endtask
+
+  bit axi_aborted = 1'b0;
+
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int data_delay;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    data_delay = $urandom % 3;
+    waited = 0;
+    response = 2'bxx;
+    axi_aborted = 1'b0;
+    axi_drive_point();
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = strobe;
+    wvalid = (data_delay == 0);
+    while (!(address_done && data_done)) begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_aborted = 1'b1;
+      end
+      if (awvalid && awready) begin
+        address_done = 1'b1;
+      end
+      if (wvalid && wready) begin
+        data_done = 1'b1;
+      end
+      axi_drive_point();
+      if (axi_aborted) begin
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        return;
+      end
+      if (address_done) begin
+        awvalid = 1'b0;
+      end
+      if (data_done) begin
+        wvalid = 1'b0;
+      end else if (waited + 1 >= data_delay) begin
+        wvalid = 1'b1;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("write of 0x%04h not accepted", address));
+        awvalid = 1'b0;
+        wvalid = 1'b0;
+        return;
+      end
+    end
+    repeat ($urandom % 3) axi_drive_point();
+    bready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_aborted = 1'b1;
+        break;
+      end
+      if (bvalid) begin
+        response = bresp;
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no write response for 0x%04h", address));
+        break;
+      end
+    end
+    axi_drive_point();
+    bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    axi_aborted = 1'b0;
+    axi_drive_point();
+    araddr = address;
+    arvalid = 1'b1;
+    rready = ($urandom % 2 == 0);
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_aborted = 1'b1;
+        axi_drive_point();
+        arvalid = 1'b0;
+        rready = 1'b0;
+        return;
+      end
+      if (arvalid && arready) begin
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("read of 0x%04h not accepted", address));
+        axi_drive_point();
+        arvalid = 1'b0;
+        return;
+      end
+    end
+    axi_drive_point();
+    arvalid = 1'b0;
+    repeat ($urandom % 2) axi_drive_point();
+    rready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        axi_aborted = 1'b1;
+        break;
+      end
+      if (rvalid) begin
+        data = rdata;
+        response = rresp;
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no read data for 0x%04h", address));
+        break;
+      end
+    end
+    axi_drive_point();
+    rready = 1'b0;
+  endtask
+
+  task automatic write_ok(logic [15:0] address, logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (!axi_aborted && response !== OKAY) begin
+      fail($sformatf("write of 0x%04h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic read_ok(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (!axi_aborted && response !== OKAY) begin
+      fail($sformatf("read of 0x%04h: response %0d, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic expect_read(logic [15:0] address, logic [31:0] expected, string label);
+    logic [31:0] data;
+    read_ok(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h", label, address, data, expected));
+    end
+  endtask
+
+  function automatic logic [15:0] lane_register(int lane, logic [15:0] register);
+    return register + 16'(32 * lane);
+  endfunction
+
+  task automatic lane_command(int lane, logic [31:0] command);
+    write_ok(lane_register(lane, LANE_CMD), command);
+  endtask
+
+  task automatic lane_status(int lane, output logic [31:0] status);
+    read_ok(lane_register(lane, LANE_STATUS), status);
+  endtask
+
+  // polls a lane until its state is reached
+  task automatic wait_state(int lane, int state, int limit);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    forever begin
+      lane_status(lane, status);
+      if (status[1:0] == state) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("lane %0d did not reach state %0d (status 0x%02h)", lane, state, status));
+        return;
+      end
+    end
+  endtask
+
+  // waits until the lane has no command pending or running
+  task automatic wait_not_busy(int lane, int limit);
+    logic [31:0] status;
+    int start;
+    start = cycle;
+    forever begin
+      lane_status(lane, status);
+      if (!status[4]) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("lane %0d stayed busy", lane));
+        return;
+      end
+    end
+  endtask
+
+  // SRAM window
+  task automatic window_write(int ram, int word, logic [63:0] data);
+    write_ok(WIN_ADDR, {20'd0, 4'(ram), 8'(word)});
+    write_ok(WIN_WDATA_LO, data[31:0]);
+    write_ok(WIN_WDATA_HI, data[63:32]);
+    write_ok(WIN_CMD, 32'h1);
+  endtask
+
+  task automatic window_read(int ram, int word, output logic [63:0] data);
+    write_ok(WIN_ADDR, {20'd0, 4'(ram), 8'(word)});
+    write_ok(WIN_CMD, 32'h0);
+    read_ok(WIN_RDATA_LO, data[31:0]);
+    read_ok(WIN_RDATA_HI, data[63:32]);
+  endtask
+
+  function automatic int snap_ram(int lane);
+    return 8 + lane / 4;
+  endfunction
+
+  function automatic int snap_base(int lane);
+    return 64 * (lane % 4);
+  endfunction
+
+  task automatic check_snapshot(int lane, int set, string label);
+    logic [63:0] data;
+    for (int word = 0; word < SNAP_WORDS; word++) begin
+      window_read(snap_ram(lane), snap_base(lane) + word, data);
+      if (data !== case_snap[set*SNAP_WORDS+word]) begin
+        fail($sformatf("%s: lane %0d snapshot word %0d 0x%016h, model 0x%016h", label, lane, word, data,
+                       case_snap[set*SNAP_WORDS+word]));
+      end
+    end
+  endtask
+
+  task automatic write_snapshot(int lane, int set);
+    for (int word = 0; word < SNAP_WORDS; word++) begin
+      window_write(snap_ram(lane), snap_base(lane) + word, case_snap[set*SNAP_WORDS+word]);
+    end
+  endtask
+
+  // lane capture: words change on the falling clk edge, valid gaps come from $urandom (timing only)
+  task automatic feed_lane(int lane, int frame, int words, int gap_percent);
+    int word;
+    word = 0;
+    while (word < words) begin
+      @(negedge clk);
+      if (gap_percent > 0 && ($urandom % 100) < gap_percent) begin
+        cap_valid[lane] = 1'b0;
+        cap_data[64*lane+:64] = {$urandom, $urandom};
+      end else begin
+        cap_valid[lane] = 1'b1;
+        cap_data[64*lane+:64] = lane_word(lane, frame, word);
+        word++;
+      end
+    end
+    @(negedge clk);
+    cap_valid[lane] = 1'b0;
+    cap_data[64*lane+:64] = {$urandom, $urandom};
+  endtask
+
+  // tap return checks, one result of 20 taps per finished frame
+  int  result_index [LANES];
+  int  taps_seen [LANES];
+  int  frames_open [LANES];
+  bit [TAP_COUNT-1:0] tap_mask [LANES];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_index[lane] = 0;
+      taps_seen[lane] = 0;
+      frames_open[lane] = 0;
+      tap_mask[lane] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n && core_reset_cycles == 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tap_valid[lane]) begin
+          check_tap(lane, int'(tap_index[5*lane+:5]), tap_value[18*lane+:18]);
+        end
+      end
+    end
+  end
+
+  task automatic check_tap(int lane, int index, logic [17:0] value);
+    logic [17:0] expected;
+    if (frames_open[lane] == 0) begin
+      fail($sformatf("lane %0d returned a tap with no frame open", lane));
+      return;
+    end
+    if (index >= TAP_COUNT) begin
+      fail($sformatf("lane %0d tap index %0d", lane, index));
+      return;
+    end
+    if (tap_mask[lane][index]) begin
+      fail($sformatf("lane %0d tap %0d returned twice", lane, index));
+      return;
+    end
+    tap_mask[lane][index] = 1'b1;
+    expected = case_taps[(lane*RESULTS_MAX+result_index[lane])*TAP_COUNT+index];
+    if (value !== expected) begin
+      fail($sformatf("lane %0d result %0d tap %0d: 0x%05h, model 0x%05h", lane, result_index[lane], index,
+                     value, expected));
+    end
+    taps_seen[lane]++;
+    if (taps_seen[lane] == TAP_COUNT) begin
+      taps_seen[lane] = 0;
+      tap_mask[lane] = '0;
+      result_index[lane]++;
+      frames_open[lane]--;
+    end
+  endtask
+
+  // a core reset drops open frames; a cut tap return skips its result
+  task automatic forget_frames();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (taps_seen[lane] > 0) begin
+        result_index[lane]++;
+      end
+      taps_seen[lane] = 0;
+      tap_mask[lane] = '0;
+      frames_open[lane] = 0;
+    end
+  endtask
+
+  task automatic wait_results(int lane, int count, int limit);
+    int start;
+    start = cycle;
+    while (result_index[lane] < count) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("lane %0d returned %0d results, expected %0d", lane, result_index[lane], count));
+        return;
+      end
+    end
+  endtask
+
+  // resets: the pin goes low between clock edges, as an asynchronous reset may
+  task automatic core_reset_pulse(int length);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset_pulse(int length);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b0;
+    repeat (length) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (AXI_RESET_MIN) @(posedge axi_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+  endtask
+
+  // the core leaves reset within 7 cycles, the tiles then run their regularized start
+  task automatic settle_after_reset();
+    repeat (200) @(negedge clk);
+  endtask
+
+  task automatic setup_lane(int lane, logic [31:0] beta, logic [31:0] control);
+    write_ok(lane_register(lane, LANE_BETA), beta);
+    write_ok(lane_register(lane, LANE_CTRL), control);
+  endtask
+
+  // arm a lane and capture one frame; the first stored word is the first after the write response
+  task automatic capture_frame(int lane, int frame, int gap_percent, int delay);
+    lane_command(lane, CMD_ARM);
+    repeat (delay) @(negedge clk);
+    frames_open[lane]++;
+    feed_lane(lane, frame, FRAME_WORDS, gap_percent);
+  endtask
+
+  // update period from each lane's counter, read until it has just stepped at both ends
+  int step_cycle [LANES];
+  logic [31:0] step_count [LANES];
+
+  task automatic find_step(int lane, output int at_cycle, output logic [31:0] count);
+    logic [31:0] first;
+    logic [31:0] value;
+    int previous;
+    read_ok(lane_register(lane, LANE_UPDATES), first);
+    previous = cycle;
+    for (int k = 0; k < 100; k++) begin
+      read_ok(lane_register(lane, LANE_UPDATES), value);
+      if (value != first) begin
+        if (value != first + 1) begin
+          fail($sformatf("lane %0d update counter jumped from %0d to %0d", lane, first, value));
+        end
+        at_cycle = (previous + cycle) / 2;
+        count = value;
+        return;
+      end
+      previous = cycle;
+    end
+    fail($sformatf("lane %0d update counter did not step", lane));
+    at_cycle = cycle;
+    count = value;
+  endtask
+
+  real update_cycles_max = 0.0;
+
+  task automatic measure_update_period(int interval);
+    int end_cycle;
+    logic [31:0] end_count;
+    real period;
+    for (int lane = 0; lane < LANES; lane++) begin
+      find_step(lane, step_cycle[lane], step_count[lane]);
+    end
+    $display("FIGURE workload_start_ns %0d", int'($realtime / 1000.0));
+    repeat (interval) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      find_step(lane, end_cycle, end_count);
+      if (end_count <= step_count[lane]) begin
+        fail($sformatf("lane %0d made no update in the interval", lane));
+      end else begin
+        period = real'(end_cycle - step_cycle[lane]) / real'(end_count - step_count[lane]);
+        $display("lane %0d: %0d updates in %0d cycles", lane, end_count - step_count[lane],
+                 end_cycle - step_cycle[lane]);
+        if (period > update_cycles_max) begin
+          update_cycles_max = period;
+        end
+      end
+    end
+    $display("FIGURE workload_end_ns %0d", int'($realtime / 1000.0));
+    $display("FIGURE update_cycles %0.1f", update_cycles_max);
+  endtask
+
+  task automatic check_counters(int lane, int updates, int frames, int saturations);
+    expect_read(lane_register(lane, LANE_UPDATES), updates, $sformatf("lane %0d updates", lane));
+    expect_read(lane_register(lane, LANE_FRAMES), frames, $sformatf("lane %0d frames", lane));
+    expect_read(lane_register(lane, LANE_SATURATIONS), saturations, $sformatf("lane %0d saturations", lane));
+  endtask
+
+  task automatic expect_status(int lane, logic [7:0] mask, logic [7:0] expected, string label);
+    logic [31:0] status;
+    lane_status(lane, status);
+    if ((status[7:0] & mask) !== expected || status[31:8] !== '0) begin
+      fail($sformatf("%s: lane %0d status 0x%02h, expected 0x%02h under mask 0x%02h", label, lane, status,
+                     expected, mask));
+    end
+  endtask
+
+  // axi_clk edge counter and irq edges, for the set-and-clear sweep
+  int axi_edge = 0;
+  int irq_rise_edge = -1;
+  int irq_fall_edge = -1;
+  int write_data_edge = -1;
+  bit last_irq = 1'b0;
+
+  always @(posedge axi_clk) begin
+    axi_edge <= axi_edge + 1;
+    if (axi_rst_n && irq === 1'b1 && !last_irq) begin
+      irq_rise_edge = axi_edge;
+    end
+    if (axi_rst_n && irq === 1'b0 && last_irq) begin
+      irq_fall_edge = axi_edge;
+    end
+    if (wvalid && wready) begin
+      write_data_edge = axi_edge;
+    end
+    last_irq = (irq === 1'b1);
+  end
+
+  // irq must follow the enabled status bits when no event is in flight
+  task automatic check_irq(logic [31:0] enable, string label);
+    logic [31:0] status;
+    read_ok(IRQ_STATUS, status);
+    repeat (3) axi_drive_point();
+    if (irq !== |(status & enable)) begin
+      fail($sformatf("%s: irq %0b with status 0x%08h and enable 0x%08h", label, irq, status, enable));
+    end
+  endtask
+
+  task automatic expect_irq_status(logic [31:0] expected, string label);
+    expect_read(IRQ_STATUS, expected, label);
+  endtask
+
+  // write and read of one address presented in the same cycle; the write goes first
+  task automatic write_read_together(logic [15:0] address, logic [31:0] data, output logic [31:0] read_data);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit response_done;
+    bit read_data_done;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    response_done = 1'b0;
+    read_data_done = 1'b0;
+    waited = 0;
+    axi_drive_point();
+    awaddr = address;
+    awvalid = 1'b1;
+    wdata = data;
+    wstrb = 4'hF;
+    wvalid = 1'b1;
+    araddr = address;
+    arvalid = 1'b1;
+    bready = 1'b1;
+    rready = 1'b1;
+    while (!(response_done && read_data_done)) begin
+      @(posedge axi_clk);
+      if (awvalid && awready) begin
+        address_done = 1'b1;
+      end
+      if (wvalid && wready) begin
+        data_done = 1'b1;
+      end
+      if (arvalid && arready) begin
+        read_done = 1'b1;
+        if (!response_done) begin
+          fail("read accepted before the write that was presented with it");
+        end
+      end
+      if (bvalid && bready) begin
+        response_done = 1'b1;
+        if (bresp !== OKAY) begin
+          fail("write presented with a read: not OKAY");
+        end
+      end
+      if (rvalid && rready) begin
+        read_data_done = 1'b1;
+        read_data = rdata;
+      end
+      axi_drive_point();
+      awvalid = awvalid && !address_done;
+      wvalid = wvalid && !data_done;
+      arvalid = arvalid && !read_done;
+      waited++;
+      if (waited > 100) begin
+        fail("write and read presented together did not complete");
+        break;
+      end
+    end
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    bready = 1'b0;
+    rready = 1'b0;
+  endtask
+
+  task automatic feed_all(int frame);
+    fork
+      feed_lane(0, frame, FRAME_WORDS, 0);
+      begin
+        repeat (1) @(negedge clk);
+        feed_lane(1, frame, FRAME_WORDS, 0);
+      end
+      begin
+        repeat (2) @(negedge clk);
+        feed_lane(2, frame, FRAME_WORDS, 0);
+      end
+      begin
+        repeat (3) @(negedge clk);
+        feed_lane(3, frame, FRAME_WORDS, 0);
+      end
+      begin
+        repeat (4) @(negedge clk);
+        feed_lane(4, frame, FRAME_WORDS, 0);
+      end
+      begin
+        repeat (5) @(negedge clk);
+        feed_lane(5, frame, FRAME_WORDS, 0);
+      end
+      begin
+        repeat (6) @(negedge clk);
+        feed_lane(6, frame, FRAME_WORDS, 0);
+      end
+      begin
+        repeat (7) @(negedge clk);
+        feed_lane(7, frame, FRAME_WORDS, 0);
+      end
+    join
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] status;
+    write_ok(IRQ_ENABLE, 32'h0000_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup_lane(lane, case_setup[1], 32'h1);
+      lane_command(lane, CMD_ARM);
+      frames_open[lane]++;
+    end
+
+    // lane n starts n clk cycles late, so half of the lanes see every event on the other clk phase
+    feed_all(0);
+
+    // hold the next arm, so every lane captures again as soon as its stream ends
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_command(lane, CMD_ARM);
+    end
+    expect_status(0, 8'h0B, 8'h0B, "stream with an arm held");
+    measure_update_period(case_setup[2]);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_state(lane, STATE_CAPTURE, 20000);
+      frames_open[lane]++;
+    end
+    feed_all(1);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_results(lane, 2, 20000);
+    end
+    repeat (100) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, 2 * UPDATES, 2, 0);
+      expect_status(lane, 8'hFF, 8'h44, "after the workload");
+    end
+    expect_irq_status(32'h0000_FFFF, "frame and capture events");
+    check_irq(32'h0000_FFFF, "after the workload");
+    write_ok(IRQ_STATUS, 32'h0000_FF00);
+    expect_irq_status(32'h0000_00FF, "capture events cleared");
+    write_ok(IRQ_ENABLE, 32'h0000_FF00);
+    check_irq(32'h0000_FF00, "frame events masked");
+  endtask
+
+  // a SAVE of lane 7 raises its SNAPSHOT event; a write of 1 to that bit is swept across the event
+  task automatic sweep_set_and_clear();
+    int event_delay;
+    int clear_delay;
+    int start;
+    int hits;
+    logic [31:0] status;
+    logic [1:0] response;
+    hits = 0;
+    write_ok(IRQ_ENABLE, 32'h0080_0000);
+    write_ok(IRQ_STATUS, 32'hFFFF_FFFF);
+
+    // event latency from the command, and the latency of a clear seen on irq
+    start = axi_edge;
+    irq_rise_edge = -1;
+    lane_command(7, CMD_SAVE);
+    while (irq_rise_edge < 0 && axi_edge - start < 2000) begin
+      axi_drive_point();
+    end
+    if (irq_rise_edge < 0) begin
+      fail("SNAPSHOT event did not raise irq");
+      return;
+    end
+    event_delay = irq_rise_edge - start;
+    write_ok(IRQ_STATUS, 32'h0080_0000);
+    repeat (4) axi_drive_point();
+    clear_delay = irq_fall_edge - write_data_edge;
+    if (irq !== 1'b0 || clear_delay <= 0) begin
+      fail("write of 1 did not clear the SNAPSHOT bit");
+      return;
+    end
+
+    for (int offset = -4; offset <= 4; offset++) begin
+      wait_not_busy(7, 2000);
+      irq_rise_edge = -1;
+      start = axi_edge;
+      lane_command(7, CMD_SAVE);
+      while (axi_edge - start < event_delay - clear_delay + offset - 2) begin
+        axi_drive_point();
+      end
+      axi_write(IRQ_STATUS, 32'h0080_0000, 4'hF, response);
+      repeat (6) axi_drive_point();
+      read_ok(IRQ_STATUS, status);
+      if (irq_rise_edge < 0) begin
+        fail("SNAPSHOT event lost in the sweep");
+      end else if (irq_rise_edge == write_data_edge + clear_delay) begin
+        hits++;
+        if (!status[23]) begin
+          fail("set and clear in one cycle: the clear won");
+        end
+      end else if (irq_rise_edge > write_data_edge + clear_delay && !status[23]) begin
+        fail("event after the clear was lost");
+      end else if (irq_rise_edge < write_data_edge + clear_delay && status[23]) begin
+        fail("clear after the event had no effect");
+      end
+      write_ok(IRQ_STATUS, 32'h0080_0000);
+    end
+    if (hits == 0) begin
+      fail("sweep never placed the clear in the cycle of the event");
+    end
+    write_ok(IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [15:0] unmapped [8] = '{16'h0028, 16'h00FC, 16'h011C, 16'h01FC, 16'h0200, 16'h1000, 16'h4104, 16'hFFFC};
+
+    // reset values
+    expect_read(INIT, 32'h0001_0000, "INIT reset");
+    expect_read(RESTART, 32'h0, "RESTART reads 0");
+    expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
+    expect_read(IRQ_ENABLE, 32'h0, "IRQ_ENABLE reset");
+    expect_read(WIN_ADDR, 32'h0, "WIN_ADDR reset");
+    expect_read(WIN_WDATA_LO, 32'h0, "WIN_WDATA_LO reset");
+    expect_read(WIN_WDATA_HI, 32'h0, "WIN_WDATA_HI reset");
+    expect_read(WIN_CMD, 32'h0, "WIN_CMD reads 0");
+    expect_read(WIN_RDATA_LO, 32'h0, "WIN_RDATA_LO reset");
+    expect_read(WIN_RDATA_HI, 32'h0, "WIN_RDATA_HI reset");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(lane_register(lane, LANE_CTRL), 32'h0, "LANE_CTRL reset");
+      expect_read(lane_register(lane, LANE_BETA), 32'h0008_0000, "LANE_BETA reset");
+      expect_read(lane_register(lane, LANE_CMD), 32'h0, "LANE_CMD reads 0");
+      expect_status(lane, 8'hFF, 8'h04, "reset");
+      check_counters(lane, 0, 0, 0);
+    end
+
+    // unmapped addresses
+    foreach (unmapped[k]) begin
+      axi_read(unmapped[k], data, response);
+      if (response !== SLVERR || data !== '0) begin
+        fail($sformatf("read of unmapped 0x%04h: response %0d data 0x%08h", unmapped[k], response, data));
+      end
+      axi_write(unmapped[k], 32'hFFFF_FFFF, 4'hF, response);
+      if (response !== SLVERR) begin
+        fail($sformatf("write of unmapped 0x%04h: response %0d", unmapped[k], response));
+      end
+    end
+    expect_read(INIT, 32'h0001_0000, "INIT after unmapped writes");
+    expect_read(lane_register(0, LANE_BETA), 32'h0008_0000, "lane 0 beta after unmapped writes");
+    expect_read(lane_register(0, LANE_CTRL), 32'h0, "lane 0 control after unmapped writes");
+
+    // read and write fields, with the address's low bits ignored
+    write_ok(INIT, 32'hFFFF_FFFF);
+    expect_read(INIT, 32'h000F_FFFF, "INIT field");
+    write_ok(IRQ_ENABLE + 16'h3, 32'hA5A5_5A5A);
+    expect_read(IRQ_ENABLE, 32'hA5A5_5A5A, "IRQ_ENABLE field");
+    expect_read(IRQ_ENABLE + 16'h2, 32'hA5A5_5A5A, "IRQ_ENABLE at an unaligned address");
+    write_ok(WIN_ADDR, 32'hFFFF_FFFF);
+    expect_read(WIN_ADDR, 32'h0000_0FFF, "WIN_ADDR fields");
+    write_ok(WIN_WDATA_LO, 32'h1234_5678);
+    expect_read(WIN_WDATA_LO, 32'h1234_5678, "WIN_WDATA_LO");
+    write_ok(WIN_WDATA_HI, 32'h9ABC_DEF0);
+    expect_read(WIN_WDATA_HI, 32'h9ABC_DEF0, "WIN_WDATA_HI");
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_ok(lane_register(lane, LANE_BETA), 32'hFFFF_FFFF);
+      expect_read(lane_register(lane, LANE_BETA), 32'h000F_FFFF, "LANE_BETA field");
+      write_ok(lane_register(lane, LANE_BETA), 32'h0008_0000 + lane);
+      write_ok(lane_register(lane, LANE_CTRL), 32'hFFFF_FFFC);
+      expect_read(lane_register(lane, LANE_CTRL), 32'h0, "LANE_CTRL unused bits");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_read(lane_register(lane, LANE_BETA), 32'h0008_0000 + lane, "LANE_BETA per lane");
+    end
+
+    // byte strobes
+    write_ok(INIT, 32'h0000_8000);
+    axi_write(INIT, 32'hFFFF_FFFF, 4'b0001, response);
+    expect_read(INIT, 32'h0000_80FF, "INIT byte 0 strobe");
+    axi_write(INIT, 32'h0003_0000, 4'b0100, response);
+    expect_read(INIT, 32'h0003_80FF, "INIT byte 2 strobe");
+    axi_write(IRQ_ENABLE, 32'h0000_0000, 4'b1010, response);
+    expect_read(IRQ_ENABLE, 32'h00A5_005A, "IRQ_ENABLE strobes");
+    write_ok(IRQ_ENABLE, 32'h0);
+
+    // read-only and write-only registers
+    write_ok(WIN_RDATA_LO, 32'hFFFF_FFFF);
+    expect_read(WIN_RDATA_LO, 32'h0, "WIN_RDATA_LO is read-only");
+    write_ok(lane_register(3, LANE_STATUS), 32'hFFFF_FFFF);
+    expect_status(3, 8'hFF, 8'h04, "LANE_STATUS is read-only");
+    write_ok(lane_register(3, LANE_UPDATES), 32'hFFFF_FFFF);
+    check_counters(3, 0, 0, 0);
+
+    // a command bit in an unstrobed byte does nothing; an arm of an enabled idle lane starts a capture
+    write_ok(lane_register(2, LANE_CTRL), 32'h1);
+    repeat (4) axi_drive_point();
+    axi_write(lane_register(2, LANE_CMD), CMD_ARM, 4'b1110, response);
+    repeat (4) axi_drive_point();
+    expect_status(2, 8'hCB, 8'h40, "arm without its byte strobe");
+    lane_command(2, CMD_ARM);
+    expect_status(2, 8'hCB, 8'h41, "arm of an idle enabled lane");
+    lane_command(2, CMD_ABORT);
+    expect_status(2, 8'hCB, 8'h40, "abort in capture");
+    lane_command(5, CMD_ARM);
+    expect_status(5, 8'hCB, 8'h00, "arm of a disabled lane is dropped");
+
+    // a write and a read of one address together
+    write_read_together(WIN_WDATA_LO, 32'hC0FF_EE00, data);
+    if (data !== 32'hC0FF_EE00) begin
+      fail($sformatf("read presented with a write returned 0x%08h", data));
+    end
+    write_read_together(lane_register(6, LANE_BETA), 32'h0008_1234, data);
+    if (data !== 32'h0008_1234) begin
+      fail($sformatf("read presented with a write returned 0x%08h", data));
+    end
+
+    // window fields and an SRAM index above 9
+    write_ok(WIN_ADDR, 32'h0000_0A00);
+    axi_write(WIN_CMD, 32'h0, 4'hF, response);
+    if (response !== SLVERR) begin
+      fail("WIN_CMD on SRAM 10 not SLVERR");
+    end
+    write_ok(WIN_ADDR, 32'h0000_0F05);
+    axi_write(WIN_CMD, 32'h1, 4'hF, response);
+    if (response !== SLVERR) begin
+      fail("WIN_CMD on SRAM 15 not SLVERR");
+    end
+    for (int ram = 0; ram < 10; ram++) begin
+      window_write(ram, 17 * ram + 3, {32'hDEAD_0000 + ram, 32'h0000_BEEF + ram});
+    end
+    for (int ram = 0; ram < 10; ram++) begin
+      logic [63:0] word;
+      window_read(ram, 17 * ram + 3, word);
+      if (word !== {32'hDEAD_0000 + ram, 32'h0000_BEEF + ram}) begin
+        fail($sformatf("SRAM %0d word %0d reads 0x%016h", ram, 17 * ram + 3, word));
+      end
+    end
+
+    // interrupt: enable, mask, and set against clear in one cycle
+    check_irq(32'h0, "nothing enabled");
+    sweep_set_and_clear();
+    check_irq(32'h0, "after the sweep");
+  endtask
+
+  // review case: the core must not repeat an old command after a reset of one domain
+  task automatic prepare_saved_lanes(logic [31:0] init);
+    write_ok(INIT, init);
+    repeat (8) axi_drive_point();
+    write_ok(RESTART, 32'h0000_000C);
+    wait_not_busy(2, 3000);
+    wait_not_busy(3, 3000);
+    lane_command(2, CMD_SAVE);
+    wait_not_busy(2, 3000);
+    lane_command(3, CMD_SAVE);
+    wait_not_busy(3, 3000);
+    lane_command(3, CMD_SAVE);
+    wait_not_busy(3, 3000);
+    write_ok(INIT, 32'h0001_0000);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [63:0] word;
+    int slverr_count;
+    prepare_saved_lanes(32'h0000_C000);
+
+    // traffic: lane 0 and 4 stream, lane 1 captures, lane 5 streams later
+    setup_lane(0, case_setup[1], 32'h1);
+    setup_lane(1, case_setup[1], 32'h1);
+    setup_lane(4, case_setup[1], 32'h1);
+    setup_lane(5, case_setup[1], 32'h1);
+    setup_lane(6, case_setup[1], 32'h1);
+    lane_command(0, CMD_ARM);
+    lane_command(4, CMD_ARM);
+    frames_open[0]++;
+    frames_open[4]++;
+    fork
+      feed_lane(0, 0, FRAME_WORDS, 0);
+      feed_lane(4, 0, FRAME_WORDS, 0);
+    join
+    repeat (5000) @(negedge clk);
+    capture_frame(5, 0, 0, 0);
+    lane_command(1, CMD_ARM);
+    feed_lane(1, 0, 100, 0);
+
+    // rst_n alone in the tap return of lanes 0 and 4; lane 6 sees words with no arm from the reset on
+    do begin
+      @(posedge clk);
+    end while (tap_valid[0] !== 1'b1);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      expect_read(INIT, 32'h0001_0000, "AXI register during rst_n");
+      feed_lane(6, 1, 64, 0);
+    join
+    forget_frames();
+
+    // access in the first cycle after rst_n ends
+    expect_status(0, 8'h3B, 8'h00, "first access after rst_n");
+    settle_after_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, 0, 0, 0);
+      expect_status(lane, 8'hFB, (lane inside {0, 1, 4, 5, 6}) ? 8'h44 : 8'h04, "after rst_n");
+    end
+    check_snapshot(2, 0, "lane 2 after rst_n, one save before");
+    check_snapshot(3, 0, "lane 3 after rst_n, two saves before");
+
+    // rst_n alone in every cycle of a core-backed read, write and window access
+    slverr_count = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      window_read(8, 128, word);
+      fork
+        begin
+          case (offset % 3)
+            0: axi_read(WIN_RDATA_LO, data, response);
+            1: axi_write(lane_register(7, LANE_CMD), CMD_ABORT, 4'hF, response);
+            default: axi_write(WIN_CMD, 32'h0, 4'hF, response);
+          endcase
+        end
+        begin
+          repeat (offset) @(negedge clk);
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      if (response === SLVERR) begin
+        slverr_count++;
+      end else if (response !== OKAY) begin
+        fail($sformatf("core-backed access at reset offset %0d: response %0d", offset, response));
+      end
+      if (offset % 3 == 0 && response === OKAY && data !== word[31:0] && data !== 32'h0) begin
+        fail($sformatf("WIN_RDATA_LO read 0x%08h during rst_n", data));
+      end
+      expect_read(lane_register(7, LANE_FRAMES), 32'h0, "first access after rst_n");
+    end
+    if (slverr_count == 0) begin
+      fail("no core-backed access ended with SLVERR");
+    end
+    forget_frames();
+    settle_after_reset();
+
+    // lane 0 and 6 from their regularized start
+    lane_command(0, CMD_ARM);
+    lane_command(6, CMD_ARM);
+    frames_open[0]++;
+    frames_open[6]++;
+    fork
+      feed_lane(0, 1, FRAME_WORDS, 10);
+      feed_lane(6, 0, FRAME_WORDS, 0);
+    join
+    wait_results(0, 2, 20000);
+    wait_results(6, 1, 20000);
+    check_counters(0, UPDATES, 1, 0);
+  endtask
+
+  task automatic run_axi_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [63:0] word;
+
+    // lane 2 saved once at one start value, then restarted at another; lane 3 restarted once
+    write_ok(INIT, 32'h0000_C000);
+    repeat (8) axi_drive_point();
+    write_ok(RESTART, 32'h0000_000C);
+    wait_not_busy(2, 3000);
+    wait_not_busy(3, 3000);
+    lane_command(2, CMD_SAVE);
+    wait_not_busy(2, 3000);
+    write_ok(INIT, 32'h0000_4000);
+    repeat (8) axi_drive_point();
+    write_ok(RESTART, 32'h0000_0004);
+    wait_not_busy(2, 3000);
+
+    // lane 0 streams with a forgetting factor other than the reset value, lane 1 captures
+    write_ok(IRQ_ENABLE, 32'hFFFF_FFFF);
+    write_ok(IRQ_STATUS, 32'hFFFF_FFFF);
+    setup_lane(0, case_setup[1], 32'h1);
+    setup_lane(1, case_setup[1], 32'h1);
+    capture_frame(0, 0, 0, 0);
+    lane_command(1, CMD_ARM);
+    feed_lane(1, 0, 100, 0);
+    repeat (4000) @(negedge clk);
+
+    // a short axi_rst_n in mid-frame, during a read
+    fork
+      axi_read(INIT, data, response);
+      begin
+        repeat (3) @(negedge clk);
+        axi_reset_pulse(AXI_RESET_MIN);
+      end
+    join
+    if (!axi_aborted) begin
+      fail("read across axi_rst_n was not abandoned");
+    end
+
+    // access in the first cycle after axi_rst_n ends
+    write_ok(lane_register(5, LANE_BETA), 32'h0008_0200);
+    expect_read(lane_register(5, LANE_BETA), 32'h0008_0200, "write in the first cycle after axi_rst_n");
+    expect_read(INIT, 32'h0001_0000, "INIT after axi_rst_n");
+    expect_read(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after axi_rst_n");
+    expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after axi_rst_n");
+    expect_read(lane_register(0, LANE_CTRL), 32'h0, "LANE_CTRL after axi_rst_n");
+    expect_read(lane_register(0, LANE_BETA), 32'h0008_0000, "LANE_BETA after axi_rst_n");
+    expect_status(0, 8'hFB, 8'h63, "lane 0 streams on with its controls held");
+    expect_status(1, 8'hFB, 8'h04, "lane 1 capture discarded after the hold");
+    if (irq !== 1'b0) begin
+      fail("irq high after axi_rst_n");
+    end
+
+    // the frame finishes with the forgetting factor it held
+    wait_results(0, 1, 20000);
+    repeat (200) @(negedge clk);
+    expect_status(0, 8'hFB, 8'h04, "lane 0 idle and disabled after its frame");
+    check_counters(0, UPDATES, 1, 0);
+    check_counters(1, 0, 0, 0);
+    expect_irq_status(32'h0000_0001, "frame event after axi_rst_n");
+
+    // no old command repeated: lane 2 keeps its saved snapshot, lane 3 its start value
+    check_snapshot(2, 0, "lane 2 after axi_rst_n");
+    lane_command(3, CMD_SAVE);
+    wait_not_busy(3, 3000);
+    check_snapshot(3, 0, "lane 3 after axi_rst_n");
+    expect_irq_status(32'h0008_0001, "snapshot event of lane 3");
+
+    // axi_rst_n alone in every cycle of a command that crosses to the core
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        axi_write(lane_register(4, LANE_CMD), CMD_SAVE, 4'hF, response);
+        begin
+          repeat (offset) @(negedge clk);
+          axi_reset_pulse(AXI_RESET_MIN);
+        end
+      join
+      expect_read(lane_register(4, LANE_CTRL), 32'h0, "first access after axi_rst_n");
+      wait_not_busy(4, 3000);
+      expect_status(4, 8'hFF, 8'h04, "lane 4 after a command cut by axi_rst_n");
+    end
+    check_irq(32'h0, "after the axi_rst_n sweep");
+  endtask
+
+  task automatic run_both_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    int event_delay;
+    int start;
+
+    // traffic cut by both resets at their minimum length
+    write_ok(IRQ_ENABLE, 32'hFFFF_FFFF);
+    setup_lane(0, case_setup[1], 32'h1);
+    setup_lane(1, case_setup[1], 32'h3);
+    capture_frame(0, 0, 0, 0);
+    feed_lane(1, 0, 40, 0);
+    repeat (3000) @(negedge clk);
+    fork
+      window_read(0, 5, data);
+      begin
+        repeat ($urandom % 8) @(negedge clk);
+        both_reset_pulse();
+      end
+    join
+    forget_frames();
+    expect_read(INIT, 32'h0001_0000, "first access after both resets");
+    settle_after_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, 0, 0, 0);
+      expect_status(lane, 8'hFF, 8'h04, "after both resets");
+      expect_read(lane_register(lane, LANE_CTRL), 32'h0, "LANE_CTRL after both resets");
+    end
+    expect_read(IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
+    if (irq !== 1'b0) begin
+      fail("irq high after both resets");
+    end
+
+    // both resets in every cycle of an arm crossing to the core
+    for (int offset = 0; offset < 10; offset++) begin
+      setup_lane(5, case_setup[1], 32'h1);
+      fork
+        axi_write(lane_register(5, LANE_CMD), CMD_ARM, 4'hF, response);
+        begin
+          repeat (offset) @(negedge clk);
+          both_reset_pulse();
+        end
+      join
+      expect_read(lane_register(5, LANE_CTRL), 32'h0, "first access after both resets");
+      repeat (20) axi_drive_point();
+      expect_status(5, 8'hFB, 8'h00, "lane 5 after an arm cut by both resets");
+    end
+    settle_after_reset();
+
+    // rst_n alone in every cycle of an event crossing to the AXI side
+    write_ok(IRQ_ENABLE, 32'h0040_0000);
+    start = axi_edge;
+    irq_rise_edge = -1;
+    lane_command(6, CMD_SAVE);
+    while (irq_rise_edge < 0 && axi_edge - start < 2000) begin
+      axi_drive_point();
+    end
+    event_delay = irq_rise_edge - start;
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [31:0] status;
+      write_ok(IRQ_STATUS, 32'hFFFF_FFFF);
+      start = axi_edge;
+      lane_command(6, CMD_SAVE);
+      while (axi_edge - start < event_delay - 5) begin
+        axi_drive_point();
+      end
+      repeat (offset) @(negedge clk);
+      core_reset_pulse(CORE_RESET_MIN);
+      settle_after_reset();
+      read_ok(IRQ_STATUS, status);
+      if (status & ~32'h0040_0000) begin
+        fail($sformatf("flags 0x%08h after rst_n in an event crossing", status));
+      end
+      expect_status(6, 8'hFF, 8'h04, "lane 6 after rst_n in its save");
+      check_irq(32'h0040_0000, "after rst_n in an event crossing");
+    end
+
+    // a whole frame after all of it
+    write_ok(IRQ_ENABLE, 32'h0);
+    setup_lane(0, case_setup[1], 32'h1);
+    capture_frame(0, 1, 0, 1);
+    wait_results(0, 1, 20000);
+    check_counters(0, UPDATES, 1, 0);
+  endtask
+
+  task automatic run_snapshot();
+    logic [31:0] status;
+
+    // snapshot areas written over the window: lane 2 with a state to be overwritten, lane 4 with rounding taps
+    write_snapshot(2, 2);
+    check_snapshot(2, 2, "lane 2 written over the window");
+    write_snapshot(4, 4);
+    write_ok(IRQ_ENABLE, 32'h00FF_0000);
+
+    // first frames of lanes 0, 1 and 2, and lane 4's reload
+    setup_lane(0, case_setup[1], 32'h1);
+    setup_lane(1, case_setup[1], 32'h1);
+    setup_lane(2, case_setup[1], 32'h1);
+    setup_lane(4, case_setup[2], 32'h1);
+    lane_command(4, CMD_RELOAD);
+    wait_not_busy(4, 3000);
+    lane_command(0, CMD_ARM);
+    lane_command(1, CMD_ARM);
+    lane_command(2, CMD_ARM);
+    lane_command(4, CMD_ARM);
+    for (int lane = 0; lane < 5; lane++) begin
+      frames_open[lane]++;
+    end
+    frames_open[3]--;
+    fork
+      feed_lane(0, 0, FRAME_WORDS, 0);
+      feed_lane(1, 0, FRAME_WORDS, 0);
+      feed_lane(2, 0, FRAME_WORDS, 0);
+      feed_lane(4, 0, FRAME_WORDS, 0);
+    join
+    repeat (1000) @(negedge clk);
+
+    // commands while streaming wait for the frame; a save runs before a reload and a restart
+    lane_command(1, CMD_SAVE);
+    write_ok(RESTART, 32'h0000_0002);
+    lane_command(2, CMD_RELOAD);
+    lane_command(2, CMD_SAVE);
+    expect_status(1, 8'h13, 8'h13, "lane 1 busy while streaming");
+    expect_status(2, 8'h13, 8'h13, "lane 2 busy while streaming");
+
+    // lane 0: save, restart, reload, then a warm frame from the saved state
+    wait_results(0, 1, 20000);
+    lane_command(0, CMD_SAVE);
+    wait_not_busy(0, 3000);
+    check_snapshot(0, 0, "lane 0 saved after its frame");
+    write_ok(RESTART, 32'h0000_0001);
+    wait_not_busy(0, 3000);
+    lane_command(0, CMD_RELOAD);
+    wait_not_busy(0, 3000);
+
+    wait_results(1, 1, 20000);
+    wait_results(2, 1, 20000);
+    wait_results(4, 1, 20000);
+    wait_not_busy(1, 3000);
+    wait_not_busy(2, 3000);
+    check_snapshot(1, 1, "lane 1 saved before its restart");
+    check_snapshot(2, 3, "lane 2 saved before its reload");
+    expect_irq_status(32'h0007_0000, "snapshot events");
+    check_irq(32'h00FF_0000, "snapshot events");
+
+    // second frames
+    lane_command(0, CMD_ARM);
+    lane_command(1, CMD_ARM);
+    lane_command(2, CMD_ARM);
+    for (int lane = 0; lane < 3; lane++) begin
+      frames_open[lane]++;
+    end
+    fork
+      feed_lane(0, 1, FRAME_WORDS, 0);
+      feed_lane(1, 1, FRAME_WORDS, 0);
+      feed_lane(2, 1, FRAME_WORDS, 0);
+    join
+    wait_results(0, 2, 20000);
+    wait_results(1, 2, 20000);
+    wait_results(2, 2, 20000);
+    check_counters(0, 2 * UPDATES, 2, 0);
+  endtask
+
+  task automatic run_saturation();
+    write_ok(IRQ_ENABLE, 32'hFF00_0000);
+    setup_lane(3, case_setup[1], 32'h1);
+    setup_lane(5, case_setup[2], 32'h1);
+    setup_lane(6, case_setup[2], 32'h1);
+    lane_command(3, CMD_ARM);
+    lane_command(5, CMD_ARM);
+    lane_command(6, CMD_ARM);
+    frames_open[3]++;
+    frames_open[5]++;
+    frames_open[6]++;
+    fork
+      feed_lane(3, 0, FRAME_WORDS, 0);
+      feed_lane(5, 0, FRAME_WORDS, 0);
+      begin
+        @(negedge clk);
+        feed_lane(6, 0, FRAME_WORDS, 0);
+      end
+    join
+    repeat (2000) @(negedge clk);
+    if (irq !== 1'b1) begin
+      fail("no saturation interrupt from the muted lane");
+    end
+    wait_results(3, 1, 20000);
+    wait_results(5, 1, 20000);
+    wait_results(6, 1, 20000);
+    check_counters(3, UPDATES, 1, case_setup[3]);
+    check_counters(5, UPDATES, 1, case_setup[4]);
+    check_counters(6, UPDATES, 1, case_setup[5]);
+    expect_irq_status(32'h0800_0000, "saturation event of lane 3 only");
+    write_ok(IRQ_STATUS, 32'h0800_0000);
+    check_irq(32'hFF00_0000, "saturation flag cleared");
+  endtask
+
+  task automatic run_frames();
+    // lane 0 in continuous capture with a level step between its frames, lane 7 armed with gaps in valid
+    setup_lane(0, case_setup[1], 32'h3);
+    setup_lane(7, case_setup[1], 32'h1);
+    wait_state(0, STATE_CAPTURE, 2000);
+    lane_command(7, CMD_ARM);
+    frames_open[0]++;
+    frames_open[7]++;
+    fork
+      feed_lane(0, 0, FRAME_WORDS, 0);
+      feed_lane(7, 0, FRAME_WORDS, 30);
+    join
+    wait_state(0, STATE_CAPTURE, 20000);
+    write_ok(lane_register(0, LANE_CTRL), 32'h1);
+    lane_command(7, CMD_ARM);
+    frames_open[0]++;
+    fork
+      feed_lane(0, 1, FRAME_WORDS, 0);
+      begin
+        wait_state(7, STATE_CAPTURE, 20000);
+        frames_open[7]++;
+        feed_lane(7, 1, FRAME_WORDS, 30);
+      end
+    join
+    wait_results(0, 2, 20000);
+    wait_results(7, 2, 20000);
+    repeat (100) @(negedge clk);
+    check_counters(0, 2 * UPDATES, 2, 0);
+    check_counters(7, 2 * UPDATES, 2, 0);
+    expect_status(0, 8'hFF, 8'h44, "continuous capture stopped");
+  endtask
+
+  task automatic run_conflicts();
+    logic [63:0] word;
+    logic [63:0] pattern;
+    logic [1:0] response;
+
+    // review case: abort in mid-capture, then the next arm captures from word 0
+    setup_lane(0, case_setup[1], 32'h1);
+    setup_lane(1, case_setup[1], 32'h1);
+    setup_lane(2, case_setup[1], 32'h1);
+    lane_command(0, CMD_ARM);
+    lane_command(1, CMD_ARM);
+    fork
+      feed_lane(0, 0, 100, 0);
+      feed_lane(1, 0, 50, 0);
+    join
+    lane_command(0, CMD_ABORT);
+    expect_status(0, 8'hCB, 8'h40, "abort in capture");
+    feed_lane(0, 0, 20, 0);
+    expect_status(0, 8'hCB, 8'h40, "words after the abort ignored");
+
+    // arm and abort in one write: the abort acts first
+    lane_command(1, CMD_ARM | CMD_ABORT);
+    expect_status(1, 8'hCB, 8'h41, "arm and abort together");
+
+    // lane 2's capture SRAM through the window while idle, then during its capture
+    pattern = 64'h0123_4567_89AB_CDEF;
+    for (int k = 0; k < 4; k++) begin
+      window_write(2, k, pattern + k);
+    end
+    for (int k = 0; k < 4; k++) begin
+      window_read(2, k, word);
+      if (word !== pattern + k) begin
+        fail($sformatf("capture SRAM 2 word %0d reads 0x%016h", k, word));
+      end
+    end
+    lane_command(0, CMD_ARM);
+    lane_command(2, CMD_ARM);
+    frames_open[0]++;
+    frames_open[1]++;
+    frames_open[2]++;
+    fork
+      feed_lane(0, 1, FRAME_WORDS, 0);
+      feed_lane(1, 1, FRAME_WORDS, 0);
+      feed_lane(2, 0, FRAME_WORDS, 50);
+      for (int k = 0; k < 4; k++) begin
+        window_read(2, k, word);
+        if (word !== pattern + k && word !== lane_word(2, 0, k)) begin
+          fail($sformatf("capture SRAM 2 word %0d reads 0x%016h during capture", k, word));
+        end
+      end
+    join
+
+    // the snapshot engine and the window on one SRAM, different words
+    window_write(snap_ram(5), snap_base(5) + 50, pattern);
+    lane_command(4, CMD_SAVE);
+    window_read(snap_ram(5), snap_base(5) + 50, word);
+    if (word !== pattern) begin
+      fail($sformatf("window read beside a save returned 0x%016h", word));
+    end
+    axi_write(WIN_CMD, 32'h1, 4'b1110, response);
+    wait_not_busy(4, 3000);
+
+    wait_results(0, 1, 20000);
+    wait_results(1, 1, 20000);
+    wait_results(2, 1, 20000);
+    for (int k = 0; k < FRAME_WORDS; k += 85) begin
+      window_read(2, k, word);
+      if (word !== lane_word(2, 0, k)) begin
+        fail($sformatf("capture SRAM 2 word %0d after the frame: 0x%016h", k, word));
+      end
+    end
+    check_counters(0, UPDATES, 1, 0);
+    check_counters(1, UPDATES, 1, 0);
+  endtask
+
+  initial begin
+    #0;
+    load_case();
+    cycle_limit = case_setup[0];
+    repeat (3) @(negedge clk);
+    checking = 1'b1;
+    both_reset_pulse();
+    settle_after_reset();
+
+    case (test_name)
+      "workload": run_workload();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "both_resets": run_both_resets();
+      "snapshot": run_snapshot();
+      "saturation": run_saturation();
+      "frames": run_frames();
+      "conflicts": run_conflicts();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(negedge clk);
+    finish_run();
+  end
+
+endmodule
