@@ -479,3 +479,33 @@ After each frame the 20 taps are rounded from 20 to 18 bits and then saturated: 
    * - 0x80001
      - -131072
      - 0x20000
+
+Port behaviour
+--------------
+
+Every input of the tile, ``rst_n`` included, is registered once at the tile's edge, and every output leaves a flop. The figures below count cycles of ``clk`` at the tile's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - port group
+     - behaviour
+   * - ``rst_n``
+     - Synchronous, active low. While it is low the tile's status outputs are low and no tap is returned. After it rises the tile runs a regularized start from ``ctl_init``, and ``st_idle`` rises when that has finished (about 100 cycles).
+   * - ``smp_valid``, ``smp_first``, ``smp_data``, ``smp_ready``
+     - A word moves on a rising edge at which ``smp_valid`` and ``smp_ready`` are both high. ``smp_first`` marks word 0 of a frame, and words offered before a first word are dropped. ``smp_ready`` is high for at most one cycle in three, and the tile asks for the next word well ahead of the update that uses it, so a word offered at every ready keeps one update every 59 cycles.
+   * - ``ctl_lambda``, ``ctl_init``
+     - ``ctl_lambda`` is copied while the sequencer is idle, so beta is constant over a frame. ``ctl_init`` is read by the regularized start.
+   * - ``cmd_restart``
+     - A one-cycle command, taken only while the tile is idle and ignored otherwise. ``st_idle`` falls two cycles later and rises again when the regularized start has finished (about 100 cycles).
+   * - ``snap_en``, ``snap_write``, ``snap_index``, ``snap_wdata``, ``snap_rdata``
+     - Served only while ``st_idle`` is high, one access a cycle. No frame or regularized start begins while ``snap_en`` is high. A write with ``snap_en`` high in cycle t stores ``snap_wdata`` in entry ``snap_index``. A read with ``snap_en`` high and ``snap_write`` low in cycle t gives the entry on ``snap_rdata`` in cycle t+2, and ``snap_rdata`` holds it until the next read.
+   * - ``tap_valid``, ``tap_value``, ``tap_index``
+     - After the last update of a frame the 20 taps are returned in 20 consecutive cycles, tap index 0 to 19 in order. ``tap_valid`` is low at every other time.
+   * - ``st_update``, ``st_saturated``
+     - One pulse of ``st_update`` for each update, and a pulse of ``st_saturated`` in the same cycle for an update in which a result saturated.
+   * - ``st_frame``
+     - One pulse in the cycle after the last ``tap_valid`` of a frame.
+   * - ``st_idle``
+     - High while no frame, regularized start or tap return runs and no word of a new frame has been taken.
