@@ -301,7 +301,7 @@ Tap update
      - 1, 1
      - pulse after the last tap write of an update, and whether a tap saturated in it
 
-In a regularized start the tap update writes zero to the 20 taps in cycles U to U+19 and pulses ``done`` in U+20.
+In a regularized start the tap update writes zero to the 20 taps in cycles U+1 to U+20 and pulses ``done`` in U+21. After an update it pulses ``done`` in U+76.
 
 Sequencer
 ~~~~~~~~~
