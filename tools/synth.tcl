@@ -28,8 +28,9 @@ read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# registers stay by name and polarity for the register check and equivalence
-set_design_rules -same_polarity
+# registers stay by name and polarity for the register check and equivalence, and a choice whose
+# arms agree becomes gates where that keeps x from power-up off the outputs in gate simulation
+set_design_rules -same_polarity -needed_arms
 set_register_policy keep
 set_keep_registers
 
@@ -37,6 +38,12 @@ set rtl_files {}
 foreach line [split [read [open $rtl_list]] "\n"] {
   if {[string trim $line] ne ""} {
     lappend rtl_files [string trim $line]
+  }
+}
+# hardened blocks below this level stay instances
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    read_rtl -blackbox $module
   }
 }
 read_rtl -top $top {*}$rtl_files

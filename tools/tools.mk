@@ -7,12 +7,12 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(
 
 # layout by the stock flow from a finished netlist:
 # $(call layout,config,work folder,design,netlist,constraints,target,variables)
-# The netlist and constraints are put in place by hand and named to make with -o, so
-# that the flow neither synthesizes again nor restarts from its first stage.
+# The netlist and constraints are put in place by hand and named to make with -o, so that the
+# flow does not synthesize again. Since -o also hides a new netlist, its database goes with it.
 layout_results = $(abspath $(2))/results/asap7/$(3)/base
 layout = mkdir -p $(layout_results) \
-  && { cmp -s $(4) $(layout_results)/1_2_yosys.v || cp $(4) $(layout_results)/1_2_yosys.v; } \
-  && { cmp -s $(5) $(layout_results)/1_2_yosys.sdc || cp $(5) $(layout_results)/1_2_yosys.sdc; } \
+  && { cmp -s $(4) $(layout_results)/1_2_yosys.v || { cp $(4) $(layout_results)/1_2_yosys.v; rm -f $(layout_results)/1_synth.odb; }; } \
+  && { cmp -s $(5) $(layout_results)/1_2_yosys.sdc || { cp $(5) $(layout_results)/1_2_yosys.sdc; rm -f $(layout_results)/1_synth.odb; }; } \
   && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(4)) $(7) \
