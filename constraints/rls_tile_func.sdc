@@ -17,8 +17,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port environment
-set tile_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $tile_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets
@@ -26,6 +25,7 @@ set_load 5 [all_outputs]
 # the period (571 ps) goes to the channel crossing at the top and 381 ps stays inside the tile
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set tile_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max 571 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 571 [all_outputs]

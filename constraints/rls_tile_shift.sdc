@@ -14,14 +14,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port environment
-set tile_inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $tile_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # port budgets
 # the same 60% share as at speed
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set tile_inputs [delete_from_list [all_inputs] [get_ports clk]]
 set_input_delay {*}$outside -max 6000 $tile_inputs
 set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 6000 [all_outputs]

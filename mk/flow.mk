@@ -15,13 +15,15 @@ $(TILE_BUILD)/synth/rls_tile.v: $(TILE_RTL) constraints/rls_tile_func.sdc tools/
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TILE_RTL)) > $(@D)/files.f
 	$(call synthesize,rls_tile,$(@D)/files.f,constraints/rls_tile_func.sdc,$(@D))
-	tail -4 $(@D)/results.txt | head -3
+	grep -E '^(cells|registers|area|worst)' $(@D)/results.txt
+	for vt in L SL R; do echo "cells_$$vt $$(grep -c "_ASAP7_75t_$$vt " $@)"; done
 
 synth-top: $(TOP_BUILD)/synth/rls_solver.v
 $(TOP_BUILD)/synth/rls_solver.v: $(TOP_RTL) constraints/rls_solver_func.sdc tools/synth.tcl
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(@D)/files.f
-	$(call synthesize,rls_solver,$(@D)/files.f,constraints/rls_solver_func.sdc,$(@D),$(SRAM_LIB))
+	SYNTH_BLACKBOXES=rls_tile $(call synthesize,rls_solver,$(@D)/files.f,constraints/rls_solver_func.sdc,$(@D),$(SRAM_LIB))
+	grep -E '^(cells|registers|area|worst)' $(@D)/results.txt
 
 # tile layout, one database and DEF a stage
 TILE_LAYOUT := $(TILE_BUILD)/layout
