@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile synth-top check-floorplan check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile synth-top check-floorplan check-floorplan-tile
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -46,6 +46,12 @@ report-tile:
 	mkdir -p $(TILE_BUILD)/reports
 	$(foreach mode,func capture shift,$(call layout_report,$(TILE_LAYOUT),rls_tile,3_place,constraints/rls_tile_$(mode).sdc,$(TILE_BUILD)/reports/place_$(mode).txt) && ) true
 	grep -H . $(TILE_BUILD)/reports/place_*.txt
+
+# picture of the placed tile
+image-tile: $(TILE_BUILD)/place.def
+	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(TILE_BUILD)/place.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/save_image.tcl > $(TILE_BUILD)/image.log 2>&1
+	convert $(TILE_BUILD)/place.png -colors 8 PNG8:doc/images/rls_tile_placed.png
 
 # floorplan and scan targets of the placed layouts
 ASAP7_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
