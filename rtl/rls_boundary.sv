@@ -183,6 +183,15 @@ module rls_boundary
     product <= product_store[start_phase][start_column];
   end
 
+  // local copies of beta, which is constant over a frame, to keep its fan-out off the product paths
+  logic [ENTRY_BITS-1:0] beta_projection;
+  logic [ENTRY_BITS-1:0] beta_pair;
+
+  always_ff @(posedge clk) begin
+    beta_projection <= beta;
+    beta_pair <= beta;
+  end
+
   // projection a = beta * u
   logic signed [33:0] beta_low;
   logic signed [32:0] beta_high;
@@ -190,8 +199,8 @@ module rls_boundary
   logic signed [45:0] beta_sum;
 
   always_ff @(posedge clk) begin
-    beta_low <= $signed({1'b0, beta}) * $signed({1'b0, product[11:0]});
-    beta_high <= $signed({1'b0, beta}) * $signed(product[23:12]);
+    beta_low <= $signed({1'b0, beta_projection}) * $signed({1'b0, product[11:0]});
+    beta_high <= $signed({1'b0, beta_projection}) * $signed(product[23:12]);
   end
 
   assign beta_sum = 46'(beta_low) + (46'(beta_high) <<< 12) + 46'sd262144;
@@ -452,8 +461,10 @@ module rls_boundary
   end
 
   // pair scaled by beta, saturated
-  logic [39:0] cos_beta_product;
-  logic signed [40:0] sin_beta_product;
+  logic [30:0] cos_beta_low;
+  logic [29:0] cos_beta_high;
+  logic signed [31:0] sin_beta_low;
+  logic signed [30:0] sin_beta_high;
   logic [39:0] cos_beta_sum;
   logic signed [40:0] sin_beta_sum;
   logic [20:0] cos_beta_wide;
@@ -462,14 +473,16 @@ module rls_boundary
   logic [19:0] sine_held [26:27];
 
   always_ff @(posedge clk) begin
-    cos_beta_product <= cosine * beta;
-    sin_beta_product <= sine * $signed({1'b0, beta});
+    cos_beta_low <= cosine * beta_pair[10:0];
+    cos_beta_high <= cosine * beta_pair[19:11];
+    sin_beta_low <= sine * $signed({1'b0, beta_pair[10:0]});
+    sin_beta_high <= sine * $signed({1'b0, beta_pair[19:11]});
     cosine_held[26] <= cosine;
     sine_held[26] <= sine;
   end
 
-  assign cos_beta_sum = cos_beta_product + 40'd262144;
-  assign sin_beta_sum = sin_beta_product + 41'sd262144;
+  assign cos_beta_sum = 40'(cos_beta_low) + (40'(cos_beta_high) << 11) + 40'd262144;
+  assign sin_beta_sum = 41'(sin_beta_low) + (41'(sin_beta_high) <<< 11) + 41'sd262144;
 
   always_ff @(posedge clk) begin
     cos_beta_wide <= cos_beta_sum[39:19];

@@ -138,17 +138,24 @@ module rls_tap_update
   logic signed [36:0] partial_low;
   logic signed [35:0] partial_high;
   logic signed [47:0] result;
-  logic               scale_phase;
+  logic               use_step;
+  logic               use_scale;
   logic               step_phase;
+  logic               scale_phase;
 
-  assign scale_phase = error_count == 6'd44;
-  assign step_phase = step_count >= 7'd63;
+  // operand selects decoded a cycle ahead
+  always_ff @(posedge clk) begin
+    use_step <= step_count >= 7'd52 && step_count <= 7'd71;
+    step_phase <= step_count >= 7'd62;
+    use_scale <= error_count == 6'd42 || error_count == 6'd43;
+    scale_phase <= error_count == 6'd43;
+  end
 
   always_comb begin
-    if (step_count >= 7'd53 && step_count <= 7'd72) begin
+    if (use_step) begin
       factor_a = gain_operand;
       factor_b = scaled_error[step_phase];
-    end else if (error_count == 6'd43 || error_count == 6'd44) begin
+    end else if (use_scale) begin
       factor_a = error[scale_phase];
       factor_b = 24'({1'b0, root[scale_phase]});
     end else begin
