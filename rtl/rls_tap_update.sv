@@ -89,28 +89,12 @@ module rls_tap_update
     end
   end
 
-  // sample of the tap being read
-  logic signed [SAMPLE_BITS-1:0] sample;
-
-  always_ff @(posedge clk) begin
-    sample <= current_sample[tap_read_index*SAMPLE_BITS +: SAMPLE_BITS];
-  end
-
   // final gains, phase 1 held until phase 0 is done
   logic signed [23:0] held_gain [TAPS];
-  logic signed [23:0] gain_operand;
 
   always_ff @(posedge clk) begin
     if (gain_valid[1]) begin
       held_gain[gain_row[1]] <= gain_value[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (step_count <= 7'd61) begin
-      gain_operand <= gain_value[0];
-    end else begin
-      gain_operand <= held_gain[4'(step_count - 7'd62)];
     end
   end
 
@@ -119,54 +103,50 @@ module rls_tap_update
   assert property (@(posedge clk) disable iff (!rst_n)
     step_count >= 7'd53 && step_count <= 7'd62 |-> gain_valid[1] && gain_row[1] == 4'(step_count - 7'd53));
 
-  // root of column 0 and the errors
-  logic [20:0]        root [PHASES];
+  // root shifts of column 0 and the errors
   logic [3:0]         root_exponent [PHASES];
   logic signed [23:0] error [PHASES];
   logic signed [23:0] scaled_error [PHASES];
 
   always_ff @(posedge clk) begin
     if (root_valid) begin
-      root[root_phase] <= root_mantissa;
       root_exponent[root_phase] <= root_shift;
     end
   end
 
-  // one multiplier for w * x, e * y and g * q
+  // one multiplier for w * x, e * y and g * q, with operands loaded a cycle ahead
+  logic signed [23:0] operand_a;
+  logic signed [23:0] operand_b;
+  logic               use_read;
   logic signed [23:0] factor_a;
-  logic signed [23:0] factor_b;
   logic signed [36:0] partial_low;
   logic signed [35:0] partial_high;
   logic signed [47:0] result;
-  logic               use_step;
-  logic               use_scale;
-  logic               step_phase;
-  logic               scale_phase;
 
-  // operand selects decoded a cycle ahead
   always_ff @(posedge clk) begin
-    use_step <= step_count >= 7'd52 && step_count <= 7'd71;
-    step_phase <= step_count >= 7'd62;
-    use_scale <= error_count == 6'd42 || error_count == 6'd43;
-    scale_phase <= error_count == 6'd43;
+    use_read <= updating && error_count >= 6'd15 && error_count <= 6'd34;
   end
 
-  always_comb begin
-    if (use_step) begin
-      factor_a = gain_operand;
-      factor_b = scaled_error[step_phase];
-    end else if (use_scale) begin
-      factor_a = error[scale_phase];
-      factor_b = 24'({1'b0, root[scale_phase]});
+  always_ff @(posedge clk) begin
+    if (step_count >= 7'd52 && step_count <= 7'd61) begin
+      operand_a <= gain_value[0];
+      operand_b <= scaled_error[0];
+    end else if (step_count >= 7'd62 && step_count <= 7'd71) begin
+      operand_a <= held_gain[4'(step_count - 7'd62)];
+      operand_b <= scaled_error[1];
+    end else if (root_valid) begin
+      operand_a <= error[root_phase];
+      operand_b <= 24'({1'b0, root_mantissa});
     end else begin
-      factor_a = 24'($signed(tap_read_data));
-      factor_b = 24'(sample);
+      operand_b <= 24'($signed(current_sample[tap_read_index*SAMPLE_BITS +: SAMPLE_BITS]));
     end
   end
 
+  assign factor_a = use_read ? 24'($signed(tap_read_data)) : operand_a;
+
   always_ff @(posedge clk) begin
-    partial_low <= factor_a * $signed({1'b0, factor_b[11:0]});
-    partial_high <= factor_a * $signed(factor_b[23:12]);
+    partial_low <= factor_a * $signed({1'b0, operand_b[11:0]});
+    partial_high <= factor_a * $signed(operand_b[23:12]);
   end
 
   always_ff @(posedge clk) begin
