@@ -208,7 +208,7 @@ The slave has 32-bit data and a 16-bit byte address. Address bits 1:0 are ignore
 
 A write address and its data may arrive in either order or together. The slave accepts the write data only in the cycle of the write address handshake or later, so ``s_axi_wready`` stays low until the address has been accepted or is accepted with it. When a read and a write address are both valid and both can be accepted, the write goes first.
 
-Every ready is a registered output and is high for one cycle at a time, so an address handshake takes at least two ``axi_clk`` cycles from valid. The read data follows one cycle after the read address handshake, and the write response one cycle after the later of the two write handshakes. A write of ``WIN_CMD`` waits for its SRAM access before its response, as described under the SRAM window.
+Every ready is a registered output and is high for one cycle at a time. A ready rises at the ``axi_clk`` edge after the one at which the slave first sees the valid, so an address handshake takes at least two cycles from valid. ``s_axi_rvalid`` rises at the ``axi_clk`` edge after the edge of the read address handshake, so a bench sampling at each edge sees it high at the second edge. ``s_axi_bvalid`` likewise rises at the edge after the later of the two write handshakes. A write of ``WIN_CMD`` is the exception: its response waits for the SRAM access, as described under the SRAM window.
 
 .. list-table::
    :header-rows: 1
