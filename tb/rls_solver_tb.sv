@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module rls_solver_tb;
   import rls_pkg::*;
 
@@ -37,6 +39,10 @@ module rls_solver_tb;
   localparam int STATE_CAPTURE = 1;
   localparam int STATE_STREAM = 3;
   localparam int CORE_RESET_MIN = 8;
+
+  // a response is first sampled valid on the second axi_clk edge after the handshake: the slave
+  // registers it on the first edge after the handshake edge
+  localparam int RESPONSE_EDGES = 2;
   localparam int AXI_RESET_MIN = 4;
 
   // run control
@@ -171,6 +177,8 @@ module rls_solver_tb;
     end
   end
 
+  int axi_edge = 0;
+
   // reset state as the ports see it
   int core_reset_cycles = 0;
   int axi_reset_cycles = 0;
@@ -201,6 +209,8 @@ module rls_solver_tb;
   bit read_outstanding = 1'b0;
   bit response_due = 1'b0;
   bit read_due = 1'b0;
+  int read_accept_edge = 0;
+  int write_accept_edge = 0;
   bit window_command = 1'b0;
   bit last_awready = 1'b0;
   bit last_wready = 1'b0;
@@ -267,11 +277,17 @@ module rls_solver_tb;
       if (rvalid && !read_outstanding) begin
         fail("rvalid without an accepted read");
       end
-      if (response_due && !bvalid) begin
-        fail("write response not one cycle after the write handshakes");
+      if (response_due && axi_edge == write_accept_edge + RESPONSE_EDGES && !bvalid) begin
+        fail("write response late");
       end
-      if (read_due && !rvalid) begin
-        fail("read data not one cycle after the read address handshake");
+      if (read_due && axi_edge == read_accept_edge + RESPONSE_EDGES && !rvalid) begin
+        fail("read data late");
+      end
+      if (rvalid && !last_rvalid && read_outstanding && axi_edge < read_accept_edge + RESPONSE_EDGES) begin
+        fail("read data early");
+      end
+      if (bvalid && !last_bvalid && write_outstanding && axi_edge < write_accept_edge + RESPONSE_EDGES) begin
+        fail("write response early");
       end
       if (bvalid && !(bresp inside {OKAY, SLVERR})) begin
         fail($sformatf("bresp %0d", bresp));
@@ -294,8 +310,12 @@ module rls_solver_tb;
         fail("write accepted while another transaction is open");
       end
 
-      response_due = 1'b0;
-      read_due = 1'b0;
+      if (axi_edge >= write_accept_edge + RESPONSE_EDGES) begin
+        response_due = 1'b0;
+      end
+      if (axi_edge >= read_accept_edge + RESPONSE_EDGES) begin
+        read_due = 1'b0;
+      end
       if (awvalid && awready) begin
         write_address_accepted = 1'b1;
         write_outstanding = 1'b1;
@@ -305,6 +325,7 @@ module rls_solver_tb;
         write_data_accepted = 1'b1;
       end
       if (write_address_accepted && write_data_accepted && (awvalid && awready || wvalid && wready)) begin
+        write_accept_edge = axi_edge;
         response_due = !window_command;
       end
       if (bvalid && bready) begin
@@ -313,6 +334,7 @@ module rls_solver_tb;
         write_data_accepted = 1'b0;
       end
       if (arvalid && arready) begin
+        read_accept_edge = axi_edge;
         read_outstanding = 1'b1;
         read_due = 1'b1;
       end
@@ -793,8 +815,7 @@ module rls_solver_tb;
     end
   endtask
 
-  // axi_clk edge counter and irq edges, for the set-and-clear sweep
-  int axi_edge = 0;
+  // irq edges, for the set-and-clear sweep
   int irq_rise_edge = -1;
   int irq_fall_edge = -1;
   int write_data_edge = -1;

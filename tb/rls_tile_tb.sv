@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module rls_tile_tb;
   import rls_pkg::*;
 
@@ -132,7 +134,7 @@ module rls_tile_tb;
   int      result_index = 0;
   int      last_update_cycle = -1;
   int      taps_seen = 0;
-  bit      tap_window = 1'b0;
+  bit      frame_flagged = 1'b0;
   bit [TAP_COUNT-1:0] tap_mask = '0;
   int      period_min = 1 << 30;
   int      period_max = 0;
@@ -192,25 +194,20 @@ module rls_tile_tb;
         updates_in_frame = updates_in_frame + 1;
       end
 
+      // the taps and st_frame follow the last update of a frame, in an order the specification leaves open
       if (st_frame) begin
         if (updates_in_frame != UPDATES) begin
           fail($sformatf("frame finished after %0d updates, expected %0d", updates_in_frame, UPDATES));
         end
-        if (tap_window) begin
-          fail("frame finished before the last frame's taps were returned");
+        if (frame_flagged) begin
+          fail("st_frame twice in a frame");
         end
-        $display("frame %0d finished at cycle %0d", frames_done, cycle);
-        tap_window = 1'b1;
-        taps_seen = 0;
-        tap_mask = '0;
-        updates_in_frame = 0;
-        last_update_cycle = -1;
-        frames_done = frames_done + 1;
+        frame_flagged = 1'b1;
       end
 
       if (tap_valid) begin
-        if (!tap_window) begin
-          fail("tap_valid outside a tap return");
+        if (updates_in_frame != UPDATES) begin
+          fail($sformatf("tap_valid after %0d updates of a frame", updates_in_frame));
         end else if (int'(tap_index) >= TAP_COUNT) begin
           fail($sformatf("tap index %0d out of range", tap_index));
         end else if (tap_mask[tap_index]) begin
@@ -222,11 +219,18 @@ module rls_tile_tb;
                            case_taps[result_index*TAP_COUNT+int'(tap_index)]));
           end
           taps_seen = taps_seen + 1;
-          if (taps_seen == TAP_COUNT) begin
-            tap_window = 1'b0;
-            result_index = result_index + 1;
-          end
         end
+      end
+
+      if (frame_flagged && taps_seen == TAP_COUNT) begin
+        $display("frame %0d finished at cycle %0d", frames_done, cycle);
+        frames_done = frames_done + 1;
+        result_index = result_index + 1;
+        frame_flagged = 1'b0;
+        taps_seen = 0;
+        tap_mask = '0;
+        updates_in_frame = 0;
+        last_update_cycle = -1;
       end
     end
   end
@@ -247,7 +251,10 @@ module rls_tile_tb;
     frames_done = 0;
     updates_in_frame = 0;
     last_update_cycle = -1;
-    tap_window = 1'b0;
+    if (taps_seen > 0) begin
+      result_index = result_index + 1;
+    end
+    frame_flagged = 1'b0;
     taps_seen = 0;
     tap_mask = '0;
   endtask
@@ -256,7 +263,7 @@ module rls_tile_tb;
     int waited;
     waited = 0;
     @(negedge clk);
-    while (st_idle !== 1'b1 || tap_window) begin
+    while (st_idle !== 1'b1 || updates_in_frame > 0) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin
@@ -321,7 +328,7 @@ module rls_tile_tb;
   task automatic wait_frames(int count, int limit);
     int waited;
     waited = 0;
-    while (frames_done < count || tap_window) begin
+    while (frames_done < count) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin

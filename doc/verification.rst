@@ -1,0 +1,135 @@
+Verification
+============
+
+The block is verified by two self-checking testbenches written from the specification: ``rls_tile_tb`` on the ports of one tile and ``rls_solver_tb`` on the ports of the top. Both compare every returned tap with the reference model, and both run unchanged in Verilator (two states) and in the four-state simulator. The tools that run each step are listed in ``tools/README.rst``.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - result
+   * - ``make cases``
+     - writes ``tests/cases`` from the reference model (``tests/gen_cases.py``)
+   * - ``make sim-tile``
+     - builds ``rls_tile_tb`` in Verilator under ``build/bench/tile`` and runs each of its runs
+   * - ``make sim-top``
+     - the same for ``rls_solver_tb`` under ``build/bench/top``
+   * - ``make sim-poppy``
+     - every run of both benches in the four-state simulator, starting from X
+
+Each run is selected by ``+test=NAME`` and takes the core clock period from ``+period_ns`` (0.952 by default). A run passes when its last line is ``BENCH PASS``. A failed check prints ``ERROR`` with the time, the core cycle and the expected and observed values, and the run ends with ``BENCH FAIL``. A watchdog ends every run that hangs. The make targets print one line a run and a closing ``N passed, N failed``, and fail when any run fails.
+
+Stimulus and expected values
+----------------------------
+
+All data come from files in ``tests/cases`` that the generator writes from the reference model with a fixed seed: capture words, the 20 expected taps of every finished frame, the saturation flag of every update, tile entries and packed snapshot words. The benches use ``$urandom`` only for timing (gaps in valid, delays between AXI channels, the cycle in which a reset falls), so every expected value is independent of the seed. Gate-level runs start from random states, so no output is judged before a reset has acted.
+
+Capture words are random over the full 16-bit range in both phases unless a run says otherwise. A muted frame has zero feedback samples and random references. A level-step frame has random feedback and references that follow it through a fixed two-tap response at a chosen level.
+
+Timing conventions
+~~~~~~~~~~~~~~~~~~
+
+Both clocks come from one process, and every rising edge of ``axi_clk`` falls on a rising edge of ``clk``. Inputs change on the falling edge of ``clk``, and AXI inputs on the falling ``clk`` edge inside the high phase of ``axi_clk``. Outputs are sampled on the rising edge before it takes effect. Resets fall and rise 0.3 of a core period after a clock edge, as an asynchronous reset may. Unless a run says otherwise, the resets are held for their minimum length: 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for ``axi_rst_n``. Every run begins with both resets together at that length.
+
+Checks made in every cycle
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - check
+   * - ``tap_valid`` (tile), ``lane_tap_valid`` (top)
+     - low during reset, never high without an open frame, 20 distinct indices a frame, each value equal to the model's, never unknown after reset
+   * - ``st_update``, ``st_saturated``, ``st_frame`` (tile)
+     - 251 updates a frame, each saturation flag equal to the model's, ``st_saturated`` only with ``st_update``, ``st_idle`` low during an update, period of exactly 59 cycles in a stream without gaps and never below it
+   * - AXI readies
+     - registered, high for one cycle at a time, low during ``axi_rst_n``, no write data before its address, one transaction at a time
+   * - AXI responses
+     - only for accepted transfers, one cycle after the handshake (except ``WIN_CMD`` writes), held with their data until taken, OKAY or SLVERR, read data 0 with SLVERR, low during ``axi_rst_n``
+   * - ``irq``
+     - low during ``axi_rst_n``, equal to the OR of the enabled status bits wherever the bench reads the status with no event in flight
+
+Tile runs
+---------
+
+The update period is checked in every run. Every run starts after the regularized start that follows reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - stimulus and checks
+     - rule checked
+   * - ``frames``
+     - two random frames with gaps in ``smp_valid`` (20% and 5%), taps and saturation flags of both, then all 130 entries read through the snapshot port
+     - Solver tile, Update and Frame sequence
+   * - ``workload``
+     - three random frames back to back with no gap, the tile's sustained activity
+     - Solver tile, Schedule (59 cycles)
+   * - ``restart``
+     - a frame, new ``ctl_lambda`` and ``ctl_init`` while idle, ``cmd_restart``, all entries checked against the regularized start, a second frame
+     - Solver tile, Regularized start
+   * - ``snapshot``
+     - 130 entries written through the snapshot port and read back, with taps at 0x7FFFE, 0x7FFFF, 0x80000, 0x80001 and other edge values; a muted frame at beta 1.0 returns them rounded and saturated and leaves the entries unchanged; a random frame from that state
+     - Solver tile, Tap return; design review, rounding of a saturated tap
+   * - ``saturation``
+     - a muted frame at beta 0xFFFFF, which saturates the factor within four updates, then a random frame from the saturated state, with every update's flag checked
+     - Solver tile, Saturation; design review, muted lane
+   * - ``reset``
+     - reset in mid-frame, entries after the regularized start, two frames, and a reset during the tap return of a third
+     - Solver tile, Regularized start
+
+Top runs
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - run
+     - stimulus and checks
+     - rule checked
+   * - ``workload``
+     - all eight lanes capture random frames back to back (two each, the second armed while the first streams), lane n starting n core cycles late so that every event falls on both ``clk`` phases; taps of every frame, counters, ``CAPTURE`` and ``FRAME`` flags and ``irq``; prints ``FIGURE update_cycles``
+     - Interface specification, Lane operation; design review, throughput and update counters
+   * - ``registers``
+     - reset value of every register, field widths, byte strobes, ignored address bits, unmapped addresses including aliases of mapped ones, read-only and write-only registers, a command in an unstrobed byte, a write and read of one address together, a window word in every SRAM, ``WIN_CMD`` on SRAM 10 and 15, and a clear of the ``SNAPSHOT`` flag swept across the cycle in which it is set
+     - Interface specification, AXI4-Lite slave, Register map and Where requests meet; design review, set and clear in one cycle
+   * - ``core_reset``
+     - ``rst_n`` alone during two tap returns, one stream and one capture; AXI-domain register during the reset; the first access after it; counters and states; snapshots of a lane saved once and of a lane saved twice are not overwritten; words presented with no arm from the reset on are ignored; ``rst_n`` in each of 12 cycles of a core-backed read, command write and window access (OKAY or SLVERR, never a hang, at least one SLVERR); two frames from the regularized start
+     - Interface specification, What rst_n alone does and Toggles across a reset; design review, one reset alone and repeated commands
+   * - ``axi_reset``
+     - a short ``axi_rst_n`` during a read, while lane 0 streams at beta for lambda = 1 - 2^-7 and lane 1 captures; the frame finishes with the beta it held and its taps match the model; registers back to reset values, ``HOLD`` set; lane 1's capture discarded; a snapshot saved once is not overwritten and a lane restarted once is not restarted again; ``axi_rst_n`` in each of 8 cycles of a command write
+     - Interface specification, What axi_rst_n alone does and Toggles across a reset; design review, short AXI reset in mid-frame
+   * - ``both_resets``
+     - both resets during a stream, a capture and a window access; every lane idle with zero counters; both resets in each of 10 cycles of an arm; ``rst_n`` in each of 8 cycles around the crossing of a ``SNAPSHOT`` event (no flag but its own); a frame from the regularized start afterwards
+     - Interface specification, Resets and Resets during transfers
+   * - ``snapshot``
+     - lane 0 saved, restarted and reloaded, then a warm frame from the saved state; lane 1 with a save and a restart pending during a stream (save first); lane 2 with a reload then a save pending during a stream (save first); lane 4 reloaded from a window-written snapshot with taps at the rounding edges, then a muted frame at beta 1.0; snapshot words, ``BUSY`` and ``SNAPSHOT`` flags
+     - Interface specification, Snapshots and restart and Where requests meet; design review, rounding of a saturated tap
+   * - ``saturation``
+     - a muted lane at beta 0xFFFFF, a random lane and a muted lane at a normal beta together; ``LANE_SATURATIONS`` equal to the model's count, ``SATURATION`` flag of the saturating lane only, ``irq``
+     - Solver tile, Saturation; design review, muted lane
+   * - ``frames``
+     - lane 0 in continuous capture with a level step between two frames, lane 7 armed with 30% gaps in valid and its second arm held; taps of both frames of each lane checked against the model, which solves each frame from its own words
+     - Solver tile, Regressors and frames; design review, frame boundaries
+   * - ``conflicts``
+     - an abort after 100 words of a capture, words after it ignored, the next arm capturing from word 0; an arm and abort in one write; window reads of a capture SRAM during its capture (old or new word); a window access to a snapshot SRAM beside a save of another lane; a ``WIN_CMD`` write without its strobe
+     - Interface specification, Lane operation, SRAM window and Where requests meet; design review, abort in mid-capture
+
+Update period figure
+~~~~~~~~~~~~~~~~~~~~
+
+The workload run reads each lane's ``LANE_UPDATES`` until it has just stepped, waits 12,000 core cycles, and reads it again until it has just stepped. The time of each step is taken halfway between the read that saw it and the read before, so each end is known within half a read (about four core cycles). The run prints the largest ratio of cycles to updates over the eight lanes, to one decimal, as ``FIGURE update_cycles``. It also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, between which every tile updates without a pause.
+
+Limits of the benches
+---------------------
+
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes.
