@@ -131,8 +131,9 @@ module rls_rotator
   logic signed [23:0] gain [TAPS];
   logic signed [23:0] gain_operand;
 
+  // outside updates the gain registers are never written, so a pass must not read them
   always_ff @(posedge clk) begin
-    if (slot_row == slot_column) begin
+    if (slot_row == slot_column || slot_mode != MODE_UPDATE) begin
       gain_operand <= '0;
     end else begin
       gain_operand <= gain[slot_row];
