@@ -28,9 +28,7 @@ module rls_capture
   end
 
   always_ff @(posedge clk) begin
-    if (lane_cap_valid) begin
-      write_data <= lane_cap_data;
-    end
+    write_data <= lane_cap_data;
   end
 
   // word counter, back to word 0 whenever the lane leaves capture

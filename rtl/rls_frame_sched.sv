@@ -28,7 +28,7 @@ module rls_frame_sched
   input  logic                 window_write,
   input  logic [7:0]           window_address,
   input  logic [WORD_BITS-1:0] window_wdata,
-  output logic                 window_grant,
+  output logic                 window_ack,
 
   // capture sram
   output logic                 ram_enable,
@@ -57,6 +57,7 @@ module rls_frame_sched
   logic [7:0] read_address;
   logic       handshake;
   logic       last_word;
+  logic       window_grant;
 
   assign capturing = state == CAPTURE;
   assign streaming = state == STREAM;
@@ -142,8 +143,17 @@ module rls_frame_sched
     end
   end
 
-  // sram port: writer, then scheduler, then window
-  assign window_grant = window_request && !write_request && !read_request;
+  // sram port: writer, then scheduler, then window. The window engine sees the access one cycle
+  // late through window_ack, which also keeps the same request from being served twice.
+  assign window_grant = window_request && !window_ack && !write_request && !read_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !window_request) begin
+      window_ack <= 1'b0;
+    end else if (window_grant) begin
+      window_ack <= 1'b1;
+    end
+  end
 
   always_comb begin
     ram_enable = write_request || read_request || window_grant;

@@ -39,7 +39,7 @@ module rls_lane
   input  logic                      window_write,
   input  logic [7:0]                window_address,
   input  logic [WORD_BITS-1:0]      window_wdata,
-  output logic                      window_grant,
+  output logic                      window_ack,
 
   // capture sram
   output logic                      ram_rst_n,
@@ -153,7 +153,7 @@ module rls_lane
     .window_write   (window_write),
     .window_address (window_address),
     .window_wdata   (window_wdata),
-    .window_grant   (window_grant),
+    .window_ack     (window_ack),
     .ram_enable     (ram_enable),
     .ram_write      (ram_write),
     .ram_address    (ram_address),

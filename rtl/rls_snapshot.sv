@@ -40,7 +40,7 @@ module rls_snapshot
   input  logic                             window_write,
   input  logic [7:0]                       window_address,
   input  logic [WORD_BITS-1:0]             window_wdata,
-  output logic [1:0]                       window_grant
+  output logic [1:0]                       window_ack
 );
 
   // the tile's snapshot read is held this many cycles before the data is taken
@@ -85,6 +85,7 @@ module rls_snapshot
   logic [ENTRIES_PER_WORD-1:0][ENTRY_BITS-1:0] pack;
   logic                                  engine_access;
   logic                                  engine_write;
+  logic [1:0]                            window_grant;
 
   always_ff @(posedge clk) begin
     common_rst_n <= rst_n;
@@ -253,7 +254,7 @@ module rls_snapshot
 
   always_ff @(posedge clk) begin
     snap_index <= entry;
-    snap_wdata <= pack[slot];
+    snap_wdata <= slot[1] ? pack[2] : slot[0] ? pack[1] : pack[0];
   end
 
   // start value, loaded while no restart waits or runs and no lane is held
@@ -272,9 +273,17 @@ module rls_snapshot
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      window_grant[s] = window_request[s] && !engine_access;
+      window_grant[s] = window_request[s] && !window_ack[s] && !engine_access;
       ram_enable[s] = window_grant[s] || (engine_access && lane[2] == 1'(s));
       ram_write[s] = engine_access ? engine_write && lane[2] == 1'(s) : window_grant[s] && window_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!common_rst_n) begin
+      window_ack <= '0;
+    end else begin
+      window_ack <= (window_ack | window_grant) & window_request;
     end
   end
 

@@ -193,9 +193,9 @@ module rls_solver
   logic [7:0]                       access_word;
   logic [WORD_BITS-1:0]             access_wdata;
   logic [LANES-1:0]                 capture_request;
-  logic [LANES-1:0]                 capture_grant;
+  logic [LANES-1:0]                 capture_ack;
   logic [1:0]                       snapshot_request;
-  logic [1:0]                       snapshot_grant;
+  logic [1:0]                       snapshot_ack;
   logic [LANES-1:0][WORD_BITS-1:0]  cap_rdata;
   logic [1:0][WORD_BITS-1:0]        snap_ram_rdata;
 
@@ -214,9 +214,9 @@ module rls_solver
     .access_address   (access_word),
     .access_wdata     (access_wdata),
     .capture_request  (capture_request),
-    .capture_grant    (capture_grant),
+    .capture_ack      (capture_ack),
     .snapshot_request (snapshot_request),
-    .snapshot_grant   (snapshot_grant),
+    .snapshot_ack   (snapshot_ack),
     .capture_rdata    (cap_rdata),
     .snapshot_rdata   (snap_ram_rdata)
   );
@@ -269,7 +269,7 @@ module rls_solver
     .window_write   (access_write),
     .window_address (access_word),
     .window_wdata   (access_wdata),
-    .window_grant   (snapshot_grant)
+    .window_ack     (snapshot_ack)
   );
 
   rls_sram_256x64 u_snap_ram_0 (
@@ -341,7 +341,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[0]),
+    .window_ack      (capture_ack[0]),
     .ram_rst_n       (cap_ram_rst_n[0]),
     .ram_enable      (cap_ram_enable[0]),
     .ram_write       (cap_ram_write[0]),
@@ -429,7 +429,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[1]),
+    .window_ack      (capture_ack[1]),
     .ram_rst_n       (cap_ram_rst_n[1]),
     .ram_enable      (cap_ram_enable[1]),
     .ram_write       (cap_ram_write[1]),
@@ -517,7 +517,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[2]),
+    .window_ack      (capture_ack[2]),
     .ram_rst_n       (cap_ram_rst_n[2]),
     .ram_enable      (cap_ram_enable[2]),
     .ram_write       (cap_ram_write[2]),
@@ -605,7 +605,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[3]),
+    .window_ack      (capture_ack[3]),
     .ram_rst_n       (cap_ram_rst_n[3]),
     .ram_enable      (cap_ram_enable[3]),
     .ram_write       (cap_ram_write[3]),
@@ -693,7 +693,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[4]),
+    .window_ack      (capture_ack[4]),
     .ram_rst_n       (cap_ram_rst_n[4]),
     .ram_enable      (cap_ram_enable[4]),
     .ram_write       (cap_ram_write[4]),
@@ -781,7 +781,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[5]),
+    .window_ack      (capture_ack[5]),
     .ram_rst_n       (cap_ram_rst_n[5]),
     .ram_enable      (cap_ram_enable[5]),
     .ram_write       (cap_ram_write[5]),
@@ -869,7 +869,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[6]),
+    .window_ack      (capture_ack[6]),
     .ram_rst_n       (cap_ram_rst_n[6]),
     .ram_enable      (cap_ram_enable[6]),
     .ram_write       (cap_ram_write[6]),
@@ -957,7 +957,7 @@ module rls_solver
     .window_write    (access_write),
     .window_address  (access_word),
     .window_wdata    (access_wdata),
-    .window_grant    (capture_grant[7]),
+    .window_ack      (capture_ack[7]),
     .ram_rst_n       (cap_ram_rst_n[7]),
     .ram_enable      (cap_ram_enable[7]),
     .ram_write       (cap_ram_write[7]),

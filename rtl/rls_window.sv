@@ -19,53 +19,47 @@ module rls_window
   output logic [7:0]                      access_address,
   output logic [WORD_BITS-1:0]            access_wdata,
   output logic [LANES-1:0]                capture_request,
-  input  logic [LANES-1:0]                capture_grant,
+  input  logic [LANES-1:0]                capture_ack,
   output logic [1:0]                      snapshot_request,
-  input  logic [1:0]                      snapshot_grant,
+  input  logic [1:0]                      snapshot_ack,
   input  logic [LANES-1:0][WORD_BITS-1:0] capture_rdata,
   input  logic [1:0][WORD_BITS-1:0]       snapshot_rdata
 );
 
   logic       common_rst_n;
   logic       busy;
-  logic       reading;
   logic [3:0] ram;
-  logic       granted;
-  logic       waiting;
+  logic       acked;
+  logic       ack_pending;
 
   always_ff @(posedge clk) begin
     common_rst_n <= rst_n;
   end
 
-  assign waiting = busy && !reading;
-
   for (genvar l = 0; l < LANES; l++) begin : g_capture
-    assign capture_request[l] = waiting && ram == 4'(l);
+    assign capture_request[l] = busy && ram == 4'(l);
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_snapshot
-    assign snapshot_request[s] = waiting && ram == 4'(LANES + s);
+    assign snapshot_request[s] = busy && ram == 4'(LANES + s);
   end
 
-  assign granted = |(capture_request & capture_grant) || |(snapshot_request & snapshot_grant);
+  // the sram was accessed in the cycle before an acknowledge, so its read data is still on its
+  // outputs; a new request waits until the last acknowledge has fallen
+  assign acked = |(capture_request & capture_ack) || |(snapshot_request & snapshot_ack);
+  assign ack_pending = |capture_ack || |snapshot_ack;
 
   // window_done echoes window_request once the access is made. A reset of either side loads it
   // from the request, and an access that has not reached its sram by then is dropped.
   always_ff @(posedge clk) begin
     if (!common_rst_n || !axi_running) begin
       busy <= 1'b0;
-      reading <= 1'b0;
       window_done <= window_request;
     end else if (!busy) begin
-      busy <= window_request != window_done;
-    end else if (reading) begin
+      busy <= window_request != window_done && !ack_pending;
+    end else if (acked) begin
       busy <= 1'b0;
-      reading <= 1'b0;
       window_done <= !window_done;
-    end else if (granted) begin
-      reading <= !access_write;
-      busy <= !access_write;
-      window_done <= access_write ? !window_done : window_done;
     end
   end
 
@@ -78,11 +72,10 @@ module rls_window
     end
   end
 
-  // read data, one cycle after the access
   always_ff @(posedge clk) begin
     if (!common_rst_n) begin
       window_rdata <= '0;
-    end else if (reading) begin
+    end else if (acked && !access_write) begin
       window_rdata <= ram[3] ? snapshot_rdata[ram[0]] : capture_rdata[ram[2:0]];
     end
   end
