@@ -8,7 +8,7 @@ define poppy_runs
 	@passed=0; failed=0; \
 	for run in $(2); do \
 	  log=$(POPPY_BUILD)/$(1)_$$run.log; \
-	  poppy sim -f $(POPPY_BUILD)/$(1).f --top $(3) --timescale 1ns/1ps --seed $(POPPY_SEED) \
+	  poppy sim -f $(POPPY_BUILD)/$(1).f --top $(3) --timescale 1ns/1ps --threads $(BENCH_THREADS) --seed $(POPPY_SEED) \
 	    +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  last=$$(tail -n 1 $$log); \
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|Error|Fatal' $$log; then \
