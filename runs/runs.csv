@@ -1,0 +1,6 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+tile-place-1,7cec3cd,rls_tile,place,-81.6,-4562.8,15.6,,,7692.3,46508
+tile-place-2,716b6b7,rls_tile,place,28.2,0.0,18.4,,,7571.1,46859
+tile-place-3,f21e5e7,rls_tile,place,-57.1,-3344.5,19.1,,,7544.1,46988
+tile-place-3h,f21e5e7,rls_tile,place,18.6,0.0,,,,,
+tile-place-4,532c6a1,rls_tile,place,-4.6,-4.6,17.7,,,7486.7,46165
