@@ -208,7 +208,7 @@ The slave has 32-bit data and a 16-bit byte address. Address bits 1:0 are ignore
 
 A write address and its data may arrive in either order or together. The slave accepts the write data only in the cycle of the write address handshake or later, so ``s_axi_wready`` stays low until the address has been accepted or is accepted with it. When a read and a write address are both valid and both can be accepted, the write goes first.
 
-Every ready is a registered output and is high for one cycle at a time. A ready rises at the ``axi_clk`` edge after the one at which the slave first sees the valid, so an address handshake takes at least two cycles from valid. ``s_axi_rvalid`` rises at the ``axi_clk`` edge after the edge of the read address handshake, so a bench sampling at each edge sees it high at the second edge. ``s_axi_bvalid`` likewise rises at the edge after the later of the two write handshakes. A write of ``WIN_CMD`` is the exception: its response waits for the SRAM access, as described under the SRAM window.
+Every ready is a registered output and is high for one cycle at a time. A ready rises at the first ``axi_clk`` edge at which the slave sees the valid and can take the transfer, so the handshake comes at the next edge, at least two cycles after the valid rose. ``s_axi_rvalid`` rises at the ``axi_clk`` edge after the edge of the read address handshake, so a bench sampling at each edge sees it high at the second edge. ``s_axi_bvalid`` likewise rises at the edge after the later of the two write handshakes. A write of ``WIN_CMD`` is the exception: its response waits for the SRAM access, as described under the SRAM window.
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ Every ready is a registered output and is high for one cycle at a time. A ready 
 Register map
 ------------
 
-Access types are RW (read and write), RO (read only), WO (write only, reads as 0), W1C (write 1 to clear) and CMD (write 1 to issue a command, reads as 0). The column "domain" gives the domain that backs the register. Unlisted addresses and bits not named below read as 0. Any address not listed in this map is unmapped.
+Access types are RW (read and write), RO (read only), WO (write only, reads as 0), W1C (write 1 to clear) and CMD (write 1 to issue a command, reads as 0). The column "domain" gives the domain that backs the register. Bits not named below read as 0 and ignore writes. Any address not listed in this map is unmapped.
 
 Global registers
 ~~~~~~~~~~~~~~~~
