@@ -194,7 +194,7 @@ The AXI slave goes on serving the registers of the AXI domain. It holds ``s_axi_
 What ``axi_rst_n`` alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers, the interrupt flags and the AXI slave return to their reset values. Any transaction in progress is abandoned without a response. The core finishes the frame that each lane is streaming with the controls that it holds, carries out every command that it has already taken, and drops every response and event meant for the AXI side. For each lane, no control copy is loaded from the start of the AXI reset until the later of its end and the end of the lane's current frame. No new frame starts and no new capture starts on the lane in that time, and a capture in progress goes on. When the copies are next loaded, they take the registers' reset values, so the lane is disabled and returns to idle, discarding a capture in progress or a captured frame.
+The registers, the interrupt flags and the AXI slave return to their reset values. Any transaction in progress is abandoned without a response. The core finishes the frame that each lane is streaming with the controls that it holds, carries out every command that it has already taken, and drops every response and event meant for the AXI side. For each lane, no control copy is loaded from the start of the AXI reset until the later of its end and the first cycle in which the lane is not streaming and its tile is idle, which is the end of the lane's current frame (or of a regularized start that the tile is running). No new frame starts and no new capture starts on the lane in that time, and a capture in progress goes on. When the copies are next loaded, they take the registers' reset values, so the lane is disabled and returns to idle, discarding a capture in progress or a captured frame.
 
 Toggles across a reset
 ~~~~~~~~~~~~~~~~~~~~~~
