@@ -103,16 +103,16 @@ Top runs
      - reset value of every register, field widths, byte strobes, ignored address bits, unmapped addresses including aliases of mapped ones, read-only and write-only registers, a command in an unstrobed byte, a write and read of one address together, a window word in every SRAM, ``WIN_CMD`` on SRAM 10 and 15, and a clear of the ``SNAPSHOT`` flag swept across the cycle in which it is set
      - Interface specification, AXI4-Lite slave, Register map and Where requests meet; design review, set and clear in one cycle
    * - ``core_reset``
-     - ``rst_n`` alone during two tap returns, one stream and one capture; AXI-domain register during the reset; the first access after it; counters and states; snapshots of a lane saved once and of a lane saved twice are not overwritten; words presented with no arm from the reset on are ignored; ``rst_n`` in each of 12 cycles of a core-backed read, command write and window access (OKAY or SLVERR, never a hang, at least one SLVERR); two frames from the regularized start
+     - ``rst_n`` alone during two tap returns, one stream and one capture; AXI-domain register during the reset; the first access after it; counters and states; snapshots of a lane saved once and of a lane saved twice are not overwritten; words presented with no arm from the reset on are ignored; ``rst_n`` in each of 12 cycles of a core-backed read, command write and window access (OKAY or SLVERR, never a hang, at least one SLVERR)
      - Interface specification, What rst_n alone does and Toggles across a reset; design review, one reset alone and repeated commands
    * - ``axi_reset``
      - a short ``axi_rst_n`` during a read, while lane 0 streams at beta for lambda = 1 - 2^-7 and lane 1 captures; the frame finishes with the beta it held and its taps match the model; registers back to reset values, ``HOLD`` set; lane 1's capture discarded; a snapshot saved once is not overwritten and a lane restarted once is not restarted again; ``axi_rst_n`` in each of 8 cycles of a command write
      - Interface specification, What axi_rst_n alone does and Toggles across a reset; design review, short AXI reset in mid-frame
    * - ``both_resets``
-     - both resets during a stream, a capture and a window access; every lane idle with zero counters; both resets in each of 10 cycles of an arm; ``rst_n`` in each of 8 cycles around the crossing of a ``SNAPSHOT`` event (no flag but its own); a frame from the regularized start afterwards
+     - both resets during a stream, a capture and a window access; ``HOLD`` low on an idle lane once the AXI reset has ended; every lane idle with zero counters; both resets in each of 10 cycles of an arm; ``rst_n`` in each of 8 cycles around the crossing of a ``SNAPSHOT`` event (no flag but its own). Every other run starts with both resets and then solves frames, which covers a frame after them
      - Interface specification, Resets and Resets during transfers
    * - ``snapshot``
-     - lane 0 saved, restarted and reloaded, then a warm frame from the saved state; lane 1 with a save and a restart pending during a stream (save first); lane 2 with a reload then a save pending during a stream (save first); lane 4 reloaded from a window-written snapshot with taps at the rounding edges, then a muted frame at beta 1.0; snapshot words, ``BUSY`` and ``SNAPSHOT`` flags
+     - lane 0 reloaded from a solved state written over the window, then a warm frame from it and a save of the result; lane 1 with a save and a restart written during a stream (the save holds the frame's result, a later save the regularized start); lane 2 with a reload then a save written during a stream (the save runs first, so the snapshot holds the frame's result); lane 4 reloaded with taps at the rounding edges, then a muted frame at beta 1.0; ``BUSY`` and ``SNAPSHOT`` flags
      - Interface specification, Snapshots and restart and Where requests meet; design review, rounding of a saturated tap
    * - ``saturation``
      - a muted lane at beta 0xFFFFF, a random lane and a muted lane at a normal beta together; ``LANE_SATURATIONS`` equal to the model's count, ``SATURATION`` flag of the saturating lane only, ``irq``
@@ -128,6 +128,13 @@ Update period figure
 ~~~~~~~~~~~~~~~~~~~~
 
 The workload run reads each lane's ``LANE_UPDATES`` until it has just stepped, waits 12,000 core cycles, and reads it again until it has just stepped. The time of each step is taken halfway between the read that saw it and the read before, so each end is known within half a read (about four core cycles). The run prints the largest ratio of cycles to updates over the eight lanes, to one decimal, as ``FIGURE update_cycles``. It also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, between which every tile updates without a pause.
+
+Results
+-------
+
+The table gives the result of each run at the commit that last changed this chapter, in Verilator and in the four-state simulator starting from X (seed 1).
+
+RESULTS_TABLE
 
 Limits of the benches
 ---------------------

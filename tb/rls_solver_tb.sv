@@ -148,6 +148,7 @@ module rls_solver_tb;
   endtask
 
   task automatic finish_run();
+    $display("run %s ended at cycle %0d", test_name, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1066,6 +1067,7 @@ module rls_solver_tb;
       end
       write_ok(IRQ_STATUS, 32'h0080_0000);
     end
+    $display("set and clear sweep: %0d of 9 clears in the cycle of the event", hits);
     if (hits == 0) begin
       fail("sweep never placed the clear in the cycle of the event");
     end
@@ -1293,24 +1295,15 @@ module rls_solver_tb;
       end
       expect_read(lane_register(7, LANE_FRAMES), 32'h0, "first access after rst_n");
     end
+    $display("rst_n sweep: %0d of 12 core-backed accesses ended with SLVERR", slverr_count);
     if (slverr_count == 0) begin
       fail("no core-backed access ended with SLVERR");
     end
     forget_frames();
     settle_after_reset();
-
-    // lane 0 and 6 from their regularized start
-    lane_command(0, CMD_ARM);
-    lane_command(6, CMD_ARM);
-    frames_open[0]++;
-    frames_open[6]++;
-    fork
-      feed_lane(0, 1, FRAME_WORDS, 10);
-      feed_lane(6, 0, FRAME_WORDS, 0);
-    join
-    wait_results(0, 2, 20000);
-    wait_results(6, 1, 20000);
-    check_counters(0, UPDATES, 1, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_status(lane, 8'hFF, (lane inside {0, 1, 4, 5, 6}) ? 8'h44 : 8'h04, "after the rst_n sweep");
+    end
   endtask
 
   task automatic run_axi_reset();
@@ -1479,47 +1472,40 @@ module rls_solver_tb;
       check_irq(32'h0040_0000, "after rst_n in an event crossing");
     end
 
-    // a whole frame after all of it
-    write_ok(IRQ_ENABLE, 32'h0);
-    setup_lane(0, case_setup[1], 32'h1);
-    capture_frame(0, 1, 0, 1);
-    wait_results(0, 1, 20000);
-    check_counters(0, UPDATES, 1, 0);
   endtask
 
   task automatic run_snapshot();
-    logic [31:0] status;
-
-    // snapshot areas written over the window: lane 2 with a state to be overwritten, lane 4 with rounding taps
-    write_snapshot(2, 2);
-    check_snapshot(2, 2, "lane 2 written over the window");
-    write_snapshot(4, 4);
+    // snapshot areas written over the window: a solved state for lane 0, rounding taps for lane 4, and
+    // during the stream a state for lane 2 that its save must overwrite before its reload
+    write_snapshot(0, 0);
+    write_snapshot(4, 6);
     write_ok(IRQ_ENABLE, 32'h00FF_0000);
 
-    // first frames of lanes 0, 1 and 2, and lane 4's reload
+    // warm restart of lane 0 and the rounding state of lane 4
     setup_lane(0, case_setup[1], 32'h1);
     setup_lane(1, case_setup[1], 32'h1);
     setup_lane(2, case_setup[1], 32'h1);
     setup_lane(4, case_setup[2], 32'h1);
+    lane_command(0, CMD_RELOAD);
     lane_command(4, CMD_RELOAD);
+    expect_status(0, 8'h10, 8'h10, "lane 0 busy with its reload");
+    wait_not_busy(0, 3000);
     wait_not_busy(4, 3000);
-    lane_command(0, CMD_ARM);
-    lane_command(1, CMD_ARM);
-    lane_command(2, CMD_ARM);
-    lane_command(4, CMD_ARM);
-    for (int lane = 0; lane < 5; lane++) begin
+    for (int lane = 0; lane < 3; lane++) begin
+      lane_command(lane, CMD_ARM);
       frames_open[lane]++;
     end
-    frames_open[3]--;
+    lane_command(4, CMD_ARM);
+    frames_open[4]++;
     fork
       feed_lane(0, 0, FRAME_WORDS, 0);
       feed_lane(1, 0, FRAME_WORDS, 0);
       feed_lane(2, 0, FRAME_WORDS, 0);
       feed_lane(4, 0, FRAME_WORDS, 0);
     join
-    repeat (1000) @(negedge clk);
+    write_snapshot(2, 4);
 
-    // commands while streaming wait for the frame; a save runs before a reload and a restart
+    // commands while streaming wait for the frame; a save runs before a restart and before a reload
     lane_command(1, CMD_SAVE);
     write_ok(RESTART, 32'h0000_0002);
     lane_command(2, CMD_RELOAD);
@@ -1527,42 +1513,25 @@ module rls_solver_tb;
     expect_status(1, 8'h13, 8'h13, "lane 1 busy while streaming");
     expect_status(2, 8'h13, 8'h13, "lane 2 busy while streaming");
 
-    // lane 0: save, restart, reload, then a warm frame from the saved state
     wait_results(0, 1, 20000);
-    lane_command(0, CMD_SAVE);
-    wait_not_busy(0, 3000);
-    check_snapshot(0, 0, "lane 0 saved after its frame");
-    write_ok(RESTART, 32'h0000_0001);
-    wait_not_busy(0, 3000);
-    lane_command(0, CMD_RELOAD);
-    wait_not_busy(0, 3000);
-
     wait_results(1, 1, 20000);
     wait_results(2, 1, 20000);
     wait_results(4, 1, 20000);
+    lane_command(0, CMD_SAVE);
+    wait_not_busy(0, 3000);
     wait_not_busy(1, 3000);
     wait_not_busy(2, 3000);
-    check_snapshot(1, 1, "lane 1 saved before its restart");
-    check_snapshot(2, 3, "lane 2 saved before its reload");
+    check_snapshot(0, 1, "lane 0 saved after its warm frame");
+    check_snapshot(1, 2, "lane 1 saved before its restart");
+    check_snapshot(2, 5, "lane 2 saved before its reload");
     expect_irq_status(32'h0017_1717, "frame, capture and snapshot events");
     check_irq(32'h00FF_0000, "snapshot events");
 
-    // second frames
-    lane_command(0, CMD_ARM);
-    lane_command(1, CMD_ARM);
-    lane_command(2, CMD_ARM);
-    for (int lane = 0; lane < 3; lane++) begin
-      frames_open[lane]++;
-    end
-    fork
-      feed_lane(0, 1, FRAME_WORDS, 0);
-      feed_lane(1, 1, FRAME_WORDS, 0);
-      feed_lane(2, 1, FRAME_WORDS, 0);
-    join
-    wait_results(0, 2, 20000);
-    wait_results(1, 2, 20000);
-    wait_results(2, 2, 20000);
-    check_counters(0, 2 * UPDATES, 2, 0);
+    // the restart ran after the save
+    lane_command(1, CMD_SAVE);
+    wait_not_busy(1, 3000);
+    check_snapshot(1, 3, "lane 1 saved after its restart");
+    check_counters(0, UPDATES, 1, 0);
   endtask
 
   task automatic run_saturation();

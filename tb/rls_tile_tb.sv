@@ -97,6 +97,7 @@ module rls_tile_tb;
   endtask
 
   task automatic finish_run();
+    $display("run %s ended at cycle %0d", test_name, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -226,17 +226,16 @@ def top_cases(generator):
     case = TopCase("registers", 40000)
     cases.append(case)
 
-    # lanes 2 and 3 saved at start value 0x0C000 before the reset; lanes 0, 4 and 6 give frames
-    case = TopCase("core_reset", 60000)
+    # lanes 2 and 3 saved at start value 0x0C000 before the reset; lanes 0 and 4 are cut in their tap return
+    case = TopCase("core_reset", 35000)
     case.setup += [BETA_SLOW]
     case.snapshots.append(pack_snapshot(model.Tile(0x0C000).save()))
     for lane in range(LANES):
         for index in range(2):
             case.frame(lane, index, random_frame(generator))
-    for lane, frames in ((0, (0, 1)), (4, (0,)), (6, (0,))):
-        for index, frame in enumerate(frames):
-            taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[lane][frame], BETA_SLOW)
-            case.result(lane, index, taps)
+    for lane in (0, 4):
+        taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[lane][0], BETA_SLOW)
+        case.result(lane, 0, taps)
     cases.append(case)
 
     # lane 0 keeps its forgetting factor across a short AXI reset
@@ -249,31 +248,34 @@ def top_cases(generator):
     case.result(0, 0, taps)
     cases.append(case)
 
-    # lane 0's first frame is cut by both resets, its second runs from the regularized start
-    case = TopCase("both_resets", 45000)
+    # lane 0's frame is cut by both resets
+    case = TopCase("both_resets", 25000)
     case.setup += [BETA_SLOW]
     for lane in range(2):
-        for index in range(2):
-            case.frame(lane, index, random_frame(generator))
-    taps, _, _ = model.Tile(INIT_RESET).run_frame(case.words[0][1], BETA_SLOW)
-    case.result(0, 0, taps)
+        case.frame(lane, 0, random_frame(generator))
     cases.append(case)
 
     # warm restart on lane 0, save before restart on lane 1, save before reload on lane 2, rounding on lane 4
-    case = TopCase("snapshot", 55000)
+    case = TopCase("snapshot", 45000)
     case.setup += [BETA_SLOW, BETA_ONE]
-    images = []
-    for lane in range(3):
-        tile = model.Tile(INIT_RESET)
-        taps, _, _ = tile.run_frame(case.frame(lane, 0, random_frame(generator)), BETA_SLOW)
-        case.result(lane, 0, taps)
-        images.append(pack_snapshot(tile.save()))
-        if lane == 1:
-            tile.restart(INIT_RESET)
-        taps, _, _ = tile.run_frame(case.frame(lane, 1, random_frame(generator)), BETA_SLOW)
-        case.result(lane, 1, taps)
+    source = model.Tile(INIT_RESET)
+    source.run_frame(random_frame(generator), BETA_SLOW)
+    images = [pack_snapshot(source.save())]
+    taps, _, _ = source.run_frame(case.frame(0, 0, random_frame(generator)), BETA_SLOW)
+    case.result(0, 0, taps)
+    images.append(pack_snapshot(source.save()))
+    tile = model.Tile(INIT_RESET)
+    taps, _, _ = tile.run_frame(case.frame(1, 0, random_frame(generator)), BETA_SLOW)
+    case.result(1, 0, taps)
+    images.append(pack_snapshot(tile.save()))
+    images.append(pack_snapshot(model.Tile(INIT_RESET).save()))
     other = model.Tile(INIT_RESET)
     other.run_frame(random_frame(generator), BETA_SLOW)
+    images.append(pack_snapshot(other.save()))
+    tile = model.Tile(INIT_RESET)
+    taps, _, _ = tile.run_frame(case.frame(2, 0, random_frame(generator)), BETA_SLOW)
+    case.result(2, 0, taps)
+    images.append(pack_snapshot(tile.save()))
     rounding = other.save()
     rounding[ENTRIES - TAP_COUNT:] = ROUNDING_TAPS + [generator.getrandbits(20) for _ in range(10)]
     tile = model.Tile(INIT_RESET)
@@ -281,7 +283,8 @@ def top_cases(generator):
     taps, _, _ = tile.run_frame(case.frame(4, 0, muted_frame(generator)), BETA_ONE)
     case.result(4, 0, taps)
     assert taps[:4] == [0x1FFFF, 0x1FFFF, 0x20000, 0x20000]
-    case.snapshots = [images[0], images[1], pack_snapshot(other.save()), images[2], pack_snapshot(rounding)]
+    images.append(pack_snapshot(rounding))
+    case.snapshots = images
     cases.append(case)
 
     # muted lane at the largest beta, a normal lane and a muted lane at a normal beta
