@@ -28,3 +28,10 @@ layout_def = DEF_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb DEF_F
 layout_report = REPORT_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb REPORT_SDC=$(abspath $(4)) \
   REPORT_FILE=$(abspath $(5)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/report_stage.tcl \
   > $(abspath $(5)).log 2>&1 || { tail -20 $(abspath $(5)).log; false; }
+
+# equivalence of a netlist to the RTL: $(call equivalence,top,file list,netlist,synthesis stages,folder,clocks,black boxes)
+equivalence = bash tools/equiv.sh $(1) $(abspath $(2)) $(abspath $(3)) $(abspath $(4)) $(5) "$(6)" "$(7)"
+
+# a stage's netlist: $(call layout_netlist,work folder,design,stage,netlist)
+layout_netlist = NETLIST_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb NETLIST_FILE=$(abspath $(4)) \
+  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_netlist.tcl > /dev/null
