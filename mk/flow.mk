@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile synth-top check-floorplan check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile synth-top check-floorplan check-floorplan-tile
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -46,6 +46,11 @@ report-tile:
 	mkdir -p $(TILE_BUILD)/reports
 	$(foreach mode,func capture shift,$(call layout_report,$(TILE_LAYOUT),rls_tile,3_place,constraints/rls_tile_$(mode).sdc,$(TILE_BUILD)/reports/place_$(mode).txt) && ) true
 	grep -H . $(TILE_BUILD)/reports/place_*.txt
+
+# the placed netlist against the RTL
+equiv-tile: $(TILE_BUILD)/place.def
+	$(call layout_netlist,$(TILE_LAYOUT),rls_tile,3_place,$(TILE_BUILD)/place.v)
+	$(call equivalence,rls_tile,$(TILE_BUILD)/synth/files.f,$(TILE_BUILD)/place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv,clk)
 
 # picture of the placed tile
 image-tile: $(TILE_BUILD)/place.def
