@@ -24,8 +24,8 @@ layout = mkdir -p $(layout_results) \
 layout_def = DEF_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb DEF_FILE=$(abspath $(1))/def/$(3).def \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_def.tcl > /dev/null
 
-# timing and size of a stage in one mode: $(call layout_report,work folder,design,stage,constraints,report)
-layout_report = REPORT_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb REPORT_SDC=$(abspath $(4)) \
+# timing and size of a stage in one mode: $(call layout_report,work folder,design,stage,constraints,report,variables)
+layout_report = $(6) REPORT_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb REPORT_SDC=$(abspath $(4)) \
   REPORT_FILE=$(abspath $(5)) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/report_stage.tcl \
   > $(abspath $(5)).log 2>&1 || { tail -20 $(abspath $(5)).log; false; }
 
