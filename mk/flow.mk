@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile synth-top check-floorplan check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile synth-top check-floorplan check-floorplan-tile
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -41,6 +41,11 @@ place-tile: floorplan-tile
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,3_place)
 	cp $(TILE_LAYOUT)/def/3_place.def $(TILE_BUILD)/place.def
 
+cts-tile: place-tile
+	$(call tile_layout,cts)
+	$(call layout_def,$(TILE_LAYOUT),rls_tile,4_cts)
+	cp $(TILE_LAYOUT)/def/4_cts.def $(TILE_BUILD)/cts.def
+
 # placed timing in each mode, at the slow corner
 report-tile:
 	mkdir -p $(TILE_BUILD)/reports
@@ -57,6 +62,12 @@ image-tile: $(TILE_BUILD)/place.def
 	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(TILE_BUILD)/place.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/save_image.tcl > $(TILE_BUILD)/image.log 2>&1
 	convert $(TILE_BUILD)/place.png -colors 8 PNG8:doc/images/rls_tile_placed.png
+
+# timing behind the clock tree in each mode, setup at SS and hold at SS and FF
+report-cts-tile:
+	mkdir -p $(TILE_BUILD)/reports
+	$(foreach mode,func capture shift,$(foreach corner,SS FF,$(call layout_report,$(TILE_LAYOUT),rls_tile,4_cts,constraints/rls_tile_$(mode).sdc,$(TILE_BUILD)/reports/cts_$(mode)_$(corner).txt,REPORT_PROPAGATED=1 REPORT_CORNER=$(corner)) && )) true
+	grep -H "wns\|tns" $(TILE_BUILD)/reports/cts_*.txt
 
 # floorplan and scan targets of the placed layouts
 ASAP7_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)

@@ -1,7 +1,8 @@
-# timing and size of one saved stage, in one mode, at the slow corner
+# timing and size of one saved stage, in one mode, at one corner (SS unless REPORT_CORNER names FF)
+set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "SS"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
-  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+  foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] {
     if {![string match *FAKE* $lib]} {
       read_liberty $lib
     }
@@ -11,7 +12,16 @@ foreach lib [split [expr {[info exists ::env(REPORT_MACRO_LIBS)] ? $::env(REPORT
   read_liberty $lib
 }
 read_db $::env(REPORT_DATABASE)
+
+# behind a clock tree the port delays count from the mean clock arrival
+set propagated [expr {[info exists ::env(REPORT_PROPAGATED)] && $::env(REPORT_PROPAGATED)}]
+if {$propagated} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(REPORT_SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
@@ -49,3 +59,7 @@ close $out
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $::env(REPORT_FILE).paths
 report_failing_paths > $::env(REPORT_FILE).failing
+if {$propagated} {
+  report_clock_skew -digits 1 > $::env(REPORT_FILE).skew
+  report_clock_latency -digits 1 > $::env(REPORT_FILE).latency
+}

@@ -30,3 +30,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.72
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(RLS_ROOT)/flow/rls_tile/place_repair.tcl
+
+# clock tree, with timing repair in the hook once the constraints are read again
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export RLS_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(RLS_ROOT)/flow/rls_tile/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RLS_ROOT)/flow/rls_tile/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
