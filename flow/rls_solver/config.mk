@@ -1,0 +1,61 @@
+RLS_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RLS_TOP_FLOW := $(RLS_ROOT)/flow/rls_solver
+
+export DESIGN_NAME = rls_solver
+export DESIGN_NICKNAME = rls_solver
+export PLATFORM = asap7
+
+# netlist, constraints and macros
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(RLS_ROOT)/constraints/rls_solver_func.sdc
+export RLS_SCAN_EN_FREE = 1
+export ADDITIONAL_LEFS = $(RLS_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(RLS_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# libraries: slow corner, LVT gives the flops and the clock tree
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+
+# floorplan
+# 392.04 x 196.02 um: four tile columns at 97.2 um and two rows at 75.6 um above a band for the
+# SRAMs and the top's logic, derived in the floorplan chapter of the documentation
+export DIE_AREA = 0 0 392.04 196.02
+export CORE_AREA = 1.08 1.08 390.96 194.94
+export FOOTPRINT_TCL = $(RLS_TOP_FLOW)/floorplan.tcl
+export TILE_CHANNEL_MIN = 3
+export TILE_CHANNEL_MAX = 12
+export TILE_NORTH_MARGIN = 1.08
+export RAM_NORTH_GAP = 2.16
+export RAM_PAIR_GAP = 2
+export RAM_PIN_STRIP = 5
+export RAM_PIN_STRIP_DENSITY = 30
+export BAND_LOGIC_MIN_HEIGHT = 8
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# power grid
+export PDN_TCL = $(RLS_TOP_FLOW)/pdn.tcl
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 1.35
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_SPACING = 0.5
+export PDN_M7_TILE_OFFSET = 2.0
+export PDN_M8_WIDTH = 1.6
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_PITCH = 6.25
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export POST_PDN_TCL = $(RLS_TOP_FLOW)/pdn_check.tcl
+
+# placement
+export RLS_SCAN_CHAINS = scan_in[32] scan_out[32] clk scan_in[33] scan_out[33] clk scan_in[34] scan_out[34] clk scan_in[35] scan_out[35] axi_clk
+export RLS_SCAN_ENABLE = scan_en
+export POST_FLOORPLAN_TCL = $(RLS_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_ROOT)/flow/common/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100

@@ -1,0 +1,38 @@
+.PHONY: floorplan-top place-top bumps-top ir-estimate-top image-top
+
+FLOW_TOP_BUILD := $(BUILD)/rls_solver
+FLOW_TOP_LAYOUT := $(FLOW_TOP_BUILD)/layout
+FLOW_TOP_NETLIST := $(FLOW_TOP_BUILD)/synth/rls_solver.v
+FLOW_TOP_SDC := constraints/rls_solver_func.sdc
+
+# tile views
+# Until the tile flow writes its abstract and timing views, a provisional abstract is made from
+# the tile's placed database; it has the tile's outline, pins and M6 straps, and no timing.
+RLS_TILE_DATABASE := $(BUILD)/rls_tile/layout/results/asap7/rls_tile/base/3_place.odb
+RLS_TILE_LEF ?= $(BUILD)/flow_top/rls_tile.lef
+RLS_TILE_LIB ?=
+
+$(BUILD)/flow_top/rls_tile.lef: $(RLS_TILE_DATABASE) flow/rls_solver/tile_abstract.tcl
+	mkdir -p $(@D)
+	TILE_DATABASE=$(abspath $<) TILE_ABSTRACT=$(abspath $@) \
+	  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/rls_solver/tile_abstract.tcl > $(@D)/tile_abstract.log 2>&1
+
+FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if $(RLS_TILE_LIB),$(abspath $(RLS_TILE_LIB))) \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*"
+flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
+
+floorplan-top: $(FLOW_TOP_NETLIST) $(RLS_TILE_LEF)
+	$(call flow_top_layout,floorplan)
+	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,2_floorplan)
+	cp $(FLOW_TOP_LAYOUT)/def/2_floorplan.def $(FLOW_TOP_BUILD)/floorplan.def
+
+place-top: floorplan-top
+	$(call flow_top_layout,place)
+	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,3_place)
+	cp $(FLOW_TOP_LAYOUT)/def/3_place.def $(FLOW_TOP_BUILD)/place.def
+
+# bump map and feed points of both levels, from the grid as built
+bumps-top: $(FLOW_TOP_BUILD)/floorplan.def $(RLS_TILE_LEF)
+	mkdir -p $(FLOW_TOP_BUILD)/bumps
+	python3 scripts/bump_map.py $< --tile-lef $(RLS_TILE_LEF) --config flow/rls_solver/config.mk --out $(FLOW_TOP_BUILD)/bumps \
+	  --command "make bumps-top (scripts/bump_map.py on the top's floorplan DEF)"
