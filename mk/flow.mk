@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile synth-top check-floorplan check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile route-tile finish-tile synth-top check-floorplan check-floorplan-tile
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -45,6 +45,17 @@ cts-tile: place-tile
 	$(call tile_layout,cts)
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,4_cts)
 	cp $(TILE_LAYOUT)/def/4_cts.def $(TILE_BUILD)/cts.def
+
+route-tile: cts-tile
+	$(call tile_layout,route)
+	$(call layout_def,$(TILE_LAYOUT),rls_tile,5_route)
+	cp $(TILE_LAYOUT)/def/5_route.def $(TILE_BUILD)/route.def
+
+finish-tile: route-tile
+	$(call tile_layout,finish)
+	$(call layout_def,$(TILE_LAYOUT),rls_tile,6_final)
+	cp $(TILE_LAYOUT)/def/6_final.def $(TILE_BUILD)/final.def
+	cp $(TILE_LAYOUT)/results/asap7/rls_tile/base/6_final.gds $(TILE_BUILD)/final.gds
 
 # placed timing in each mode, at the slow corner
 report-tile:
