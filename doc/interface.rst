@@ -154,6 +154,40 @@ Clocks
 
 Only levels and toggles cross between the domains. An AXI request is a toggle flop in the AXI domain, which the core compares with its own last-seen copy and acts on once. A core event toggles a flop in the core domain, which the AXI side compares with its own last-seen copy. Status and counters are core flops read by the AXI side as levels. The AXI domain has a flop that toggles on every ``axi_clk`` edge, and the core samples it to know which of its edges coincides with an ``axi_clk`` edge. The core changes its event toggles only on those edges, so two changes of one toggle are always at least one ``axi_clk`` period apart and the AXI side sees each one.
 
+Every signal that crosses between the domains is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - signals
+     - direction
+     - scheme
+   * - ``ENABLE``, ``CONTINUOUS``, ``BETA``, ``INIT``
+     - AXI to core
+     - register levels, copied by the core at the points given under control copies
+   * - ``ARM``, ``ABORT``, ``SAVE``, ``RELOAD``, ``RESTART`` (one toggle each a lane), window request
+     - AXI to core
+     - toggle, compared with the core's last-seen copy
+   * - ``WIN_ADDR``, ``WIN_WDATA_LO``, ``WIN_WDATA_HI``, window direction
+     - AXI to core
+     - register levels, stable while a window access is open and copied when the core takes the request
+   * - phase toggle, AXI running
+     - AXI to core
+     - a flop toggling on every ``axi_clk`` edge, and a level that is low while the AXI domain is in reset
+   * - window done
+     - core to AXI
+     - echo of the window request toggle, equal to it once the access is made
+   * - ``WIN_RDATA_LO``, ``WIN_RDATA_HI``, ``LANE_STATUS``, counters
+     - core to AXI
+     - core flops read as levels
+   * - events (four a lane)
+     - core to AXI
+     - toggle, changed only on a ``clk`` edge that coincides with an ``axi_clk`` edge, compared with the AXI side's last-seen copy
+   * - core running
+     - core to AXI
+     - a level that is low while the core domain is in reset
+
 In shift mode the tester drives both clocks at 10 ns in phase, with the outside divider bypassed.
 
 Resets
