@@ -125,24 +125,23 @@ module rls_regs
     return value;
   endfunction
 
+  register_t        target;
+  logic [2:0]       lane;
+  logic             command_byte;
+  logic             write_enable;
+  logic [LANES-1:0] lane_select;
+  logic [31:0]      command;
+  logic [31:0]      irq_enable;
+  logic [31:0]      irq_status;
+  logic [31:0]      event_seen;
+  logic [31:0]      event_set;
+  logic [31:0]      irq_clear;
+
   // admission: core-backed addresses wait for the core
   assign write_admitted = !core_backed(decode(write_port_address)) || core_running;
   assign read_admitted = !core_backed(decode(read_port_address)) || core_running;
 
-  logic [31:0] irq_enable;
-  logic [31:0] irq_status;
-  logic [31:0] event_seen;
-  logic [31:0] event_set;
-  logic [31:0] irq_clear;
-
   // access decode
-  register_t          target;
-  logic [2:0]         lane;
-  logic               command_byte;
-  logic               write_enable;
-  logic [LANES-1:0]   lane_select;
-  logic [31:0]        command;
-
   assign target = decode(access_address);
   assign lane = access_address[7:5];
   assign command_byte = write_bytes[0];
