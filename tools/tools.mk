@@ -35,3 +35,10 @@ equivalence = bash tools/equiv.sh $(1) $(abspath $(2)) $(abspath $(3)) $(abspath
 # a stage's netlist: $(call layout_netlist,work folder,design,stage,netlist)
 layout_netlist = NETLIST_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb NETLIST_FILE=$(abspath $(4)) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_netlist.tcl > /dev/null
+
+# a block's timing view at one corner, in a session of its own, and with LEF the abstract:
+# $(call layout_view,work folder,design,constraints,corner,suffix,liberty,lef)
+layout_view = RLS_SCAN_EN_FREE=1 VIEW_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/6_final.odb VIEW_SDC=$(abspath $(3)) \
+  VIEW_CORNER=$(4) VIEW_NAME=$(2) VIEW_SUFFIX=$(5) VIEW_LIB=$(abspath $(6)) $(if $(7),VIEW_LEF=$(abspath $(7))) \
+  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_views.tcl > $(abspath $(6)).log 2>&1 \
+  || { tail -20 $(abspath $(6)).log; false; }
