@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile route-tile finish-tile synth-top check-floorplan check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -56,6 +56,16 @@ finish-tile: route-tile
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,6_final)
 	cp $(TILE_LAYOUT)/def/6_final.def $(TILE_BUILD)/final.def
 	cp $(TILE_LAYOUT)/results/asap7/rls_tile/base/6_final.gds $(TILE_BUILD)/final.gds
+
+# abstract and timing views for the top, from the functional constraints without driving cells,
+# which the timing model would otherwise count into every arc
+TILE_VIEWS := $(TILE_BUILD)/views
+views-tile: finish-tile
+	mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell constraints/rls_tile_func.sdc > $(TILE_VIEWS)/rls_tile_views.sdc
+	$(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,SS,slow,$(TILE_VIEWS)/rls_tile_slow.lib,$(TILE_VIEWS)/rls_tile.lef)
+	$(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,TT,typical,$(TILE_VIEWS)/rls_tile_typical.lib)
+	$(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,FF,fast,$(TILE_VIEWS)/rls_tile_fast.lib)
 
 # placed timing in each mode, at the slow corner
 report-tile:
