@@ -533,7 +533,7 @@ A lane captures a frame of 256 words into its capture SRAM, streams the frame to
    * - state
      - behaviour
    * - idle
-     - Capture words are ignored. The lane enters capture when its ``ENABLED`` copy is 1 and an arm is pending or ``CONTINUOUS`` (copy) is 1.
+     - Capture words are ignored. The lane enters capture when its ``ENABLED`` copy is 1, an arm is pending or the ``CONTINUOUS`` copy is 1, and the copies are not held.
    * - capture
      - Every word presented with ``lane_cap_valid`` high is stored at the next word address, starting at word 0. Gaps in valid are allowed. After word 255 is stored, the ``CAPTURE`` event is raised and the lane enters ready.
    * - ready
