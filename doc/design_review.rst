@@ -40,7 +40,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - 6
      - A window read accepted just before ``rst_n`` hangs the bus, and ``axi_rst_n`` alone changes the forgetting factor in mid-update.
      - serious
-     - The core keeps copies of the lane controls loaded at safe points, core-backed addresses are held off during ``rst_n`` and an accepted one ends with SLVERR, and the core drops responses during ``axi_rst_n``.
+     - The core keeps copies of the lane controls loaded at safe points, core-backed addresses are held off during ``rst_n`` and an accepted one ends with SLVERR, and the core drops responses during ``axi_rst_n``. The forgetting factor is loaded while the tile is idle between frames, because the boundary forms the next update's rotation pairs during the current one and beta must not change inside a frame.
      - Top bench runs with each reset alone during window accesses and in mid-update, and an access in the first cycle after each reset.
    * - 7
      - Flops across the die leave an asynchronously asserted reset on different edges, so a snapshot address can reset while its write enable does not.
