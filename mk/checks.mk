@@ -52,7 +52,7 @@ check-scan-top:
 	@$(call check_netlist,rls_tile,$(CHECK_TILE_STAGE))
 	@$(call check_netlist,rls_solver,$(CHECK_TOP_STAGE))
 	@$(call scan_shift,$(CHECKS_BUILD)/rls_solver.v,rls_solver,$(CHECKS_BUILD)/scan_rls_solver,\
-	  --tile-netlist $(CHECKS_BUILD)/rls_tile.v --ram-model tb/models/fakeram_256x64.sv)
+	  --tile-netlist $(CHECKS_BUILD)/rls_tile.v --ram-model tb/models/fakeram_256x64.sv --async-ports rst_n axi_rst_n)
 
 # control outputs after reset, from X, in the RTL of each level: $(call xprop,level,plusargs,folder)
 XPROP_FILES := rtl/rls_pkg.sv $(filter-out rtl/rls_pkg.sv,$(sort $(wildcard rtl/*.sv))) tb/models/fakeram_256x64.sv \

@@ -385,7 +385,21 @@ def clock_root(design, instance, pin):
     return None
 
 
-def trace_chains(design, tile_chains):
+def data_port(design, instance):
+    net = design.pin_net(instance, "D")
+    for _ in range(16):
+        if net is None or net not in design.driver:
+            return None
+        source, source_pin = design.driver[net]
+        if source == "port":
+            return source_pin
+        if not is_buffer(design.instances[source][0]):
+            return None
+        net = design.pin_net(source, "A")
+    return None
+
+
+def trace_chains(design, tile_chains, async_ports=()):
     module = design.module
     scan_in = module.bits("scan_in")
     scan_out = module.bits("scan_out")
@@ -440,6 +454,8 @@ def trace_chains(design, tile_chains):
             if net is None:
                 problem = "stops at an unconnected output after %d flops" % length
                 break
+        if members and members[-1] in design.instances and data_port(design, members[-1]) in async_ports:
+            problem = "ends on %s, a synchronizer's first stage" % members[-1]
         chains.append({
             "index": index,
             "scan_in": first,
@@ -548,7 +564,7 @@ def prepare(arguments):
         raise Failed("%s has no module %s" % (arguments.netlist, arguments.top))
     module = modules[arguments.top]
     design = Design(module, cell_outputs, blocks)
-    chains, flops, unchained = trace_chains(design, tile_chains)
+    chains, flops, unchained = trace_chains(design, tile_chains, arguments.async_ports)
 
     longest = max(chain["length"] for chain in chains)
     cycles = longest + EXTRA_CYCLES
@@ -673,6 +689,7 @@ def main():
     setup.add_argument("--work", required=True)
     setup.add_argument("--tile-netlist")
     setup.add_argument("--ram-model")
+    setup.add_argument("--async-ports", nargs="*", default=[], help="asynchronous inputs, whose first flop ends no chain")
     setup.add_argument("--seed", type=int, default=1)
     verdict = commands.add_parser("judge", help="compare the simulated scan outputs with the pattern")
     verdict.add_argument("--work", required=True)
