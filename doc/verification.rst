@@ -109,7 +109,7 @@ Top runs
      - a short ``axi_rst_n`` during a read, while lane 0 streams at beta for lambda = 1 - 2^-7 and lane 1 captures; the frame finishes with the beta it held and its taps match the model; registers back to reset values, ``HOLD`` set; lane 1's capture discarded; a snapshot saved once is not overwritten and a lane restarted once is not restarted again; ``axi_rst_n`` in each of 8 cycles of a command write
      - Interface specification, What axi_rst_n alone does and Toggles across a reset; design review, short AXI reset in mid-frame
    * - ``both_resets``
-     - both resets during a stream, a capture and a window access; ``HOLD`` low on an idle lane once the AXI reset has ended; every lane idle with zero counters; both resets in each of 10 cycles of an arm; ``rst_n`` in each of 8 cycles around the crossing of a ``SNAPSHOT`` event (no flag but its own). Every other run starts with both resets and then solves frames, which covers a frame after them
+     - both resets during a stream, a capture and a window access; every lane idle, out of ``HOLD`` with zero counters; both resets in each of 10 cycles of an arm; ``rst_n`` in each of 8 cycles around the crossing of a ``SNAPSHOT`` event (no flag but its own). Every other run starts with both resets and then solves frames, which covers a frame after them
      - Interface specification, Resets and Resets during transfers
    * - ``snapshot``
      - lane 0 reloaded from a solved state written over the window, then a warm frame from it and a save of the result; lane 1 with a save and a restart written during a stream (the save holds the frame's result, a later save the regularized start); lane 2 with a reload then a save written during a stream (the save runs first, so the snapshot holds the frame's result); lane 4 reloaded with taps at the rounding edges, then a muted frame at beta 1.0; ``BUSY`` and ``SNAPSHOT`` flags

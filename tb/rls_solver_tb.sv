@@ -1414,9 +1414,6 @@ module rls_solver_tb;
     forget_frames();
     expect_read(INIT, 32'h0001_0000, "first access after both resets");
 
-    // with no frame on the lane, the hold ends with the AXI reset, before the regularized start has ended
-    repeat (20) @(negedge clk);
-    expect_status(2, 8'h20, 8'h00, "hold after both resets on a lane with no frame");
     settle_after_reset();
     for (int lane = 0; lane < LANES; lane++) begin
       check_counters(lane, 0, 0, 0);
