@@ -134,9 +134,94 @@ Results
 
 The table gives the result of each run at the commit that last changed this chapter, in Verilator and in the four-state simulator starting from X (seed 1).
 
-RESULTS_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 20 28
+
+   * - bench
+     - run
+     - Verilator
+     - four-state
+     - note
+   * - tile
+     - ``frames``
+     - pass, 0.35 s
+     - pass
+     -
+   * - tile
+     - ``workload``
+     - pass, 0.35 s
+     - pass
+     - 59 cycles an update
+   * - tile
+     - ``restart``
+     - pass, 0.43 s
+     - pass
+     -
+   * - tile
+     - ``snapshot``
+     - pass, 0.37 s
+     - pass
+     -
+   * - tile
+     - ``saturation``
+     - pass, 0.40 s
+     - pass
+     -
+   * - tile
+     - ``reset``
+     - pass, 0.65 s
+     - pass
+     -
+   * - top
+     - ``workload``
+     - pass, 4.8 s
+     - pass
+     - ``FIGURE update_cycles 59.0``
+   * - top
+     - ``registers``
+     - pass, 2.8 s
+     - pass
+     - one clear of nine in the cycle of its event
+   * - top
+     - ``core_reset``
+     - pass, 4.4 s
+     - pass
+     - 6 of 12 accesses ended with SLVERR
+   * - top
+     - ``axi_reset``
+     - pass, 2.9 s
+     - pass
+     -
+   * - top
+     - ``both_resets``
+     - pass, 2.7 s
+     - pass
+     -
+   * - top
+     - ``snapshot``
+     - pass, 4.7 s
+     - pass
+     -
+   * - top
+     - ``saturation``
+     - pass, 2.7 s
+     - pass
+     - 248 saturated updates on the muted lane
+   * - top
+     - ``frames``
+     - pass, 5.9 s
+     - pass
+     -
+   * - top
+     - ``conflicts``
+     - pass, 3.3 s
+     - pass
+     -
+
+The top's nine runs take about 34 s together in Verilator on a loaded machine, against the 40 s allowed for a bench. The sign-off bench check passes on the tile. The mutant, coverage and gate-level checks of the sign-off command were not run on the top when this table was written.
 
 Limits of the benches
 ---------------------
 
-The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes.
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.
