@@ -1,4 +1,4 @@
-.PHONY: floorplan-top place-top bumps-top ir-estimate-top image-top
+.PHONY: floorplan-top place-top bumps-top ir-estimate-top ir-report image-top
 
 FLOW_TOP_BUILD := $(BUILD)/rls_solver
 FLOW_TOP_LAYOUT := $(FLOW_TOP_BUILD)/layout
@@ -36,3 +36,31 @@ bumps-top: $(FLOW_TOP_BUILD)/floorplan.def $(RLS_TILE_LEF)
 	mkdir -p $(FLOW_TOP_BUILD)/bumps
 	python3 scripts/bump_map.py $< --tile-lef $(RLS_TILE_LEF) --config flow/rls_solver/config.mk --out $(FLOW_TOP_BUILD)/bumps \
 	  --command "make bumps-top (scripts/bump_map.py on the top's floorplan DEF)"
+
+# early IR estimate at placement, both levels, fed at the planned points
+# The tile's power is its final database's at the timer's default activity, until the workload's is known.
+RLS_TILE_RESULTS := $(BUILD)/rls_tile/layout/results/asap7/rls_tile/base
+IR_TILE_MW ?= 171
+ir-estimate-top: bumps-top
+	mkdir -p $(FLOW_TOP_BUILD)/ir_estimate/tile $(FLOW_TOP_BUILD)/ir_estimate/top
+	IR_DATABASE=$(abspath $(RLS_TILE_RESULTS))/6_final.odb IR_SPEF=$(abspath $(RLS_TILE_RESULTS))/6_final.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps \
+	  IR_OUT=$(abspath $(FLOW_TOP_BUILD))/ir_estimate/tile \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_tile.tcl > $(FLOW_TOP_BUILD)/ir_estimate/tile.log 2>&1
+	IR_DATABASE=$(abspath $(FLOW_TOP_LAYOUT))/results/asap7/rls_solver/base/3_place.odb IR_TILE_MW=$(IR_TILE_MW) IR_SRAM_MW=1.5 \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps \
+	  IR_OUT=$(abspath $(FLOW_TOP_BUILD))/ir_estimate/top \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_top.tcl > $(FLOW_TOP_BUILD)/ir_estimate/top.log 2>&1
+	grep -h "Worstcase IR\|Percentage" $(FLOW_TOP_BUILD)/ir_estimate/tile.log $(FLOW_TOP_BUILD)/ir_estimate/top.log
+	python3 scripts/ir_report.py --top $(FLOW_TOP_BUILD)/ir_estimate/top --tile $(FLOW_TOP_BUILD)/ir_estimate/tile --supply 0.7
+
+# per-instance drop from the sign-off runs of both levels
+ir-report:
+	python3 scripts/ir_report.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7
+
+# placed picture
+image-top: $(FLOW_TOP_BUILD)/place.def
+	mkdir -p doc/images
+	TILE_LEF=$(abspath $(RLS_TILE_LEF)) DEF_FILE=$(abspath $<) IMAGE=$(abspath doc/images/rls_solver_placed.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/rls_solver/image.tcl > $(FLOW_TOP_BUILD)/image.log 2>&1
+	convert doc/images/rls_solver_placed.png -resize 1600x doc/images/rls_solver_placed.png

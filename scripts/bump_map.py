@@ -59,15 +59,18 @@ def bump_array(die, pitch, pad):
 
 
 def feed_points(bump, straps, pad):
-    # each M9 strap of the bump's net that lies wholly under the pad gets three points along the pad
+    # each M9 strap of the bump's net that lies wholly under the pad is fed every 2 um along the pad,
+    # as the pad's via array joins it over its whole length
     name, net, x, y = bump
+    steps = int(pad // 2)
     points = []
     for strap_x, width, y_from, y_to in straps[net]:
         if abs(strap_x - x) + width / 2 > pad / 2 + 1e-6:
             continue
-        for step in (-pad / 4, 0.0, pad / 4):
-            if y_from <= y + step <= y_to:
-                points.append((round(strap_x, 3), round(y + step, 3)))
+        for step in range(steps + 1):
+            point_y = y - pad / 2 + pad * step / steps
+            if y_from <= point_y <= y_to:
+                points.append((round(strap_x, 3), round(point_y, 3)))
     return points
 
 
@@ -100,6 +103,7 @@ def main():
     parser.add_argument("--config", required=True, help="the top's flow settings, for BUMP_PITCH and BUMP_PAD")
     parser.add_argument("--out", required=True, help="folder for bump_map.csv and the two source lists")
     parser.add_argument("--command", default="", help="the command line recorded in the map")
+    parser.add_argument("--supply", type=float, default=0.7, help="VDD of the estimate's voltage source files")
     args = parser.parse_args()
 
     size = re.search(r"MACRO rls_tile.*?SIZE (\S+) BY (\S+)", open(args.tile_lef).read(), re.S)
@@ -139,6 +143,13 @@ def main():
             toml.write(f"sources.{net} = {toml_points('M9', sources[net])}\n")
 
     tile_points = landings(tiles, vias, tile_size)
+
+    # voltage source files of the placement estimate (x, y, size and volts a line)
+    for level, points, size in (("rls_solver", sources, 1.0), ("rls_tile", tile_points, 0.3)):
+        for net in ("VDD", "VSS"):
+            volts = args.supply if net == "VDD" else 0.0
+            with open(f"{args.out}/{level}.{net}.vsrc", "w") as vsrc:
+                vsrc.write("".join(f"{x:.3f},{y:.3f},{size},{volts}\n" for x, y in points[net]))
     with open(f"{args.out}/rls_tile.sources.toml", "w") as toml:
         toml.write("[power]\n")
         for net in ("VDD", "VSS"):

@@ -17,10 +17,10 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # floorplan
-# 392.04 x 196.02 um: four tile columns at 97.2 um and two rows at 75.6 um above a band for the
+# 606.096 x 303.21 um (2:1): four tile columns at 151.2 um and two rows at 97.2 um above a band for the
 # SRAMs and the top's logic, derived in the floorplan chapter of the documentation
-export DIE_AREA = 0 0 392.04 196.02
-export CORE_AREA = 1.08 1.08 390.96 194.94
+export DIE_AREA = 0 0 606.096 303.21
+export CORE_AREA = 1.08 1.08 605.016 302.13
 export FOOTPRINT_TCL = $(RLS_TOP_FLOW)/floorplan.tcl
 export TILE_CHANNEL_MIN = 3
 export TILE_CHANNEL_MAX = 12
@@ -28,7 +28,6 @@ export TILE_NORTH_MARGIN = 1.08
 export RAM_NORTH_GAP = 2.16
 export RAM_PAIR_GAP = 2
 export RAM_PIN_STRIP = 5
-export RAM_PIN_STRIP_DENSITY = 30
 export BAND_LOGIC_MIN_HEIGHT = 8
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -45,8 +44,8 @@ export PDN_M5_OFFSET = 1.35
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.5
 export PDN_M7_TILE_OFFSET = 2.0
-export PDN_M8_WIDTH = 1.6
-export PDN_M9_WIDTH = 1.6
+export PDN_M8_WIDTH = 2.0
+export PDN_M9_WIDTH = 2.0
 export PDN_M9_PITCH = 6.25
 export BUMP_PITCH = 50
 export BUMP_PAD = 16

@@ -135,7 +135,7 @@ dict for {bank inst} $snapshot_rams {
 }
 
 # hold buffer room
-# Every SRAM pin needs about five hold buffers at every corner; a partial blockage keeps the placer
+# Every SRAM pin needs about five hold buffers at every corner; a soft blockage keeps the placer
 # from filling the strip in front of the pin edge, so they can be placed next to the pins.
 foreach inst [concat [dict values $capture_rams] [dict values $snapshot_rams]] {
   set box [$inst getBBox]
@@ -148,7 +148,7 @@ foreach inst [concat [dict values $capture_rams] [dict values $snapshot_rams]] {
     set right [$box xMin]
   }
   set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
-  $blockage setMaxDensity $::env(RAM_PIN_STRIP_DENSITY)
+  $blockage setSoft
 }
 
 source [file join [file dirname [info script]] pins.tcl]
