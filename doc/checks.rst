@@ -29,7 +29,7 @@ The script traces every chain in the netlist from its ``scan_in`` port to the ``
 
 The testbench holds the design in shift mode (``scan_mode`` = 1, ``scan_en`` = 1, every other input 0) and drives both clocks at 10 ns, in phase. It shifts a random pattern into every chain for the longest chain's length plus 200 cycles, changing ``scan_in`` at each falling edge and sampling ``scan_out`` 1 ns before the rising edge. The run starts from X. A chain passes when its output stays unknown until its length in cycles has passed and then repeats the pattern, inverted where the chain inverts, to the end of the run. The script also reports the delay at which the pattern did come out, if any.
 
-At the top each tile is replaced by a register model of its four chains, with the lengths and polarities traced in the tile's own netlist, so the top's run checks the 32 tile chains from pin to pin and the top's four chains through its gates. The tile's gates are checked by the tile's own run. The SRAMs run as the project's SRAM model.
+At the top every tile instance runs as the tile's own netlist, so the top's run shifts all 36 chains through about 393,000 cells (2.5 s and 0.9 GB). The expected length of a tile chain seen from the top is the length traced in the tile's netlist. The SRAMs run as the project's SRAM model.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,7 @@ At the top each tile is replaced by a register model of its four chains, with th
    * - ``rls_solver``
      - ``3_place``
      - 3,104 of its own
-     - 32 tile chains as above, then 864, 864 and 865 on ``clk`` and 511 on ``axi_clk``
+     - 32 tile chains as above through the tiles' gates, then 864, 864 and 865 on ``clk`` and 511 on ``axi_clk``
      - pass
 
 Unknown outputs after reset
@@ -136,4 +136,4 @@ Note that a single unknown cycle on ``smp_valid`` leaves ``smp_ready`` unknown u
 Limits of the checks
 --------------------
 
-The scan simulation has no delays (specify blocks are off), so it checks connectivity and shift order, not shift timing, which sign-off's ``shift`` mode covers. At the top the tiles are register models, so a tile netlist that differs from the one placed in the top would not be seen. The four-state run is on RTL, where an unknown ``if`` condition takes the ``else`` branch, so it can miss an X that a gate-level run would show. Capture traffic, window accesses, snapshots and interrupts are not exercised in it. The SLVT count follows the cell names of the ASAP7 libraries and counts instances, not area.
+The scan simulation has no delays (specify blocks are off), so it checks connectivity and shift order, not shift timing, which sign-off's ``shift`` mode covers. At the top the tiles run as the netlist of the tile's latest stage, which need not be the one whose abstract the top was placed with. The four-state run is on RTL, where an unknown ``if`` condition takes the ``else`` branch, so it can miss an X that a gate-level run would show. Capture traffic, window accesses, snapshots and interrupts are not exercised in it. The SLVT count follows the cell names of the ASAP7 libraries and counts instances, not area.

@@ -47,7 +47,7 @@ check-scan-tile:
 	@$(call check_netlist,rls_tile,$(CHECK_TILE_STAGE))
 	@$(call scan_shift,$(CHECKS_BUILD)/rls_tile.v,rls_tile,$(CHECKS_BUILD)/scan_rls_tile)
 
-# the tiles shift as registers of their own chains' lengths and polarities, taken from the tile's netlist
+# every tile instance runs as the tile's own netlist
 check-scan-top:
 	@$(call check_netlist,rls_tile,$(CHECK_TILE_STAGE))
 	@$(call check_netlist,rls_solver,$(CHECK_TOP_STAGE))

@@ -475,28 +475,6 @@ def trace_chains(design, tile_chains, async_ports=()):
 
 # testbench
 
-# at the top each tile shifts as registers of its chains' lengths and polarities, from the tile's netlist
-def write_tile_model(path, tile, tile_chains):
-    with open(path, "w") as model:
-        model.write("module %s (%s);\n" % (TILE_MODULE, ", ".join(tile.ports)))
-        for port in tile.ports:
-            width = ""
-            if port in tile.ranges:
-                width = "[%d:%d] " % tile.ranges[port]
-            model.write("  %s %s%s;\n" % (tile.directions[port], width, port))
-        model.write("\n")
-        for chain in tile_chains:
-            index = chain["index"]
-            length = chain["length"]
-            model.write("  reg [%d:0] chain_%d;\n" % (length - 1, index))
-            model.write("  always @(posedge clk) if (scan_en) chain_%d <= {chain_%d, scan_in[%d]};\n" % (index, index, index))
-            model.write("  assign scan_out[%d] = chain_%d[%d] ^ 1'b%d;\n\n" % (index, index, length - 1, chain["inversions"]))
-        for port in tile.ports:
-            if tile.directions[port] == "output" and port != "scan_out":
-                model.write("  assign %s = '0;\n" % port)
-        model.write("endmodule\n")
-
-
 def write_bench(path, module, chains, cycles):
     clocks = [port for port in ("clk", "axi_clk") if port in module.directions]
     held = {"scan_en": 1, "scan_mode": 1}
@@ -552,9 +530,7 @@ def prepare(arguments):
         if broken or unchained:
             raise Failed("the tile netlist's own chains are broken, run the tile's check first")
         blocks[TILE_MODULE] = tile
-        model_path = os.path.join(arguments.work, "tile_scan_model.v")
-        write_tile_model(model_path, tile, tile_chains)
-        files.append(model_path)
+        files.append(os.path.abspath(arguments.tile_netlist))
     if arguments.ram_model:
         blocks.update(read_modules(arguments.ram_model, bodies=False))
         files.append(os.path.abspath(arguments.ram_model))
