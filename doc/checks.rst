@@ -29,7 +29,7 @@ The script traces every chain in the netlist from its ``scan_in`` port to the ``
 
 The testbench holds the design in shift mode (``scan_mode`` = 1, ``scan_en`` = 1, every other input 0) and drives both clocks at 10 ns, in phase. It shifts a random pattern into every chain for the longest chain's length plus 200 cycles, changing ``scan_in`` at each falling edge and sampling ``scan_out`` 1 ns before the rising edge. The run starts from X. A chain passes when its output stays unknown until its length in cycles has passed and then repeats the pattern, inverted where the chain inverts, to the end of the run. The script also reports the delay at which the pattern did come out, if any.
 
-At the top every tile instance runs as the tile's own netlist, so the top's run shifts all 36 chains through about 393,000 cells (2.5 s and 0.9 GB). The expected length of a tile chain seen from the top is the length traced in the tile's netlist. The SRAMs run as the project's SRAM model.
+At the top every tile instance runs as the tile's own netlist, so the top's run shifts all 36 chains through more than 400,000 cells (2.5 s and 0.9 GB). The expected length of a tile chain seen from the top is the length traced in the tile's netlist. The SRAMs run as the project's SRAM model.
 
 .. list-table::
    :header-rows: 1
