@@ -51,6 +51,7 @@ step top-flow make place-top
 signoff_step tile-early signoff/rls_tile.toml --early build/rls_tile/place.def --out build/signoff/rls_tile.early
 signoff_step top-early signoff/rls_solver.toml --early build/rls_solver/place.def --out build/signoff/rls_solver.early
 step floorplan-check make check-floorplan
+step own-checks make checks
 
 echo "checks: ${failures[*]:-none failed}"
 echo "$passed passed, $failed failed"
