@@ -5,23 +5,17 @@ FLOW_TOP_LAYOUT := $(FLOW_TOP_BUILD)/layout
 FLOW_TOP_NETLIST := $(FLOW_TOP_BUILD)/synth/rls_solver.v
 FLOW_TOP_SDC := constraints/rls_solver_func.sdc
 
-# tile views
-# Until the tile flow writes its abstract and timing views, a provisional abstract is made from
-# the tile's placed database; it has the tile's outline, pins and M6 straps, and no timing.
-RLS_TILE_DATABASE := $(BUILD)/rls_tile/layout/results/asap7/rls_tile/base/3_place.odb
-RLS_TILE_LEF ?= $(BUILD)/flow_top/rls_tile.lef
-RLS_TILE_LIB ?=
-
-$(BUILD)/flow_top/rls_tile.lef: $(RLS_TILE_DATABASE) flow/rls_solver/tile_abstract.tcl
-	mkdir -p $(@D)
-	TILE_DATABASE=$(abspath $<) TILE_ABSTRACT=$(abspath $@) \
-	  $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/rls_solver/tile_abstract.tcl > $(@D)/tile_abstract.log 2>&1
+# tile views from the tile's finished layout
+RLS_TILE_LEF ?= $(BUILD)/rls_tile/views/rls_tile.lef
+RLS_TILE_LIB ?= $(BUILD)/rls_tile/views/rls_tile_slow.lib
+$(BUILD)/rls_tile/views/rls_tile.lef $(BUILD)/rls_tile/views/rls_tile_slow.lib:
+	$(MAKE) views-tile
 
 FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if $(RLS_TILE_LIB),$(abspath $(RLS_TILE_LIB))) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*"
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
-floorplan-top: $(FLOW_TOP_NETLIST) $(RLS_TILE_LEF)
+floorplan-top: $(FLOW_TOP_NETLIST) $(RLS_TILE_LEF) $(RLS_TILE_LIB)
 	$(call flow_top_layout,floorplan)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,2_floorplan)
 	cp $(FLOW_TOP_LAYOUT)/def/2_floorplan.def $(FLOW_TOP_BUILD)/floorplan.def

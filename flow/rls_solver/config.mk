@@ -58,3 +58,4 @@ export POST_FLOORPLAN_TCL = $(RLS_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(RLS_TOP_FLOW)/place_repair.tcl
