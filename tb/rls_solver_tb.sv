@@ -969,6 +969,52 @@ module rls_solver_tb;
     join
   endtask
 
+  // capture ends, window reads and counter steps on both clk phases: lane n starts n cycles late
+  task automatic run_phases();
+    logic [63:0] word;
+    logic [31:0] count;
+    write_ok(IRQ_ENABLE, 32'h0000_FF00);
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup_lane(lane, case_setup[1], 32'h1);
+      lane_command(lane, CMD_ARM);
+    end
+    feed_all(0);
+    repeat (20) @(negedge clk);
+    expect_irq_status(32'h0000_FF00, "capture events of every lane");
+    check_irq(32'h0000_FF00, "capture events");
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      write_ok(IRQ_STATUS, 32'h0000_0100 << lane);
+    end
+    expect_irq_status(32'h0000_AA00, "capture events of odd lanes left");
+    write_ok(IRQ_STATUS, 32'h0000_AA00);
+    check_irq(32'h0000_FF00, "capture events cleared");
+
+    // the scheduler reads each capture SRAM while the window reads it too
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = lane; k < FRAME_WORDS; k += 97) begin
+        window_read(lane, k, word);
+        if (word !== lane_word(lane, 0, k)) begin
+          fail($sformatf("capture SRAM %0d word %0d reads 0x%016h while streaming", lane, k, word));
+        end
+      end
+      expect_status(lane, 8'h03, 8'h03, "stream");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_ok(lane_register(lane, LANE_UPDATES), step_count[lane]);
+      step_cycle[lane] = cycle;
+    end
+    repeat (20 * UPDATE_CYCLES) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int expected;
+      read_ok(lane_register(lane, LANE_UPDATES), count);
+      expected = (cycle - step_cycle[lane]) / UPDATE_CYCLES;
+      if (count - step_count[lane] < expected || count - step_count[lane] > expected + 1) begin
+        fail($sformatf("lane %0d made %0d updates in %0d cycles", lane, count - step_count[lane],
+                       cycle - step_cycle[lane]));
+      end
+    end
+  endtask
+
   task automatic run_workload();
     logic [31:0] status;
     write_ok(IRQ_ENABLE, 32'h0000_FFFF);
@@ -1691,6 +1737,7 @@ module rls_solver_tb;
       "saturation": run_saturation();
       "frames": run_frames();
       "conflicts": run_conflicts();
+      "phases": run_phases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

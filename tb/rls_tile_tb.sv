@@ -136,6 +136,7 @@ module rls_tile_tb;
   int      last_update_cycle = -1;
   int      taps_seen = 0;
   bit      frame_flagged = 1'b0;
+  bit      must_idle = 1'b0;
   bit [TAP_COUNT-1:0] tap_mask = '0;
   int      period_min = 1 << 30;
   int      period_max = 0;
@@ -160,6 +161,11 @@ module rls_tile_tb;
     if (checking && rst_n) begin
       if ($isunknown({tap_valid, st_idle, st_update, st_frame, st_saturated, smp_ready})) begin
         fail("unknown control output");
+      end
+
+      // once idle with nothing to do, the tile stays idle
+      if (must_idle && st_idle !== 1'b1) begin
+        fail("st_idle fell with no frame, restart or reset");
       end
 
       if (st_saturated && !st_update) begin
@@ -243,6 +249,7 @@ module rls_tile_tb;
 
   task automatic apply_reset(int length);
     @(negedge clk);
+    must_idle = 1'b0;
     rst_n = 1'b0;
     smp_valid = 1'b0;
     cmd_restart = 1'b0;
@@ -272,6 +279,7 @@ module rls_tile_tb;
         return;
       end
     end
+    must_idle = 1'b1;
   endtask
 
   // the regularized start that follows a reset or restart must be over before the snapshot port is used
@@ -287,6 +295,7 @@ module rls_tile_tb;
 
   task automatic restart();
     @(negedge clk);
+    must_idle = 1'b0;
     cmd_restart = 1'b1;
     @(negedge clk);
     cmd_restart = 1'b0;
@@ -299,6 +308,7 @@ module rls_tile_tb;
     int waited;
     word = 0;
     waited = 0;
+    must_idle = 1'b0;
     while (word < FRAME_WORDS) begin
       @(negedge clk);
       waited++;

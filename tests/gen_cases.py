@@ -321,6 +321,13 @@ def top_cases(generator):
         case.result(lane, 0, taps)
     cases.append(case)
 
+    # capture events of all eight lanes, one clk cycle apart
+    case = TopCase("phases", 8000)
+    case.setup += [BETA_SLOW]
+    for lane in range(LANES):
+        case.frame(lane, 0, random_frame(generator))
+    cases.append(case)
+
     return cases
 
 
