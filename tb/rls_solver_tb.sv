@@ -382,6 +382,7 @@ module rls_solver_tb;
   endtask
 
   bit axi_aborted = 1'b0;
+  bit axi_fixed_timing = 1'b0;
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
@@ -391,7 +392,7 @@ module rls_solver_tb;
     int waited;
     address_done = 1'b0;
     data_done = 1'b0;
-    data_delay = $urandom % 3;
+    data_delay = axi_fixed_timing ? 0 : $urandom % 3;
     waited = 0;
     response = 2'bxx;
     axi_aborted = 1'b0;
@@ -434,7 +435,9 @@ module rls_solver_tb;
         return;
       end
     end
-    repeat ($urandom % 3) axi_drive_point();
+    if (!axi_fixed_timing) begin
+      repeat ($urandom % 3) axi_drive_point();
+    end
     bready = 1'b1;
     waited = 0;
     forever begin
@@ -466,7 +469,7 @@ module rls_solver_tb;
     axi_drive_point();
     araddr = address;
     arvalid = 1'b1;
-    rready = ($urandom % 2 == 0);
+    rready = axi_fixed_timing || ($urandom % 2 == 0);
     forever begin
       @(posedge axi_clk);
       if (!axi_rst_n) begin
@@ -489,7 +492,9 @@ module rls_solver_tb;
     end
     axi_drive_point();
     arvalid = 1'b0;
-    repeat ($urandom % 2) axi_drive_point();
+    if (!axi_fixed_timing) begin
+      repeat ($urandom % 2) axi_drive_point();
+    end
     rready = 1'b1;
     waited = 0;
     forever begin
@@ -1065,6 +1070,7 @@ module rls_solver_tb;
     logic [31:0] status;
     logic [1:0] response;
     hits = 0;
+    axi_fixed_timing = 1'b1;
     write_ok(IRQ_ENABLE, 32'h0080_0000);
     write_ok(IRQ_STATUS, 32'hFFFF_FFFF);
 
@@ -1113,6 +1119,7 @@ module rls_solver_tb;
       end
       write_ok(IRQ_STATUS, 32'h0080_0000);
     end
+    axi_fixed_timing = 1'b0;
     $display("set and clear sweep: %0d of 9 clears in the cycle of the event", hits);
     if (hits == 0) begin
       fail("sweep never placed the clear in the cycle of the event");
