@@ -1,6 +1,260 @@
 Floorplan
 =========
 
+The block ``rls_solver`` is a rectangle of 606.096 x 303.21 um (2:1). Eight instances of the hardened tile ``rls_tile`` stand in two rows of four in the northern part, and a band along the south edge holds the ten SRAMs and the top's own logic. Signals route on M1 to M7, and M8 and M9 carry only power.
+
+.. figure:: images/rls_solver_placed.png
+   :width: 100%
+
+   The placed top: tiles, SRAMs and the top's cells.
+
+Top level
+---------
+
+All coordinates in this section are in um from the die's lower left corner. The core lies 1.08 um inside the die on every side (20 sites across, 4 rows up), so it is 603.936 x 301.05 um in 1,115 rows of 0.27 um.
+
+Tile array
+~~~~~~~~~~
+
+Every tile is placed in R0. Column j (west to east) holds lane 2j in the south row and lane 2j+1 in the north row, so each column's two lanes have their pins right below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - row
+     - origin y
+     - instances
+   * - south
+     - 117.45
+     - ``u_tile_0``, ``u_tile_2``, ``u_tile_4``, ``u_tile_6``
+   * - north
+     - 214.65
+     - ``u_tile_1``, ``u_tile_3``, ``u_tile_5``, ``u_tile_7``
+
+Column j has its origin at x = 6.048 + 151.2 j. The floorplan script finds the tiles by name and master, reads the outline and the M6 strap pitch from the tile's abstract, and derives the pitches as follows.
+
+* The top's M8 pitch is twice the tile's M6 strap pitch, 2 x 5.4 = 10.8 um.
+* The column pitch is the smallest multiple of 10.8 um that leaves a channel of at least 3 um: 140.4 + 3 = 143.4 rounds up to 151.2 (14 pitches), a channel of 10.8 um.
+* The row pitch follows the same rule: 86.4 + 3 = 89.4 rounds up to 97.2 (9 pitches), again a channel of 10.8 um.
+
+Both channels stay under the 12 um limit, and the script stops the flow if either would exceed it. Because both pitches are whole multiples of the M8 pitch, every tile sees the same M7 and M8 pattern, and one IR run of the tile stands for all eight instances. The array is 594.0 x 183.6 um and is centred across the core. The north row ends 1.08 um below the core's north edge (y = 301.05), and the band takes the rest of the height.
+
+The die width is the array plus 6 um at each side, and the height is half the width. This gives the 2:1 outline and a band 116.37 um tall (y = 1.08 to 117.45), which is far more than the top's logic needs (about 3,000 um2 of cells). The spare rows are kept for hold buffers and the clock tree, and they lower the power density of the die.
+
+Band and SRAMs
+~~~~~~~~~~~~~~
+
+The SRAMs (``fakeram_256x64``, 16.72 x 42 um, pins and supplies on M4) sit at the top of the band, 2.16 um below the tiles, so the rows below them run along the whole south edge and hold the lane port registers. The two capture SRAMs of a column stand back to back at its middle, 2 um apart, with their pins facing out: lane 2j's SRAM is placed in R0 with its pins to the west, and lane 2j+1's in MY with its pins to the east. Each lane's capture, scheduling and tap return logic is then on its own side of the pair. The snapshot SRAMs sit under the channel between the columns they serve, pins to the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - instance
+     - origin x
+     - origin y
+     - orientation
+   * - ``u_cap_ram_0``, 2, 4, 6
+     - 58.536 + 151.2 j
+     - 73.17
+     - R0
+   * - ``u_cap_ram_1``, 3, 5, 7
+     - 77.274 + 151.2 j
+     - 73.17
+     - MY
+   * - ``u_snap_ram_0`` (lanes 0 to 3)
+     - 143.478
+     - 73.17
+     - R0
+   * - ``u_snap_ram_1`` (lanes 4 to 7)
+     - 445.878
+     - 73.17
+     - R0
+
+In front of each SRAM's pin edge, a soft placement blockage 5 um wide and as tall as the SRAM keeps global placement from filling the strip, so that the five or so hold buffers that each SRAM pin needs at every corner can be placed next to the pin. Rows stop 2 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). The registers of the AXI slave, the register file and the reset logic are kept in a region at the band's west end, 50 um wide and as tall as the rows below the SRAMs, beside their pins. Their gates, which synthesis leaves without the unit's name, follow them. Without the region, the placer put the register file at the middle of the die, the centre of its eight lanes.
+
+Pins
+~~~~
+
+Pins on the south and north edges are on M5 tracks, and pins on the west edge on M4 tracks, each 0.024 um wide and 0.2 um deep at the die edge. The pin script finds the ports by name and the columns by the tiles' positions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - pins
+     - edge
+     - position
+   * - lane n: ``lane_cap_data``, ``lane_tap_value``, ``lane_tap_index`` bits of lane n, then ``lane_cap_valid[n]``, ``lane_tap_valid[n]`` (89 pins)
+     - south
+     - under column n/2: the west half for an even lane, the east half for an odd lane, evenly at 0.782 um
+   * - ``scan_in[4n+k]``, ``scan_out[4n+k]`` (the tiles' chains)
+     - north
+     - above column n/2, in chain order
+   * - ``scan_in[35:32]``, ``scan_out[35:32]``, ``scan_mode``, ``scan_en``, AXI write channels, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, AXI read channels, ``irq``
+     - west
+     - in this order from south to north, evenly over the band's height; ``clk`` at y = 64.668
+
+A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table.
+
+Power grid
+~~~~~~~~~~
+
+The top's grid repeats the tile's rails and M5/M6 straps in the band and the channels, and adds M7 stack columns and the M8 and M9 straps over the whole die. The M6 straps in the band are aligned with the tiles' straps, and every M8 strap is centred on a tile M6 strap of its own net. The grid is never thinned for routing or timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 10 58
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - position
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - followpin rails
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - band and channels, as in the tile
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - band and channels, VDD at y = 120.264 + 5.4 k and VSS 0.384 um below, in line with the tiles' straps
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - whole die, VDD 2.0 um east of each tile's west edge plus 5.4 k, VSS 1.044 um east of VDD
+   * - M8
+     - horizontal
+     - 2.0
+     - 10.8
+     - whole die, VDD on the tiles' VDD straps at tile y = 2.814 + 10.8 j, VSS on their VSS straps at tile y = 7.830 + 10.8 j
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - whole die, VDD 1.5625 um west of each bump column and VSS 1.5625 um east of it, plus 6.25 k
+
+An M8 strap lies on an M6 strap of its own net at every tile, and joins it through the V6/V7 stack at each M7 column that crosses it. The M7 columns also take V6 vias to every tile M6 strap they cross, so each tile M6 strap is fed every 5.4 um along its length (416 landings a net in each tile). M7 is otherwise free: the two columns of a pitch take 1.59 um of every 5.4 um, which leaves 71% of the M7 tracks across every tile for the north row's signals.
+
+V6 and V7 are laid with a cut pitch of 0.078 um and V8 with 0.114 um, because pdngen's default via arrays above M6 break the kit's spacing rules. M8 straps are 2.0 um wide, which is the layer's maximum width; 2.0 um on M9 keeps 1.125 um between the VDD and VSS straps of a pitch, over the 1.0 um that wide straps need.
+
+After pdngen, a check in the flow confirms that every M8 strap over every tile is centred on a tile M6 strap of its own net and that every tile has stacks on both nets, and it stops the flow otherwise.
+
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The supply comes only from a bump array at 50 um pitch over the whole die, VDD and VSS alternating in both directions. With 20 um pads, 12 columns and 6 rows fit, centred on the die: 72 bumps, 36 of each net, at x = 28.048 + 50 i and y = 26.605 + 50 j, VDD where i + j is even. The bump pitch is eight M9 pitches, so every bump column sees the same M9 pattern, and each pad covers three M9 straps of its own net.
+
+``scripts/bump_map.py`` reads the top's DEF after the grid is built and writes:
+
+* the bump map (``doc/bump_map.csv``, a copy of the one built with the committed floorplan),
+* the top's ``power.sources``: points on each M9 strap of the bump's net that lies wholly under its pad, every 2 um along the pad, because the pad's via array joins the strap over its whole length,
+* the tile's ``power.sources``: the V6 landings of the top's stacks in tile coordinates, on M6. The script checks that all eight tiles have exactly the same landings and stops otherwise.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% of the supply per rail at 1.25 times the peak-workload power, which is 2.4% at the workload power that signoff measures. The two levels' drops add, so the limit is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - share
+     - at 0.70 V
+     - at 1.25 x peak
+   * - tile, from its M6 landings to its cells
+     - 0.5%
+     - 3.5 mV
+     - 0.625%
+   * - top, from the bumps through M9, M8 and the stacks to the tiles' M6 straps and to the top's cells
+     - 1.9%
+     - 13.3 mV
+     - 2.375%
+   * - total
+     - 2.4%
+     - 16.8 mV
+     - 3.0%
+
+The tile's own run is fed only at its landings (the tile's ``power.sources``), so its figure is the drop it has in place. The top's run feeds the bumps and carries each tile's current into the grid at the tile's landings. ``scripts/ir_report.py`` reads both runs' ``ir/NET.voltage.csv`` and reports, for each rail, the worst drop in the top's own cells and in each tile instance, the latter being the top's worst drop at that instance's landings plus the tile's own worst drop, scaled by 1.25 and held to 3%. It fails on a missing file, an unexpected header, a row it cannot read or a tile instance with no row.
+
+Each tile's current is put in at the landings, not at one point of the macro. In the top's estimate (``ir_estimate_top.tcl``), every tile instance is replaced by its own M6 straps and one small sink at each landing, and the sinks of a net share the tile's power. The script checks that the sinks of each net carry exactly eight times the tile's power and stops otherwise. The share is equal at every landing until the tile's workload IR run exists. From then on, the current through each landing is taken from that run (its ``ir/NET.current.csv`` at the source points) and applied at the same landing in all eight instances, with the same sum check against the tile's power. This replacement has not been run yet.
+
+Placement estimate
+~~~~~~~~~~~~~~~~~~
+
+These figures are an estimate. They rest on the timer's default activity, not on the workload, and on the typical corner (0.70 V). The tile draws 171 mW in its routed database at that activity, and each SRAM is counted at 1.5 mW. M8 and M9 are given 0.01 per um of minimum width (0.4 ohm a square), as the platform gives them no resistance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - run
+     - VDD
+     - VSS
+     - limit
+     - power
+   * - tile, fed at its landings
+     - 2.88%
+     - 3.29%
+     - 0.5%
+     - 171 mW
+   * - tile, fed at every M6 pin (for comparison)
+     - 2.78%
+     - 3.21%
+     -
+     - 171 mW
+   * - top, first grid (M7 columns every 10.8 um, 16 um pads)
+     - 7.07%
+     - 5.64%
+     - 1.9%
+     - 1.43 W
+   * - top, committed grid
+     - 4.60%
+     - 4.20%
+     - 1.9%
+     - 1.43 W
+
+The worst top drop is at the north-west corner of ``u_tile_1``, whose nearest VDD bumps are 50 um away. Both levels are far over their shares at this power. The drop scales with the current, so the top's share holds up to about 70 mW a tile, and the tile's own up to about 24 mW, if the workload draws less than the default activity suggests. The tile's drop is set mostly by its own grid below M6: feeding every M6 pin takes off only 0.1 point.
+
+Clock entry and lane port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the band's west edge (y = 64.668), beside ``axi_clk``, so that both trees start together and can be built to the same latency. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer. A single balanced tree would clock the top's flops at the tile's insertion delay (212 to 235 ps in the tile's own tree at SS) plus the trunk to the farthest tile clock pin (``u_tile_6``, about 530 um from the entry, roughly 150 ps), about 400 ps, which is more than the whole budget.
+
+The lane port registers therefore take an early branch of the tree, and the rest of the top and the tile clock pins take the main branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - sinks
+     - latency at SS
+     - skew
+   * - lane port registers (``lane_cap_*`` in, ``lane_tap_*`` out) with the capture writers and capture SRAMs
+     - at most 150 ps
+     - within 30 ps of their mean
+   * - tile clock pins
+     - main latency minus the tile's insertion delay
+     - within 30 ps of each other
+   * - the rest of the top on ``clk``, and the ``axi_clk`` tree
+     - main latency, about 400 ps
+     - within 30 ps
+
+The output budget is then 150 ps of latency, at most 60 ps from clock to output (52 to 67 ps for ``SDFHx1`` at SS), and at most 80 ps for the output buffer and the wire to the pin, which leaves 12 ps. The paths from the main branch into the output registers lose about 250 ps, which they can afford: the tap return register feeds the output register with no logic between them. The capture side crosses from the early branch to the main branch at the scheduler's read of the capture SRAM, where the SRAM's access time covers part of the 250 ps; hold repair adds the rest, in rows that the band has to spare.
+
+signoff counts port budgets from the mean clock arrival at the port registers, so it measures clock-to-output and the output path, and holds the port registers within 30 ps of their mean. The 150 ps latency limit is the integration budget and is measured by the project's own skew report once the tree is built. The tree has not been built yet.
+
 Tile
 ----
 
@@ -24,9 +278,14 @@ The outline follows from the first synthesis of the tile at ``ROTATORS`` = 2, on
    * - port buffers, taps and setup repair at placement
      - 47,170
      - 7,592
-   * - core at 65% after placement, about 68% once the clock tree and hold buffers are in
+   * - clock tree, hold buffers and routing
+     - 48,131
+     - 7,724
+   * - core, 66% used after routing
      -
      - 11,645
+
+Taps and the repairs of the later stages raise the cell area by 14% over synthesis, so the outline leaves room for them and for about two points of growth in the RTL before the utilization passes 68%.
 
 The height is 16 strap pitches of 5.4 um, which is also 8 pitches of the top's M8 grid (10.8 um), so a tile whose origin lies on the M8 pitch sees the same strap pattern at every instance. The width is 26 strap pitches. The tile is wider than tall (1.63:1), which leaves height for the band of SRAMs and top logic within the die's 2:1 outline.
 
@@ -100,3 +359,8 @@ Scan
 ~~~~
 
 Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``, swapped for the plain flop of the same size and threshold after the floorplan). The tile has four chains on ``clk``. After a first global placement, the flops are split by x into four stripes of equal count, and each chain walks its stripe in an even number of columns about 8 um wide, south in the first column and north in the next. So each chain starts and ends at the north edge, below its own ``scan_in`` and ``scan_out`` pins. ``scan_en`` reaches the scan flops through a buffer tree that placement builds.
+
+Views
+~~~~~
+
+The finished tile gives the top a LEF abstract and three timing models (slow, typical and fast), each written in a session with only its own corner loaded, from the functional constraints without driving cells and with ``scan_en`` left free, so that the scan arcs stay in the model. They are built under ``build/rls_tile/views/`` by ``make views-tile``.

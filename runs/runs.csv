@@ -4,3 +4,6 @@ tile-place-2,716b6b7,rls_tile,place,28.2,0.0,18.4,,,7571.1,46859
 tile-place-3,f21e5e7,rls_tile,place,-57.1,-3344.5,19.1,,,7544.1,46988
 tile-place-3h,f21e5e7,rls_tile,place,18.6,0.0,,,,,
 tile-place-4,532c6a1,rls_tile,place,-4.6,-4.6,17.7,,,7486.7,46165
+tile-place-5,e94493b,rls_tile,place,17.7,0.0,18.6,,,7491.7,46385
+tile-cts-5,e94493b,rls_tile,cts,10.3,0.0,10.0,,,7679.1,47613
+tile-route-5,b4d39fa,rls_tile,route,28.1,0.0,8.7,25,0,7723.6,48131
