@@ -260,7 +260,7 @@ Tile
 
 The tile ``rls_tile`` is a hardened block of 140.4 x 86.4 um, placed in R0 at every instance. Its core lies 1.08 um inside the outline on every side (20 sites across, 4 rows up), so the core is 138.24 x 84.24 um (11,645 um2) in 312 rows of 0.27 um. All coordinates below are in um from the tile's lower left corner.
 
-The outline follows from the first synthesis of the tile at ``ROTATORS`` = 2, on the slow corner with LVT, SLVT and RVT cells.
+The outline follows from the synthesis of the tile at ``ROTATORS`` = 2, on the slow corner with LVT, SLVT and RVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +270,14 @@ The outline follows from the first synthesis of the tile at ``ROTATORS`` = 2, on
      - cells
      - area (um2)
    * - synthesis
-     - 43,638
-     - 6,757
-   * - scan flops in place of 9,360 plain flops (0.073 um2 each)
+     - 42,931
+     - 6,712
+   * - scan flops in place of 9,422 plain flops (0.073 um2 each)
      -
-     - +682
+     - +687
    * - port buffers, taps and setup repair at placement
-     - 47,170
-     - 7,592
+     - 46,385
+     - 7,492
    * - clock tree, hold buffers and routing
      - 48,131
      - 7,724
@@ -285,7 +285,7 @@ The outline follows from the first synthesis of the tile at ``ROTATORS`` = 2, on
      -
      - 11,645
 
-Taps and the repairs of the later stages raise the cell area by 14% over synthesis, so the outline leaves room for them and for about two points of growth in the RTL before the utilization passes 68%.
+Scan, taps and the repairs of the later stages raise the cell area by 15% over synthesis. The outline leaves room for them and for about 2.5% more cell area before the utilization passes 68%.
 
 The height is 16 strap pitches of 5.4 um, which is also 8 pitches of the top's M8 grid (10.8 um), so a tile whose origin lies on the M8 pitch sees the same strap pattern at every instance. The width is 26 strap pitches. The tile is wider than tall (1.63:1), which leaves height for the band of SRAMs and top logic within the die's 2:1 outline.
 
