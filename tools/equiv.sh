@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# proves a layout's netlist equal to the RTL, with scan held off and the scan outputs left out
-# usage: equiv.sh TOP FILE_LIST NETLIST STAGES FOLDER CLOCKS [BLACKBOXES]
 set -euo pipefail
 top=$1
 file_list=$2

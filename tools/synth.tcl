@@ -1,5 +1,3 @@
-# gatesyn script for one level of Tartan-RLS
-# words: top rtl_list sdc out_dir threads [macro_lib ...]
 lassign $argv top rtl_list sdc out_dir threads
 set macro_libs [lrange $argv 5 end]
 set_thread_count $threads
