@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed tile or top to its floorplan and scan targets.
-
-Usage: check_floorplan.py LEVEL DEF CONFIG [LEF ...]
-
-LEVEL is rls_tile or rls_solver. CONFIG is the level's flow settings (config.mk).
-Prints one line a check and exits 1 if any fails or cannot be judged.
-"""
-
 import re
 import sys
 
@@ -29,6 +21,7 @@ TARGETS = {
         "strap_pitch_um": None,
     },
 }
+USAGE = "usage: check_floorplan.py rls_tile|rls_solver DEF CONFIG [LEF ...]"
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 SCAN_ENABLE_FANOUT_MAX = 64
 NON_CELLS = ("TAPCELL", "FILLER", "DECAP")
@@ -196,7 +189,7 @@ def trace_clock(instance, components, nets, net_of, drivers):
 
 def main():
     if len(sys.argv) < 4 or sys.argv[1] not in TARGETS:
-        print(__doc__)
+        print(USAGE)
         return 2
     level, def_path, config_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     targets = TARGETS[level]

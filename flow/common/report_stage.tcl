@@ -1,4 +1,4 @@
-# timing and size of one saved stage, in one mode, at one corner (SS unless REPORT_CORNER names FF)
+# libraries of one corner, SS unless REPORT_CORNER names another
 set corner [expr {[info exists ::env(REPORT_CORNER)] ? $::env(REPORT_CORNER) : "SS"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {

@@ -1,4 +1,3 @@
-# scan chains by location, after a first global placement
 set block [ord::get_db_block]
 
 # a first global placement where the flow has none yet

@@ -1,9 +1,9 @@
-# every flop becomes its scan twin: DFFHQNxN to SDFHxN of the same threshold
 set block [ord::get_db_block]
 set db [ord::get_db]
 set enable_port [$block findBTerm $::env(RLS_SCAN_ENABLE)]
 set enable_net [$enable_port getNet]
 
+# each plain flop gives way to the scan flop of its size and threshold
 set swapped 0
 foreach flop [$block getInsts] {
   set master_name [[$flop getMaster] getName]

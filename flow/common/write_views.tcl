@@ -1,4 +1,3 @@
-# one corner's timing view of a finished block, and its LEF abstract
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
