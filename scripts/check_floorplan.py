@@ -2,7 +2,7 @@
 import re
 import sys
 
-# the specification's targets and the plan's floorplan rules
+# the specification's targets and the floorplan's rules
 TARGETS = {
     "rls_tile": {
         "utilization_pct": (64.0, 70.0),
@@ -10,6 +10,7 @@ TARGETS = {
         "top_signal_layer": "M6",
         "top_supply_layer": "M6",
         "chains": 4,
+        "block_chains": 0,
         "strap_pitch_um": 5.4,
     },
     "rls_solver": {
@@ -17,7 +18,8 @@ TARGETS = {
         "slvt_pct_max": 28.0,
         "top_signal_layer": "M7",
         "top_supply_layer": "M9",
-        "chains": 4,
+        "chains": 36,
+        "block_chains": 32,
         "strap_pitch_um": None,
     },
 }
@@ -215,9 +217,11 @@ def main():
                and not (core_left - 1e-6 <= entry[2] < core_right and core_bottom - 1e-6 <= entry[3] < core_top)]
     check("keep-outs", not outside, "%d cells outside the core area" % len(outside), results)
 
-    # macros upright
-    turned = [name for name, entry in macros.items() if entry[4] != "N"]
-    check("macro orientation", not turned, "%d macros, %d not in R0" % (len(macros), len(turned)), results)
+    # hardened blocks in R0, SRAMs unrotated (R0 or mirrored about the y axis, to face their pins)
+    turned = [name for name, entry in macros.items()
+              if entry[4] != "N" and not (entry[0].startswith("fakeram") and entry[4] == "FN")]
+    check("macro orientation", not turned, "%d macros, %d turned%s" % (len(macros), len(turned),
+          (": " + " ".join(sorted(turned)[:4])) if turned else ""), results)
 
     # utilization of the core by standard cells
     missing = sorted({entry[0] for name, entry in cells.items() if name not in macros and entry[0] not in sizes})
@@ -292,7 +296,7 @@ def main():
                 readers.setdefault(net, []).append(instance)
     def scan_successors(net):
         """Scan inputs and ports that a net reaches, also behind the flow's buffers and inverters."""
-        found, ports, pending, seen = [], [], [net], set()
+        found, ports, blocks, pending, seen = [], [], [], [net], set()
         while pending:
             net = pending.pop()
             if net is None or net in seen:
@@ -303,24 +307,33 @@ def main():
                     ports.append(pin)
                 elif pin == "SI" and instance in flops:
                     found.append(instance)
+                elif instance in macros and pin.startswith("scan_in"):
+                    blocks.append((instance, pin))
                 elif pin == "A" and re.match(r"(BUF|INV|HB)", components[instance][0]):
                     pending.append(net_of.get((instance, "Y")))
-        return found, ports
+        return found, ports, blocks
 
     chained = set()
     chain_count = 0
+    block_chains = 0
     for port in sorted(design["pins"]):
         if not port.startswith("scan_in"):
             continue
         chain_count += 1
         out_port = port.replace("scan_in", "scan_out")
         net = next((net for net, connections in nets.items() if ("PIN", port) in connections), None)
-        length, clocks, problem, ended = 0, set(), None, False
+        length, clocks, problem, ended, through = 0, set(), None, False, []
         while net is not None:
-            following, ports = scan_successors(net)
-            if out_port in ports and not following:
+            following, ports, blocks = scan_successors(net)
+            if out_port in ports and not following and not blocks:
                 ended = True
                 break
+            # a hardened block's own chain, from its scan input to the scan output of the same bit
+            if len(blocks) == 1 and not following:
+                block, pin = blocks[0]
+                through.append(block)
+                net = net_of.get((block, pin.replace("scan_in", "scan_out")))
+                continue
             if len(following) != 1:
                 problem = "net %s reaches %d scan inputs" % (net, len(following))
                 break
@@ -332,12 +345,17 @@ def main():
             length += 1
             clocks.add(trace_clock(flop, components, nets, net_of, drivers))
             net = net_of.get((flop, "QN"))
-        ok = ended and len(clocks) == 1 and None not in clocks
-        check("chain %s" % port, ok, "%d flops to %s on %s%s" % (length, out_port, " ".join(sorted(map(str, clocks))),
-                                                                  ", " + problem if problem else ""), results)
-    check("chains", chain_count == targets["chains"] and chained == flops,
-          "%d chains (%d planned), %d of %d scan flops chained" % (chain_count, targets["chains"], len(chained), len(flops)),
-          results)
+        if through:
+            block_chains += 1
+            ok = ended and length == 0 and len(through) == 1
+            detail = "through %s to %s" % (through[0], out_port)
+        else:
+            ok = ended and len(clocks) == 1 and None not in clocks
+            detail = "%d flops to %s on %s" % (length, out_port, " ".join(sorted(map(str, clocks))))
+        check("chain %s" % port, ok, detail + (", " + problem if problem else ""), results)
+    check("chains", chain_count == targets["chains"] and block_chains == targets["block_chains"] and chained == flops,
+          "%d chains (%d planned), %d through blocks (%d planned), %d of %d scan flops chained"
+          % (chain_count, targets["chains"], block_chains, targets["block_chains"], len(chained), len(flops)), results)
 
     # scan enable reaches every scan flop through a buffer tree
     enable_net = next((net for net, connections in nets.items() if ("PIN", "scan_en") in connections), None)
