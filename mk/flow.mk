@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -92,6 +92,8 @@ report-cts-tile:
 
 # floorplan and scan targets of the placed layouts
 ASAP7_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
-check-floorplan: check-floorplan-tile
+check-floorplan: check-floorplan-tile check-floorplan-top
 check-floorplan-tile:
 	python3 scripts/check_floorplan.py rls_tile $(TILE_BUILD)/place.def flow/rls_tile/config.mk $(ASAP7_LEF)
+check-floorplan-top:
+	python3 scripts/check_floorplan.py rls_solver $(TOP_BUILD)/place.def flow/rls_solver/config.mk $(ASAP7_LEF)
