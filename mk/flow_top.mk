@@ -15,7 +15,14 @@ FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if 
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*"
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
-floorplan-top: $(FLOW_TOP_NETLIST) $(RLS_TILE_LEF) $(RLS_TILE_LIB)
+# the stock flow tracks its configuration but not the hooks, so a changed hook restarts it at the floorplan
+FLOW_TOP_HOOKS := $(wildcard flow/rls_solver/*.tcl) flow/rls_solver/config.mk $(wildcard flow/common/scan_*.tcl)
+$(FLOW_TOP_LAYOUT)/hooks.stamp: $(FLOW_TOP_HOOKS)
+	mkdir -p $(@D)
+	rm -f $(FLOW_TOP_LAYOUT)/results/asap7/rls_solver/base/2_1_floorplan.odb
+	touch $@
+
+floorplan-top: $(FLOW_TOP_NETLIST) $(RLS_TILE_LEF) $(RLS_TILE_LIB) $(FLOW_TOP_LAYOUT)/hooks.stamp
 	$(call flow_top_layout,floorplan)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,2_floorplan)
 	cp $(FLOW_TOP_LAYOUT)/def/2_floorplan.def $(FLOW_TOP_BUILD)/floorplan.def

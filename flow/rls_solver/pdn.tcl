@@ -62,12 +62,14 @@ add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch 
   -offset [offset_above $m6_offset $core_bottom $m6_pitch] -starts_with $m6_first
 
 # stacks
-# M7 columns at the M8 pitch carry the V6/V7 stacks from M6 (tile pins and band straps) to M8.
+# M7 columns, PDN_M7_COLUMNS to an M8 pitch, carry the V6/V7 stacks from M6 (tile pins and band
+# straps) to M8.
 # They stand in the same place in every tile, and the M7 tracks between them stay free for signals.
 set m8_pitch [expr {2 * $m6_pitch}]
+set m7_pitch [expr {$m8_pitch / $::env(PDN_M7_COLUMNS)}]
 set m7_width $::env(PDN_M7_WIDTH)
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $::env(PDN_M7_SPACING) -pitch $m8_pitch \
-  -offset [offset_above [expr {$tile_left + $::env(PDN_M7_TILE_OFFSET)}] $core_left $m8_pitch] -starts_with POWER
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $::env(PDN_M7_SPACING) -pitch $m7_pitch \
+  -offset [offset_above [expr {$tile_left + $::env(PDN_M7_TILE_OFFSET)}] $core_left $m7_pitch] -starts_with POWER
 
 # M8 and M9
 # Each M8 VDD strap is centred on a tile VDD strap, and each M8 VSS strap on the VSS strap of the

@@ -83,13 +83,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set from $middle
     set to [expr {$column_right + $::env(TILE_CHANNEL_MIN) / 2}]
   }
-  set names {}
-  foreach pattern {lane_cap_data lane_tap_value lane_tap_index} width {64 18 5} {
-    foreach name [lrange [bterm_bits "$pattern*"] [expr {$lane * $width}] [expr {$lane * $width + $width - 1}]] {
-      lappend names $name
-    }
-  }
-  lappend names "lane_cap_valid\[$lane\]" "lane_tap_valid\[$lane\]"
+  set data [lrange [bterm_bits "lane_cap_data*"] [expr {$lane * 64}] [expr {$lane * 64 + 63}]]
+  set value [lrange [bterm_bits "lane_tap_value*"] [expr {$lane * 18}] [expr {$lane * 18 + 17}]]
+  set index [lrange [bterm_bits "lane_tap_index*"] [expr {$lane * 5}] [expr {$lane * 5 + 4}]]
+  # each valid sits in the middle of the bits that it qualifies, as it fans out to all their registers
+  set names [concat [lrange $data 0 31] "lane_cap_valid\[$lane\]" [lrange $data 32 63] \
+    [lrange $value 0 8] "lane_tap_valid\[$lane\]" [lrange $value 9 17] $index]
   place_row $names south $from $to
 }
 
