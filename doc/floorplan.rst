@@ -72,7 +72,7 @@ The SRAMs (``fakeram_256x64``, 16.72 x 42 um, pins and supplies on M4) sit at th
      - 73.17
      - R0
 
-In front of each SRAM's pin edge, a soft placement blockage 5 um wide and as tall as the SRAM keeps global placement from filling the strip, so that the five or so hold buffers that each SRAM pin needs at every corner can be placed next to the pin. Rows stop 2 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). The registers of the AXI slave, the register file and the reset logic are kept in a region at the band's west end, 50 um wide and as tall as the rows below the SRAMs, beside their pins. Their gates, which synthesis leaves without the unit's name, follow them. Without the region, the placer put the register file at the middle of the die, the centre of its eight lanes.
+In front of each SRAM's pin edge, a soft placement blockage 5 um wide and as tall as the SRAM keeps global placement from filling the strip, so that the five or so hold buffers that each SRAM pin needs at every corner can be placed next to the pin. Rows stop 2 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). The registers of the AXI slave, the register file and the reset logic are kept in an exclusive region at the band's west end, beside their pins: 50 um wide, from 15 um above the core's south edge up to the SRAMs, so that lane 0's port registers keep the rows along the edge. Their gates, which synthesis leaves without the unit's name, follow them. Without the region, the placer put the register file at the middle of the die, the centre of its eight lanes.
 
 Pins
 ~~~~
@@ -86,9 +86,9 @@ Pins on the south and north edges are on M5 tracks, and pins on the west edge on
    * - pins
      - edge
      - position
-   * - lane n: ``lane_cap_data``, ``lane_tap_value``, ``lane_tap_index`` bits of lane n, then ``lane_cap_valid[n]``, ``lane_tap_valid[n]`` (89 pins)
+   * - lane n, 89 pins: its ``lane_cap_data`` bits 0 to 31, ``lane_cap_valid[n]``, bits 32 to 63, its ``lane_tap_value`` bits 0 to 8, ``lane_tap_valid[n]``, bits 9 to 17, its ``lane_tap_index`` bits
      - south
-     - under column n/2: the west half for an even lane, the east half for an odd lane, evenly at 0.782 um
+     - under column n/2, west to east in this order: the west half for an even lane, the east half for an odd lane, evenly at 0.782 um
    * - ``scan_in[4n+k]``, ``scan_out[4n+k]`` (the tiles' chains)
      - north
      - above column n/2, in chain order
@@ -96,7 +96,7 @@ Pins on the south and north edges are on M5 tracks, and pins on the west edge on
      - west
      - in this order from south to north, evenly over the band's height; ``clk`` at y = 64.668
 
-A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table.
+A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table. Each valid bit sits in the middle of the bits it qualifies, because it reaches all their registers.
 
 Power grid
 ~~~~~~~~~~

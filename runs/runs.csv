@@ -7,3 +7,4 @@ tile-place-4,532c6a1,rls_tile,place,-4.6,-4.6,17.7,,,7486.7,46165
 tile-place-5,e94493b,rls_tile,place,17.7,0.0,18.6,,,7491.7,46385
 tile-cts-5,e94493b,rls_tile,cts,10.3,0.0,10.0,,,7679.1,47613
 tile-route-5,b4d39fa,rls_tile,route,28.1,0.0,8.7,25,0,7723.6,48131
+top-place-1,c9ba929,rls_solver,place,-67.9,-224.8,29.4,,,2927.2,23113
