@@ -39,21 +39,25 @@ bumps-top: $(FLOW_TOP_BUILD)/floorplan.def $(RLS_TILE_LEF)
 	  --command "make bumps-top (scripts/bump_map.py on the top's floorplan DEF)"
 
 # early IR estimate at placement, both levels, fed at the planned points
-# The tile's power is its final database's at the timer's default activity, until the workload's is known.
+# The tile's power is its routed database's at the timer's default activity, or at IR_ACTIVITY on
+# every net, until the workload's is known; the top's estimate takes the tile's figure.
 RLS_TILE_RESULTS := $(BUILD)/rls_tile/layout/results/asap7/rls_tile/base
-IR_TILE_MW ?= 171
+IR_ACTIVITY ?=
+IR_ESTIMATE := $(FLOW_TOP_BUILD)/ir_estimate$(if $(IR_ACTIVITY),_$(IR_ACTIVITY))
 ir-estimate-top: bumps-top
-	mkdir -p $(FLOW_TOP_BUILD)/ir_estimate/tile $(FLOW_TOP_BUILD)/ir_estimate/top
+	mkdir -p $(IR_ESTIMATE)/tile $(IR_ESTIMATE)/top
 	IR_DATABASE=$(abspath $(RLS_TILE_RESULTS))/6_final.odb IR_SPEF=$(abspath $(RLS_TILE_RESULTS))/6_final.spef \
+	  IR_ACTIVITY=$(IR_ACTIVITY) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 \
+	  IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps IR_OUT=$(abspath $(IR_ESTIMATE))/tile \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_tile.tcl > $(IR_ESTIMATE)/tile.log 2>&1
+	IR_DATABASE=$(abspath $(FLOW_TOP_LAYOUT))/results/asap7/rls_solver/base/3_place.odb \
+	  IR_TILE_MW=$$(cat $(IR_ESTIMATE)/tile/power_mw.txt) IR_SRAM_MW=1.5 IR_ACTIVITY=$(IR_ACTIVITY) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps \
-	  IR_OUT=$(abspath $(FLOW_TOP_BUILD))/ir_estimate/tile \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_tile.tcl > $(FLOW_TOP_BUILD)/ir_estimate/tile.log 2>&1
-	IR_DATABASE=$(abspath $(FLOW_TOP_LAYOUT))/results/asap7/rls_solver/base/3_place.odb IR_TILE_MW=$(IR_TILE_MW) IR_SRAM_MW=1.5 \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps \
-	  IR_OUT=$(abspath $(FLOW_TOP_BUILD))/ir_estimate/top \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_top.tcl > $(FLOW_TOP_BUILD)/ir_estimate/top.log 2>&1
-	grep -h "Worstcase IR\|Percentage" $(FLOW_TOP_BUILD)/ir_estimate/tile.log $(FLOW_TOP_BUILD)/ir_estimate/top.log
-	python3 scripts/ir_report.py --top $(FLOW_TOP_BUILD)/ir_estimate/top --tile $(FLOW_TOP_BUILD)/ir_estimate/tile --supply 0.7
+	  IR_OUT=$(abspath $(IR_ESTIMATE))/top \
+	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_top.tcl > $(IR_ESTIMATE)/top.log 2>&1
+	echo "tile power $$(cat $(IR_ESTIMATE)/tile/power_mw.txt) mW"
+	grep -h "Percentage" $(IR_ESTIMATE)/tile.log $(IR_ESTIMATE)/top.log
+	python3 scripts/ir_report.py --top $(IR_ESTIMATE)/top --tile $(IR_ESTIMATE)/tile --supply 0.7
 
 # per-instance drop from the sign-off runs of both levels
 ir-report:

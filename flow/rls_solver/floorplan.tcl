@@ -1,16 +1,6 @@
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$block getDefUnits]
 set site_width 0.054
 set row_height 0.27
-
-proc um {value} {
-  return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
-}
-
-proc dbu {value} {
-  return [expr {round($value * [[ord::get_db_block] getDefUnits])}]
-}
 
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
@@ -38,13 +28,13 @@ if {[dict size $tiles] != 8 || [dict size $capture_rams] != 8 || [dict size $sna
 
 # tile strap pitch from the abstract
 set tile_master [[dict get $tiles 0] getMaster]
-set tile_width [um [$tile_master getWidth]]
-set tile_height [um [$tile_master getHeight]]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
 set strap_rows {}
 foreach mpin [[$tile_master findMTerm VDD] getMPins] {
   foreach box [$mpin getGeometry] {
     if {[[$box getTechLayer] getName] eq "M6"} {
-      lappend strap_rows [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend strap_rows [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
 }
@@ -58,10 +48,10 @@ utl::info FLW 103 "rls_tile is [format %.3f $tile_width] x [format %.3f $tile_he
   M6 strap pitch [format %.3f $tile_strap_pitch] um, top M8 pitch [format %.3f $top_strap_pitch] um"
 
 set core [$block getCoreArea]
-set core_left [um [$core xMin]]
-set core_bottom [um [$core yMin]]
-set core_right [um [$core xMax]]
-set core_top [um [$core yMax]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
 
 # tile array
 # Column and row pitches are whole multiples of the M8 pitch, so that every tile sits on the
@@ -90,7 +80,7 @@ dict for {lane inst} $tiles {
   set x [expr {$array_left + $column * $column_pitch}]
   set y [expr {$lane % 2 ? $north_row : $south_row}]
   $inst setOrient R0
-  $inst setLocation [dbu $x] [dbu $y]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
 }
 set band_top $south_row
@@ -102,8 +92,8 @@ utl::info FLW 106 "tiles at x [format %.3f $array_left] + j * [format %.3f $colu
 # their pins facing out (lane 2j west, lane 2j+1 east), so that each lane's capture logic sits on its
 # own side. The rows below them, along the whole south edge, hold the lane port registers.
 set ram_master [[dict get $capture_rams 0] getMaster]
-set ram_width [um [$ram_master getWidth]]
-set ram_height [um [$ram_master getHeight]]
+set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
+set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
 set ram_gap $::env(RAM_PAIR_GAP)
 set ram_bottom [expr {floor(($band_top - $::env(RAM_NORTH_GAP) - $ram_height) / $row_height) * $row_height}]
 if {$ram_bottom - $core_bottom < $::env(BAND_LOGIC_MIN_HEIGHT)} {
@@ -119,7 +109,7 @@ dict for {lane inst} $capture_rams {
     set x [snap [expr {$middle + $ram_gap / 2}] $site_width]
     $inst setOrient MY
   }
-  $inst setLocation [dbu $x] [dbu $ram_bottom]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $ram_bottom]
   $inst setPlacementStatus FIRM
 }
 
@@ -130,7 +120,7 @@ dict for {bank inst} $snapshot_rams {
   set boundary [expr {$array_left + (2 * $bank + 1) * $column_pitch - ($column_pitch - $tile_width) / 2}]
   set x [snap [expr {$boundary - $ram_width / 2}] $site_width]
   $inst setOrient R0
-  $inst setLocation [dbu $x] [dbu $ram_bottom]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $ram_bottom]
   $inst setPlacementStatus FIRM
 }
 
@@ -142,9 +132,9 @@ foreach inst [concat [dict values $capture_rams] [dict values $snapshot_rams]] {
   set strip $::env(RAM_PIN_STRIP)
   if {[$inst getOrient] eq "MY"} {
     set left [$box xMax]
-    set right [expr {[$box xMax] + [dbu $strip]}]
+    set right [expr {[$box xMax] + [ord::microns_to_dbu $strip]}]
   } else {
-    set left [expr {[$box xMin] - [dbu $strip]}]
+    set left [expr {[$box xMin] - [ord::microns_to_dbu $strip]}]
     set right [$box xMin]
   }
   set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]

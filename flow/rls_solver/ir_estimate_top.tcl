@@ -30,6 +30,10 @@ create_clock -name clk -period 952 [get_ports clk]
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
+if {[info exists ::env(IR_ACTIVITY)] && $::env(IR_ACTIVITY) ne ""} {
+  set_power_activity -global -activity $::env(IR_ACTIVITY)
+  set_power_activity -input -activity $::env(IR_ACTIVITY)
+}
 
 set block [ord::get_db_block]
 set db [ord::get_db]

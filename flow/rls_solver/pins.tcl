@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set die_left [um [$die xMin]]
-set die_bottom [um [$die yMin]]
-set die_right [um [$die xMax]]
-set die_top [um [$die yMax]]
+set die_left [ord::dbu_to_microns [$die xMin]]
+set die_bottom [ord::dbu_to_microns [$die yMin]]
+set die_right [ord::dbu_to_microns [$die xMax]]
+set die_top [ord::dbu_to_microns [$die yMax]]
 
 # pin shapes
 # South and north pins are on M5 tracks, west pins on M4 tracks.
@@ -73,8 +73,8 @@ proc place_column {names from to} {
 for {set lane 0} {$lane < 8} {incr lane} {
   set tile [$block findInst u_tile_$lane]
   set box [$tile getBBox]
-  set column_left [um [$box xMin]]
-  set column_right [um [$box xMax]]
+  set column_left [ord::dbu_to_microns [$box xMin]]
+  set column_right [ord::dbu_to_microns [$box xMax]]
   set middle [expr {($column_left + $column_right) / 2}]
   if {$lane % 2 == 0} {
     set from [expr {$column_left - $::env(TILE_CHANNEL_MIN) / 2}]
@@ -111,7 +111,7 @@ foreach name [concat [bterm_bits "scan_in*"] [bterm_bits "scan_out*"]] {
 }
 dict for {column names} $north_scan {
   set box [[$block findInst u_tile_[expr {2 * $column}]] getBBox]
-  place_row $names north [um [$box xMin]] [um [$box xMax]]
+  place_row $names north [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
 }
 
 # west edge
