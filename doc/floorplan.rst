@@ -193,39 +193,39 @@ Each tile's current is put in at the landings, not at one point of the macro. In
 Placement estimate
 ~~~~~~~~~~~~~~~~~~
 
-These figures are an estimate. They rest on the timer's default activity, not on the workload, and on the typical corner (0.70 V). The tile draws 171 mW in its routed database at that activity, and each SRAM is counted at 1.5 mW. M8 and M9 are given 0.01 per um of minimum width (0.4 ohm a square), as the platform gives them no resistance.
+These figures are an estimate (``make ir-estimate-top``). They rest on the typical corner (0.70 V) and on assumed activity, because the workload's activity is not known yet. The tile's power comes from its routed database, each SRAM counts 1.5 mW, and M8 and M9 are given 0.01 per um of minimum width (0.4 ohm a square), as the platform gives them no resistance. Two activities bound the range: the timer's defaults, propagated through the logic, which grow through the multipliers' adder trees, and 0.25 on every net (``IR_ACTIVITY=0.25``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - run
-     - VDD
-     - VSS
-     - limit
-     - power
-   * - tile, fed at its landings
-     - 2.88%
-     - 3.29%
-     - 0.5%
+   * - run, VDD / VSS
+     - default activity
+     - 0.25 on every net
+     - share
+     - at 1.25 x peak
+   * - tile power
      - 171 mW
-   * - tile, fed at every M6 pin (for comparison)
-     - 2.78%
-     - 3.21%
+     - 33.6 mW
      -
-     - 171 mW
-   * - top, first grid (M7 columns every 10.8 um, 16 um pads)
-     - 7.07%
-     - 5.64%
+     -
+   * - tile, fed at its landings
+     - 2.88% / 3.29%
+     - 0.60% / 0.58%
+     - 0.5%
+     - 0.75% / 0.73%
+   * - top, bumps to landings
+     - 4.61% / 4.21%
+     - 0.90% / 0.83%
      - 1.9%
-     - 1.43 W
-   * - top, committed grid
-     - 4.60%
-     - 4.20%
-     - 1.9%
-     - 1.43 W
+     - 1.13% / 1.04%
+   * - worst tile instance, both levels (``u_tile_1`` / ``u_tile_7``)
+     -
+     - 1.51% / 1.40%
+     - 2.4%
+     - 1.88% / 1.76%
 
-The worst top drop is at the north-west corner of ``u_tile_1``, whose nearest VDD bumps are 50 um away. Both levels are far over their shares at this power. The drop scales with the current, so the top's share holds up to about 70 mW a tile, and the tile's own up to about 24 mW, if the workload draws less than the default activity suggests. The tile's drop is set mostly by its own grid below M6: feeding every M6 pin takes off only 0.1 point.
+At 0.25 the total holds with room to spare, but the tile's own drop is over its share of 0.5%. The tile's drop is set by its rails and M5 straps, not by the landings: fed at every M6 pin it drops 2.78% and 3.21% at the default activity, only 0.1 point less. With its M5 straps at 2.7 um in place of 5.4 um it drops 1.76% and 1.80%, which scales to about 0.36% at 0.25. The worst top drop is at the north-west corner of ``u_tile_1``, whose nearest VDD bumps are 50 um away. Against the first grid (M7 columns every 10.8 um, 16 um pads, 7.07% and 5.64% at the default activity), the stack columns every 5.4 um and the 20 um pads took off a third.
 
 Clock entry and lane port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -57,6 +57,34 @@ The tile, fed at its 416 landings a net, dropped 2.88% on VDD and 3.29% on VSS, 
      - 2.88% / 3.29% (416 landings)
      - 0.5%
 
-Both levels miss their shares at this power by far. The drop scales with the current, so the top's share holds up to about 70 mW a tile and the tile's own up to about 26 mW. Whether the workload draws that little is open until the sustained run gives its activity; if it does not, the tile's M5 and M6 straps and the top's stacks need to be denser. Signoff's own IR runs of both levels have not been run.
+Both levels miss their shares at this power by far. The drop scales with the current, so the top's share holds up to about 70 mW a tile and the tile's own up to about 26 mW. The timer's default activity grows through the multipliers' adder trees: with 0.25 on every net instead, the tile draws 33.6 mW, and the same grids give these figures (``make ir-estimate-top IR_ACTIVITY=0.25``):
+
+.. code-block:: text
+
+   tile power 33.6 mW
+   tile  VDD 0.60 %   VSS 0.58 %   (share 0.5 %)
+   top   VDD 0.90 %   VSS 0.83 %   (share 1.9 %)
+   | u_tile_1 | VDD | 6.33 | 4.22 | 10.55 | 1.88% | 3.0% |
+   | u_tile_7 | VSS | 5.78 | 4.04 |  9.83 | 1.76% | 3.0% |
+
+The total then holds, but the tile's own drop is over its share. A trial on a copy of the routed tile, with its grid rebuilt, showed what its M5 pitch is worth at the default activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile M5 straps (0.12 um)
+     - VDD
+     - VSS
+   * - every 5.4 um (as built)
+     - 2.88%
+     - 3.29%
+   * - every 2.7 um
+     - 1.76%
+     - 1.80%
+   * - every 1.35 um
+     - 1.15%
+     - 1.07%
+
+At 0.25 activity, M5 every 2.7 um would bring the tile to about 0.36%. Which activity the workload has is open until the sustained run gives it. Signoff's own IR runs of both levels have not been run.
 
 The landing check in the grid step was seen to fail on a grid whose M8 VDD straps were moved 0.432 um off the tile straps (72 faults, FLW-0133), and ``ir_report.py`` was seen to fail on a voltage file with an unreadable row and on a missing file.
