@@ -30,7 +30,7 @@ The plan was reviewed before design work against the requirements alone, by work
    * - 4
      - Taking the outside divider's delay as zero leaves about 300 ps of hold to repair on every crossing bit once the trees are built.
      - serious
-     - A pin skew window of 40 ps either way is applied as early and late source latency on ``axi_clk``, and the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops.
+     - A pin skew window of 40 ps either way is added to the uncertainty between the two clocks (a source latency on the generated clock would replace the measured one), and the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops.
      - Timing in every mode at SS and FF, and the skew report on crossing registers.
    * - 5
      - The throughput goal of 59 cycles holds only at P = 2.

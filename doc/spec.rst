@@ -44,7 +44,7 @@ Clocks and modes
      - 1904 ps
      - ``clk`` divided by 2 outside the block, rising edges aligned, synchronous
 
-``axi_clk`` arrives on its own pin and is timed as a clock generated from the ``clk`` pin, so every path between the two domains is timed and no synchronizer is used between them. The outside divider and its distribution leave a skew of at most 40 ps either way between the two pins. Inside the block the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops, so the crossing paths carry little skew beyond that window.
+``axi_clk`` arrives on its own pin and is timed as a clock generated from the ``clk`` pin, so every path between the two domains is timed and no synchronizer is used between them. The outside divider and its distribution leave a skew of at most 40 ps either way between the two pins. The constraints add this window to the uncertainty of every path between the two clocks (70 ps for setup and 48 ps for hold), because a source latency on the generated clock would replace the latency that sign-off measures through the tree. Inside the block the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops, so the crossing paths carry little skew beyond that window.
 
 .. list-table::
    :header-rows: 1
