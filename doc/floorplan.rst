@@ -94,7 +94,7 @@ Pins on the south and north edges are on M5 tracks, and pins on the west edge on
      - above column n/2, in chain order
    * - ``scan_in[35:32]``, ``scan_out[35:32]``, ``scan_mode``, ``scan_en``, AXI write channels, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, AXI read channels, ``irq``
      - west
-     - in this order from south to north, evenly over the band's height; ``clk`` at y = 64.668
+     - in this order from south to north, evenly over the band's height, with ``clk`` at y = 64.668
 
 A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table. Each valid bit sits in the middle of the bits it qualifies, because it reaches all their registers.
 
@@ -145,7 +145,7 @@ The top's grid repeats the tile's rails and M5/M6 straps in the band and the cha
 
 An M8 strap lies on an M6 strap of its own net at every tile, and joins it through the V6/V7 stack at each M7 column that crosses it. The M7 columns also take V6 vias to every tile M6 strap they cross, so each tile M6 strap is fed every 5.4 um along its length (416 landings a net in each tile). M7 is otherwise free: the two columns of a pitch take 1.59 um of every 5.4 um, which leaves 71% of the M7 tracks across every tile for the north row's signals.
 
-V6 and V7 are laid with a cut pitch of 0.078 um and V8 with 0.114 um, because pdngen's default via arrays above M6 break the kit's spacing rules. M8 straps are 2.0 um wide, which is the layer's maximum width; 2.0 um on M9 keeps 1.125 um between the VDD and VSS straps of a pitch, over the 1.0 um that wide straps need.
+V6 and V7 are laid with a cut pitch of 0.078 um and V8 with 0.114 um, because pdngen's default via arrays above M6 break the kit's spacing rules. M8 straps are 2.0 um wide, which is the layer's maximum width. On M9, 2.0 um keeps 1.125 um between the VDD and VSS straps of a pitch, over the 1.0 um that wide straps need.
 
 After pdngen, a check in the flow confirms that every M8 strap over every tile is centred on a tile M6 strap of its own net and that every tile has stacks on both nets, and it stops the flow otherwise.
 
@@ -251,7 +251,7 @@ The lane port registers therefore take an early branch of the tree, and the rest
      - main latency, about 400 ps
      - within 30 ps
 
-The output budget is then 150 ps of latency, at most 60 ps from clock to output (52 to 67 ps for ``SDFHx1`` at SS), and at most 80 ps for the output buffer and the wire to the pin, which leaves 12 ps. The paths from the main branch into the output registers lose about 250 ps, which they can afford: the tap return register feeds the output register with no logic between them. The capture side crosses from the early branch to the main branch at the scheduler's read of the capture SRAM, where the SRAM's access time covers part of the 250 ps; hold repair adds the rest, in rows that the band has to spare.
+The output budget is then 150 ps of latency, at most 60 ps from clock to output (52 to 67 ps for ``SDFHx1`` at SS), and at most 80 ps for the output buffer and the wire to the pin, which leaves 12 ps. The paths from the main branch into the output registers lose about 250 ps, which they can afford: the tap return register feeds the output register with no logic between them. The capture side crosses from the early branch to the main branch at the scheduler's read of the capture SRAM, where the SRAM's access time covers part of the 250 ps. Hold repair adds the rest, in rows that the band has to spare.
 
 signoff counts port budgets from the mean clock arrival at the port registers, so it measures clock-to-output and the output path, and holds the port registers within 30 ps of their mean. The 150 ps latency limit is the integration budget and is measured by the project's own skew report once the tree is built. The tree has not been built yet.
 
