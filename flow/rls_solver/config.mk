@@ -63,3 +63,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(RLS_TOP_FLOW)/place_repair.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(RLS_TOP_FLOW)/final_report_rc.tcl
