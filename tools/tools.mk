@@ -1,5 +1,8 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
+
+# a layout script in a session of its own, for make fragments outside this folder
+PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # effort of every layout step, high took the placed tile from -57 to +19 ps
 LAYPNR_EFFORT ?= high
 
