@@ -49,12 +49,12 @@ ir-estimate-top: bumps-top
 	IR_DATABASE=$(abspath $(RLS_TILE_RESULTS))/6_final.odb IR_SPEF=$(abspath $(RLS_TILE_RESULTS))/6_final.spef \
 	  IR_ACTIVITY=$(IR_ACTIVITY) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 \
 	  IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps IR_OUT=$(abspath $(IR_ESTIMATE))/tile \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_tile.tcl > $(IR_ESTIMATE)/tile.log 2>&1
+	  $(PNR_RUN) flow/rls_solver/ir_estimate_tile.tcl > $(IR_ESTIMATE)/tile.log 2>&1
 	IR_DATABASE=$(abspath $(FLOW_TOP_LAYOUT))/results/asap7/rls_solver/base/3_place.odb \
 	  IR_TILE_MW=$$(cat $(IR_ESTIMATE)/tile/power_mw.txt) IR_SRAM_MW=1.5 IR_ACTIVITY=$(IR_ACTIVITY) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps \
 	  IR_OUT=$(abspath $(IR_ESTIMATE))/top \
-	  $(LAYPNR) -exit -no_splash -threads $(THREADS) flow/rls_solver/ir_estimate_top.tcl > $(IR_ESTIMATE)/top.log 2>&1
+	  $(PNR_RUN) flow/rls_solver/ir_estimate_top.tcl > $(IR_ESTIMATE)/top.log 2>&1
 	echo "tile power $$(cat $(IR_ESTIMATE)/tile/power_mw.txt) mW"
 	grep -h "Percentage" $(IR_ESTIMATE)/tile.log $(IR_ESTIMATE)/top.log
 	python3 scripts/ir_report.py --top $(IR_ESTIMATE)/top --tile $(IR_ESTIMATE)/tile --supply 0.7
