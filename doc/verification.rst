@@ -115,7 +115,7 @@ Top runs
      - lane 0 reloaded from a solved state written over the window, then a warm frame from it and a save of the result; lane 1 with a save and a restart written during a stream (the save holds the frame's result, a later save the regularized start); lane 2 with a reload then a save written during a stream (the save runs first, so the snapshot holds the frame's result); lane 4 reloaded with taps at the rounding edges, then a muted frame at beta 1.0; ``BUSY`` and ``SNAPSHOT`` flags
      - Interface specification, Snapshots and restart and Where requests meet; design review, rounding of a saturated tap
    * - ``saturation``
-     - a muted lane at beta 0xFFFFF, a random lane and a muted lane at a normal beta together; ``LANE_SATURATIONS`` equal to the model's count, ``SATURATION`` flag of the saturating lane only, ``irq``
+     - all eight lanes at once, so that every tile's saturation logic is used: muted lanes at beta 0xFFFFF and at beta for lambda = 0.5, a random lane at beta 0xFFFFF, a random and a muted lane at a normal beta; ``LANE_SATURATIONS`` equal to the model's count on every lane, ``SATURATION`` flags of the saturating lanes only, ``irq``
      - Solver tile, Saturation; design review, muted lane
    * - ``frames``
      - lane 0 in continuous capture with a level step between two frames, lane 7 armed with 30% gaps in valid and its second arm held; taps of both frames of each lane checked against the model, which solves each frame from its own words
@@ -123,6 +123,9 @@ Top runs
    * - ``conflicts``
      - an abort after 100 words of a capture, words after it ignored, the next arm capturing from word 0; an arm and abort in one write; window reads of a capture SRAM during its capture (old or new word); a window access to a snapshot SRAM beside a save of another lane; a ``WIN_CMD`` write without its strobe
      - Interface specification, Lane operation, SRAM window and Where requests meet; design review, abort in mid-capture
+   * - ``phases``
+     - eight captures ending one core cycle apart, so that their ``CAPTURE`` events cross on both ``clk`` phases; each flag cleared on its own and not raised again; window reads of every capture SRAM while the scheduler streams from it (the captured word); the update rate of every lane over 20 updates
+     - Interface specification, Clocks and SRAM window; design review, strobes across the 2:1 clocks
 
 Update period figure
 ~~~~~~~~~~~~~~~~~~~~
@@ -132,7 +135,7 @@ The workload run reads each lane's ``LANE_UPDATES`` until it has just stepped, w
 Results
 -------
 
-The table gives the result of each run at the commit that last changed this chapter, in Verilator and in the four-state simulator starting from X (seed 1).
+The table gives the result of each run at the commit that last changed this chapter, in Verilator and in the four-state simulator starting from X (seed 1). All top runs also passed in the four-state simulator with seeds 2 to 6 for the registers run and 2 and 3 for the others.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +210,7 @@ The table gives the result of each run at the commit that last changed this chap
      - ``saturation``
      - pass, 2.7 s
      - pass
-     - 248 saturated updates on the muted lane
+     - 246 to 249 saturated updates on the six saturating lanes
    * - top
      - ``frames``
      - pass, 5.9 s
@@ -218,10 +221,15 @@ The table gives the result of each run at the commit that last changed this chap
      - pass, 3.3 s
      - pass
      -
+   * - top
+     - ``phases``
+     - pass
+     - pass
+     -
 
-The top's nine runs take about 34 s together in Verilator on a loaded machine, against the 40 s allowed for a bench. The sign-off bench check passes on the tile. The mutant, coverage and gate-level checks of the sign-off command were not run on the top when this table was written.
+The top's ten runs take about 35 s together in Verilator on a loaded machine, against the 40 s allowed for a bench. The sign-off bench check passes on the tile. The mutant, coverage and gate-level checks of the sign-off command were not run on the top when this table was written.
 
 Limits of the benches
 ---------------------
 
-The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.

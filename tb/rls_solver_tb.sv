@@ -993,6 +993,8 @@ module rls_solver_tb;
     expect_irq_status(32'h0000_AA00, "capture events of odd lanes left");
     write_ok(IRQ_STATUS, 32'h0000_AA00);
     check_irq(32'h0000_FF00, "capture events cleared");
+    repeat (40) @(negedge clk);
+    expect_irq_status(32'h0, "no capture event raised twice");
 
     // the scheduler reads each capture SRAM while the window reads it too
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1584,38 +1586,35 @@ module rls_solver_tb;
     check_counters(0, UPDATES, 1, 0);
   endtask
 
+  // every lane, so every tile's saturation logic is used: beta and the model's count of saturated updates
+  // of lane n are setup words 1 + n and 9 + n
   task automatic run_saturation();
+    logic [31:0] saturating;
+    saturating = '0;
     write_ok(IRQ_ENABLE, 32'hFF00_0000);
-    setup_lane(3, case_setup[1], 32'h1);
-    setup_lane(5, case_setup[2], 32'h1);
-    setup_lane(6, case_setup[2], 32'h1);
-    lane_command(3, CMD_ARM);
-    lane_command(5, CMD_ARM);
-    lane_command(6, CMD_ARM);
-    frames_open[3]++;
-    frames_open[5]++;
-    frames_open[6]++;
-    fork
-      feed_lane(3, 0, FRAME_WORDS, 0);
-      feed_lane(5, 0, FRAME_WORDS, 0);
-      begin
-        @(negedge clk);
-        feed_lane(6, 0, FRAME_WORDS, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup_lane(lane, case_setup[1+lane], 32'h1);
+      lane_command(lane, CMD_ARM);
+      frames_open[lane]++;
+      if (case_setup[9+lane] != 0) begin
+        saturating[24+lane] = 1'b1;
       end
-    join
+    end
+    feed_all(0);
     repeat (2000) @(negedge clk);
     if (irq !== 1'b1) begin
-      fail("no saturation interrupt from the muted lane");
+      fail("no saturation interrupt from the muted lanes");
     end
-    wait_results(3, 1, 20000);
-    wait_results(5, 1, 20000);
-    wait_results(6, 1, 20000);
-    check_counters(3, UPDATES, 1, case_setup[3]);
-    check_counters(5, UPDATES, 1, case_setup[4]);
-    check_counters(6, UPDATES, 1, case_setup[5]);
-    expect_irq_status(32'h0800_6868, "saturation event of lane 3 only");
-    write_ok(IRQ_STATUS, 32'h0800_0000);
-    check_irq(32'hFF00_0000, "saturation flag cleared");
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_results(lane, 1, 20000);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, UPDATES, 1, case_setup[9+lane]);
+    end
+    expect_irq_status(saturating | 32'h0000_FFFF, "saturation events of the saturating lanes only");
+    write_ok(IRQ_STATUS, saturating);
+    expect_irq_status(32'h0000_FFFF, "saturation flags cleared");
+    check_irq(32'hFF00_0000, "saturation flags cleared");
   endtask
 
   task automatic run_frames();

@@ -287,16 +287,17 @@ def top_cases(generator):
     case.snapshots = images
     cases.append(case)
 
-    # muted lane at the largest beta, a normal lane and a muted lane at a normal beta
+    # muted lanes at large betas saturate; a random lane at a large beta, a random and a muted lane at a normal beta
     case = TopCase("saturation", 25000)
-    case.setup += [BETA_MAX, BETA_SLOW]
+    plan = [(muted_frame, BETA_MAX), (muted_frame, model.beta_for(0.5)), (random_frame, BETA_MAX),
+            (muted_frame, BETA_MAX), (muted_frame, BETA_MAX), (random_frame, BETA_SLOW),
+            (muted_frame, BETA_SLOW), (muted_frame, BETA_MAX)]
     counts = []
-    for lane, words, beta in ((3, muted_frame(generator), BETA_MAX), (5, random_frame(generator), BETA_SLOW),
-                              (6, muted_frame(generator), BETA_SLOW)):
-        taps, flags, _ = model.Tile(INIT_RESET).run_frame(case.frame(lane, 0, words), beta)
+    for lane, (make, beta) in enumerate(plan):
+        taps, flags, _ = model.Tile(INIT_RESET).run_frame(case.frame(lane, 0, make(generator)), beta)
         case.result(lane, 0, taps)
         counts.append(sum(flags))
-    case.setup += counts
+    case.setup += [beta for _, beta in plan] + counts
     cases.append(case)
 
     # a level step between two frames of lane 0, two random frames with gaps on lane 7
