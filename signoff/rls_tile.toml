@@ -1,4 +1,4 @@
-include = "signoff/rls_tile.limits.toml"
+include = ["signoff/rls_tile.limits.toml", "signoff/rls_tile.sources.toml"]
 design = "designs/rls_tile.json"
 
 [files]
