@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile equiv-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile image-routed-tile equiv-tile check-route-tile check-route-bad-inputs cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -73,16 +73,47 @@ report-tile:
 	$(foreach mode,func capture shift,$(call layout_report,$(TILE_LAYOUT),rls_tile,3_place,constraints/rls_tile_$(mode).sdc,$(TILE_BUILD)/reports/place_$(mode).txt) && ) true
 	grep -H . $(TILE_BUILD)/reports/place_*.txt
 
-# the placed netlist against the RTL
-equiv-tile: $(TILE_BUILD)/place.def
-	$(call layout_netlist,$(TILE_LAYOUT),rls_tile,3_place,$(TILE_BUILD)/place.v)
-	$(call equivalence,rls_tile,$(TILE_BUILD)/synth/files.f,$(TILE_BUILD)/place.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv,clk)
+# the routed netlist against the RTL
+equiv-tile: $(TILE_BUILD)/final.def
+	$(call layout_netlist,$(TILE_LAYOUT),rls_tile,6_final,$(TILE_BUILD)/final.v)
+	$(call equivalence,rls_tile,$(TILE_BUILD)/synth/files.f,$(TILE_BUILD)/final.v,$(TILE_BUILD)/synth/stages,$(TILE_BUILD)/equiv,clk)
+
+# router DRC count and slack of the routed tile, each miss listed in the pending list or failed
+TILE_LOGS := $(TILE_LAYOUT)/logs/asap7/rls_tile/base
+route_check = python3 scripts/route_check.py --level $(1) --route $(2)/5_2_route.json --final $(2)/6_report.json $(3)
+check-route-tile:
+	$(call route_check,rls_tile,$(TILE_LOGS))
+
+# the route check on inputs that must fail it: a DRC count, negative setup and hold slack,
+# a missing report, and a miss under a pending row of another check
+ROUTE_BAD := $(TILE_BUILD)/route_bad
+check-route-bad-inputs:
+	mkdir -p $(ROUTE_BAD)
+	sed 's/"detailedroute__route__drc_errors": [0-9]*/"detailedroute__route__drc_errors": 3/' $(TILE_LOGS)/5_2_route.json > $(ROUTE_BAD)/5_2_route.json
+	sed -e 's/"finish__timing__setup__ws": [-0-9.e]*/"finish__timing__setup__ws": -4.2/' \
+	  -e 's/"finish__timing__hold__ws": [-0-9.e]*/"finish__timing__hold__ws": -1.5/' $(TILE_LOGS)/6_report.json > $(ROUTE_BAD)/6_report.json
+	grep -q '"detailedroute__route__drc_errors": 3' $(ROUTE_BAD)/5_2_route.json
+	grep -q '"finish__timing__setup__ws": -4.2' $(ROUTE_BAD)/6_report.json
+	printf 'rls_tile:drc  a row of another check\n' > $(ROUTE_BAD)/pending
+	! python3 scripts/route_check.py --level rls_tile --route $(ROUTE_BAD)/5_2_route.json --final $(TILE_LOGS)/6_report.json --pending $(ROUTE_BAD)/pending
+	! python3 scripts/route_check.py --level rls_tile --route $(TILE_LOGS)/5_2_route.json --final $(ROUTE_BAD)/6_report.json --pending $(ROUTE_BAD)/pending
+	! python3 scripts/route_check.py --level rls_tile --route $(ROUTE_BAD)/missing.json --final $(TILE_LOGS)/6_report.json --pending $(ROUTE_BAD)/pending
+	printf 'rls_tile:routing  3 markers\nrls_tile:slack:setup/*  -4.2 ps\nrls_tile:slack:hold/func/fast  -1.5 ps\n' > $(ROUTE_BAD)/pending
+	python3 scripts/route_check.py --level rls_tile --route $(ROUTE_BAD)/5_2_route.json --final $(ROUTE_BAD)/6_report.json --pending $(ROUTE_BAD)/pending
+	@echo "the route check failed on every bad input and passed the listed misses"
 
 # picture of the placed tile
 image-tile: $(TILE_BUILD)/place.def
 	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(TILE_BUILD)/place.png) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/save_image.tcl > $(TILE_BUILD)/image.log 2>&1
 	convert $(TILE_BUILD)/place.png -colors 8 PNG8:doc/images/rls_tile_placed.png
+
+# picture of the routed tile
+image-routed-tile: $(TILE_BUILD)/final.def
+	mkdir -p $(TILE_BUILD)/image
+	IMAGE_DEF=$(abspath $<) IMAGE_FILE=$(abspath $(TILE_BUILD)/image/routed.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/rls_tile/image_routed.tcl > $(TILE_BUILD)/image/routed.log 2>&1
+	convert $(TILE_BUILD)/image/routed.png -colors 16 PNG8:doc/images/rls_tile_routed.png
 
 # timing behind the clock tree in each mode, setup at SS and hold at SS and FF
 report-cts-tile:
