@@ -46,7 +46,10 @@ step lock signoff lock
 step model make model
 signoff_step tile-function signoff/rls_tile.toml --only lock,design,bench --out build/signoff/rls_tile.function -j 4
 signoff_step top-function signoff/rls_solver.toml --only lock,design,bench --out build/signoff/rls_solver.function -j 4
-step tile-flow make place-tile
+step tile-flow make views-tile
+step tile-route make check-route-tile
+step tile-route-bad-inputs make check-route-bad-inputs
+step tile-equiv make equiv-tile
 step top-flow make place-top
 signoff_step tile-early signoff/rls_tile.toml --early build/rls_tile/place.def --out build/signoff/rls_tile.early
 signoff_step top-early signoff/rls_solver.toml --early build/rls_solver/place.def --out build/signoff/rls_solver.early
