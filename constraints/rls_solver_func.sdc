@@ -21,6 +21,10 @@ set_case_analysis 0 [get_ports scan_mode]
 if {![info exists ::env(RLS_SCAN_EN_FREE)]} {
   # functional mode: scan enable held low
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only in shift mode, whose 10 ns period the shift constraints time, so the flow
+  # repairs its hold alone and spends no setup repair on its tree at the functional period
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation
