@@ -1,28 +1,49 @@
-.PHONY: floorplan-top place-top bumps-top ir-estimate-top ir-report image-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top finish-top clock-report-top check-route-top equiv-top bumps-top ir-estimate-top ir-report image-top
 
 FLOW_TOP_BUILD := $(BUILD)/rls_solver
 FLOW_TOP_LAYOUT := $(FLOW_TOP_BUILD)/layout
+FLOW_TOP_RESULTS := $(FLOW_TOP_LAYOUT)/results/asap7/rls_solver/base
 FLOW_TOP_NETLIST := $(FLOW_TOP_BUILD)/synth/rls_solver.v
 FLOW_TOP_SDC := constraints/rls_solver_func.sdc
 
-# tile views from the tile's finished layout
-RLS_TILE_LEF ?= $(BUILD)/rls_tile/views/rls_tile.lef
-RLS_TILE_LIB ?= $(BUILD)/rls_tile/views/rls_tile_slow.lib
-$(BUILD)/rls_tile/views/rls_tile.lef $(BUILD)/rls_tile/views/rls_tile_slow.lib:
+# The tile's views and GDS are copied from its finished layout into the top's folder, so that a
+# tile rebuilt during a top run does not change under it. Sign-off reads the same copies.
+TILE_VIEW_SOURCE := $(BUILD)/rls_tile/views
+FLOW_TOP_TILE := $(FLOW_TOP_BUILD)/tile
+RLS_TILE_LEF ?= $(FLOW_TOP_TILE)/rls_tile.lef
+RLS_TILE_LIB ?= $(FLOW_TOP_TILE)/rls_tile_slow.lib
+RLS_TILE_FAST_LIB ?= $(FLOW_TOP_TILE)/rls_tile_fast.lib
+RLS_TILE_GDS ?= $(FLOW_TOP_TILE)/rls_tile.gds
+$(addprefix $(TILE_VIEW_SOURCE)/,rls_tile.lef rls_tile_slow.lib rls_tile_typical.lib rls_tile_fast.lib) $(BUILD)/rls_tile/final.gds:
 	$(MAKE) views-tile
+$(FLOW_TOP_TILE)/%: $(TILE_VIEW_SOURCE)/%
+	mkdir -p $(@D)
+	cp $< $@
+$(FLOW_TOP_TILE)/rls_tile.gds: $(BUILD)/rls_tile/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+FLOW_TOP_TILE_FILES := $(RLS_TILE_LEF) $(RLS_TILE_LIB) $(RLS_TILE_FAST_LIB) $(FLOW_TOP_TILE)/rls_tile_typical.lib $(RLS_TILE_GDS)
 
+FLOW_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if $(RLS_TILE_LIB),$(abspath $(RLS_TILE_LIB))) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*"
+  RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) RLS_TILE_GDS=$(abspath $(RLS_TILE_GDS)) \
+  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)"
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
-# the stock flow tracks its configuration but not the hooks, so a changed hook restarts it at the floorplan
-FLOW_TOP_HOOKS := $(wildcard flow/rls_solver/*.tcl) flow/rls_solver/config.mk $(wildcard flow/common/scan_*.tcl)
-$(FLOW_TOP_LAYOUT)/hooks.stamp: $(FLOW_TOP_HOOKS)
+# The stock flow tracks its configuration but not the hooks, so a changed hook restarts it at the
+# stage that runs the hook.
+FLOW_TOP_PLACE_HOOKS := $(addprefix flow/rls_solver/,floorplan.tcl control_region.tcl pdn.tcl pdn_check.tcl pins.tcl \
+  scan_stitch.tcl place_repair.tcl config.mk) $(wildcard flow/common/scan_*.tcl)
+$(FLOW_TOP_LAYOUT)/hooks.stamp: $(FLOW_TOP_PLACE_HOOKS)
 	mkdir -p $(@D)
-	rm -f $(FLOW_TOP_LAYOUT)/results/asap7/rls_solver/base/2_1_floorplan.odb
+	rm -f $(FLOW_TOP_RESULTS)/2_1_floorplan.odb
+	touch $@
+$(FLOW_TOP_LAYOUT)/cts_hooks.stamp: $(wildcard flow/rls_solver/cts_*.tcl)
+	mkdir -p $(@D)
+	rm -f $(FLOW_TOP_RESULTS)/4_1_cts.odb
 	touch $@
 
-floorplan-top: $(FLOW_TOP_NETLIST) $(RLS_TILE_LEF) $(RLS_TILE_LIB) $(FLOW_TOP_LAYOUT)/hooks.stamp
+floorplan-top: $(FLOW_TOP_NETLIST) $(FLOW_TOP_TILE_FILES) $(FLOW_TOP_LAYOUT)/hooks.stamp
 	$(call flow_top_layout,floorplan)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,2_floorplan)
 	cp $(FLOW_TOP_LAYOUT)/def/2_floorplan.def $(FLOW_TOP_BUILD)/floorplan.def
@@ -31,6 +52,41 @@ place-top: floorplan-top
 	$(call flow_top_layout,place)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,3_place)
 	cp $(FLOW_TOP_LAYOUT)/def/3_place.def $(FLOW_TOP_BUILD)/place.def
+
+cts-top: place-top $(FLOW_TOP_LAYOUT)/cts_hooks.stamp
+	$(call flow_top_layout,cts)
+	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,4_cts)
+	cp $(FLOW_TOP_LAYOUT)/def/4_cts.def $(FLOW_TOP_BUILD)/cts.def
+
+# global route alone, to judge a change before detailed routing
+grt-top: cts-top
+	$(call flow_top_layout,grt)
+
+route-top: cts-top
+	$(call flow_top_layout,route)
+	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,5_route)
+	cp $(FLOW_TOP_LAYOUT)/def/5_route.def $(FLOW_TOP_BUILD)/route.def
+
+# timing repair on the routed layout with extracted parasitics, as a stage between the fillers and
+# the final step: 5_route from 5_3_fillcell
+FLOW_TOP_LOGS := $(FLOW_TOP_LAYOUT)/logs/asap7/rls_solver/base
+$(FLOW_TOP_LAYOUT)/eco.stamp: $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl
+	ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $(FLOW_TOP_RESULTS))/5_route.odb \
+	  ECO_METRICS=$(abspath $(FLOW_TOP_LOGS))/5_4_eco.json RLS_FLOW_SDC=$(abspath $(FLOW_TOP_SDC)) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_SLACK_MARGIN=10 RLS_ECO_SETUP_MARGIN=10 \
+	  RLS_TILE_LIB=$(abspath $(RLS_TILE_LIB)) RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) \
+	  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" \
+	  $(PNR_RUN) flow/rls_solver/eco.tcl > $(FLOW_TOP_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_TOP_LOGS)/5_4_eco.log; false; }
+	grep -E "^worst slack|^tns|^eco:" $(FLOW_TOP_LOGS)/5_4_eco.log
+	touch $@
+eco-top: route-top
+	$(MAKE) --no-print-directory $(FLOW_TOP_LAYOUT)/eco.stamp
+
+finish-top: eco-top
+	$(call flow_top_layout,finish)
+	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,6_final)
+	cp $(FLOW_TOP_LAYOUT)/def/6_final.def $(FLOW_TOP_BUILD)/final.def
+	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_TOP_BUILD)/final.gds
 
 # bump map and feed points of both levels, from the grid as built
 bumps-top: $(FLOW_TOP_BUILD)/floorplan.def $(RLS_TILE_LEF)
@@ -69,3 +125,21 @@ image-top: $(FLOW_TOP_BUILD)/place.def
 	TILE_LEF=$(abspath $(RLS_TILE_LEF)) DEF_FILE=$(abspath $<) IMAGE=$(abspath doc/images/rls_solver_placed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/rls_solver/image.tcl > $(FLOW_TOP_BUILD)/image.log 2>&1
 	convert doc/images/rls_solver_placed.png -resize 1600x doc/images/rls_solver_placed.png
+
+# clock latency of each group of sinks at SS, behind the tree: $(call clock_report,stage)
+clock_report = REPORT_DATABASE=$(abspath $(FLOW_TOP_RESULTS))/$(1).odb REPORT_SDC=$(abspath $(FLOW_TOP_SDC)) \
+  REPORT_TILE_LIB=$(abspath $(RLS_TILE_LIB)) REPORT_FILE=$(abspath $(FLOW_TOP_BUILD))/clock_$(1).txt \
+  $(PNR_RUN) flow/rls_solver/clock_report.tcl > $(FLOW_TOP_BUILD)/clock_$(1).log 2>&1 \
+  || { tail -20 $(FLOW_TOP_BUILD)/clock_$(1).log; false; }
+clock-report-top:
+	$(call clock_report,4_cts)
+	cat $(FLOW_TOP_BUILD)/clock_4_cts.txt
+
+# router DRC count after the ECO stage and final slack, each miss listed in the pending list or failed
+check-route-top:
+	python3 scripts/route_check.py --level rls_solver --route $(FLOW_TOP_LOGS)/5_4_eco.json --final $(FLOW_TOP_LOGS)/6_report.json
+
+# the final netlist against the RTL, the tiles and SRAMs compared at their pins
+equiv-top: $(FLOW_TOP_BUILD)/final.def
+	$(call layout_netlist,$(FLOW_TOP_LAYOUT),rls_solver,6_final,$(FLOW_TOP_BUILD)/final.v)
+	$(call equivalence,rls_solver,$(FLOW_TOP_BUILD)/synth/files.f,$(FLOW_TOP_BUILD)/final.v,$(FLOW_TOP_BUILD)/synth/stages,$(FLOW_TOP_BUILD)/equiv,clk axi_clk,rls_tile fakeram_256x64)

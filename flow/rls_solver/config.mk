@@ -11,10 +11,14 @@ export SDC_FILE ?= $(RLS_ROOT)/constraints/rls_solver_func.sdc
 export RLS_SCAN_EN_FREE = 1
 export ADDITIONAL_LEFS = $(RLS_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(RLS_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_GDS = $(RLS_TILE_GDS)
 
-# libraries: slow corner, LVT gives the flops and the clock tree
+# libraries: slow corner, LVT gives the flops and the clock tree, and both corners for repair
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLS_TILE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # floorplan
 # 606.096 x 303.21 um (2:1): four tile columns at 151.2 um and two rows at 97.2 um above a band for the
@@ -58,11 +62,20 @@ export POST_PDN_TCL = $(RLS_TOP_FLOW)/pdn_check.tcl
 # placement
 export RLS_SCAN_CHAINS = scan_in[32] scan_out[32] clk scan_in[33] scan_out[33] clk scan_in[34] scan_out[34] clk scan_in[35] scan_out[35] axi_clk
 export RLS_SCAN_ENABLE = scan_en
+export RLS_SCAN_ASYNC = rst_n axi_rst_n
 export POST_FLOORPLAN_TCL = $(RLS_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RLS_TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(RLS_TOP_FLOW)/place_repair.tcl
+
+# clock tree, with timing repair in the hook once the constraints are read again
+export RLS_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(RLS_TOP_FLOW)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RLS_TOP_FLOW)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export RLS_AXI_CLOCK_OFFSET = 30
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(RLS_TOP_FLOW)/final_report_rc.tcl

@@ -96,6 +96,15 @@ set ram_width [ord::dbu_to_microns [$ram_master getWidth]]
 set ram_height [ord::dbu_to_microns [$ram_master getHeight]]
 set ram_gap $::env(RAM_PAIR_GAP)
 set ram_bottom [expr {floor(($band_top - $::env(RAM_NORTH_GAP) - $ram_height) / $row_height) * $row_height}]
+
+# The SRAM pins are M4 stubs at the pin edge, which the router reaches only on an M4 track, so the
+# SRAMs are lowered until their pins lie on the M4 track grid.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_origin [ord::dbu_to_microns [lindex [$m4_grid getGridPatternY 0] 0]]
+set track_step [ord::dbu_to_microns [lindex [$m4_grid getGridPatternY 0] 2]]
+set pin_box [lindex [[lindex [[$ram_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_offset [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set ram_bottom [expr {$track_origin - $pin_offset + floor(($ram_bottom + $pin_offset - $track_origin) / $track_step + 1e-6) * $track_step}]
 if {$ram_bottom - $core_bottom < $::env(BAND_LOGIC_MIN_HEIGHT)} {
   utl::error FLW 107 "the band leaves less than $::env(BAND_LOGIC_MIN_HEIGHT) um of rows below the SRAMs"
 }

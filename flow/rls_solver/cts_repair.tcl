@@ -1,0 +1,162 @@
+set block [ord::get_db_block]
+
+# constraints again now that the tree is built, so that port delays count from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(RLS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# latency of a rising edge at a clock pin at the slow corner, midway between early and late
+proc latency {clock pin} {
+  with_output_to_variable text [list report_arrival -scene slow $pin]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# mean latency of the top's own registers on a clock, from every fourth one
+proc mean_latency {clock} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[incr index] % 4 || ![string match SDFH* [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    set value [latency $clock $pin]
+    if {$value ne ""} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# leaf nets of the tree below a root net, through buffers and an even count of inverters
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        set registers [expr {!$inverted}]
+      } elseif {[regexp {^(BUF|INV)} $master] && [[output_iterm $inst] getNet] ne "NULL"} {
+        lappend queue [list [[output_iterm $inst] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The srams were taken off the clock for the tree. Each gets a buffer of its own, placed at a
+# driver of the register tree near it that is about 60 ps ahead of the registers: its 55 ps hold
+# time (with the 10% derate) then needs few hold buffers on its 138 inputs, and its reads leave
+# earlier. A longer wire on an upper net of the tree would slow every register below it.
+set core_latency [mean_latency clk]
+set ram_target [expr {$core_latency - 60}]
+foreach entry $::rls_ram_clocks {
+  lassign $entry name root_name
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  # nearest leaf
+  set net ""
+  set best_distance 0
+  foreach leaf [tree_leaves [$block findNet $root_name]] {
+    lassign [[driver_iterm $leaf] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$net eq "" || $distance < $best_distance} {
+      set net $leaf
+      set best_distance $distance
+    }
+  }
+  if {$net eq ""} {
+    error "clock tree: no register leaf of $root_name for $name"
+  }
+
+  # up through the tree's buffers to the target latency, less the new buffer and its wire
+  while {1} {
+    set driver [driver_iterm $net]
+    set arrival [latency clk [sta_pin $driver]]
+    set inst [$driver getInst]
+    if {$arrival <= $ram_target - 20 || ![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+
+  lassign [$driver getAvgXY] found x y
+  $pin connect $net
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ram_clock -net_name ram_clock]
+  set_dont_touch $buffer
+  puts [format "clock tree: %s from %s, at %.1f ps" $name [$net getName] $arrival]
+}
+estimate_parasitics -placement
+
+# The axi_clk tree is far shallower than the clk tree, whose latency follows the tiles' insertion
+# delay. Buffers at its root bring it to the clk registers' mean latency, so that the crossings
+# between the two clocks keep only the pin skew window and OCV. The placement estimate puts the
+# clk tree about 30 ps later than extraction after routing, while the chain's short wires stay
+# within 5 ps, so the chain aims that much lower.
+set axi_target [expr {$core_latency - $::env(RLS_AXI_CLOCK_OFFSET)}]
+set axi_port [[$block findBTerm axi_clk] getBBox]
+set axi_location [list [expr {[ord::dbu_to_microns [$axi_port xMin]] + 3}] [ord::dbu_to_microns [$axi_port yMin]]]
+for {set count 0} {$count < 48} {incr count} {
+  set axi_latency [mean_latency axi_clk]
+  if {$axi_latency > $axi_target - 12} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets axi_clk] -location $axi_location \
+    -buffer_name axi_clk_delay -net_name axi_clk_delay]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+}
+puts [format "clock tree: clk registers at %.1f ps, axi_clk registers at %.1f ps after %d delay buffers, aim %.1f ps" \
+  $core_latency $axi_latency $count $axi_target]
+report_worst_slack -max
+report_worst_slack -min
+
+# setup, then hold at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,56 @@
+# libraries of both corners
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+define_corners slow fast
+foreach {corner tag macro_lib} [list slow SS $::env(RLS_TILE_LIB) fast FF $::env(RLS_TILE_FAST_LIB)] {
+  foreach vt {LVT SLVT RVT} {
+    foreach lib [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_*.lib*] {
+      if {![string match *FAKE* $lib]} {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  read_liberty -corner $corner $macro_lib
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(RLS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# fillers come out for the repair and go back afterwards
+set fillers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} {
+    lappend fillers $master
+  }
+}
+remove_fillers
+
+# Repair on extracted parasitics, routed in place. The metal fill of the final step cost the worst
+# paths about 7 ps, so the repair aims for RLS_ECO_SETUP_MARGIN above zero.
+repair_routed_timing -setup_margin $::env(RLS_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args [list -ext_model_file $rules]
+set markers [finish_route]
+
+filler_placement $fillers
+global_connect
+check_placement
+extract_parasitics -for_timing -ext_model_file $rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "eco: $markers router markers"
+
+set file [open $::env(ECO_METRICS) w]
+puts $file "{\"detailedroute__route__drc_errors\": $markers}"
+close $file
+write_db $::env(ECO_OUTPUT)
