@@ -1,4 +1,4 @@
-include = "signoff/rls_solver.limits.toml"
+include = ["signoff/rls_solver.limits.toml", "signoff/rls_solver.sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -25,9 +25,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rls_tile"
-lef = "build/rls_tile/views/rls_tile.lef"
-gds = "build/rls_tile/final.gds"
-lib = { slow = "build/rls_tile/views/rls_tile_slow.lib", typical = "build/rls_tile/views/rls_tile_typical.lib", fast = "build/rls_tile/views/rls_tile_fast.lib" }
+lef = "build/rls_solver/tile/rls_tile.lef"
+gds = "build/rls_solver/tile/rls_tile.gds"
+lib = { slow = "build/rls_solver/tile/rls_tile_slow.lib", typical = "build/rls_solver/tile/rls_tile_typical.lib", fast = "build/rls_solver/tile/rls_tile_fast.lib" }
 
 # both resets are asynchronous at the pins and enter plain flop chains in their own domain
 [[crossing]]
