@@ -17,7 +17,8 @@ work=$(realpath "$folder")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 cp -r "$stages" "$work/in/stages"
-sed -e '/^    scan_out,$/d' -e 's/^ output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' "$netlist" > "$work/in/netlist.v"
+# scan_out leaves the header, also where it is the last port
+perl -0pe 's/\n    scan_out,\n/\n/; s/,\n    scan_out\);/);/; s/^ output (\[[0-9:]*\] )?scan_out;/ wire $1scan_out;/m' "$netlist" > "$work/in/netlist.v"
 
 box_words=()
 for box in $blackboxes; do
