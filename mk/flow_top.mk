@@ -139,7 +139,10 @@ clock-report-top:
 check-route-top:
 	python3 scripts/route_check.py --level rls_solver --route $(FLOW_TOP_LOGS)/5_4_eco.json --final $(FLOW_TOP_LOGS)/6_report.json
 
-# the final netlist against the RTL, the tiles and SRAMs compared at their pins
+# The final netlist against the RTL, the tiles and SRAMs compared at their pins. The reference reads
+# the SRAM's model only for its ports, since synthesis took the SRAM from its Liberty.
 equiv-top: $(FLOW_TOP_BUILD)/final.def
 	$(call layout_netlist,$(FLOW_TOP_LAYOUT),rls_solver,6_final,$(FLOW_TOP_BUILD)/final.v)
-	$(call equivalence,rls_solver,$(FLOW_TOP_BUILD)/synth/files.f,$(FLOW_TOP_BUILD)/final.v,$(FLOW_TOP_BUILD)/synth/stages,$(FLOW_TOP_BUILD)/equiv,clk axi_clk,rls_tile fakeram_256x64)
+	cat $(FLOW_TOP_BUILD)/synth/files.f > $(FLOW_TOP_BUILD)/equiv_files.f
+	echo $(abspath tb/models/fakeram_256x64.sv) >> $(FLOW_TOP_BUILD)/equiv_files.f
+	$(call equivalence,rls_solver,$(FLOW_TOP_BUILD)/equiv_files.f,$(FLOW_TOP_BUILD)/final.v,$(FLOW_TOP_BUILD)/synth/stages,$(FLOW_TOP_BUILD)/equiv,clk axi_clk,rls_tile fakeram_256x64)
