@@ -31,6 +31,11 @@ module rls_window
   logic [3:0] ram;
   logic       acked;
   logic       ack_pending;
+  logic       finishing;
+  logic       read_staged;
+
+  logic [LANES/2-1:0][WORD_BITS-1:0] capture_stage;
+  logic [1:0][WORD_BITS-1:0]         snapshot_stage;
 
   always_ff @(posedge clk) begin
     common_rst_n <= rst_n;
@@ -49,17 +54,22 @@ module rls_window
   assign acked = |(capture_request & capture_ack) || |(snapshot_request & snapshot_ack);
   assign ack_pending = |capture_ack || |snapshot_ack;
 
-  // window_done echoes window_request once the access is made. A reset of either side loads it
-  // from the request, and an access that has not reached its sram by then is dropped.
+  // window_done echoes window_request once the access is made and its read data is in
+  // window_rdata, one cycle after the acknowledge. A reset of either side loads it from the
+  // request, and an access that has not reached its sram by then is dropped.
   always_ff @(posedge clk) begin
     if (!common_rst_n || !axi_running) begin
       busy <= 1'b0;
+      finishing <= 1'b0;
       window_done <= window_request;
+    end else if (finishing) begin
+      finishing <= 1'b0;
+      window_done <= !window_done;
     end else if (!busy) begin
       busy <= window_request != window_done && !ack_pending;
     end else if (acked) begin
       busy <= 1'b0;
-      window_done <= !window_done;
+      finishing <= 1'b1;
     end
   end
 
@@ -72,11 +82,46 @@ module rls_window
     end
   end
 
+  // A read stage beside each column's pair of capture srams and beside each snapshot sram lets
+  // the read data cross the band in a cycle of its own. Each stage is enabled from its own
+  // acknowledges, which are local, and not from acked, which is gathered across the band.
+  for (genvar c = 0; c < LANES / 2; c++) begin : g_capture_stage
+    logic even_acked;
+    logic odd_acked;
+
+    assign even_acked = capture_request[2 * c] && capture_ack[2 * c];
+    assign odd_acked = capture_request[2 * c + 1] && capture_ack[2 * c + 1];
+
+    always_ff @(posedge clk) begin
+      if (even_acked && !access_write) begin
+        capture_stage[c] <= capture_rdata[2 * c];
+      end else if (odd_acked && !access_write) begin
+        capture_stage[c] <= capture_rdata[2 * c + 1];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_snapshot_stage
+    always_ff @(posedge clk) begin
+      if (snapshot_request[s] && snapshot_ack[s] && !access_write) begin
+        snapshot_stage[s] <= snapshot_rdata[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!common_rst_n) begin
+      read_staged <= 1'b0;
+    end else begin
+      read_staged <= acked && !access_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!common_rst_n) begin
       window_rdata <= '0;
-    end else if (acked && !access_write) begin
-      window_rdata <= ram[3] ? snapshot_rdata[ram[0]] : capture_rdata[ram[2:0]];
+    end else if (read_staged) begin
+      window_rdata <= ram[3] ? snapshot_stage[ram[0]] : capture_stage[ram[2:1]];
     end
   end
 
