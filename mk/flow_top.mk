@@ -1,4 +1,4 @@
-.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top finish-top clock-report-top check-route-top equiv-top bumps-top ir-estimate-top ir-report image-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top finish-top clock-report-top check-route-top equiv-top bumps-top ir-estimate-top ir-report image-top image-routed-top
 
 FLOW_TOP_BUILD := $(BUILD)/rls_solver
 FLOW_TOP_LAYOUT := $(FLOW_TOP_BUILD)/layout
@@ -126,14 +126,22 @@ image-top: $(FLOW_TOP_BUILD)/place.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/rls_solver/image.tcl > $(FLOW_TOP_BUILD)/image.log 2>&1
 	convert doc/images/rls_solver_placed.png -resize 1600x doc/images/rls_solver_placed.png
 
-# clock latency of each group of sinks at SS, behind the tree: $(call clock_report,stage)
-clock_report = REPORT_DATABASE=$(abspath $(FLOW_TOP_RESULTS))/$(1).odb REPORT_SDC=$(abspath $(FLOW_TOP_SDC)) \
-  REPORT_TILE_LIB=$(abspath $(RLS_TILE_LIB)) REPORT_FILE=$(abspath $(FLOW_TOP_BUILD))/clock_$(1).txt \
-  $(PNR_RUN) flow/rls_solver/clock_report.tcl > $(FLOW_TOP_BUILD)/clock_$(1).log 2>&1 \
-  || { tail -20 $(FLOW_TOP_BUILD)/clock_$(1).log; false; }
-clock-report-top:
-	$(call clock_report,4_cts)
-	cat $(FLOW_TOP_BUILD)/clock_4_cts.txt
+# routed picture, signal wires only
+image-routed-top: $(FLOW_TOP_BUILD)/final.def
+	mkdir -p doc/images
+	TILE_LEF=$(abspath $(RLS_TILE_LEF)) DEF_FILE=$(abspath $<) IMAGE=$(abspath doc/images/rls_solver_routed.png) IMAGE_ROUTED=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/rls_solver/image.tcl > $(FLOW_TOP_BUILD)/image_routed.log 2>&1
+	convert doc/images/rls_solver_routed.png -resize 1600x -colors 32 PNG8:doc/images/rls_solver_routed.png
+
+# clock latency of each group of sinks on the final layout with its parasitics, at SS and FF
+clock_report = REPORT_DATABASE=$(abspath $(FLOW_TOP_RESULTS))/6_final.odb REPORT_SPEF=$(abspath $(FLOW_TOP_RESULTS))/6_final.spef \
+  REPORT_SDC=$(abspath $(FLOW_TOP_SDC)) REPORT_CORNER=$(1) REPORT_TILE_LIB=$(abspath $(2)) \
+  REPORT_FILE=$(abspath $(FLOW_TOP_BUILD))/clock_$(1).txt $(PNR_RUN) flow/rls_solver/clock_report.tcl \
+  > $(FLOW_TOP_BUILD)/clock_$(1).log 2>&1 || { tail -20 $(FLOW_TOP_BUILD)/clock_$(1).log; false; }
+clock-report-top: $(FLOW_TOP_BUILD)/final.def
+	$(call clock_report,SS,$(RLS_TILE_LIB))
+	$(call clock_report,FF,$(RLS_TILE_FAST_LIB))
+	cat $(FLOW_TOP_BUILD)/clock_SS.txt $(FLOW_TOP_BUILD)/clock_FF.txt
 
 # router DRC count after the ECO stage and final slack, each miss listed in the pending list or failed
 check-route-top:
