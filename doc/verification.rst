@@ -227,7 +227,26 @@ The table gives the result of each run at the commit that last changed this chap
      - pass
      -
 
-The top's ten runs take about 35 s together in Verilator on a loaded machine, against the 40 s allowed for a bench. The sign-off bench check passes on the tile. The mutant, coverage and gate-level checks of the sign-off command were not run on the top when this table was written.
+The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench.
+
+The sign-off command's bench and mutant checks were run on both levels (the gate-level and coverage checks were not).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - level
+     - mutants over all modules
+     - mutants in control logic
+     - survivors
+   * - tile
+     - caught or equivalent, all 30
+     - 15 of 20 caught (70% needed)
+     - lost resets of pulse and pipeline-valid flops, a mode term with no effect outside updates, one saturation source that another always accompanies
+   * - top
+     - 26 of 30 caught, 2 equivalent (85% needed)
+     - 17 of 20 caught (70% needed)
+     - lost reset of a rotator valid flop, a mode bit of a read-only pass that writes back the same values, the frame start position bit that is already 0, the stall path of a tile (the top never starves a tile), bit 13 of an update counter, and a pair saturation of tile 7 that never occurs alone
 
 Limits of the benches
 ---------------------
