@@ -238,7 +238,7 @@ The sign-off command's bench and mutant checks were run on both levels (the gate
    * - level
      - mutants over all modules
      - mutants in control logic
-     - survivors
+     - survivors and their likely cause
    * - tile
      - caught or equivalent, all 30
      - 15 of 20 caught (70% needed)
