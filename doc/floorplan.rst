@@ -57,20 +57,22 @@ The SRAMs (``fakeram_256x64``, 16.72 x 42 um, pins and supplies on M4) sit at th
      - orientation
    * - ``u_cap_ram_0``, 2, 4, 6
      - 58.536 + 151.2 j
-     - 73.17
+     - 73.152
      - R0
    * - ``u_cap_ram_1``, 3, 5, 7
      - 77.274 + 151.2 j
-     - 73.17
+     - 73.152
      - MY
    * - ``u_snap_ram_0`` (lanes 0 to 3)
      - 143.478
-     - 73.17
+     - 73.152
      - R0
    * - ``u_snap_ram_1`` (lanes 4 to 7)
      - 445.878
-     - 73.17
+     - 73.152
      - R0
+
+The SRAM pins are M4 stubs on the pin edge, which the router reaches only along an M4 track, so the SRAMs stand low enough in the band for their pins to lie on the M4 track grid (0.012 + 0.048 k). At the row-aligned height of 73.17 um, none of the 1,390 SRAM pins had an access point.
 
 In front of each SRAM's pin edge, a soft placement blockage 5 um wide and as tall as the SRAM keeps global placement from filling the strip, so that the five or so hold buffers that each SRAM pin needs at every corner can be placed next to the pin. Rows stop 2 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). The registers of the AXI slave, the register file and the reset logic are kept in an exclusive region at the band's west end, beside their pins: 50 um wide, from 15 um above the core's south edge up to the SRAMs, so that lane 0's port registers keep the rows along the edge. Their gates, which synthesis leaves without the unit's name, follow them. Without the region, the placer put the register file at the middle of the die, the centre of its eight lanes.
 
@@ -230,30 +232,49 @@ At 0.25 the total holds with room to spare, but the tile's own drop is over its 
 Clock entry and lane port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at the middle of the band's west edge (y = 64.668), beside ``axi_clk``, so that both trees start together and can be built to the same latency. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer. A single balanced tree would clock the top's flops at the tile's insertion delay (212 to 235 ps in the tile's own tree at SS) plus the trunk to the farthest tile clock pin (``u_tile_6``, about 530 um from the entry, roughly 150 ps), about 400 ps, which is more than the whole budget.
+``clk`` enters at the middle of the band's west edge (y = 64.668), beside ``axi_clk``, so that both trees start together.
 
-The lane port registers therefore take an early branch of the tree, and the rest of the top and the tile clock pins take the main branch.
+One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own from a node of the tree about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 30 ps below them, because the placement estimate of the ``clk`` tree reads about 30 ps later than extraction after routing.
+
+The latencies below are those of the routed top (run top-route-1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 12 30 30
 
    * - sinks
-     - latency at SS
-     - skew
-   * - lane port registers (``lane_cap_*`` in, ``lane_tap_*`` out) with the capture writers and capture SRAMs
-     - at most 150 ps
-     - within 30 ps of their mean
+     - count
+     - SS, min / mean / max (ps)
+     - FF, min / mean / max (ps)
+   * - lane port registers
+     - 704
+     - 480.8 / 494.4 / 511.6
+     - 271.9 / 287.9 / 300.2
+   * - other ``clk`` registers
+     - 2,275
+     - 482.7 / 499.7 / 513.8
+     - 275.9 / 291.8 / 300.0
    * - tile clock pins
-     - main latency minus the tile's insertion delay
-     - within 30 ps of each other
-   * - the rest of the top on ``clk``, and the ``axi_clk`` tree
-     - main latency, about 400 ps
-     - within 30 ps
+     - 8
+     - 331.7 / 340.5 / 345.9
+     - 194.5 / 208.6 / 216.6
+   * - SRAM clock pins
+     - 10
+     - 461.3 / 477.8 / 508.1
+     - 275.0 / 284.9 / 307.2
+   * - ``axi_clk`` registers
+     - 511
+     - 501.0 / 503.6 / 506.2
+     - 285.2 / 287.0 / 288.9
 
-The output budget is then 150 ps of latency, at most 60 ps from clock to output (52 to 67 ps for ``SDFHx1`` at SS), and at most 80 ps for the output buffer and the wire to the pin, which leaves 12 ps. The paths from the main branch into the output registers lose about 250 ps, which they can afford: the tap return register feeds the output register with no logic between them. The capture side crosses from the early branch to the main branch at the scheduler's read of the capture SRAM, where the SRAM's access time covers part of the 250 ps. Hold repair adds the rest, in rows that the band has to spare.
+signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. The lane ports meet the 620 ps budgets as signoff measures them, and the inputs need about 2,600 hold buffers against the mean arrival, most of them on the 520 capture inputs, because the 5% OCV acts on about 500 ps of latency.
 
-signoff counts port budgets from the mean clock arrival at the port registers, so it measures clock-to-output and the output path, and holds the port registers within 30 ps of their mean. The 150 ps latency limit is the integration budget and is measured by the project's own skew report once the tree is built. The tree has not been built yet.
+The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 494 ps at SS, against the 150 ps planned for them.
+
+Scan
+~~~~
+
+The top has four chains, three on ``clk`` and one on ``axi_clk``, whose pins are on the west edge. After the first global placement the flops of each clock are split by y into bands of equal count, one band a chain. Each chain runs east along the south half of its band and returns west along the north half, so that it starts and ends at the band's west end. The last flop of each chain lies between 1.5 and 58 um from the west edge. No chain ends on a reset synchronizer's first stage.
 
 Tile
 ----
