@@ -1592,6 +1592,11 @@ module rls_solver_tb;
     logic [31:0] saturating;
     saturating = '0;
     write_ok(IRQ_ENABLE, 32'hFF00_0000);
+
+    // lane 5 starts from taps near both ends of their range, so its first updates saturate taps
+    write_snapshot(5, 0);
+    lane_command(5, CMD_RELOAD);
+    wait_not_busy(5, 3000);
     for (int lane = 0; lane < LANES; lane++) begin
       setup_lane(lane, case_setup[1+lane], 32'h1);
       lane_command(lane, CMD_ARM);
@@ -1611,9 +1616,9 @@ module rls_solver_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       check_counters(lane, UPDATES, 1, case_setup[9+lane]);
     end
-    expect_irq_status(saturating | 32'h0000_FFFF, "saturation events of the saturating lanes only");
+    expect_irq_status(saturating | 32'h0020_FFFF, "saturation events of the saturating lanes only");
     write_ok(IRQ_STATUS, saturating);
-    expect_irq_status(32'h0000_FFFF, "saturation flags cleared");
+    expect_irq_status(32'h0020_FFFF, "saturation flags cleared");
     check_irq(32'hFF00_0000, "saturation flags cleared");
   endtask
 

@@ -287,16 +287,24 @@ def top_cases(generator):
     case.snapshots = images
     cases.append(case)
 
-    # muted lanes at large betas saturate; a random lane at a large beta, a random and a muted lane at a normal beta
+    # muted lanes at large betas saturate their factors, lane 5 its taps from a reloaded state near the tap range's
+    # ends; a random lane at a large beta and a muted lane at a normal beta
     case = TopCase("saturation", 25000)
     plan = [(muted_frame, BETA_MAX), (muted_frame, model.beta_for(0.5)), (random_frame, BETA_MAX),
             (muted_frame, BETA_MAX), (muted_frame, BETA_MAX), (random_frame, BETA_SLOW),
             (muted_frame, BETA_SLOW), (muted_frame, BETA_MAX)]
+    extreme = model.Tile(INIT_RESET).save()
+    extreme[ENTRIES - TAP_COUNT:] = [0x7FFF0 if k % 2 == 0 else 0x80010 for k in range(TAP_COUNT)]
+    case.snapshots.append(pack_snapshot(extreme))
     counts = []
     for lane, (make, beta) in enumerate(plan):
-        taps, flags, _ = model.Tile(INIT_RESET).run_frame(case.frame(lane, 0, make(generator)), beta)
+        tile = model.Tile(INIT_RESET)
+        if lane == 5:
+            tile.load(extreme)
+        taps, flags, _ = tile.run_frame(case.frame(lane, 0, make(generator)), beta)
         case.result(lane, 0, taps)
         counts.append(sum(flags))
+    assert counts[5] > 0
     case.setup += [beta for _, beta in plan] + counts
     cases.append(case)
 
