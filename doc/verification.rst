@@ -115,7 +115,7 @@ Top runs
      - lane 0 reloaded from a solved state written over the window, then a warm frame from it and a save of the result; lane 1 with a save and a restart written during a stream (the save holds the frame's result, a later save the regularized start); lane 2 with a reload then a save written during a stream (the save runs first, so the snapshot holds the frame's result); lane 4 reloaded with taps at the rounding edges, then a muted frame at beta 1.0; ``BUSY`` and ``SNAPSHOT`` flags
      - Interface specification, Snapshots and restart and Where requests meet; design review, rounding of a saturated tap
    * - ``saturation``
-     - all eight lanes at once, so that every tile's saturation logic is used: muted lanes at beta 0xFFFFF and at beta for lambda = 0.5, a random lane at beta 0xFFFFF, a random and a muted lane at a normal beta; ``LANE_SATURATIONS`` equal to the model's count on every lane, ``SATURATION`` flags of the saturating lanes only, ``irq``
+     - all eight lanes at once, so that every tile's saturation logic is used: muted lanes at beta 0xFFFFF and at beta for lambda = 0.5, a random lane at beta 0xFFFFF, a random and a muted lane at a normal beta; lane 5 reloaded with taps near both ends of their range so that its first updates saturate taps; ``LANE_SATURATIONS`` equal to the model's count on every lane, ``SATURATION`` flags of the saturating lanes only, ``irq``
      - Solver tile, Saturation; design review, muted lane
    * - ``frames``
      - lane 0 in continuous capture with a level step between two frames, lane 7 armed with 30% gaps in valid and its second arm held; taps of both frames of each lane checked against the model, which solves each frame from its own words
@@ -229,7 +229,7 @@ The table gives the result of each run at the commit that last changed this chap
 
 The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench.
 
-The sign-off command's bench and mutant checks were run on both levels (the gate-level and coverage checks were not).
+The sign-off command's bench, coverage and mutant checks were run on both levels. The gate-level check was not run. Coverage reached 99.2% of lines and 98.6% of branches at the top and 99.0% and 98.4% in the tile. The branches not reached are the saturation of cb and sb in the boundary, which no input reaches because c is at most 1, s at most 1 in magnitude and beta below 2, the scan-mode arm of the reset synchronizer, and a few arms of the tap saturation, the frame scheduler and the command decode.
 
 .. list-table::
    :header-rows: 1
