@@ -2,7 +2,7 @@
 POPPY_BUILD ?= $(BUILD)/bench/poppy
 POPPY_SEED ?= 1
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
 define poppy_runs
 	@passed=0; failed=0; \
@@ -23,7 +23,7 @@ define poppy_runs
 endef
 
 # the file lists come from mk/sim.mk, which is read after this file
-sim-poppy:
+sim-four-state:
 	mkdir -p $(POPPY_BUILD)
 	printf '%s\n' $(BENCH_TILE_FILES) > $(POPPY_BUILD)/tile.f
 	printf '%s\n' $(BENCH_TOP_FILES) > $(POPPY_BUILD)/top.f
