@@ -18,7 +18,7 @@ Running
      - builds ``rls_tile_tb`` in Verilator under ``build/bench/tile`` and runs each of its runs
    * - ``make sim-top``
      - the same for ``rls_solver_tb`` under ``build/bench/top``
-   * - ``make sim-poppy``
+   * - ``make sim-four-state``
      - every run of both benches in the four-state simulator, starting from X
 
 Each run is selected by ``+test=NAME`` and takes the core clock period from ``+period_ns`` (0.952 by default). A run passes when its last line is ``BENCH PASS``. A failed check prints ``ERROR`` with the time, the core cycle and the expected and observed values, and the run ends with ``BENCH FAIL``. A watchdog ends every run that hangs. The make targets print one line a run and a closing ``N passed, N failed``, and fail when any run fails.
