@@ -79,5 +79,11 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 # both resets are asynchronous at the pins and enter plain synchronizer flops, so only their
 # wire to the first stage is bounded, by half a core period, and hold is not checked
 set_max_delay 476 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-# asynchronous reset pins have no hold relation to either clock
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+if {![info exists ::env(RLS_SCAN_EN_FREE)]} {
+  # asynchronous reset pins have no hold relation to either clock
+  set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+} else {
+  # the test modes drive both resets as inputs of their domain, so the flow repairs their hold too
+  set_input_delay {*}$core -min 0 [get_ports rst_n]
+  set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+}
