@@ -50,7 +50,9 @@ step tile-flow make views-tile
 step tile-route make check-route-tile
 step tile-route-bad-inputs make check-route-bad-inputs
 step tile-equiv make equiv-tile
-step top-flow make place-top
+step top-flow make finish-top
+step top-route make check-route-top
+step top-equiv make equiv-top
 signoff_step tile-early signoff/rls_tile.toml --early build/rls_tile/place.def --out build/signoff/rls_tile.early
 signoff_step top-early signoff/rls_solver.toml --early build/rls_solver/place.def --out build/signoff/rls_solver.early
 step floorplan-check make check-floorplan
