@@ -8,3 +8,6 @@ tile-place-5,e94493b,rls_tile,place,17.7,0.0,18.6,,,7491.7,46385
 tile-cts-5,e94493b,rls_tile,cts,10.3,0.0,10.0,,,7679.1,47613
 tile-route-5,b4d39fa,rls_tile,route,28.1,0.0,8.7,25,0,7723.6,48131
 top-place-1,c9ba929,rls_solver,place,-67.9,-224.8,29.4,,,2927.2,23113
+tile-signoff-1,36d8c5c,rls_tile,signoff,28.1,0.0,8.7,,0,7723.6,48131
+tile-signoff-2,36d8c5c,rls_tile,signoff,28.1,0.0,8.7,,0,7723.6,48131
+tile-signoff-3,9e71fb6,rls_tile,signoff,28.1,0.0,8.7,,0,7723.6,48131
