@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile image-routed-tile equiv-tile check-route-tile check-route-bad-inputs cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
+.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile image-routed-tile equiv-tile check-route-tile check-route-bad-inputs check-sources-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -101,6 +101,11 @@ check-route-bad-inputs:
 	printf 'rls_tile:routing  3 markers\nrls_tile:slack:setup/*  -4.2 ps\nrls_tile:slack:hold/func/fast  -1.5 ps\n' > $(ROUTE_BAD)/pending
 	python3 scripts/route_check.py --level rls_tile --route $(ROUTE_BAD)/5_2_route.json --final $(ROUTE_BAD)/6_report.json --pending $(ROUTE_BAD)/pending
 	@echo "the route check failed on every bad input and passed the listed misses"
+
+# the tile's committed feed points against those of the current bump map
+check-sources-tile: bumps-top
+	tail -n +2 signoff/rls_tile.sources.toml | cmp - $(TOP_BUILD)/bumps/rls_tile.sources.toml \
+	  || { echo "signoff/rls_tile.sources.toml differs from the bump map's; copy it again with its first line"; false; }
 
 # picture of the placed tile
 image-tile: $(TILE_BUILD)/place.def

@@ -53,6 +53,7 @@ step tile-equiv make equiv-tile
 step top-flow make finish-top
 step top-route make check-route-top
 step top-equiv make equiv-top
+step tile-sources make check-sources-tile
 signoff_step tile-early signoff/rls_tile.toml --early build/rls_tile/place.def --out build/signoff/rls_tile.early
 signoff_step top-early signoff/rls_solver.toml --early build/rls_solver/place.def --out build/signoff/rls_solver.early
 step floorplan-check make check-floorplan
