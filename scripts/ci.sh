@@ -44,8 +44,8 @@ signoff_step() {
 
 step lock signoff lock
 step model make model
-signoff_step tile-function signoff/rls_tile.toml --only lock,design,bench --out build/signoff/rls_tile.function -j 4
-signoff_step top-function signoff/rls_solver.toml --only lock,design,bench --out build/signoff/rls_solver.function -j 4
+signoff_step tile-function signoff/rls_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/rls_tile.function -j 8
+signoff_step top-function signoff/rls_solver.toml --only lock,design,bench,coverage,mutants --out build/signoff/rls_solver.function -j 8
 step tile-flow make views-tile
 step tile-route make check-route-tile
 step tile-route-bad-inputs make check-route-bad-inputs
