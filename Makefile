@@ -8,7 +8,7 @@ export BUILD THREADS
 
 .PHONY: all model sim sim-tile sim-top synth place route gds signoff ci clean
 
-all: place
+all: finish-top
 
 include $(wildcard tools/*.mk)
 include $(wildcard mk/*.mk)

@@ -1,0 +1,10 @@
+.PHONY: signoff signoff-tile signoff-top
+
+# every level from its sources to GDS, the sign-off command on each, then the project's own checks
+signoff: signoff-top checks ir-report
+
+signoff-tile: views-tile
+	signoff run signoff/rls_tile.toml -j $(THREADS)
+
+signoff-top: signoff-tile finish-top
+	signoff run signoff/rls_solver.toml -j $(THREADS)
