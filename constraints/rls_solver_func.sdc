@@ -15,16 +15,16 @@ set_clock_uncertainty -hold 48 -from [get_clocks clk] -to [get_clocks axi_clk]
 set_clock_uncertainty -hold 48 -from [get_clocks axi_clk] -to [get_clocks clk]
 
 # test controls
-# functional mode: reset synchronizers in use
-set_case_analysis 0 [get_ports scan_mode]
-# the layout flow sets RLS_SCAN_EN_FREE and leaves scan_en free, so that shift paths get hold repair too
+# The layout flow sets RLS_SCAN_EN_FREE and leaves scan_mode and scan_en free, so that the shift
+# paths and the resets' paths past their synchronizers get hold repair too.
 if {![info exists ::env(RLS_SCAN_EN_FREE)]} {
-  # functional mode: scan enable held low
+  # functional mode: reset synchronizers in use, scan enable held low
+  set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en changes only in shift mode, whose 10 ns period the shift constraints time, so the flow
-  # repairs its hold alone and spends no setup repair on its tree at the functional period
-  set_false_path -setup -from [get_ports scan_en]
+  # scan_mode is static and scan_en changes only in shift mode, whose 10 ns period the shift
+  # constraints time, so the flow repairs their hold alone and spends no setup repair on them
+  set_false_path -setup -from [get_ports {scan_mode scan_en}]
 }
 
 # on-chip variation

@@ -49,3 +49,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four scan chains are stitched by location after the first global placement"
+
+# the slave takes word addresses only
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "address bits 1:0 are ignored, as the interface specification states under AXI4-Lite slave"

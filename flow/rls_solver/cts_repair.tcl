@@ -71,8 +71,8 @@ proc tree_leaves {root} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
         set registers [expr {!$inverted}]
-      } elseif {[regexp {^(BUF|INV)} $master] && [[output_iterm $inst] getNet] ne "NULL"} {
-        lappend queue [list [[output_iterm $inst] getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [[output_iterm $inst] getNet] ne "NULL"} {
+        lappend queue [list [[output_iterm $inst] getNet] [expr {[string match *INV* $master] ? !$inverted : $inverted}]]
       }
     }
     if {$registers} {
@@ -108,7 +108,8 @@ foreach entry $::rls_ram_clocks {
     error "clock tree: no register leaf of $root_name for $name"
   }
 
-  # up through the tree's buffers to the target latency, less the new buffer and its wire
+  # Up through the tree's buffers to the target latency, less the new buffer and its wire, but not
+  # to a driver over 40 um from the pin, whose wire would cost the SRAM more than the level gains.
   while {1} {
     set driver [driver_iterm $net]
     set arrival [latency clk [sta_pin $driver]]
@@ -116,7 +117,16 @@ foreach entry $::rls_ram_clocks {
     if {$arrival <= $ram_target - 20 || ![string match BUF* [[$inst getMaster] getName]]} {
       break
     }
-    set net [[$inst findITerm A] getNet]
+    set parent [[$inst findITerm A] getNet]
+    set parent_driver [driver_iterm $parent]
+    if {$parent_driver eq "NULL"} {
+      break
+    }
+    lassign [$parent_driver getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > 40} {
+      break
+    }
+    set net $parent
   }
 
   lassign [$driver getAvgXY] found x y
@@ -124,7 +134,8 @@ foreach entry $::rls_ram_clocks {
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ram_clock -net_name ram_clock]
   set_dont_touch $buffer
-  puts [format "clock tree: %s from %s, at %.1f ps" $name [$net getName] $arrival]
+  puts [format "clock tree: %s from %s, at %.1f ps and %.1f um" $name [$net getName] $arrival \
+    [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
 }
 estimate_parasitics -placement
 
