@@ -234,7 +234,7 @@ Clock entry and lane port timing
 
 ``clk`` enters at the middle of the band's west edge (y = 64.668), beside ``axi_clk``, so that both trees start together.
 
-One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own from a node of the tree about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 30 ps below them, because the placement estimate of the ``clk`` tree reads about 30 ps later than extraction after routing.
+One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains, so seven of the ten SRAMs hang on their nearest leaf in the current layout. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 30 ps below them, because the placement estimate of the ``clk`` tree reads about 30 ps later than extraction after routing.
 
 The latencies below are those of the routed top (run top-route-1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
 
@@ -248,28 +248,28 @@ The latencies below are those of the routed top (run top-route-1, ``make clock-r
      - FF, min / mean / max (ps)
    * - lane port registers
      - 704
-     - 480.8 / 494.4 / 511.6
-     - 271.9 / 287.9 / 300.2
+     - 466.3 / 480.4 / 493.8
+     - 268.2 / 277.1 / 285.8
    * - other ``clk`` registers
      - 2,275
-     - 482.7 / 499.7 / 513.8
-     - 275.9 / 291.8 / 300.0
+     - 466.3 / 486.1 / 496.0
+     - 268.3 / 279.7 / 285.8
    * - tile clock pins
      - 8
-     - 331.7 / 340.5 / 345.9
-     - 194.5 / 208.6 / 216.6
+     - 334.5 / 344.5 / 353.3
+     - 193.9 / 206.9 / 220.9
    * - SRAM clock pins
      - 10
-     - 461.3 / 477.8 / 508.1
-     - 275.0 / 284.9 / 307.2
+     - 451.7 / 530.6 / 577.7
+     - 262.9 / 304.4 / 324.9
    * - ``axi_clk`` registers
      - 511
-     - 501.0 / 503.6 / 506.2
-     - 285.2 / 287.0 / 288.9
+     - 487.5 / 491.0 / 494.0
+     - 279.6 / 282.4 / 285.0
 
-signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. The lane ports meet the 620 ps budgets as signoff measures them, and the inputs need about 2,600 hold buffers against the mean arrival, most of them on the 520 capture inputs, because the 5% OCV acts on about 500 ps of latency.
+signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. The 520 lane capture inputs take 1,772 of the layout's 6,766 hold buffers to meet hold against that mean arrival, because the 5% OCV acts on about 480 ps of latency.
 
-The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 494 ps at SS, against the 150 ps planned for them.
+The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 480 ps at SS, against the 150 ps planned for them.
 
 Scan
 ~~~~
