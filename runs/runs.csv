@@ -11,3 +11,8 @@ top-place-1,c9ba929,rls_solver,place,-67.9,-224.8,29.4,,,2927.2,23113
 tile-signoff-1,36d8c5c,rls_tile,signoff,28.1,0.0,8.7,,0,7723.6,48131
 tile-signoff-2,36d8c5c,rls_tile,signoff,28.1,0.0,8.7,,0,7723.6,48131
 tile-signoff-3,9e71fb6,rls_tile,signoff,28.1,0.0,8.7,,0,7723.6,48131
+top-cts-1,b55cd75,rls_solver,cts,0.3,0.0,3.3,,,3282.2,26430
+top-grt-1,b55cd75,rls_solver,grt,-0.0,-0.0,-12.7,23,,4448.3,39763
+top-route-1,b55cd75,rls_solver,route,10.9,0.0,3.0,23,0,4473.5,40037
+top-signoff-1,cf1c2a6,rls_solver,signoff,5.1,,-25.5,,0,4425.9,39703
+top-signoff-2,b55cd75,rls_solver,signoff,11.3,,0.7,,0,4473.6,40037
