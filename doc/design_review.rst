@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix taken into the specification (or the reason for none), and the test or run that covers it. A second reading of the plan added the rows marked R2. The column "status" says whether the covering test or run exists and passes at the commit named in the README.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix taken into the specification (or the reason for none), and the test or run that covers it. A second reading of the plan added the rows marked R2. Where the covering test or run is not in place yet, or fails, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Taking the outside divider's delay as zero leaves about 300 ps of hold to repair on every crossing bit once the trees are built.
      - serious
      - A pin skew window of 40 ps either way is added to the uncertainty between the two clocks (a source latency on the generated clock would replace the measured one), and the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops.
-     - Timing in every mode at SS and FF, and the skew report on crossing registers.
+     - Timing in every mode at SS and FF (run top-signoff-2 passes). The skew report on crossing registers across levels has no script yet.
    * - 5
      - The throughput goal of 59 cycles holds only at P = 2.
      - serious
@@ -56,12 +56,12 @@ The plan was reviewed before design work against the requirements alone, by work
      - A tile IR run fed at every M6 pin hides the drop between the landing points of the top's stacks.
      - serious
      - The top's M8 pitch is twice the tile's M6 pitch, and the tile's run is fed only at the landing points. The stacks leave M7 tracks free, and their drop counts in the top's share.
-     - Tile and top IR runs, and the per-instance drop report at 1.25 times peak.
+     - Tile and top IR runs (tile-signoff-3: 0.382% worst, top-signoff-2: 1.11%), and the per-instance drop report at 1.25 times peak (1.86% worst).
    * - 10
      - A tile tested only where it stands would be simulated at gate level as eight copies, beyond the machine.
      - serious
      - The tile has a bench of its own, with a sustained run for its power.
-     - ``rls_tile_tb`` and the tile's gate-level simulation in sign-off.
+     - ``rls_tile_tb`` and the tile's gate-level simulation in sign-off (tile-signoff-3 passes).
    * - 11
      - Both phases built the same regressor, so both factors stayed equal.
      - minor
@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A balanced tree that clocks the lane port registers at the tiles' insertion delay leaves too little of the 332 ps inside the block for the lane outputs.
      - serious
      - See the clock plan in the floorplan section of the specification.
-     - Timing of the lane ports at SS after the tree is built.
+     - Clock latency of the lane port registers on the routed top: 480 ps mean at SS (top-signoff-2), so the case still holds and is listed as open. An early branch fails sign-off's port-register skew, which counts from the mean of all registers on the clock.
    * - R2.3
      - A capture cut short by a DAC retrain cannot be abandoned and mixes old and new samples in one frame.
      - serious
@@ -105,8 +105,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R2.4
      - The top's IR run without the tiles' current at each stack landing can pass both shares and still break the 3% limit.
      - serious
-     - The current at each landing is taken from the tile's workload IR run and applied at the same landing in all eight instances, and the sum is checked against the tile's power.
-     - Top IR run and the per-instance drop report.
+     - The tile's current is put in at its landings in all eight instances, and the sum is checked against the tile's power. The estimate shares it equally among the landings; taking each landing's current from the tile's workload IR run is not done yet.
+     - Top IR run and the per-instance drop report (1.86% worst at 1.25 times peak, top-signoff-2).
    * - R2.5
      - During an AXI reset alone, the running frame could take the reset value of the forgetting factor.
      - serious

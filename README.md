@@ -19,7 +19,7 @@ Figures come from the named run in `runs/runs.csv` and the commit it ran on. Fig
 | hold slack, every mode, SS and FF | >= 0 | +8.7 ps | +0.65 ps | same |
 | update period | at most 59 cycles | 59 (tile bench) | 59 (`FIGURE update_cycles`) | same |
 | static IR drop at workload power | tile 0.5%, top 1.9% | 0.351% VDD, 0.382% VSS | 1.11% a rail | same |
-| worst drop per tile instance at 1.25 times peak | 3% | | 1.86% (``u_tile_5``, VSS) | top-signoff-2, `make ir-report` |
+| worst drop per tile instance at 1.25 times peak | 3% | | 1.86% (`u_tile_5`, VSS) | top-signoff-2, `make ir-report` |
 | workload power (TT) | | 22.2 mW | 229 mW, tiles included | same |
 | router DRC, KLayout DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | same |
 | cells after synthesis | estimate 37,000 (tile), 30,000 (top own) | 42,931 | 13,808 | tile-signoff-3, top-signoff-2 |
