@@ -56,7 +56,7 @@ check-scan-top:
 
 # control outputs after reset, from X, in the RTL of each level: $(call xprop,level,plusargs,folder)
 XPROP_FILES := rtl/rls_pkg.sv $(filter-out rtl/rls_pkg.sv,$(sort $(wildcard rtl/*.sv))) tb/models/fakeram_256x64.sv \
-  $(CHECK_KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $(addprefix $(CHECK_KIT_CELLS)/asap7sc7p5t_,SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 xprop = mkdir -p $(3) && printf '%s\n' $(abspath $(XPROP_FILES) tb/$(1)_xprop_tb.sv) > $(3)/$(1).f \
   && { $(call xprop_simulation,$(3),$(3)/$(1).f,$(1)_xprop_tb,$(3)/$(1).log,$(2)); status=$$?; \
        grep '^XPROP \(read \|snapshot \)' $(3)/$(1).log; python3 scripts/xprop_check.py $(1) $(3)/$(1).log $$status; }

@@ -4,7 +4,8 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 0.952
 
 FLOW_HOME ?= /opt/orfs/flow
-BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_,\
+  SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 BENCH_RTL := rtl/rls_pkg.sv $(filter-out rtl/rls_pkg.sv,$(sort $(wildcard rtl/*.sv))) tb/models/fakeram_256x64.sv \
   $(BENCH_CELLS)
 BENCH_TILE_FILES := $(BENCH_RTL) tb/rls_tile_tb.sv

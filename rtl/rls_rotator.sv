@@ -114,10 +114,6 @@ module rls_rotator
     end
   end
 
-  // the boundary must deliver the pair in exactly the diagonal slot
-  assert property (@(posedge clk) disable iff (!rst_n)
-    load_pair && slot_mode == MODE_UPDATE |-> coef_valid && coef_phase == 1'(PHASE));
-
   // a saturated pair is reported once, with the diagonal entry of its column
   logic pair_flag [2:4];
 
@@ -196,10 +192,6 @@ module rls_rotator
       gain[row[3]] <= gain_next;
     end
   end
-
-  // the rotation keeps the row norm, so the gain stays within 24 bits
-  assert property (@(posedge clk) disable iff (!rst_n)
-    valid[3] && mode[3] == MODE_UPDATE |-> gain_sum[46:42] == {5{gain_sum[42]}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,5 +280,24 @@ module rls_rotator
   end
 
   assign sum_value = accumulator[38:15];
+
+`ifndef SYNTHESIS
+  // checks from the first reset on, since state before it is random from power-up
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // the boundary must deliver the pair in exactly the diagonal slot
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    load_pair && slot_mode == MODE_UPDATE |-> coef_valid && coef_phase == 1'(PHASE));
+
+  // the rotation keeps the row norm, so the gain stays within 24 bits
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    valid[3] && mode[3] == MODE_UPDATE |-> gain_sum[46:42] == {5{gain_sum[42]}});
+`endif
 
 endmodule

@@ -98,11 +98,6 @@ module rls_tap_update
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
-    step_count >= 7'd52 && step_count <= 7'd61 |-> gain_valid[0] && gain_row[0] == 4'(step_count - 7'd52));
-  assert property (@(posedge clk) disable iff (!rst_n)
-    step_count >= 7'd53 && step_count <= 7'd62 |-> gain_valid[1] && gain_row[1] == 4'(step_count - 7'd53));
-
   // root shifts of column 0 and the errors
   logic [3:0]         root_exponent [PHASES];
   logic signed [23:0] error [PHASES];
@@ -252,5 +247,22 @@ module rls_tap_update
   always_ff @(posedge clk) begin
     saturated <= step_count == 7'd75 && saturated_sticky;
   end
+
+`ifndef SYNTHESIS
+  // checks from the first reset on, since state before it is random from power-up
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // gains of column 0 in their hand-over slots
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    step_count >= 7'd52 && step_count <= 7'd61 |-> gain_valid[0] && gain_row[0] == 4'(step_count - 7'd52));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    step_count >= 7'd53 && step_count <= 7'd62 |-> gain_valid[1] && gain_row[1] == 4'(step_count - 7'd53));
+`endif
 
 endmodule
