@@ -24,7 +24,8 @@ box_words=()
 for box in $blackboxes; do
   box_words+=(--blackbox "$box")
 done
-gatesyn ref --top "$top" --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" "${box_words[@]}" \
+gatesyn ref --top "$top" --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+  --lib "$lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz" --lib "$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" "${box_words[@]}" \
   --remove-port scan_out -o "$work/in/ref.v" --findings "$work/in/ref.findings" $(cat "$file_list") > "$work/ref.log" 2>&1
 
 quoted() {

@@ -47,10 +47,17 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$rtl_files
 link_design $top
 
-# clock gate wrappers stay, also where their enable is constant
+# clock gate wrappers stay, also where their enable is constant, and so do the reset
+# synchronizers' bypass cells, which a mux of synthesis would widen by a consensus term
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+set bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R"]
+set bypass_inverters [get_cells -hierarchical -filter "ref_name =~ INVx1_ASAP7_75t_R"]
+if {[llength $bypass]} {
+  set_dont_touch $bypass
+  set_dont_touch $bypass_inverters
 }
 
 read_sdc -read_dir /opt/signoff $sdc

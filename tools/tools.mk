@@ -3,6 +3,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 
 # a layout script in a session of its own, for make fragments outside this folder
 PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# repair and reroute of a routed database, sourced by the layout's ECO script
+ECO_REPAIR := tools/eco_repair.tcl
 # effort of every layout step, high took the placed tile from -57 to +19 ps
 LAYPNR_EFFORT ?= high
 
