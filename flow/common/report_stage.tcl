@@ -58,7 +58,7 @@ dict for {vt count} $counts {
 close $out
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $::env(REPORT_FILE).paths
-report_failing_paths > $::env(REPORT_FILE).failing
+report_checks -path_delay min_max -slack_max 0 -group_path_count 100 -digits 1 > $::env(REPORT_FILE).failing
 if {$propagated} {
   report_clock_skew -digits 1 > $::env(REPORT_FILE).skew
   report_clock_latency -digits 1 > $::env(REPORT_FILE).latency

@@ -38,9 +38,7 @@ remove_fillers
 # Repair on extracted parasitics, routed in place. The metal fill of the final step cost the worst
 # paths about 7 ps and sign-off read 3 ps less again, so the repair aims for RLS_ECO_SETUP_MARGIN
 # above zero.
-repair_routed_timing -setup_margin $::env(RLS_ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -extract_args [list -ext_model_file $rules]
-set markers [finish_route]
+source $::env(RLS_ECO_REPAIR)
 
 filler_placement $fillers
 global_connect
