@@ -73,7 +73,7 @@ FLOW_TOP_LOGS := $(FLOW_TOP_LAYOUT)/logs/asap7/rls_solver/base
 $(FLOW_TOP_LAYOUT)/eco.stamp: $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl $(ECO_REPAIR)
 	RLS_SCAN_EN_FREE=1 ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $(FLOW_TOP_RESULTS))/5_route.odb \
 	  ECO_METRICS=$(abspath $(FLOW_TOP_LOGS))/5_4_eco.json RLS_FLOW_SDC=$(abspath $(FLOW_TOP_SDC)) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_SLACK_MARGIN=10 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_REPAIR=$(abspath $(ECO_REPAIR)) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_REPAIR=$(abspath $(ECO_REPAIR)) \
 	  RLS_TILE_LIB=$(abspath $(RLS_TILE_LIB)) RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) \
 	  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" \
 	  $(PNR_RUN) flow/rls_solver/eco.tcl > $(FLOW_TOP_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_TOP_LOGS)/5_4_eco.log; false; }
@@ -95,25 +95,44 @@ bumps-top: $(FLOW_TOP_BUILD)/floorplan.def $(RLS_TILE_LEF)
 	  --command "make bumps-top (scripts/bump_map.py on the top's floorplan DEF)"
 
 # early IR estimate at placement, both levels, fed at the planned points
-# The tile's power is its routed database's at the timer's default activity, or at IR_ACTIVITY on
-# every net, until the workload's is known; the top's estimate takes the tile's figure.
-RLS_TILE_RESULTS := $(BUILD)/rls_tile/layout/results/asap7/rls_tile/base
+# Each landing of the top's stacks draws the current that enters the tile there in the tile's own
+# sign-off IR run, at the workload's power, and that run gives the tile's own drop. The top's cells
+# take the timer's default activity, or IR_ACTIVITY on every net.
+TILE_SIGNOFF := $(BUILD)/signoff/rls_tile
+LANDING_TABLE = python3 scripts/landing_currents.py --report $(TILE_SIGNOFF)/report.json --supply 0.7
 IR_ACTIVITY ?=
 IR_ESTIMATE := $(FLOW_TOP_BUILD)/ir_estimate$(if $(IR_ACTIVITY),_$(IR_ACTIVITY))
 ir-estimate-top: bumps-top
-	mkdir -p $(IR_ESTIMATE)/tile $(IR_ESTIMATE)/top
-	IR_DATABASE=$(abspath $(RLS_TILE_RESULTS))/6_final.odb IR_SPEF=$(abspath $(RLS_TILE_RESULTS))/6_final.spef \
-	  IR_ACTIVITY=$(IR_ACTIVITY) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 \
-	  IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps IR_OUT=$(abspath $(IR_ESTIMATE))/tile \
-	  $(PNR_RUN) flow/rls_solver/ir_estimate_tile.tcl > $(IR_ESTIMATE)/tile.log 2>&1
+	mkdir -p $(IR_ESTIMATE)/top
+	$(LANDING_TABLE) --ir $(TILE_SIGNOFF)/ir --sources signoff/rls_tile.sources.toml \
+	  --out $(IR_ESTIMATE)/landing_currents.csv --power-out $(IR_ESTIMATE)/tile_power_mw.txt
 	IR_DATABASE=$(abspath $(FLOW_TOP_LAYOUT))/results/asap7/rls_solver/base/3_place.odb \
-	  IR_TILE_MW=$$(cat $(IR_ESTIMATE)/tile/power_mw.txt) IR_SRAM_MW=1.5 IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_LANDING_CURRENTS=$(abspath $(IR_ESTIMATE))/landing_currents.csv \
+	  IR_TILE_MW=$$(cat $(IR_ESTIMATE)/tile_power_mw.txt) IR_SRAM_MW=1.5 IR_ACTIVITY=$(IR_ACTIVITY) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 IR_SUPPLY=0.7 IR_SOURCES=$(abspath $(FLOW_TOP_BUILD))/bumps \
 	  IR_OUT=$(abspath $(IR_ESTIMATE))/top \
-	  $(PNR_RUN) flow/rls_solver/ir_estimate_top.tcl > $(IR_ESTIMATE)/top.log 2>&1
-	echo "tile power $$(cat $(IR_ESTIMATE)/tile/power_mw.txt) mW"
-	grep -h "Percentage" $(IR_ESTIMATE)/tile.log $(IR_ESTIMATE)/top.log
-	python3 scripts/ir_report.py --top $(IR_ESTIMATE)/top --tile $(IR_ESTIMATE)/tile --supply 0.7
+	  $(PNR_RUN) flow/rls_solver/ir_estimate_top.tcl > $(IR_ESTIMATE)/top.log 2>&1 || { tail -5 $(IR_ESTIMATE)/top.log; false; }
+	grep -h "FLW-0142\|Percentage" $(IR_ESTIMATE)/top.log
+	python3 scripts/ir_report.py --top $(IR_ESTIMATE)/top --tile $(TILE_SIGNOFF)/ir --supply 0.7
+
+# the landing table on inputs that must fail it, each for its own reason: a current file cut off
+# in a row, a source list with one point more on a VSS strap, and a missing current file
+LANDING_BAD := $(BUILD)/ir_landing/bad
+.PHONY: ir-landing-bad-inputs
+ir-landing-bad-inputs:
+	mkdir -p $(LANDING_BAD)/cut $(LANDING_BAD)/missing
+	head -n 200000 $(TILE_SIGNOFF)/ir/VDD.current.csv | head -c -20 > $(LANDING_BAD)/cut/VDD.current.csv
+	cp $(TILE_SIGNOFF)/ir/VSS.current.csv $(LANDING_BAD)/cut/VSS.current.csv
+	cp $(TILE_SIGNOFF)/ir/VSS.current.csv $(LANDING_BAD)/missing/VSS.current.csv
+	sed 's/^sources.VSS = \[/sources.VSS = [["M6", 70.000, 40.230], /' signoff/rls_tile.sources.toml > $(LANDING_BAD)/extra.sources.toml
+	grep -q '"M6", 70.000, 40.230' $(LANDING_BAD)/extra.sources.toml
+	! $(LANDING_TABLE) --ir $(LANDING_BAD)/cut --sources signoff/rls_tile.sources.toml --out $(LANDING_BAD)/cut.csv 2> $(LANDING_BAD)/cut.log
+	grep "line 200000 has 5 fields" $(LANDING_BAD)/cut.log
+	! $(LANDING_TABLE) --ir $(TILE_SIGNOFF)/ir --sources $(LANDING_BAD)/extra.sources.toml --out $(LANDING_BAD)/extra.csv 2> $(LANDING_BAD)/extra.log
+	grep "VSS source (70.000, 40.230) matches 0 fed nodes" $(LANDING_BAD)/extra.log
+	! $(LANDING_TABLE) --ir $(LANDING_BAD)/missing --sources signoff/rls_tile.sources.toml --out $(LANDING_BAD)/missing.csv 2> $(LANDING_BAD)/missing.log
+	grep "VDD.current.csv is missing" $(LANDING_BAD)/missing.log
+	@echo "the landing table failed on every bad input"
 
 # per-instance drop from the sign-off runs of both levels
 ir-report:

@@ -1,6 +1,6 @@
 # sinks at the landings
-# A tile's current is spread over its V6 landings, so each tile instance gives way to its own M6
-# straps and one small sink a landing; the sinks of a net carry the tile's power in equal shares.
+# Each tile instance gives way to its own M6 straps and one small sink a landing. A sink draws the
+# current that enters the tile at that landing in the tile's own IR run, the same in all eight.
 set sink_lef $::env(IR_OUT)/landing_sinks.lef
 set lef [open $sink_lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;"
@@ -37,12 +37,35 @@ if {[info exists ::env(IR_ACTIVITY)] && $::env(IR_ACTIVITY) ne ""} {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set tile_mw $::env(IR_TILE_MW)
+set dbu [$block getDbUnitsPerMicron]
+
+# landing currents in tile coordinates
+set table [open $::env(IR_LANDING_CURRENTS)]
+set header [gets $table]
+if {$header ne "net,x_um,y_um,current_a"} {
+  utl::error FLW 143 "$::env(IR_LANDING_CURRENTS) starts with \"$header\""
+}
+set landing_current [dict create VDD {} VSS {}]
+while {[gets $table line] >= 0} {
+  lassign [split $line ,] net x y current
+  if {![dict exists $landing_current $net] || ![string is double -strict $x] || ![string is double -strict $y]
+      || ![string is double -strict $current]} {
+    utl::error FLW 144 "$::env(IR_LANDING_CURRENTS) has the row \"$line\""
+  }
+  dict set landing_current $net [format "%.0f %.0f" [expr {$x * $dbu}] [expr {$y * $dbu}]] $current
+}
+close $table
+
+set supply $::env(IR_SUPPLY)
 set sink_count [dict create VDD 0 VSS 0]
 set sink_power [dict create VDD 0.0 VSS 0.0]
 foreach tile [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rls_tile" ? [$inst getName] : [continue]}}]] {
   set inst [$block findInst $tile]
   set box [$inst getBBox]
+  set origin [list [$box xMin] [$box yMin]]
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 145 "$tile is placed [$inst getOrient], and its landings are read as R0"
+  }
   set landings [dict create VDD {} VSS {}]
   foreach net {VDD VSS} {
     set net_object [$block findNet $net]
@@ -67,29 +90,46 @@ foreach tile [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getNa
     }
   }
   odb::dbInst_destroy $inst
+
+  # every landing must be a source of the tile's run, and every source a landing, once
   foreach net {VDD VSS} {
-    set share [expr {$tile_mw / 1000.0 / [llength [dict get $landings $net]]}]
+    set used [dict create]
     set index 0
     foreach point [dict get $landings $net] {
+      set key "[expr {[lindex $point 0] - [lindex $origin 0]}] [expr {[lindex $point 1] - [lindex $origin 1]}]"
+      if {![dict exists $landing_current $net $key]} {
+        utl::error FLW 146 "$tile $net landing at $key (tile dbu) is no source of the tile's run"
+      }
+      if {[dict exists $used $key]} {
+        utl::error FLW 147 "$tile $net has two stacks at $key (tile dbu)"
+      }
+      dict set used $key 1
+      set power [expr {[dict get $landing_current $net $key] * $supply}]
       set sink [odb::dbInst_create $block [$db findMaster SINK_$net] "$tile/landing_${net}_$index"]
       $sink setLocation [expr {[lindex $point 0] - 100}] [expr {[lindex $point 1] - 100}]
       $sink setPlacementStatus FIRM
       [$sink findITerm $net] connect [$block findNet $net]
-      set_pdnsim_inst_power -inst [$sink getName] -power $share
+      set_pdnsim_inst_power -inst [$sink getName] -power $power
       dict incr sink_count $net
-      dict set sink_power $net [expr {[dict get $sink_power $net] + $share}]
+      dict set sink_power $net [expr {[dict get $sink_power $net] + $power}]
       incr index
+    }
+    if {[dict size $used] != [dict size [dict get $landing_current $net]]} {
+      utl::error FLW 148 "$tile has [dict size $used] $net landings, the tile's run [dict size [dict get $landing_current $net]] sources"
     }
   }
 }
 
-# sum check: every net's sinks must carry the eight tiles' power
+# sum check: every net's sinks must carry the eight tiles' power from the tile's run
+# The bound is the landing table's own, 1%, far above the rounding of the run's current file.
+set tile_mw $::env(IR_TILE_MW)
 foreach net {VDD VSS} {
   set expected [expr {8 * $tile_mw / 1000.0}]
-  if {abs([dict get $sink_power $net] - $expected) > 1e-9} {
+  set miss [expr {100.0 * ([dict get $sink_power $net] - $expected) / $expected}]
+  if {[dict get $sink_count $net] == 0 || abs($miss) > 1.0} {
     utl::error FLW 141 "$net sinks carry [dict get $sink_power $net] W, not $expected W"
   }
-  utl::info FLW 142 "$net: [dict get $sink_count $net] landing sinks carry [format %.4f [dict get $sink_power $net]] W"
+  utl::info FLW 142 "$net: [dict get $sink_count $net] landing sinks carry [format %.5f [dict get $sink_power $net]] W, [format %+.4f $miss]% against eight tiles of $tile_mw mW"
 }
 
 foreach ram [$block getInsts] {
