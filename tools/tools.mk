@@ -47,3 +47,7 @@ layout_view = RLS_SCAN_EN_FREE=1 VIEW_DATABASE=$(abspath $(1))/results/asap7/$(2
   VIEW_CORNER=$(4) VIEW_NAME=$(2) VIEW_SUFFIX=$(5) VIEW_LIB=$(abspath $(6)) $(if $(7),VIEW_LEF=$(abspath $(7))) \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_views.tcl > $(abspath $(6)).log 2>&1 \
   || { tail -20 $(abspath $(6)).log; false; }
+
+# a session of the layout tool on a timing script, with its settings in the environment and its
+# exit status left to the caller: $(call layout_session,script,log)
+layout_session = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(abspath $(1)) > $(abspath $(2)) 2>&1
