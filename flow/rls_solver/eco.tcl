@@ -35,6 +35,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 
+# LVT buffers on the lane capture inputs
+# These inputs need hold delay at FF and setup room at SS, within a window that the 5% OCV on the
+# tree's latency leaves narrow. An LVT buffer gives the same delay at FF for less at SS than an RVT
+# one, so the buffers in front of each capture register change flavor before the repair. The
+# flavors share a footprint, so the wires stay.
+set block [ord::get_db_block]
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![string match lane_cap_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
+      break
+    }
+    if {[string match *_ASAP7_75t_R $master]} {
+      replace_cell [get_cells [$inst getName]] [string map {_75t_R _75t_L} $master]
+      incr swapped
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+puts "eco: $swapped lane input buffers made LVT"
+
 # Repair on extracted parasitics, routed in place. The metal fill of the final step cost the worst
 # paths about 7 ps and sign-off read 3 ps less again, so the repair aims for RLS_ECO_SETUP_MARGIN
 # above zero.
