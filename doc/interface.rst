@@ -195,7 +195,7 @@ Resets
 
 ``rst_n`` resets the core domain, which is the tiles, capture, frame scheduling, the snapshot engine, the SRAM window engine and tap return. ``axi_rst_n`` resets the AXI domain, which is the AXI slave, the register file and the interrupt. Both are asynchronous at the pins and active low.
 
-Each reset is synchronized on both edges by three plain flops in its own domain and then distributed as a synchronous reset through registered stages. In the core domain there are three stages after the synchronizer (a root stage, one stage for each lane and the common logic, and a last stage). The tile's ``rst_n`` input takes the second stage and the tile registers it once at its boundary, so every core flop sees the reset after six stages and enters and leaves reset on the same ``clk`` edge. In the AXI domain there is one stage after the synchronizer. In ``scan_mode`` the synchronizers are bypassed and the port drives the first distribution stage.
+Each reset is synchronized on both edges by three plain flops in its own domain and then distributed as a synchronous reset through registered stages. In the core domain there are three stages after the synchronizer (a root stage, one stage for each lane and the common logic, and a last stage). The tile's ``rst_n`` input takes the second stage and the tile registers it once at its boundary, so every core flop sees the reset after six stages and enters and leaves reset on the same ``clk`` edge. In the AXI domain there is one stage after the synchronizer. In ``scan_mode`` the synchronizers are bypassed and the port drives the first distribution stage. The bypass select is built from an inverter and an AO22 cell of the kit, instantiated in ``rls_reset_sync`` and kept through synthesis, because a synthesized mux can carry a consensus term that lets the reset pin reach the distribution stage in functional mode as well.
 
 .. list-table::
    :header-rows: 1
