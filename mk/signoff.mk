@@ -1,7 +1,7 @@
 .PHONY: signoff signoff-tile signoff-top
 
 # every level from its sources to GDS, the sign-off command on each, then the project's own checks
-signoff: signoff-top checks ir-report
+signoff: signoff-top checks ir-report flat-timing hierarchy-skew
 
 signoff-tile: views-tile
 	signoff run signoff/rls_tile.toml -j $(THREADS)
