@@ -133,6 +133,217 @@ The rule on synchronizer stages was shown to fail once by hand, on a copy of the
 
 Note that a single unknown cycle on ``smp_valid`` leaves ``smp_ready`` unknown until the next reset, because the tile's stream state takes the X.
 
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times each level alone, and the top with the tile's timing views. ``make flat-timing`` times the whole block as one design. A layout tool session on each level's ``6_final`` database extracts its parasitics with the platform's RC rules and writes its netlist from the same database (``flow/common/write_spef.tcl``, into ``build/flat/``). The netlist is not taken from the level's ``final.v``, because the flow writes that file only at its end, and it can lag a layout that is being rebuilt. ``flow/rls_solver/flat_timing.tcl`` links both netlists as one hierarchy, reads the top's parasitics and then the tile's under each of the eight instances, and reads the mode's constraints behind the clock tree with propagated clocks. Each corner (SS, FF) and mode (``func``, ``capture``, ``shift``) runs in a session of its own, because a generated clock's latency mixes corners that are loaded together. A session loads the LVT, SLVT and RVT Liberty of its corner and the SRAM's one view, which the constraints derate by 10%.
+
+Each session writes the worst setup and hold slack, the TNS, the number of endpoints with negative slack by kind of path (across a tile's boundary, from or to a port of the top, or inside one level), the worst setup and hold slack on paths through each tile instance's ports, and the worst paths of each kind. The sessions run one after another on four threads (``FLAT_THREADS``) and are run again when a database, a constraint file or a script is newer than the last complete set.
+
+The constraints count the port delays from ``at_mean_arrival``, which in a flat session averages over every register of the clock, the tiles' registers included. At SS that mean is 536 ps, against about 499 ps at the top's own registers, and the reference register lies inside a tile. Input paths therefore lose about 37 ps of setup slack against the hierarchical sign-off, and output paths as much of hold slack.
+
+``scripts/flat_timing.py timing`` fails on negative setup or hold slack in any session, and on negative slack across any tile's boundary. It also fails on a missing database, a session that ended with an error or ran past ``FLAT_TIMEOUT`` (1,800 s), a missing or incomplete summary, an unparsed line, a tile instance count other than eight, and a driver with loads that has no parasitics. Drivers without loads (unused full adder outputs and spare tie cells, 444 in all) are counted and allowed.
+
+The figures below are from run flat-timing-1, on the top's layout of run top-route-2 (commit 6c018d3) and the tile's layout of run tile-route-5 (commit b4d39fa). Sign-off timing of the same top layout is given for comparison. Each session took 14 to 18 s, and each level's extraction under 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 26 12 20 10
+
+   * - corner
+     - mode
+     - setup (ps)
+     - failing endpoints
+     - hold (ps)
+     - sign-off setup / hold (ps)
+     - session (s)
+   * - SS
+     - ``func``
+     - -91.7
+     - 558 (39 across a tile boundary, 519 at lane capture ports)
+     - +22.7
+     - +12.0 / +23.7
+     - 15
+   * - SS
+     - ``capture``
+     - -91.7
+     - 558, as in ``func``
+     - +22.7
+     - +12.0 / +23.7
+     - 17
+   * - SS
+     - ``shift``
+     - +5,223.9
+     - 0
+     - +22.7
+     - +5,235.5 / +23.7
+     - 17
+   * - FF
+     - ``func``
+     - +120.3
+     - 0
+     - +5.3
+     - +143.9 / +2.8
+     - 18
+   * - FF
+     - ``capture``
+     - +120.3
+     - 0
+     - +5.3
+     - +143.9 / +2.8
+     - 16
+   * - FF
+     - ``shift``
+     - +5,598.8
+     - 0
+     - +5.3
+     - +5,603.6 / +2.8
+     - 14
+
+The check fails at SS in ``func`` and ``capture``. The 39 boundary misses run from the tiles' ``st_idle`` output into the lane control registers (``ctl_lambda``) of lanes 2, 3, 5, 6 and 7, and the worst is on ``u_tile_3``. On that path the tile's output arrives 112 ps later in the flat session than in a hierarchical session of the same layout. The tile's slow timing view gives 243 ps from the tile's clock pin to ``st_idle``, where the flat session times about 352 ps, 211 ps of them in the tile's clock tree. The same path carries eleven hold buffers that the top's flow added against the view. The 519 port misses are lane capture inputs, worst -30.5 ps, which lose the shift of the mean arrival described above. Hold is met at both corners, and at FF it reads 2.5 ps better than in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - instance
+     - worst setup across the boundary, SS (ps)
+     - worst hold across the boundary, FF (ps)
+   * - ``u_tile_0``
+     - +18.7
+     - +37.5
+   * - ``u_tile_1``
+     - +15.4
+     - +10.7
+   * - ``u_tile_2``
+     - -11.6
+     - +36.5
+   * - ``u_tile_3``
+     - -91.7
+     - +13.8
+   * - ``u_tile_4``
+     - +1.4
+     - +46.5
+   * - ``u_tile_5``
+     - -49.7
+     - +13.5
+   * - ``u_tile_6``
+     - -68.7
+     - +36.5
+   * - ``u_tile_7``
+     - -19.5
+     - +6.6
+
+Skew across levels
+------------------
+
+``make hierarchy-skew`` reads the same sessions. Each session lists every pair of registers at the two ends of a path through a tile instance's ports, found by walking the timing graph back and forward from each port, and every pair of registers on a path between ``clk`` and ``axi_clk``, found from the inputs of each capturing register. For each register it takes the clock arrival of the rising edge, midway between early and late. ``scripts/flat_timing.py skew`` reports for each instance and for each direction of crossing the number of pairs, the least, largest and mean skew (the capture register's arrival less the launch register's), the mean into and out of each tile, and the worst pairs.
+
+The check fails where a pair's skew is larger in size than ``HIERARCHY_SKEW_LIMIT_PS`` (30 ps), on tile interface pairs and on crossing pairs alike. The tile's port budgets assume that its registers see the clock at the top's mean arrival, and sign-off holds port registers within 30 ps of that mean. It also fails on a session without its pair list, a list that is shorter or longer than the session counted, an unparsed line, an end without a clock arrival, and an instance or crossing without pairs. Ends at ports (the tiles' scan inputs and outputs, 72 in all) are no register pairs and are counted apart.
+
+Run flat-timing-1 found 280 pairs at each instance, 957 from ``clk`` to ``axi_clk`` and 11,210 from ``axi_clk`` to ``clk``. The figures are the same in the three modes, except for one crossing pair fewer in ``capture`` and ``shift``. The check fails at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 10 16 18 10
+
+   * - group
+     - SS min / max (ps)
+     - SS mean in / out (ps)
+     - SS over 30 ps
+     - FF min / max (ps)
+     - FF mean in / out (ps)
+     - FF over 30 ps
+   * - ``u_tile_0``
+     - -27.4 / +33.1
+     - +20.9 / -19.5
+     - 4
+     - -19.6 / +29.6
+     - +15.0 / -14.1
+     - 0
+   * - ``u_tile_1``
+     - -37.1 / +38.3
+     - +26.1 / -25.7
+     - 59
+     - -37.5 / +38.3
+     - +24.7 / -25.9
+     - 41
+   * - ``u_tile_2``
+     - -46.4 / +50.2
+     - +38.8 / -36.3
+     - 280
+     - -21.4 / +24.6
+     - +16.5 / -15.0
+     - 0
+   * - ``u_tile_3``
+     - -40.1 / +45.5
+     - +32.9 / -31.1
+     - 144
+     - -28.9 / +30.0
+     - +20.4 / -17.8
+     - 0
+   * - ``u_tile_4``
+     - -49.9 / +47.0
+     - +36.4 / -36.9
+     - 241
+     - -21.5 / +24.7
+     - +14.5 / -14.9
+     - 0
+   * - ``u_tile_5``
+     - -48.2 / +45.0
+     - +36.0 / -35.1
+     - 246
+     - -35.8 / +31.3
+     - +21.6 / -21.8
+     - 5
+   * - ``u_tile_6``
+     - -49.8 / +52.1
+     - +42.6 / -40.2
+     - 280
+     - -29.4 / +34.7
+     - +25.7 / -23.0
+     - 22
+   * - ``u_tile_7``
+     - -45.8 / +48.1
+     - +38.3 / -36.5
+     - 277
+     - -32.8 / +38.6
+     - +29.3 / -26.3
+     - 79
+   * - ``clk`` to ``axi_clk``
+     - +18.4 / +28.1
+     - +23.1 (all)
+     - 0
+     - -5.0 / +8.5
+     - -0.7 (all)
+     - 0
+   * - ``axi_clk`` to ``clk``
+     - -29.9 / +5.2
+     - +0.2 (all)
+     - 0
+     - -8.4 / +6.3
+     - +1.1 (all)
+     - 0
+
+The tiles' registers see the clock later than the top's registers at the other end of their paths, by 20 to 43 ps on average at SS and 14 to 29 ps at FF. The routed top reaches the tile clock pins at 341 ps on average at SS (Floorplan document, section "Clock entry and lane port timing"), and the tile's own mean insertion delay is 201 ps at SS in its sign-off (run tile-signoff-3). That puts the tile's registers near 542 ps, against about 499 ps at the top's registers. The worst pair is +52.1 ps, from ``u_lane_6.u_ctl.ctl_lambda[13]`` into ``u_tile_6``. The crossings stay within the limit, and at SS the ``axi_clk`` registers are clocked about 23 ps after the ``clk`` registers that feed them.
+
+The skew check pairs registers by structure. Every register in a port's fan-in is paired with every register in its fan-out through that port, whether or not case analysis leaves a timed path between them. The arrivals are midway values without OCV or reconvergence credit, which the flat timing counts. Only SS and FF are timed, and the SRAMs keep their typical view at both.
+
+Bad inputs of the flat checks
+-----------------------------
+
+``make flat-timing-bad-inputs`` runs each judge on an input that must fail it, and fails itself unless the judge exits non-zero with a FAIL line for that input. The inputs are a session with the tile's SPEF missing, the shift constraints with a 2 ns period against their 4 ns port delays, a skew limit of 1 ps on the ``clk`` to ``axi_clk`` pairs, which are within 30 ps, and a pair list cut to half its length. Its output, shortened, was::
+
+   bad input: the tile's SPEF missing
+   FAIL SS func: session ended with status 1 (build/flat/bad/no_spef/SS_func/session.log: [ERROR STA-1640] cannot read /work/main/build/flat/bad/missing.spef: No such file or directory (os error 2))
+   bad input: the shift constraints at a 2 ns period
+   FAIL SS shift: setup -2776.1 ps (TNS -2081060.5 ps, 888 endpoints: 0 across a tile boundary, 888 from or to a port, 0 inside a level)
+   bad input: a skew limit of 1 ps on the crossings
+   FAIL SS func clk>axi_clk: 957 of 957 pairs beyond 1 ps, worst +28.1 ps (u_lane_1.u_ctl.tile_idle$_DFF_P_/CLK to u_axi_slave.s_axi_rdata[2]$_SDFFE_PP0P_/CLK)
+   bad input: the pair list of a session cut to half
+   FAIL SS func: 7203 pairs listed in build/flat/bad/cut_pairs/SS_func/skew_pairs.tsv, 14407 counted by the session
+   every check failed on its bad input
+
 Limits of the checks
 --------------------
 
