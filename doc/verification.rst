@@ -26,7 +26,7 @@ Each run is selected by ``+test=NAME`` and takes the core clock period from ``+p
 Stimulus and expected values
 ----------------------------
 
-All data come from files in ``tests/cases`` that the generator writes from the reference model with a fixed seed: capture words, the 20 expected taps of every finished frame, the saturation flag of every update, tile entries and packed snapshot words. The benches use ``$urandom`` only for timing (gaps in valid, delays between AXI channels, the cycle in which a reset falls), so every expected value is independent of the seed. Gate-level runs start from random states, so no output is judged before a reset has acted.
+All data come from files in ``tests/cases`` that the generator writes from the reference model with a fixed seed: capture words, the 20 expected taps of every finished frame, the saturation flag of every update, tile entries and packed snapshot words. The one exception is a muted frame that a tile run plays from a state that it writes through the snapshot port. Its expected entries, taps and flags are computed by the bench from the muted-lane rule of the tile chapter, under which each update multiplies every factor entry by beta with rounding and saturation and leaves the taps unchanged. The benches use ``$urandom`` only for timing (gaps in valid, delays between AXI channels, the cycle in which a reset falls), so every expected value is independent of the seed. Gate-level runs start from random states, so no output is judged before a reset has acted.
 
 Capture words are random over the full 16-bit range in both phases unless a run says otherwise. A muted frame has zero feedback samples and random references. A level-step frame has random feedback and references that follow it through a fixed two-tap response at a chosen level.
 
@@ -48,6 +48,8 @@ Checks made in every cycle
      - low during reset, never high without an open frame, 20 distinct indices a frame, each value equal to the model's, never unknown after reset
    * - ``st_update``, ``st_saturated``, ``st_frame`` (tile)
      - 251 updates a frame, each saturation flag equal to the model's, ``st_saturated`` only with ``st_update``, ``st_idle`` low during an update, period of exactly 59 cycles in a stream without gaps and never below it
+   * - ``st_idle``, ``st_update``, ``st_saturated``, ``st_frame``, ``tap_valid`` (tile)
+     - low from the second cycle after ``rst_n`` falls to the second cycle after it rises, because the tile registers ``rst_n`` and drives its outputs from flops
    * - AXI readies
      - registered, high for one cycle at a time, low during ``axi_rst_n``, no write data before its address, one transaction at a time
    * - AXI responses
@@ -80,11 +82,11 @@ The update period is checked in every run. Every run starts after the regularize
      - 130 entries written through the snapshot port and read back, with taps at 0x7FFFE, 0x7FFFF, 0x80000, 0x80001 and other edge values; a muted frame at beta 1.0 returns them rounded and saturated and leaves the entries unchanged; a random frame from that state
      - Solver tile, Tap return; design review, rounding of a saturated tap
    * - ``saturation``
-     - a muted frame at beta 0xFFFFF, which saturates the factor within four updates, then a random frame from the saturated state, with every update's flag checked
-     - Solver tile, Saturation; design review, muted lane
+     - a muted frame at beta 0xFFFFF, which saturates the factor within four updates, then a random frame from the saturated state, with every update's flag checked; then a written state in which only entry (9, 0) of phase 1, the last entry that an update rotates, lies near the bound, and a muted frame at beta for lambda = 1 - 2^-10, in which every update must report saturation, the taps return unchanged and every other entry is multiplied by beta in each update
+     - Solver tile, Saturation and Schedule; design review, muted lane
    * - ``reset``
-     - reset in mid-frame, entries after the regularized start, two frames, and a reset during the tap return of a third
-     - Solver tile, Regularized start
+     - reset in mid-frame, entries after the regularized start, two frames, and a reset during the tap return of a third; a reset while idle; a written state with every factor entry at 6.0 and a muted frame at beta 0xFFFFF, cut by a two-cycle reset placed so that the next update would report in the first cycle that the reset reaches at the outputs; entries after the regularized start and the first frame again, with its taps and flags
+     - Solver tile, Regularized start, Frame sequence and Port behaviour
 
 Top runs
 --------
@@ -135,7 +137,7 @@ The workload run reads each lane's ``LANE_UPDATES`` until it has just stepped, w
 Results
 -------
 
-The table gives the result of each run at the commit that last changed this chapter, in Verilator and in the four-state simulator starting from X (seed 1). All top runs also passed in the four-state simulator with seeds 2 to 6 for the registers run and 2 and 3 for the others.
+The table gives the result of each run in Verilator and in the four-state simulator starting from X (seed 1). The tile rows were run at the commit that extended the tile's reset and saturation runs, and the saturation and reset runs also passed in the four-state simulator with seeds 2 and 3. The top rows are from an earlier commit, and all top runs then also passed in the four-state simulator with seeds 2 to 6 for the registers run and 2 and 3 for the others.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +150,7 @@ The table gives the result of each run at the commit that last changed this chap
      - note
    * - tile
      - ``frames``
-     - pass, 0.35 s
+     - pass, 0.25 s
      - pass
      -
    * - tile
@@ -158,22 +160,22 @@ The table gives the result of each run at the commit that last changed this chap
      - 59 cycles an update
    * - tile
      - ``restart``
-     - pass, 0.43 s
+     - pass, 0.23 s
      - pass
      -
    * - tile
      - ``snapshot``
-     - pass, 0.37 s
+     - pass, 0.26 s
      - pass
      -
    * - tile
      - ``saturation``
-     - pass, 0.40 s
+     - pass, 0.34 s
      - pass
      -
    * - tile
      - ``reset``
-     - pass, 0.65 s
+     - pass, 0.50 s
      - pass
      -
    * - top
@@ -248,7 +250,11 @@ The sign-off command's bench, coverage and mutant checks were run on both levels
      - 17 of 20 caught (70% needed)
      - lost reset of a rotator valid flop, a mode bit of a read-only pass that writes back the same values, the frame start position bit that is already 0, the stall path of a tile (the top never starves a tile), bit 13 of an update counter, and a pair saturation of tile 7 that never occurs alone
 
+The five control mutants that survived in the tile were later planted by hand in a copy of the RTL and run against the tile bench in Verilator, and the reset and saturation runs were extended for them. The bench now catches three of them: the lost reset of ``st_update``, the lost reset of the second stage of a rotator's valid pipeline, and a saturation of the last entry in an update's schedule that is left out of the update's flag. A lost reset of any of the first four stages of either rotator's valid pipeline is caught in the same way, because the stale entry reports a saturation after the reset that the next frame's first update carries.
+
+The other two cannot be seen at the tile's ports. A lost reset of the seventh stage can only store one column product in the boundary after the reset, and the read-only pass rewrites every stored product before an update reads one (a sweep of the cut reset over all 59 cycles of an update, run once outside the bench, stored such a product 22 times, and every frame after it matched the model). The mode term of the tap update's error part changes its behaviour only during a regularized start, because no update start is issued for a read-only pass. The error and scaled error that it then computes are rewritten by the next update before they are read, and its reads of the tap port change nothing. The sign-off mutant check has not been run on the extended bench.
+
 Limits of the benches
 ---------------------
 
-The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run makes that case, and no top run does. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.

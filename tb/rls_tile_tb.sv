@@ -129,7 +129,7 @@ module rls_tile_tb;
   // monitor state
   bit      checking = 1'b0;
   bit      gapless = 1'b0;
-  int      reset_cycles = 0;
+  bit [1:0] reset_history = 2'b00;
   int      frames_done = 0;
   int      updates_in_frame = 0;
   int      result_index = 0;
@@ -141,20 +141,47 @@ module rls_tile_tb;
   int      period_min = 1 << 30;
   int      period_max = 0;
 
+  // expected values of a muted frame from a written state, built from the specification
+  localparam int BUILT = -1;
+
+  bit                      use_built = 1'b0;
+  bit                      built_flag = 1'b0;
+  logic [TAP_OUT_BITS-1:0] built_taps    [TAP_COUNT];
+  logic [ENTRY_BITS-1:0]   built_entries [ENTRIES];
+
+  function automatic logic expected_flag(int update);
+    if (use_built) begin
+      return built_flag;
+    end
+    return case_flags[result_index*UPDATES+update][0];
+  endfunction
+
+  function automatic logic [TAP_OUT_BITS-1:0] expected_tap(int index);
+    if (use_built) begin
+      return built_taps[index];
+    end
+    return case_taps[result_index*TAP_COUNT+index];
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] expected_entry(int set, int index);
+    if (set == BUILT) begin
+      return built_entries[index];
+    end
+    return case_entries[set*ENTRIES+index];
+  endfunction
+
   // per-cycle checks of every output defined by the tile specification
   always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= reset_cycles + 1;
-    end else begin
-      reset_cycles <= 0;
-    end
+    reset_history <= {reset_history[0], !rst_n};
 
-    if (checking && !rst_n && reset_cycles >= 2) begin
+    // the tile registers rst_n and its outputs, so the outputs follow the pin two cycles late
+    if (checking && reset_history[1]) begin
       if (tap_valid !== 1'b0) begin
         fail("tap_valid high during reset");
       end
-      if (st_update !== 1'b0 || st_frame !== 1'b0) begin
-        fail("status pulse during reset");
+      if ({st_idle, st_update, st_frame, st_saturated} !== 4'b0000) begin
+        fail($sformatf("status during reset: st_idle %b st_update %b st_frame %b st_saturated %b", st_idle, st_update,
+                       st_frame, st_saturated));
       end
     end
 
@@ -178,9 +205,9 @@ module rls_tile_tb;
         end
         if (updates_in_frame >= UPDATES) begin
           fail("more than 251 updates in a frame");
-        end else if (st_saturated !== case_flags[result_index*UPDATES+updates_in_frame][0]) begin
-          fail($sformatf("update %0d of result %0d: st_saturated %0b, model %0b", updates_in_frame,
-                         result_index, st_saturated, case_flags[result_index*UPDATES+updates_in_frame][0]));
+        end else if (st_saturated !== expected_flag(updates_in_frame)) begin
+          fail($sformatf("update %0d of result %0d: st_saturated %0b, expected %0b", updates_in_frame,
+                         use_built ? BUILT : result_index, st_saturated, expected_flag(updates_in_frame)));
         end
         if (last_update_cycle >= 0) begin
           if (cycle - last_update_cycle < period_min) begin
@@ -221,9 +248,9 @@ module rls_tile_tb;
           fail($sformatf("tap %0d returned twice", tap_index));
         end else begin
           tap_mask[tap_index] = 1'b1;
-          if (tap_value !== case_taps[result_index*TAP_COUNT+int'(tap_index)]) begin
-            fail($sformatf("result %0d tap %0d: 0x%05h, model 0x%05h", result_index, tap_index, tap_value,
-                           case_taps[result_index*TAP_COUNT+int'(tap_index)]));
+          if (tap_value !== expected_tap(int'(tap_index))) begin
+            fail($sformatf("result %0d tap %0d: 0x%05h, expected 0x%05h", use_built ? BUILT : result_index, tap_index,
+                           tap_value, expected_tap(int'(tap_index))));
           end
           taps_seen = taps_seen + 1;
         end
@@ -303,7 +330,7 @@ module rls_tile_tb;
   endtask
 
   // one frame from the case words; gaps in valid come from $urandom and change timing only
-  task automatic stream_frame(int frame, int gap_percent);
+  task automatic stream_frame(int frame, int gap_percent, bit muted = 1'b0);
     int word;
     int waited;
     word = 0;
@@ -324,6 +351,9 @@ module rls_tile_tb;
         smp_valid = 1'b1;
         smp_first = (word == 0);
         smp_data = case_words[frame*FRAME_WORDS+word];
+        if (muted) begin
+          smp_data[WORD_BITS-1:2*SAMPLE_BITS] = '0;
+        end
       end
       @(posedge clk);
       if (smp_valid && smp_ready) begin
@@ -355,7 +385,7 @@ module rls_tile_tb;
       snap_en = 1'b1;
       snap_write = 1'b1;
       snap_index = ENTRY_INDEX_BITS'(k);
-      snap_wdata = case_entries[set*ENTRIES+k];
+      snap_wdata = expected_entry(set, k);
     end
     @(negedge clk);
     snap_en = 1'b0;
@@ -371,12 +401,44 @@ module rls_tile_tb;
       snap_index = ENTRY_INDEX_BITS'(k);
       snap_wdata = 20'($urandom);
       repeat (5) @(posedge clk);
-      if (snap_rdata !== case_entries[set*ENTRIES+k]) begin
-        fail($sformatf("%s entry %0d: 0x%05h, model 0x%05h", label, k, snap_rdata, case_entries[set*ENTRIES+k]));
+      if (snap_rdata !== expected_entry(set, k)) begin
+        fail($sformatf("%s entry %0d: 0x%05h, expected 0x%05h", label, k, snap_rdata, expected_entry(set, k)));
       end
     end
     @(negedge clk);
     snap_en = 1'b0;
+  endtask
+
+  // a muted frame leaves the taps and multiplies every factor entry by beta in each update, with saturation
+  task automatic build_muted_result(logic [ENTRY_BITS-1:0] beta);
+    longint value;
+    for (int k = 0; k < ENTRIES; k++) begin
+      value = longint'($signed(built_entries[k]));
+      if (k < ROTATED_ENTRIES) begin
+        repeat (UPDATES) begin
+          value = (longint'(beta) * value + (longint'(1) << 18)) >>> 19;
+          value = value > 524287 ? 524287 : value < -524288 ? -524288 : value;
+        end
+        built_entries[k] = ENTRY_BITS'(value);
+      end else begin
+        value = (value + 2) >>> 2;
+        value = value > 131071 ? 131071 : value < -131072 ? -131072 : value;
+        built_taps[k-ROTATED_ENTRIES] = TAP_OUT_BITS'(value);
+      end
+    end
+  endtask
+
+  // returns where a reset must start for the next update pulse, one period on, to fall in its first cycle at the outputs
+  task automatic wait_before_update(int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge clk);
+      if (st_update === 1'b1) begin
+        seen++;
+      end
+    end
+    repeat (UPDATE_CYCLES - 3) @(negedge clk);
   endtask
 
   task automatic print_period();
@@ -452,6 +514,28 @@ module rls_tile_tb;
         wait_cycles(2);
         stream_frame(1, 0);
         wait_frames(2, 20000);
+
+        // phase 1 entry (9, 0), the last entry that an update rotates, just below the bound and all else small
+        wait_idle(400);
+        for (int k = 0; k < ENTRIES; k++) begin
+          built_entries[k] = '0;
+        end
+        for (int p = 0; p < PHASES; p++) begin
+          for (int i = 0; i < TAPS; i++) begin
+            built_entries[p*FACTOR_ENTRIES+i*(i+1)/2+i] = 20'h08000;
+            built_entries[ROTATED_ENTRIES+p*TAPS+i] = ENTRY_BITS'((p * TAPS + i - TAPS) * 'h3001);
+          end
+        end
+        built_entries[FACTOR_ENTRIES+(TAPS-1)*TAPS/2] = 20'h7FFF0;
+        snap_write_entries(BUILT);
+        build_muted_result(ctl_lambda);
+        use_built = 1'b1;
+        built_flag = 1'b1;
+        stream_frame(1, 0, 1'b1);
+        wait_frames(3, 20000);
+        wait_idle(400);
+        snap_check_entries(BUILT, "after a muted frame with one entry at the bound");
+        use_built = 1'b0;
       end
 
       "reset": begin
@@ -474,6 +558,36 @@ module rls_tile_tb;
         apply_reset(2 + ($urandom % 3));
         settle();
         snap_check_entries(0, "after reset in tap return");
+
+        // a reset while idle
+        apply_reset(2);
+        settle();
+
+        // every factor entry at 6.0, which beta 0xFFFFF takes to the bound in each update, and a muted frame
+        // cut by a reset in which its next update would report
+        for (int k = 0; k < ENTRIES; k++) begin
+          built_entries[k] = k < ROTATED_ENTRIES ? 20'h60000 : '0;
+        end
+        snap_write_entries(BUILT);
+        ctl_lambda = 20'hFFFFF;
+        wait_cycles(2);
+        use_built = 1'b1;
+        built_flag = 1'b1;
+        fork
+          stream_frame(2, 0, 1'b1);
+          wait_before_update(3);
+        join_any
+        disable fork;
+        apply_reset(2);
+        use_built = 1'b0;
+        ctl_lambda = case_setup[0][ENTRY_BITS-1:0];
+        settle();
+        snap_check_entries(0, "after reset in a saturating update");
+
+        // the first frame again, from the regularized start
+        result_index = 0;
+        stream_frame(1, 0);
+        wait_frames(1, 20000);
       end
 
       default: begin
