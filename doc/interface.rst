@@ -221,7 +221,7 @@ While a domain is in reset, its ports accept no transfer. During ``rst_n``, capt
 What ``rst_n`` alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every core flop returns to its reset value, so every lane is idle with its capture and any captured frame discarded, every pending command is dropped and the status counters are zero. After the reset each tile runs a regularized start from the core's copy of ``INIT``, which takes about 60 ``clk`` cycles, and ``TILE_IDLE`` is low until it has finished. The SRAM contents are kept, because the SRAM wrappers hold chip enable low during reset. The core's copies of the lane controls are loaded from the registers once the core leaves reset.
+Every core flop returns to its reset value, so every lane is idle with its capture and any captured frame discarded, every pending command is dropped and the status counters are zero. After the reset each tile runs a regularized start from the core's copy of ``INIT``, which takes about 100 ``clk`` cycles, and ``TILE_IDLE`` is low until it has finished. The SRAM contents are kept, because the SRAM wrappers hold chip enable low during reset. The core's copies of the lane controls are loaded from the registers once the core leaves reset.
 
 The AXI slave goes on serving the registers of the AXI domain. It holds ``s_axi_awready`` and ``s_axi_arready`` low for an address backed by the core (marked "core" in the register map) until the core has left reset. A core-backed access that was accepted before the AXI side saw the core enter reset ends with SLVERR and has no effect, and a write of a command that the core had not yet taken is lost.
 

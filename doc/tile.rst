@@ -492,7 +492,7 @@ Every input of the tile, ``rst_n`` included, is registered once at the tile's ed
    * - port group
      - behaviour
    * - ``rst_n``
-     - Synchronous, active low. While it is low the tile's status outputs are low and no tap is returned. After it rises the tile runs a regularized start from ``ctl_init``, and ``st_idle`` rises when that has finished (about 100 cycles).
+     - Synchronous, active low, held for at least 2 cycles (the top holds it for at least 8). While it is low the tile's status outputs are low and no tap is returned. After it rises the tile runs a regularized start from ``ctl_init``, and ``st_idle`` rises when that has finished (about 100 cycles).
    * - ``smp_valid``, ``smp_first``, ``smp_data``, ``smp_ready``
      - A word moves on a rising edge at which ``smp_valid`` and ``smp_ready`` are both high. ``smp_first`` marks word 0 of a frame, and words offered before a first word are dropped. ``smp_ready`` is high for at most one cycle in three, and the tile asks for the next word well ahead of the update that uses it, so a word offered at every ready keeps one update every 59 cycles.
    * - ``ctl_lambda``, ``ctl_init``

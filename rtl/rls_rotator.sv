@@ -49,21 +49,21 @@ module rls_rotator
   localparam logic [ENTRY_BITS-1:0] ONE = 20'h80000;
 
   // slot descriptor, one register set a stage
-  logic       valid [1:8];
-  logic [1:0] mode [1:8];
-  logic [3:0] row [1:8];
-  logic [3:0] column [1:8];
-  logic       diagonal [1:8];
+  logic       valid [1:7];
+  logic [1:0] mode [1:7];
+  logic [3:0] row [1:7];
+  logic [3:0] column [1:7];
+  logic       diagonal [1:7];
   logic [ENTRY_INDEX_BITS-1:0] index [1:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 1; k <= 8; k++) begin
+      for (int k = 1; k <= 7; k++) begin
         valid[k] <= 1'b0;
       end
     end else begin
       valid[1] <= slot_valid;
-      for (int k = 2; k <= 8; k++) begin
+      for (int k = 2; k <= 7; k++) begin
         valid[k] <= valid[k-1];
       end
     end
@@ -75,7 +75,7 @@ module rls_rotator
     column[1] <= slot_column;
     diagonal[1] <= slot_row == slot_column;
     index[1] <= slot_index;
-    for (int k = 2; k <= 8; k++) begin
+    for (int k = 2; k <= 7; k++) begin
       mode[k] <= mode[k-1];
       row[k] <= row[k-1];
       column[k] <= column[k-1];
