@@ -190,12 +190,14 @@ The limit is 3% of the supply per rail at 1.25 times the peak-workload power, wh
 
 The tile's own run is fed only at its landings (the tile's ``power.sources``), so its figure is the drop it has in place. The top's run feeds the bumps and carries each tile's current into the grid at the tile's landings. ``scripts/ir_report.py`` reads both runs' ``ir/NET.voltage.csv`` and reports, for each rail, the worst drop in the top's own cells and in each tile instance, the latter being the top's worst drop at that instance's landings plus the tile's own worst drop, scaled by 1.25 and held to 3%. It fails on a missing file, an unexpected header, a row it cannot read or a tile instance with no row.
 
-Each tile's current is put in at the landings, not at one point of the macro. In the top's estimate (``ir_estimate_top.tcl``), every tile instance is replaced by its own M6 straps and one small sink at each landing, and the sinks of a net share the tile's power. The script checks that the sinks of each net carry exactly eight times the tile's power and stops otherwise. The share is equal at every landing until the tile's workload IR run exists. From then on, the current through each landing is taken from that run (its ``ir/NET.current.csv`` at the source points) and applied at the same landing in all eight instances, with the same sum check against the tile's power. This replacement has not been run yet.
+Each tile's current is put in at the landings, not at one point of the macro. In the top's estimate (``ir_estimate_top.tcl``), every tile instance is replaced by its own M6 straps and one small sink at each landing. Each sink draws the current that enters the tile at that landing in the tile's own sign-off IR run, which is fed at the same points, and every instance gets the same currents. A tile's current is far from uniform over its landings. In its workload run the busiest landing carries about twice the mean, and those at the corners far less.
+
+``scripts/landing_currents.py`` takes these currents from the run's ``ir/NET.current.csv``, which holds the magnitude of the current in every segment of the grid. A source holds its node at the supply, so all current at that node flows away from it, and the source's current is the sum over the segments that meet there. A source point that lies between two nodes of the solver feeds the nearer one. Where both are equally near, the one whose segment currents do not balance is taken. The script stops if a source matches no such node or shares one with another source, if current enters at a node that no source lies next to, or if the landing currents of a net miss the run's power over the supply by more than 1%. The file prints four significant digits, and the sums come within 0.001%, so 1% leaves room for rounding but still catches a wrong node at a tie (3.9% too much on VDD). The top's estimate stops if a landing of any instance is not a source of the tile's run, if a source has no landing in an instance, or if the sinks of a net miss eight times the tile's power by more than 1%.
 
 Placement estimate
 ~~~~~~~~~~~~~~~~~~
 
-These figures are an estimate (``make ir-estimate-top``). They rest on the typical corner (0.70 V) and on assumed activity, because the workload's activity is not known yet. The tile's power comes from its routed database, each SRAM counts 1.5 mW, and M8 and M9 are given 0.01 per um of minimum width (0.4 ohm a square), as the platform gives them no resistance. Two activities bound the range: the timer's defaults, propagated through the logic, which grow through the multipliers' adder trees, and 0.25 on every net (``IR_ACTIVITY=0.25``).
+These figures are an estimate of run top-ir-1 (``make ir-estimate-top`` as it stood then, with an equal share of the tile's power at every landing). They rest on the typical corner (0.70 V) and on assumed activity, because the workload's activity was not known yet. The tile's power came from its routed database, each SRAM counts 1.5 mW, and M8 and M9 are given 0.01 per um of minimum width (0.4 ohm a square), as the platform gives them no resistance. Two activities bounded the range: the timer's defaults, propagated through the logic, which grow through the multipliers' adder trees, and 0.25 on every net (``IR_ACTIVITY=0.25``).
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,58 @@ These figures are an estimate (``make ir-estimate-top``). They rest on the typic
      - 1.88% / 1.76%
 
 At 0.25 the total holds with room to spare, but the tile's own drop is over its share of 0.5%. The tile's drop is set by its rails and M5 straps, not by the landings: fed at every M6 pin it drops 2.78% and 3.21% at the default activity, only 0.1 point less. With its M5 straps at 2.7 um in place of 5.4 um it drops 1.76% and 1.80%, which scales to about 0.36% at 0.25. The worst top drop is at the north-west corner of ``u_tile_1``, whose nearest VDD bumps are 50 um away. Against the first grid (M7 columns every 10.8 um, 16 um pads, 7.07% and 5.64% at the default activity), the stack columns every 5.4 um and the 20 um pads took off a third.
+
+Landing currents
+~~~~~~~~~~~~~~~~
+
+Run top-ir-2 took each landing's current from the tile's sign-off IR run at the workload's power (22.2 mW a tile at 0.70 V) and ran the top's estimate on the placed top (``make ir-estimate-top``). The top's own cells kept the timer's default activity, and each SRAM counted 1.5 mW. The landing currents of one tile are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - landings
+     - least
+     - most
+     - mean
+     - sum
+     - power over supply
+   * - VDD
+     - 416
+     - 4.9 uA
+     - 146.8 uA
+     - 76.2 uA
+     - 31.711 mA
+     - 31.711 mA
+   * - VSS
+     - 416
+     - 3.0 uA
+     - 149.5 uA
+     - 76.2 uA
+     - 31.711 mA
+     - 31.711 mA
+
+The landings at the tile's edges carry the least, and the rows through the middle of the tile the most. Against equal shares at the same power, the worst drop of the top at a tile instance's landings rose by up to 0.53 mV in the instances of the south row and changed by less than 0.4 mV in the north row, where the drop is highest. Both levels together stay within the limit with room to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top-ir-2, VDD / VSS
+     - top at the landings
+     - with the tile's own drop
+     - at 1.25 x peak
+   * - worst tile instance (``u_tile_1`` / ``u_tile_7``)
+     - 4.13 / 3.47 mV
+     - 6.59 / 6.15 mV
+     - 1.18% / 1.10%
+   * - best tile instance (``u_tile_4`` / ``u_tile_6``)
+     - 2.59 / 2.56 mV
+     - 5.04 / 5.23 mV
+     - 0.90% / 0.93%
+   * - top's own cells
+     - 3.98 / 4.14 mV
+     -
+     - 0.71% / 0.74%
 
 Clock entry and lane port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -16,3 +16,4 @@ top-grt-1,b55cd75,rls_solver,grt,-0.0,-0.0,-12.7,23,,4448.3,39763
 top-route-1,b55cd75,rls_solver,route,10.9,0.0,3.0,23,0,4473.5,40037
 top-signoff-1,cf1c2a6,rls_solver,signoff,5.1,,-25.5,,0,4425.9,39703
 top-signoff-2,b55cd75,rls_solver,signoff,11.3,,0.7,,0,4473.6,40037
+top-ir-2,219dd7e,rls_solver,ir,,,,,,,
