@@ -14,7 +14,7 @@ RLS_TILE_LEF ?= $(FLOW_TOP_TILE)/rls_tile.lef
 RLS_TILE_LIB ?= $(FLOW_TOP_TILE)/rls_tile_slow.lib
 RLS_TILE_FAST_LIB ?= $(FLOW_TOP_TILE)/rls_tile_fast.lib
 RLS_TILE_GDS ?= $(FLOW_TOP_TILE)/rls_tile.gds
-$(addprefix $(TILE_VIEW_SOURCE)/,rls_tile.lef rls_tile_slow.lib rls_tile_typical.lib rls_tile_fast.lib) $(BUILD)/rls_tile/final.gds:
+$(addprefix $(TILE_VIEW_SOURCE)/,rls_tile.lef rls_tile_slow.lib rls_tile_typical.lib rls_tile_fast.lib) $(BUILD)/rls_tile/final.gds: flow/common/write_views.tcl
 	$(MAKE) views-tile
 $(FLOW_TOP_TILE)/%: $(TILE_VIEW_SOURCE)/%
 	mkdir -p $(@D)
@@ -30,11 +30,11 @@ FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if 
   DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)"
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
-# The stock flow tracks its configuration but not the hooks, so a changed hook restarts it at the
-# stage that runs the hook.
+# The stock flow tracks its configuration but not the hooks or the tile's views, so a changed hook
+# or view restarts it at the stage that first reads it.
 FLOW_TOP_PLACE_HOOKS := $(addprefix flow/rls_solver/,floorplan.tcl control_region.tcl pdn.tcl pdn_check.tcl pins.tcl \
   scan_stitch.tcl place_repair.tcl config.mk) $(wildcard flow/common/scan_*.tcl)
-$(FLOW_TOP_LAYOUT)/hooks.stamp: $(FLOW_TOP_PLACE_HOOKS)
+$(FLOW_TOP_LAYOUT)/hooks.stamp: $(FLOW_TOP_PLACE_HOOKS) $(FLOW_TOP_TILE_FILES)
 	mkdir -p $(@D)
 	rm -f $(FLOW_TOP_RESULTS)/2_1_floorplan.odb
 	touch $@

@@ -15,6 +15,11 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+# the timer sees extracted wires only once they are read back, and a view written without them
+# left out the tile's clock tree wires (clk to st_idle 243 ps in the view, 352 ps in flat timing)
+write_spef $::env(VIEW_LIB).spef
+read_spef $::env(VIEW_LIB).spef
+
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_SUFFIX) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)

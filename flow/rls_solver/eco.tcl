@@ -20,7 +20,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(ECO_OUTPUT).spef
+read_spef $::env(ECO_OUTPUT).spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -70,11 +72,59 @@ puts "eco: $swapped lane input buffers made LVT"
 # paths about 7 ps and sign-off read 3 ps less again, so the repair aims for RLS_ECO_SETUP_MARGIN
 # above zero.
 source $::env(RLS_ECO_REPAIR)
+extract_parasitics -ext_model_file $rules
+write_spef $::env(ECO_OUTPUT).spef
+read_spef $::env(ECO_OUTPUT).spef
+
+# hold buffers on the lane capture inputs that the routed layout no longer needs
+# Hold was repaired on estimated wires, and after routing some of these inputs keep 20 to 35 ps
+# of hold at FF while they miss the setup aim at SS. A buffer comes out for every 12 ps of hold
+# slack at FF over the margin, which is less than most hold buffers' delay there, and the repair
+# that runs once more on what is left puts back any hold that this overdraws.
+set removed {}
+foreach pin [get_pins -hierarchical u_lane_*.u_capture.*/D] {
+  set setup_path [find_timing_paths -to $pin -path_delay max -corner slow]
+  set hold_path [find_timing_paths -to $pin -path_delay min -corner fast]
+  if {$setup_path eq "" || $hold_path eq ""} {
+    continue
+  }
+  set setup [get_property $setup_path slack]
+  set hold [get_property $hold_path slack]
+  if {$setup >= $::env(RLS_ECO_SETUP_MARGIN)} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  set net [[$inst findITerm D] getNet]
+  set spare [expr {int(($hold - $::env(HOLD_SLACK_MARGIN)) / 12.0)}]
+  while {$spare > 0 && $net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set buffer [$driver getInst]
+    if {![regexp {^(hold|input)} [$buffer getName]] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    if {[string match hold* [$buffer getName]]} {
+      lappend removed [$buffer getName]
+      incr spare -1
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+  source $::env(RLS_ECO_REPAIR)
+}
+puts "eco: [llength $removed] hold buffers taken off the lane capture inputs"
 
 filler_placement $fillers
 global_connect
 check_placement
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -ext_model_file $rules
+write_spef $::env(ECO_OUTPUT).spef
+read_spef $::env(ECO_OUTPUT).spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
