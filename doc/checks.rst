@@ -144,7 +144,7 @@ The constraints count the port delays from ``at_mean_arrival``, which in a flat 
 
 ``scripts/flat_timing.py timing`` fails on negative setup or hold slack in any session, and on negative slack across any tile's boundary. It also fails on a missing database, a session that ended with an error or ran past ``FLAT_TIMEOUT`` (1,800 s), a missing or incomplete summary, an unparsed line, a tile instance count other than eight, and a driver with loads that has no parasitics. Drivers without loads (unused full adder outputs and spare tie cells, 444 in all) are counted and allowed.
 
-The figures below are from run flat-timing-1, on the top's layout of run top-route-2 (commit 6c018d3) and the tile's layout of run tile-route-5 (commit b4d39fa). Sign-off timing of the same top layout is given for comparison. Each session took 14 to 18 s, and each level's extraction under 2 s.
+The figures below are from run flat-timing-2, on the top's layout of run top-route-3 (commit 51aaf64) and the tile's layout of run tile-route-5 (commit b4d39fa). Sign-off timing of the same top layout (its slack check alone) is given for comparison. Each session took 13 to 18 s, and each level's extraction under 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -159,48 +159,48 @@ The figures below are from run flat-timing-1, on the top's layout of run top-rou
      - session (s)
    * - SS
      - ``func``
-     - -91.7
-     - 558 (39 across a tile boundary, 519 at lane capture ports)
-     - +22.7
-     - +12.0 / +23.7
+     - -21.6
+     - 501 (all at lane ports)
+     - +22.4
+     - +0.6 / +21.4
+     - 18
+   * - SS
+     - ``capture``
+     - -21.6
+     - 501, as in ``func``
+     - +22.4
+     - +0.6 / +21.4
      - 15
    * - SS
-     - ``capture``
-     - -91.7
-     - 558, as in ``func``
-     - +22.7
-     - +12.0 / +23.7
-     - 17
-   * - SS
      - ``shift``
-     - +5,223.9
+     - +5,339.5
      - 0
-     - +22.7
-     - +5,235.5 / +23.7
-     - 17
+     - +22.4
+     - +5,348.8 / +21.4
+     - 13
    * - FF
      - ``func``
-     - +120.3
+     - +117.9
      - 0
-     - +5.3
-     - +143.9 / +2.8
-     - 18
+     - +1.3
+     - +138.3 / +5.2
+     - 15
    * - FF
      - ``capture``
-     - +120.3
+     - +117.9
      - 0
-     - +5.3
-     - +143.9 / +2.8
-     - 16
+     - +1.3
+     - +138.3 / +5.2
+     - 15
    * - FF
      - ``shift``
-     - +5,598.8
+     - +5,641.1
      - 0
-     - +5.3
-     - +5,603.6 / +2.8
-     - 14
+     - +1.3
+     - +5,646.2 / +5.2
+     - 15
 
-The check fails at SS in ``func`` and ``capture``. The 39 boundary misses run from the tiles' ``st_idle`` output into the lane control registers (``ctl_lambda``) of lanes 2, 3, 5, 6 and 7, and the worst is on ``u_tile_3``. On that path the tile's output arrives 112 ps later in the flat session than in a hierarchical session of the same layout. The tile's slow timing view gives 243 ps from the tile's clock pin to ``st_idle``, where the flat session times about 352 ps, 211 ps of them in the tile's clock tree. The same path carries eleven hold buffers that the top's flow added against the view. The 519 port misses are lane capture inputs, worst -30.5 ps, which lose the shift of the mean arrival described above. Hold is met at both corners, and at FF it reads 2.5 ps better than in sign-off.
+The check fails at SS in ``func`` and ``capture``, on lane capture inputs alone (worst -21.6 ps). In the flat session the mean clock arrival at SS is 525 ps, because the tiles' 75,000 registers arrive later than the top's own (499 ps), and the reference register lies in ``u_tile_7``. Sign-off counts the same budgets from the top's registers, with the tiles left out as macros. Every path through a tile's ports meets timing, and hold is met at both corners, 3.9 ps below sign-off's figure at FF.
 
 .. list-table::
    :header-rows: 1
@@ -210,29 +210,31 @@ The check fails at SS in ``func`` and ``capture``. The 39 boundary misses run fr
      - worst setup across the boundary, SS (ps)
      - worst hold across the boundary, FF (ps)
    * - ``u_tile_0``
-     - +18.7
-     - +37.5
+     - +93.7
+     - +46.2
    * - ``u_tile_1``
-     - +15.4
-     - +10.7
+     - +36.0
+     - +44.4
    * - ``u_tile_2``
-     - -11.6
-     - +36.5
+     - +45.0
+     - +46.4
    * - ``u_tile_3``
-     - -91.7
-     - +13.8
+     - +22.8
+     - +50.2
    * - ``u_tile_4``
-     - +1.4
-     - +46.5
+     - +82.4
+     - +48.4
    * - ``u_tile_5``
-     - -49.7
-     - +13.5
+     - +78.7
+     - +37.8
    * - ``u_tile_6``
-     - -68.7
-     - +36.5
+     - +71.0
+     - +30.0
    * - ``u_tile_7``
-     - -19.5
-     - +6.6
+     - +109.8
+     - +37.8
+
+Run flat-timing-1, on the layout of run top-route-2, missed setup by 91.7 ps on 39 paths from the tiles' ``st_idle`` output into the lane control registers. The tile's timing views had been written without its extracted wires, because timing reads an extraction only once it has been written to SPEF and read back. The views then gave 243 ps from the tile's clock pin to ``st_idle``, where the flat session timed about 352 ps. The views now read the wires back, and the top was laid out again on them.
 
 Skew across levels
 ------------------
@@ -241,7 +243,7 @@ Skew across levels
 
 The check fails where a pair's skew is larger in size than ``HIERARCHY_SKEW_LIMIT_PS`` (30 ps), on tile interface pairs and on crossing pairs alike. The tile's port budgets assume that its registers see the clock at the top's mean arrival, and sign-off holds port registers within 30 ps of that mean. It also fails on a session without its pair list, a list that is shorter or longer than the session counted, an unparsed line, an end without a clock arrival, and an instance or crossing without pairs. Ends at ports (the tiles' scan inputs and outputs, 72 in all) are no register pairs and are counted apart.
 
-Run flat-timing-1 found 280 pairs at each instance, 957 from ``clk`` to ``axi_clk`` and 11,210 from ``axi_clk`` to ``clk``. The figures are the same in the three modes, except for one crossing pair fewer in ``capture`` and ``shift``. The check fails at both corners.
+Run flat-timing-2 found 280 pairs at each instance, 957 from ``clk`` to ``axi_clk`` and 11,210 from ``axi_clk`` to ``clk``. The figures are the same in the three modes, except for one crossing pair fewer in ``capture`` and ``shift``. The check fails at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -255,77 +257,77 @@ Run flat-timing-1 found 280 pairs at each instance, 957 from ``clk`` to ``axi_cl
      - FF mean in / out (ps)
      - FF over 30 ps
    * - ``u_tile_0``
-     - -27.4 / +33.1
-     - +20.9 / -19.5
-     - 4
-     - -19.6 / +29.6
-     - +15.0 / -14.1
+     - -16.8 / +25.3
+     - +6.2 / -8.0
      - 0
+     - -27.1 / +34.1
+     - +9.4 / -11.7
+     - 1
    * - ``u_tile_1``
-     - -37.1 / +38.3
-     - +26.1 / -25.7
-     - 59
-     - -37.5 / +38.3
-     - +24.7 / -25.9
-     - 41
+     - -23.1 / +25.2
+     - +7.9 / -11.1
+     - 0
+     - -38.0 / +40.0
+     - +16.7 / -24.4
+     - 56
    * - ``u_tile_2``
-     - -46.4 / +50.2
-     - +38.8 / -36.3
-     - 280
-     - -21.4 / +24.6
-     - +16.5 / -15.0
+     - -20.6 / +21.2
+     - +7.1 / -0.8
+     - 0
+     - -26.0 / +26.2
+     - +11.6 / -6.7
      - 0
    * - ``u_tile_3``
-     - -40.1 / +45.5
-     - +32.9 / -31.1
-     - 144
-     - -28.9 / +30.0
-     - +20.4 / -17.8
+     - -29.0 / +29.8
+     - +16.2 / -12.3
      - 0
+     - -36.6 / +38.4
+     - +23.8 / -18.9
+     - 46
    * - ``u_tile_4``
-     - -49.9 / +47.0
-     - +36.4 / -36.9
-     - 241
-     - -21.5 / +24.7
-     - +14.5 / -14.9
+     - -29.6 / +27.7
+     - +13.0 / -12.0
+     - 0
+     - -21.7 / +24.6
+     - +9.4 / -9.4
      - 0
    * - ``u_tile_5``
-     - -48.2 / +45.0
-     - +36.0 / -35.1
-     - 246
-     - -35.8 / +31.3
-     - +21.6 / -21.8
-     - 5
+     - -37.2 / +33.0
+     - +18.9 / -18.2
+     - 33
+     - -33.6 / +36.3
+     - +20.7 / -20.8
+     - 26
    * - ``u_tile_6``
-     - -49.8 / +52.1
-     - +42.6 / -40.2
-     - 280
-     - -29.4 / +34.7
-     - +25.7 / -23.0
-     - 22
+     - -34.4 / +39.7
+     - +22.9 / -18.7
+     - 42
+     - -29.3 / +36.2
+     - +21.2 / -18.4
+     - 27
    * - ``u_tile_7``
-     - -45.8 / +48.1
-     - +38.3 / -36.5
-     - 277
-     - -32.8 / +38.6
-     - +29.3 / -26.3
-     - 79
+     - -28.2 / +33.7
+     - +16.9 / -12.2
+     - 28
+     - -30.8 / +37.7
+     - +23.0 / -19.6
+     - 51
    * - ``clk`` to ``axi_clk``
-     - +18.4 / +28.1
-     - +23.1 (all)
-     - 0
-     - -5.0 / +8.5
-     - -0.7 (all)
+     - +6.8 / +31.0
+     - +17.8 (all)
+     - 7
+     - -9.7 / +20.5
+     - -2.3 (all)
      - 0
    * - ``axi_clk`` to ``clk``
-     - -29.9 / +5.2
-     - +0.2 (all)
+     - -28.0 / +5.0
+     - +0.6 (all)
      - 0
-     - -8.4 / +6.3
-     - +1.1 (all)
+     - -17.8 / +10.6
+     - +1.2 (all)
      - 0
 
-The tiles' registers see the clock later than the top's registers at the other end of their paths, by 20 to 43 ps on average at SS and 14 to 29 ps at FF. The routed top reaches the tile clock pins at 341 ps on average at SS (Floorplan document, section "Clock entry and lane port timing"), and the tile's own mean insertion delay is 201 ps at SS in its sign-off (run tile-signoff-3). That puts the tile's registers near 542 ps, against about 499 ps at the top's registers. The worst pair is +52.1 ps, from ``u_lane_6.u_ctl.ctl_lambda[13]`` into ``u_tile_6``. The crossings stay within the limit, and at SS the ``axi_clk`` registers are clocked about 23 ps after the ``clk`` registers that feed them.
+The tiles' interface registers see the clock later than the top's registers at the other end of their paths, by 6 to 23 ps on average at SS and 9 to 24 ps at FF, and the tile's own tree spreads its registers over about 45 ps (its views' insertion delay runs from 159 to 203 ps at SS). The worst pair is +40.0 ps at FF, into ``u_tile_1``. The tree builder balanced the tile clock pins against the top's registers on the placement estimate, which read the top's register leaves about 48 ps slow and the tile clock branches about 38 ps slow. Connecting each tile clock pin one level up the tree, tried on the clock tree stage, made the south row's pins 26 to 44 ps earlier and left the north row's, whose branch buffers lie 100 to 125 um away, unchanged, so it was not taken. Run flat-timing-1, on tile views without wires, found pairs up to 52.1 ps apart.
 
 The skew check pairs registers by structure. Every register in a port's fan-in is paired with every register in its fan-out through that port, whether or not case analysis leaves a timed path between them. The arrivals are midway values without OCV or reconvergence credit, which the flat timing counts. Only SS and FF are timed, and the SRAMs keep their typical view at both.
 
