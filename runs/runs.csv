@@ -17,3 +17,7 @@ top-route-1,b55cd75,rls_solver,route,10.9,0.0,3.0,23,0,4473.5,40037
 top-signoff-1,cf1c2a6,rls_solver,signoff,5.1,,-25.5,,0,4425.9,39703
 top-signoff-2,b55cd75,rls_solver,signoff,11.3,,0.7,,0,4473.6,40037
 top-ir-2,219dd7e,rls_solver,ir,,,,,,,
+top-route-2,6c018d3,rls_solver,route,14.5,0.0,2.8,,0,,
+flat-timing-1,6c018d3,rls_solver,flat,-91.7,-12663.0,5.3,,,,
+top-route-3,51aaf64,rls_solver,route,8.5,0.0,2.9,,0,4821.9,52278
+flat-timing-2,51aaf64,rls_solver,flat,-21.6,-3817.8,1.3,,,,
