@@ -75,7 +75,8 @@ export PRE_CTS_TCL = $(RLS_TOP_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RLS_TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
-export RLS_AXI_CLOCK_OFFSET = 30
+export RLS_AXI_CLOCK_OFFSET = 60
+export RLS_LEAF_DELAY_CELL = BUFx4_ASAP7_75t_R
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(RLS_TOP_FLOW)/final_report_rc.tcl

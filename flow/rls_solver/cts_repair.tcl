@@ -82,6 +82,24 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# top register leaves behind the tiles' registers
+# The tree builder balances each tile clock pin against the top's registers with the tile's
+# insertion delay, on the placement estimate. After routing, the tiles' registers trailed the
+# top's by about 26 ps at SS, because the estimate reads the top's register leaves slower than the
+# long tile branches. A buffer ahead of every leaf that clocks top registers moves them that much
+# later, and the srams and the axi_clk tree below follow the new mean.
+set delayed 0
+foreach leaf [tree_leaves [$block findNet clk]] {
+  set leaf_driver [[driver_iterm $leaf] getInst]
+  lassign [[$leaf_driver findITerm A] getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $::env(RLS_LEAF_DELAY_CELL) -load_pins [get_pins [$leaf_driver getName]/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name leaf_clock_delay -net_name leaf_clock_delay]
+  set_dont_touch $buffer
+  incr delayed
+}
+estimate_parasitics -placement
+puts "clock tree: $delayed register leaves delayed"
+
 # The srams were taken off the clock for the tree. Each gets a buffer of its own, placed at a
 # driver of the register tree near it that is about 60 ps ahead of the registers: its 55 ps hold
 # time (with the 10% derate) then needs few hold buffers on its 138 inputs, and its reads leave
@@ -141,9 +159,9 @@ estimate_parasitics -placement
 
 # The axi_clk tree is far shallower than the clk tree, whose latency follows the tiles' insertion
 # delay. Buffers at its root bring it to the clk registers' mean latency, so that the crossings
-# between the two clocks keep only the pin skew window and OCV. The placement estimate puts the
-# clk tree about 30 ps later than extraction after routing, while the chain's short wires stay
-# within 5 ps, so the chain aims that much lower.
+# between the two clocks keep only the pin skew window and OCV. After routing, the clk registers
+# came out about 46 ps earlier than the placement estimate and the chain about 10 ps later, so
+# the chain aims RLS_AXI_CLOCK_OFFSET (60 ps) below them.
 set axi_target [expr {$core_latency - $::env(RLS_AXI_CLOCK_OFFSET)}]
 set axi_port [[$block findBTerm axi_clk] getBBox]
 set axi_location [list [expr {[ord::dbu_to_microns [$axi_port xMin]] + 3}] [ord::dbu_to_microns [$axi_port yMin]]]
