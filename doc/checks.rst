@@ -144,11 +144,11 @@ The constraints count the port delays from ``at_mean_arrival``, which in a flat 
 
 ``scripts/flat_timing.py timing`` fails on negative setup or hold slack in any session, and on negative slack across any tile's boundary. It also fails on a missing database, a session that ended with an error or ran past ``FLAT_TIMEOUT`` (1,800 s), a missing or incomplete summary, an unparsed line, a tile instance count other than eight, and a driver with loads that has no parasitics. Drivers without loads (unused full adder outputs and spare tie cells, 444 in all) are counted and allowed.
 
-The figures below are from run flat-timing-2, on the top's layout of run top-route-3 (commit 51aaf64) and the tile's layout of run tile-route-5 (commit b4d39fa). Sign-off timing of the same top layout (its slack check alone) is given for comparison. Each session took 13 to 18 s, and each level's extraction under 2 s.
+The figures below are from run flat-timing-3, on the top's layout of run top-route-4 (commit 769baf1) and the tile's layout of run tile-route-5 (commit b4d39fa). Sign-off timing of the same top layout (its slack check alone) is given for comparison. Each session took 14 to 20 s, and each level's extraction under 2 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 14 26 12 20 10
+   :widths: 8 10 14 12 12 20 10
 
    * - corner
      - mode
@@ -159,48 +159,48 @@ The figures below are from run flat-timing-2, on the top's layout of run top-rou
      - session (s)
    * - SS
      - ``func``
-     - -21.6
-     - 501 (all at lane ports)
-     - +22.4
-     - +0.6 / +21.4
-     - 18
+     - +7.6
+     - 0
+     - +22.7
+     - +7.3 / +26.6
+     - 17
    * - SS
      - ``capture``
-     - -21.6
-     - 501, as in ``func``
-     - +22.4
-     - +0.6 / +21.4
-     - 15
+     - +7.6
+     - 0
+     - +22.7
+     - +7.3 / +26.6
+     - 17
    * - SS
      - ``shift``
-     - +5,339.5
+     - +5,286.6
      - 0
-     - +22.4
-     - +5,348.8 / +21.4
-     - 13
+     - +22.7
+     - +5,297.7 / +26.6
+     - 18
    * - FF
      - ``func``
-     - +117.9
+     - +130.0
      - 0
-     - +1.3
-     - +138.3 / +5.2
-     - 15
+     - +4.6
+     - +138.2 / +1.7
+     - 20
    * - FF
      - ``capture``
-     - +117.9
+     - +130.0
      - 0
-     - +1.3
-     - +138.3 / +5.2
-     - 15
+     - +4.6
+     - +138.2 / +1.7
+     - 16
    * - FF
      - ``shift``
-     - +5,641.1
+     - +5,622.0
      - 0
-     - +1.3
-     - +5,646.2 / +5.2
-     - 15
+     - +4.6
+     - +5,626.8 / +1.7
+     - 14
 
-The check fails at SS in ``func`` and ``capture``, on lane capture inputs alone (worst -21.6 ps). In the flat session the mean clock arrival at SS is 525 ps, because the tiles' 75,000 registers arrive later than the top's own (499 ps), and the reference register lies in ``u_tile_7``. Sign-off counts the same budgets from the top's registers, with the tiles left out as macros. Every path through a tile's ports meets timing, and hold is met at both corners, 3.9 ps below sign-off's figure at FF.
+The check passes. The flat mean clock arrival at SS is 522 ps, within 6 ps of the top's own registers (528 ps), so the port paths read much as in sign-off. Hold at FF reads 2.9 ps better flat than in sign-off, and setup at SS 0.3 ps better.
 
 .. list-table::
    :header-rows: 1
@@ -210,31 +210,31 @@ The check fails at SS in ``func`` and ``capture``, on lane capture inputs alone 
      - worst setup across the boundary, SS (ps)
      - worst hold across the boundary, FF (ps)
    * - ``u_tile_0``
-     - +93.7
-     - +46.2
+     - +101.9
+     - +44.2
    * - ``u_tile_1``
-     - +36.0
-     - +44.4
+     - +39.6
+     - +29.6
    * - ``u_tile_2``
-     - +45.0
-     - +46.4
+     - +80.1
+     - +56.5
    * - ``u_tile_3``
-     - +22.8
-     - +50.2
+     - +40.2
+     - +27.7
    * - ``u_tile_4``
-     - +82.4
-     - +48.4
+     - +90.5
+     - +39.4
    * - ``u_tile_5``
-     - +78.7
-     - +37.8
+     - +103.5
+     - +23.8
    * - ``u_tile_6``
-     - +71.0
-     - +30.0
+     - +79.1
+     - +27.9
    * - ``u_tile_7``
-     - +109.8
-     - +37.8
+     - +83.2
+     - +23.3
 
-Run flat-timing-1, on the layout of run top-route-2, missed setup by 91.7 ps on 39 paths from the tiles' ``st_idle`` output into the lane control registers. The tile's timing views had been written without its extracted wires, because timing reads an extraction only once it has been written to SPEF and read back. The views then gave 243 ps from the tile's clock pin to ``st_idle``, where the flat session timed about 352 ps. The views now read the wires back, and the top was laid out again on them.
+Two earlier runs failed. Run flat-timing-1, on the layout of run top-route-2, missed setup by 91.7 ps on 39 paths from the tiles' ``st_idle`` output into the lane control registers. The tile's timing views had been written without its extracted wires, because timing reads an extraction only once it has been written to SPEF and read back. The views then gave 243 ps from the tile's clock pin to ``st_idle``, where the flat session timed about 352 ps. Run flat-timing-2, on the top laid out again on views with wires (top-route-3), met every path through the tiles' ports but missed by 21.6 ps on 501 lane capture inputs. There the tiles' 75,000 registers trailed the top's by about 26 ps and raised the flat mean arrival to 525 ps, against 499 ps at the top's own registers, from which sign-off counts the same budgets. The top's register leaves now each have a buffer ahead of them (Floorplan document, section "Clock entry and lane port timing").
 
 Skew across levels
 ------------------
@@ -243,7 +243,7 @@ Skew across levels
 
 The check fails where a pair's skew is larger in size than ``HIERARCHY_SKEW_LIMIT_PS`` (30 ps), on tile interface pairs and on crossing pairs alike. The tile's port budgets assume that its registers see the clock at the top's mean arrival, and sign-off holds port registers within 30 ps of that mean. It also fails on a session without its pair list, a list that is shorter or longer than the session counted, an unparsed line, an end without a clock arrival, and an instance or crossing without pairs. Ends at ports (the tiles' scan inputs and outputs, 72 in all) are no register pairs and are counted apart.
 
-Run flat-timing-2 found 280 pairs at each instance, 957 from ``clk`` to ``axi_clk`` and 11,210 from ``axi_clk`` to ``clk``. The figures are the same in the three modes, except for one crossing pair fewer in ``capture`` and ``shift``. The check fails at both corners.
+Run flat-timing-3 found 280 pairs at each instance, 957 from ``clk`` to ``axi_clk`` and 11,210 from ``axi_clk`` to ``clk``. The figures are the same in the three modes, except for one crossing pair fewer in ``capture`` and ``shift``. The check fails at SS on 13 tile interface pairs and passes at FF.
 
 .. list-table::
    :header-rows: 1
@@ -257,77 +257,79 @@ Run flat-timing-2 found 280 pairs at each instance, 957 from ``clk`` to ``axi_cl
      - FF mean in / out (ps)
      - FF over 30 ps
    * - ``u_tile_0``
-     - -16.8 / +25.3
-     - +6.2 / -8.0
-     - 0
-     - -27.1 / +34.1
-     - +9.4 / -11.7
+     - -27.8 / +31.9
+     - -17.5 / +16.2
      - 1
+     - -13.6 / +18.2
+     - -2.2 / +0.3
+     - 0
    * - ``u_tile_1``
-     - -23.1 / +25.2
-     - +7.9 / -11.1
+     - -29.4 / +32.0
+     - -17.1 / +15.8
+     - 1
+     - -21.6 / +23.4
+     - +4.0 / -10.3
      - 0
-     - -38.0 / +40.0
-     - +16.7 / -24.4
-     - 56
    * - ``u_tile_2``
-     - -20.6 / +21.2
-     - +7.1 / -0.8
-     - 0
-     - -26.0 / +26.2
-     - +11.6 / -6.7
+     - -33.2 / +31.4
+     - -19.0 / +23.3
+     - 11
+     - -20.4 / +16.6
+     - -2.7 / +5.9
      - 0
    * - ``u_tile_3``
-     - -29.0 / +29.8
-     - +16.2 / -12.3
+     - -24.6 / +22.7
+     - -11.0 / +15.4
      - 0
-     - -36.6 / +38.4
-     - +23.8 / -18.9
-     - 46
+     - -19.1 / +22.7
+     - +9.5 / -5.2
+     - 0
    * - ``u_tile_4``
-     - -29.6 / +27.7
-     - +13.0 / -12.0
+     - -24.7 / +29.0
+     - -10.2 / +12.1
      - 0
-     - -21.7 / +24.6
-     - +9.4 / -9.4
+     - -16.3 / +21.5
+     - -1.8 / +1.7
      - 0
    * - ``u_tile_5``
-     - -37.2 / +33.0
-     - +18.9 / -18.2
-     - 33
-     - -33.6 / +36.3
-     - +20.7 / -20.8
-     - 26
+     - -19.0 / +17.3
+     - -4.2 / +6.2
+     - 0
+     - -18.5 / +23.6
+     - +9.4 / -9.0
+     - 0
    * - ``u_tile_6``
-     - -34.4 / +39.7
-     - +22.9 / -18.7
-     - 42
-     - -29.3 / +36.2
-     - +21.2 / -18.4
-     - 27
+     - -15.7 / +14.0
+     - -1.3 / +4.4
+     - 0
+     - -17.6 / +24.8
+     - +10.0 / -8.0
+     - 0
    * - ``u_tile_7``
-     - -28.2 / +33.7
-     - +16.9 / -12.2
-     - 28
-     - -30.8 / +37.7
-     - +23.0 / -19.6
-     - 51
+     - -21.3 / +21.1
+     - -7.8 / +11.2
+     - 0
+     - -18.5 / +25.7
+     - +11.6 / -9.0
+     - 0
    * - ``clk`` to ``axi_clk``
-     - +6.8 / +31.0
-     - +17.8 (all)
-     - 7
-     - -9.7 / +20.5
-     - -2.3 (all)
+     - -10.1 / +13.6
+     - +2.3 (all)
+     - 0
+     - -16.2 / +11.6
+     - -8.1 (all)
      - 0
    * - ``axi_clk`` to ``clk``
-     - -28.0 / +5.0
-     - +0.6 (all)
+     - -15.3 / +8.7
+     - +1.6 (all)
      - 0
-     - -17.8 / +10.6
-     - +1.2 (all)
+     - -8.2 / +15.9
+     - +1.6 (all)
      - 0
 
-The tiles' interface registers see the clock later than the top's registers at the other end of their paths, by 6 to 23 ps on average at SS and 9 to 24 ps at FF, and the tile's own tree spreads its registers over about 45 ps (its views' insertion delay runs from 159 to 203 ps at SS). The worst pair is +40.0 ps at FF, into ``u_tile_1``. The tree builder balanced the tile clock pins against the top's registers on the placement estimate, which read the top's register leaves about 48 ps slow and the tile clock branches about 38 ps slow. Connecting each tile clock pin one level up the tree, tried on the clock tree stage, made the south row's pins 26 to 44 ps earlier and left the north row's, whose branch buffers lie 100 to 125 um away, unchanged, so it was not taken. Run flat-timing-1, on tile views without wires, found pairs up to 52.1 ps apart.
+The worst pair is -33.2 ps at SS, from ``u_reset_tree.lane_rst_n[2]`` into the reset register of ``u_tile_2``, and the other misses are ``st_update`` into ``update_done`` at ``u_tile_0`` and ``u_tile_1`` (31.9 and 32.0 ps). The buffers ahead of the top's register leaves move all of the top's registers together, while each tile's own tree spreads its interface registers over about 45 ps (its views' insertion delay runs from 159 to 203 ps at SS), so the pairs at the ends of that spread stay near the limit. The buffers' delay also grows more from FF to SS than the tiles' trees do, so at SS the top's registers are now a little later than the west tiles' (in mean -17 to -19 ps) and at FF a little earlier than the east tiles'.
+
+Run flat-timing-1, on tile views without wires, found pairs up to 52.1 ps apart, and run flat-timing-2, on the top laid out on views with wires but without the leaf buffers, up to 40.0 ps, with the tiles' registers trailing by 6 to 23 ps on average at SS. Connecting each tile clock pin one level up the tree, tried on the clock tree stage before the leaf buffers, made the south row's pins 26 to 44 ps earlier and left the north row's, whose branch buffers lie 100 to 125 um away, unchanged, so it was not taken.
 
 The skew check pairs registers by structure. Every register in a port's fan-in is paired with every register in its fan-out through that port, whether or not case analysis leaves a timed path between them. The arrivals are midway values without OCV or reconvergence credit, which the flat timing counts. Only SS and FF are timed, and the SRAMs keep their typical view at both.
 

@@ -288,9 +288,9 @@ Clock entry and lane port timing
 
 ``clk`` enters at the middle of the band's west edge (y = 64.668), beside ``axi_clk``, so that both trees start together.
 
-One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains, so seven of the ten SRAMs hang on their nearest leaf in the current layout. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 30 ps below them, because the placement estimate of the ``clk`` tree reads about 30 ps later than extraction after routing.
+One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains, so seven of the ten SRAMs hang on their nearest leaf in the current layout. The tree builder balances the tile clock pins against the top's registers on the placement estimate, which reads the top's register leaves slower than the long tile branches. After routing, the tiles' registers then trailed the top's by about 26 ps at SS. A buffer (``BUFx4``) ahead of every leaf that clocks the top's registers moves them that much later, and the SRAM buffers and the ``axi_clk`` chain below follow the new mean. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 60 ps below them, because after routing the ``clk`` registers come out about 46 ps earlier than the placement estimate and the chain about 10 ps later.
 
-The latencies below are those of the routed top (run top-route-2, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
+The latencies below are those of the routed top (run top-route-4, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -302,28 +302,28 @@ The latencies below are those of the routed top (run top-route-2, ``make clock-r
      - FF, min / mean / max (ps)
    * - lane port registers
      - 704
-     - 489.2 / 497.2 / 502.0
-     - 288.4 / 298.4 / 305.3
+     - 518.5 / 525.7 / 538.3
+     - 294.6 / 304.4 / 316.5
    * - other ``clk`` registers
      - 2,275
-     - 490.9 / 499.3 / 504.2
-     - 287.7 / 297.8 / 304.6
+     - 517.8 / 528.2 / 539.9
+     - 292.3 / 306.0 / 318.6
    * - tile clock pins
      - 8
-     - 329.8 / 341.2 / 348.1
-     - 205.5 / 212.3 / 221.2
+     - 320.1 / 331.3 / 338.8
+     - 193.2 / 205.4 / 212.1
    * - SRAM clock pins
      - 10
-     - 460.0 / 544.0 / 578.2
-     - 280.3 / 321.2 / 342.2
+     - 515.8 / 553.0 / 604.2
+     - 290.7 / 316.7 / 344.8
    * - ``axi_clk`` registers
      - 511
-     - 518.9 / 522.2 / 524.2
-     - 294.7 / 297.0 / 298.3
+     - 529.2 / 532.6 / 534.5
+     - 301.3 / 303.5 / 305.1
 
 signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. The 520 lane capture inputs take about 1,770 hold buffers to meet hold against that mean arrival, because the 5% OCV acts on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (1,768 buffers in run top-route-2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup. On the same routed layout the worst sign-off setup slack went from -7.5 ps to +12.0 ps, with hold at +2.8 ps.
 
-The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 500 ps at SS, against the 150 ps planned for them.
+The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 526 ps at SS, against the 150 ps planned for them.
 
 Scan
 ~~~~
