@@ -1,7 +1,7 @@
-top-route-2 and top-route-3: the last RTL changes, the lane inputs and the tile views
-=====================================================================================
+top-route-2 to top-route-4: the last RTL changes, the lane inputs, the tile views and the clock balance across levels
+======================================================================================================================
 
-Both runs take the top from synthesis to GDS (``make finish-top``, about four minutes on 8 threads). Run top-route-2 is the first layout after the last RTL changes, and top-route-3 the same netlist laid out again on tile timing views that carry the tile's wires. Figures are sign-off's unless marked as the flow's.
+Each run takes the top from synthesis to GDS (``make finish-top``, about four minutes on 8 threads). Run top-route-2 is the first layout after the last RTL changes, top-route-3 the same netlist laid out again on tile timing views that carry the tile's wires, and top-route-4 the same with the top's register leaves delayed to the tiles' registers. Figures are sign-off's unless marked as the flow's.
 
 RTL changes
 -----------
@@ -70,3 +70,38 @@ The top's flow now starts again at its floorplan when a tile view changes. On th
      - 0
 
 The final layout has 52,278 standard cells with taps (4,822 um2), 24,088 of them repair buffers, and routed with no violation after six passes of the detailed router. Flat timing of top-route-3 (flat-timing-2) meets every path through the tiles' ports. It still misses on lane capture inputs by 21.6 ps against a flat mean arrival that the tiles' registers raise, and tile interface registers are up to 40 ps apart, both listed in the pending list. The sign-off setup margin of +0.6 ps is the thinnest of the project.
+
+Clock balance across levels
+---------------------------
+
+Flat timing of top-route-3 (flat-timing-2) missed by 21.6 ps on 501 lane capture inputs, and 103 tile interface register pairs were over 30 ps apart at SS. In a flat session the port delays count from the mean clock arrival over every register, 525 ps at SS with the tiles' 75,000 registers, against 499 ps at the top's own. The tree builder had balanced the tile clock pins on the placement estimate, which read the top's register leaves about 48 ps slow after routing and the tile branches about 38 ps slow. Connecting each tile clock pin one level up the tree made the south tiles 26 to 44 ps earlier on the clock tree stage but left the north tiles, 100 to 125 um from their branch buffers, as they were. The clock tree step now puts a ``BUFx4`` ahead of each of the 110 leaves that clock the top's registers, which moves them about 26 ps later at SS. The ``axi_clk`` chain then came out 31 ps after the ``clk`` registers, and now aims 60 ps below their estimate in place of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flow setup / hold (ps)
+     - sign-off setup / hold (ps)
+     - flat setup / hold (ps)
+     - tile pairs over 30 ps (SS / FF)
+     - crossing pairs over 30 ps
+   * - top-route-3
+     - +8.5 / +2.9
+     - +0.6 / +5.2
+     - -21.6 / +1.3
+     - 103 / 207
+     - 7
+   * - leaf buffers, ``axi_clk`` aim 30 ps
+     - +12.7 / +4.2
+     - +7.0 / +3.2
+     - +7.5 / +5.5
+     - 9 / 0
+     - 649
+   * - top-route-4, ``axi_clk`` aim 60 ps
+     - +13.8 / +3.7
+     - +7.3 / +1.7
+     - +7.6 / +4.6
+     - 13 / 0
+     - 0
+
+On top-route-4 the ``clk`` registers have a mean latency of 528 ps at SS and the ``axi_clk`` registers 533 ps. The layout has 52,016 standard cells with taps (4,802 um2) and routed with no violation, and the equivalence check proved its netlist equal to the RTL. The 13 remaining tile pairs lie at the ends of each tile's own clock spread of about 45 ps and are listed in the pending list (worst 33.2 ps). Hold at FF is the thinnest margin, +1.7 ps in sign-off, against +4.6 ps in the flat session.
