@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command does not shift the scan chains, does not look for unknown control outputs after reset and does not measure the threshold voltage mix. The project checks these with scripts of its own. ``make checks`` runs all three and fails if any fails. Each check prints one ``PASS`` or ``FAIL`` line a level with its figure, and exits non-zero on a failure, on a missing or unreadable input, and on a simulation that does not end normally. The simulations run on four threads (``CHECK_THREADS``) and each check takes under ten seconds. The tools that run each step are listed in ``tools/README.rst``.
+The sign-off command does not shift the scan chains, does not look for unknown control outputs after reset, does not measure the threshold voltage mix and times the top with the tile's views rather than flat. The project checks these with scripts of its own. ``make checks`` runs the first three and fails if any fails, and ``make signoff`` runs them after the sign-off command together with the flat timing, the skew across levels and the drop per tile instance (``make ir-report``, described in the Floorplan document). Utilization, keep-outs, pin sides, channel widths and the scan chains' ends are held to the floorplan by ``make check-floorplan`` in CI. The constraints set no slew limit on clock paths, so no clock slew script is needed, and sign-off holds every pin, clock pins included, to the libraries' slew limits. Each check prints one ``PASS`` or ``FAIL`` line a level with its figure, and exits non-zero on a failure, on a missing or unreadable input, and on a simulation that does not end normally. The simulations run on four threads (``CHECK_THREADS``) and each check takes under ten seconds. The tools that run each step are listed in ``tools/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ Sign-off times each level alone, and the top with the tile's timing views. ``mak
 
 Each session writes the worst setup and hold slack, the TNS, the number of endpoints with negative slack by kind of path (across a tile's boundary, from or to a port of the top, or inside one level), the worst setup and hold slack on paths through each tile instance's ports, and the worst paths of each kind. The sessions run one after another on four threads (``FLAT_THREADS``) and are run again when a database, a constraint file or a script is newer than the last complete set.
 
-The constraints count the port delays from ``at_mean_arrival``, which in a flat session averages over every register of the clock, the tiles' registers included. At SS that mean is 536 ps, against about 499 ps at the top's own registers, and the reference register lies inside a tile. Input paths therefore lose about 37 ps of setup slack against the hierarchical sign-off, and output paths as much of hold slack.
+The constraints count the port delays from ``at_mean_arrival``, which in a flat session averages over every register of the clock, the tiles' registers included, where sign-off leaves the tiles out as macros. The two means differ by the skew between the levels. On the layout of run top-route-4 the flat mean at SS is 522 ps, against 528 ps at the top's own registers.
 
 ``scripts/flat_timing.py timing`` fails on negative setup or hold slack in any session, and on negative slack across any tile's boundary. It also fails on a missing database, a session that ended with an error or ran past ``FLAT_TIMEOUT`` (1,800 s), a missing or incomplete summary, an unparsed line, a tile instance count other than eight, and a driver with loads that has no parasitics. Drivers without loads (unused full adder outputs and spare tie cells, 444 in all) are counted and allowed.
 
