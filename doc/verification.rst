@@ -26,7 +26,7 @@ Each run is selected by ``+test=NAME`` and takes the core clock period from ``+p
 Stimulus and expected values
 ----------------------------
 
-All data come from files in ``tests/cases`` that the generator writes from the reference model with a fixed seed: capture words, the 20 expected taps of every finished frame, the saturation flag of every update, tile entries and packed snapshot words. The one exception is a muted frame that a tile run plays from a state that it writes through the snapshot port. Its expected entries, taps and flags are computed by the bench from the muted-lane rule of the tile chapter, under which each update multiplies every factor entry by beta with rounding and saturation and leaves the taps unchanged. The benches use ``$urandom`` only for timing (gaps in valid, delays between AXI channels, the cycle in which a reset falls), so every expected value is independent of the seed. Gate-level runs start from random states, so no output is judged before a reset has acted.
+All data come from files in ``tests/cases`` that the generator writes from the reference model with a fixed seed: capture words, the 20 expected taps of every finished frame, the saturation flag of every update, tile entries and packed snapshot words. There are two exceptions. A tile run plays a muted frame from a state that it writes through the snapshot port. Its expected entries, taps and flags are computed by the bench from the muted-lane rule of the tile chapter, under which each update multiplies every factor entry by beta with rounding and saturation and leaves the taps unchanged. The top's saturation run plays frames that it builds itself, and computes the saturation count that each of them must show after every update from the update and reciprocal square root rules of the tile chapter. The benches use ``$urandom`` only for timing (gaps in valid, delays between AXI channels, the cycle in which a reset falls), so every expected value is independent of the seed. Gate-level runs start from random states, so no output is judged before a reset has acted.
 
 Capture words are random over the full 16-bit range in both phases unless a run says otherwise. A muted frame has zero feedback samples and random references. A level-step frame has random feedback and references that follow it through a fixed two-tap response at a chosen level.
 
@@ -117,8 +117,8 @@ Top runs
      - lane 0 reloaded from a solved state written over the window, then a warm frame from it and a save of the result; lane 1 with a save and a restart written during a stream (the save holds the frame's result, a later save the regularized start); lane 2 with a reload then a save written during a stream (the save runs first, so the snapshot holds the frame's result); lane 4 reloaded with taps at the rounding edges, then a muted frame at beta 1.0; ``BUSY`` and ``SNAPSHOT`` flags
      - Interface specification, Snapshots and restart and Where requests meet; design review, rounding of a saturated tap
    * - ``saturation``
-     - all eight lanes at once, so that every tile's saturation logic is used: muted lanes at beta 0xFFFFF and at beta for lambda = 0.5, a random lane at beta 0xFFFFF, a random and a muted lane at a normal beta; lane 5 reloaded with taps near both ends of their range so that its first updates saturate taps; ``LANE_SATURATIONS`` equal to the model's count on every lane, ``SATURATION`` flags of the saturating lanes only, ``irq``
-     - Solver tile, Saturation; design review, muted lane
+     - all eight lanes at once, so that every tile's saturation logic is used: muted lanes at beta 0xFFFFF and at beta for lambda = 0.5, a random lane at beta 0xFFFFF, a random and a muted lane at a normal beta; lane 5 reloaded with taps near both ends of their range so that its first updates saturate taps; ``LANE_SATURATIONS`` equal to the model's count on every lane, ``SATURATION`` flags of the saturating lanes only, ``irq``. Then every lane at beta 0xFFFFF on ten random updates and muted ones after them, cut by ``rst_n`` once every factor entry saturates in each update; counters and status after the reset, and a muted frame whose first updates must report no saturation. Then two frames with feedback only in words 0 and 1, whose first update saturates a rotation pair of phase 0 alone and of phase 1 alone. Each built frame is checked on ``LANE_SATURATIONS`` against the update count read around it and cut by ``rst_n`` after a few updates
+     - Solver tile, Saturation; Interface specification, What rst_n alone does; design review, muted lane
    * - ``frames``
      - lane 0 in continuous capture with a level step between two frames, lane 7 armed with 30% gaps in valid and its second arm held; taps of both frames of each lane checked against the model, which solves each frame from its own words
      - Solver tile, Regressors and frames; design review, frame boundaries
@@ -137,7 +137,7 @@ The workload run reads each lane's ``LANE_UPDATES`` until it has just stepped, w
 Results
 -------
 
-The table gives the result of each run in Verilator and in the four-state simulator starting from X (seed 1). The tile rows were run at the commit that extended the tile's reset and saturation runs, and the saturation and reset runs also passed in the four-state simulator with seeds 2 and 3. The top rows are from an earlier commit, and all top runs then also passed in the four-state simulator with seeds 2 to 6 for the registers run and 2 and 3 for the others.
+The table gives the result of each run in Verilator and in the four-state simulator starting from X (seed 1). The tile rows were run at the commit that extended the tile's reset and saturation runs, and the saturation and reset runs also passed in the four-state simulator with seeds 2 and 3. The top rows are from an earlier commit, and all top runs then also passed in the four-state simulator with seeds 2 to 6 for the registers run and 2 and 3 for the others. At the commit that extended the top's saturation run, all ten top runs passed again in Verilator and in the four-state simulator (seed 1), and the saturation run also with seeds 2 and 3. Its time in the table is from that commit.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ The table gives the result of each run in Verilator and in the four-state simula
      -
    * - top
      - ``saturation``
-     - pass, 2.7 s
+     - pass, 4.7 s
      - pass
      - 246 to 249 saturated updates on the six saturating lanes
    * - top
@@ -248,13 +248,17 @@ The sign-off command's bench, coverage and mutant checks were run on both levels
    * - top
      - 26 of 30 caught, 2 equivalent (85% needed)
      - 17 of 20 caught (70% needed)
-     - lost reset of a rotator valid flop, a mode bit of a read-only pass that writes back the same values, the frame start position bit that is already 0, the stall path of a tile (the top never starves a tile), bit 13 of an update counter, and a pair saturation of tile 7 that never occurs alone
+     - lost resets of rotator valid flops, a mode bit that only makes a regularized start store column products, a bit of the sequencer's window position whose loss is masked at the end of a frame, the stall path of a tile (the top never starves a tile), bit 13 of an update counter, and a pair saturation that never occurred alone
 
 The five control mutants that survived in the tile were later planted by hand in a copy of the RTL and run against the tile bench in Verilator, and the reset and saturation runs were extended for them. The bench now catches three of them: the lost reset of ``st_update``, the lost reset of the second stage of a rotator's valid pipeline, and a saturation of the last entry in an update's schedule that is left out of the update's flag. A lost reset of any of the first four stages of either rotator's valid pipeline is caught in the same way, because the stale entry reports a saturation after the reset that the next frame's first update carries.
 
-The other two cannot be seen at the tile's ports. A lost reset of the seventh stage can only store one column product in the boundary after the reset, and the read-only pass rewrites every stored product before an update reads one (a sweep of the cut reset over all 59 cycles of an update, run once outside the bench, stored such a product 22 times, and every frame after it matched the model). The mode term of the tap update's error part changes its behaviour only during a regularized start, because no update start is issued for a read-only pass. The error and scaled error that it then computes are rewritten by the next update before they are read, and its reads of the tap port change nothing. The sign-off mutant check has not been run on the extended bench.
+The other two cannot be seen at the tile's ports. A lost reset of the seventh stage can only store one column product in the boundary after the reset, and the read-only pass rewrites every stored product before an update reads one (a sweep of the cut reset over all 59 cycles of an update, run once outside the bench, stored such a product 22 times, and every frame after it matched the model). The mode term of the tap update's error part changes its behaviour only during a regularized start, because no update start is issued for a read-only pass. The error and scaled error that it then computes are rewritten by the next update before they are read, and its reads of the tap port change nothing.
+
+The seven mutants that survived at the top were planted by hand in the same way, each in the one tile instance or lane that the mutant check had chosen, and all seven passed the top bench as it stood in Verilator. The saturation run was then extended, and it now catches three of them in Verilator and in the four-state simulator: a lost reset of the first stage of a rotator's valid pipeline in tile 7 and of the third stage in tile 5, because the stale stage reports a saturation after the reset that the next frame's first update carries, and a saturated rotation pair of phase 0 in tile 7 that is left out of the update's flag. Faults of the same kinds planted elsewhere were caught in the same way in the four-state simulator: lost resets of the second and fourth stages of rotator 1 in tiles 0 and 3 and of the second stage of rotator 0 in tile 6, and a saturated pair of phase 1 left out in tile 2. With twelve timing seeds each, the lost resets in tiles 5 and 7 were caught every time.
+
+The other four still pass the extended bench in Verilator and in the four-state simulator. They cannot be seen at the top's ports, or only after a run far longer than the bench. An inverted low bit of the rotator's mode at the stage that reports column products only makes a regularized start report them, and every frame begins with a read-only pass that rewrites all stored products before an update reads one. With bit 0 of the sequencer's window position held at 0 on each step, the position stays at 4 and the sequencer does not see the last update of a frame. It then waits for a next word, which the sample unit never reports at position 255, and the frame ends on its 251st update as before. A lost stall state in the sequencer matters only when a tile waits for a word, and the top never starves a tile, because the scheduler streams only a captured frame and has priority over the window on the capture SRAM (the workload and phases runs measure 59 cycles an update on every lane). Bit 13 of a lane's update counter is first set after 8,192 updates of that lane, which is 33 frames and at least 483,000 core cycles. Verilator runs the top at about 6,800 core cycles a second with all tiles busy, so that run would take over 70 s, about twice the whole top bench. No run goes beyond 502 updates a lane, so bits 9 and above of ``LANE_UPDATES`` are only seen at 0. The sign-off mutant check has not been run on either extended bench.
 
 Limits of the benches
 ---------------------
 
-The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run makes that case, and no top run does. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run and the top's saturation run make that case. The top's cut falls at a random cycle of the update, and in the 4 idle cycles of 59 in which a rotator issues no entry such a fault of that rotator is not seen. The top's built frames are cut after a few updates, so their returned taps are not checked. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.

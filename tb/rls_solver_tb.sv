@@ -628,6 +628,50 @@ module rls_solver_tb;
     end
   endtask
 
+  // frames built by the bench
+  localparam int FRAME_FROM_CASE = 0;
+  localparam int FRAME_RICH_THEN_MUTED = 1;
+  localparam int FRAME_MUTED = 2;
+  localparam int FRAME_PAIR_PHASE_0 = 3;
+  localparam int FRAME_PAIR_PHASE_1 = 4;
+  localparam int RICH_WORDS = 15;
+  localparam int FIRST_UPDATE_WORD = 5;
+  int frame_kind = FRAME_FROM_CASE;
+
+  // word fields from the low bits: reference 0, reference 1, feedback 0, feedback 1
+  function automatic logic [63:0] built_word(int kind, int word);
+    logic [63:0] source;
+    case (kind)
+      FRAME_RICH_THEN_MUTED: begin
+        source = lane_word(2, 0, word);
+        return (word < RICH_WORDS) ? source : {32'h0, source[31:0]};
+      end
+
+      // feedback in words 0 and 1 reaches only the first update, where c rounds above 1.0 in the columns below
+      // the excited one, so cb saturates at beta 0xFFFFF
+      FRAME_PAIR_PHASE_0: begin
+        case (word)
+          0: return {16'hA000, 48'h0};
+          5: return {32'h0, 16'h2000, 16'h4000};
+          default: return '0;
+        endcase
+      end
+      FRAME_PAIR_PHASE_1: begin
+        case (word)
+          0: return {16'hAC00, 48'h0};
+          1: return {16'h0, 16'h6000, 32'h0};
+          5: return {32'h0, 16'h2000, 16'h4000};
+          default: return '0;
+        endcase
+      end
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] frame_word(int lane, int frame, int word);
+    return (frame_kind == FRAME_FROM_CASE) ? lane_word(lane, frame, word) : built_word(frame_kind, word);
+  endfunction
+
   // lane capture: words change on the falling clk edge, valid gaps come from $urandom (timing only)
   task automatic feed_lane(int lane, int frame, int words, int gap_percent);
     int word;
@@ -639,7 +683,7 @@ module rls_solver_tb;
         cap_data[64*lane+:64] = {$urandom, $urandom};
       end else begin
         cap_valid[lane] = 1'b1;
-        cap_data[64*lane+:64] = lane_word(lane, frame, word);
+        cap_data[64*lane+:64] = frame_word(lane, frame, word);
         word++;
       end
     end
@@ -838,6 +882,173 @@ module rls_solver_tb;
     if ((status[7:0] & mask) !== (expected & mask) || status[31:8] !== '0) begin
       fail($sformatf("%s: lane %0d status 0x%02h, expected 0x%02h under mask 0x%02h", label, lane, status,
                      expected, mask));
+    end
+  endtask
+
+  // expected values of a built frame, from the update and reciprocal square root rules of the tile chapter
+  localparam longint ENTRY_MAX = 64'sh7FFFF;
+  localparam longint ENTRY_MIN = -64'sh80000;
+  localparam longint BETA_MAX = 64'shFFFFF;
+  localparam longint INIT_RESET = 64'sh10000;
+
+  longint built_factor [PHASES][TAPS][TAPS];
+  longint built_taps [PHASES][TAPS];
+  int built_counts [UPDATES+1];
+  bit built_pair_saturated [PHASES];
+  bit built_other_saturated;
+
+  function automatic longint round_shift(longint value, int shift);
+    return (value + (64'sd1 <<< (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic longint clamp(longint value, longint low, longint high, inout bit saturated);
+    if (value > high) begin
+      saturated = 1'b1;
+      return high;
+    end
+    if (value < low) begin
+      saturated = 1'b1;
+      return low;
+    end
+    return value;
+  endfunction
+
+  function automatic longint built_sample(int kind, int index);
+    logic [63:0] word;
+    word = built_word(kind, index / 2);
+    return longint'($signed(word[32 + 16 * (index % 2) +: 16]));
+  endfunction
+
+  task automatic reciprocal_root(input longint sum, output longint root, output int shift, output longint mantissa_root);
+    int leading;
+    longint mantissa;
+    longint first;
+    longint square;
+    longint scaled;
+    longint second;
+    leading = 24;
+    while ((sum >> (leading + 1)) != 0) begin
+      leading++;
+    end
+    shift = (leading - 24) >> 1;
+    mantissa = sum >> (2 * shift + 4);
+    first = longint'($floor(1024.0 * $sqrt(32.0 / real'(mantissa >> 15)) + 0.5));
+    square = first * first;
+    scaled = (mantissa * square + (64'sd1 <<< 19)) >>> 20;
+    second = (first * (3 * (64'sd1 <<< 20) - scaled) + (64'sd1 <<< 10)) >>> 11;
+    square = (second * second + (64'sd1 <<< 19)) >>> 20;
+    scaled = (mantissa * square + (64'sd1 <<< 19)) >>> 20;
+    root = (second * (3 * (64'sd1 <<< 20) - scaled) + (64'sd1 <<< 20)) >>> 21;
+    mantissa_root = (mantissa * root + (64'sd1 <<< 19)) >>> 20;
+  endtask
+
+  task automatic built_update(int kind, int word, int phase, longint beta, inout bit saturated);
+    longint x [TAPS];
+    longint product [TAPS];
+    longint cosine [TAPS];
+    longint sine [TAPS];
+    longint cosine_beta [TAPS];
+    longint sine_beta [TAPS];
+    longint gain [TAPS];
+    longint total;
+    longint projection;
+    longint sum;
+    longint root;
+    longint mantissa_root;
+    longint previous_root;
+    longint desired;
+    longint error;
+    longint scaled_error;
+    longint entry;
+    longint operand;
+    int shift;
+    int previous_shift;
+    bit pair_saturated;
+    bit other_saturated;
+    logic [63:0] source;
+    pair_saturated = 1'b0;
+    other_saturated = 1'b0;
+    source = built_word(kind, word);
+    desired = longint'($signed(source[16 * phase +: 16]));
+    for (int i = 0; i < TAPS; i++) begin
+      x[i] = built_sample(kind, 2 * word + phase - i);
+    end
+
+    // projection and rotation pairs
+    for (int j = 0; j < TAPS; j++) begin
+      total = 0;
+      for (int i = j; i < TAPS; i++) begin
+        total += built_factor[phase][i][j] * x[i];
+      end
+      product[j] = round_shift(total, 15);
+    end
+    sum = 64'sd1 <<< 24;
+    previous_root = 64'sd1 <<< 20;
+    previous_shift = 0;
+    for (int j = TAPS - 1; j >= 0; j--) begin
+      projection = round_shift(beta * product[j], 19);
+      sum += round_shift(projection * projection, 8);
+      reciprocal_root(sum, root, shift, mantissa_root);
+      cosine[j] = round_shift(previous_root * root, 21 + shift - previous_shift);
+      sine[j] = round_shift(projection * root, 18 + shift);
+      cosine_beta[j] = clamp(round_shift(cosine[j] * beta, 19), 0, BETA_MAX, pair_saturated);
+      sine_beta[j] = clamp(round_shift(sine[j] * beta, 19), ENTRY_MIN, ENTRY_MAX, pair_saturated);
+      previous_root = mantissa_root;
+      previous_shift = shift;
+    end
+
+    // rotations, column by column
+    for (int i = 0; i < TAPS; i++) begin
+      gain[i] = 0;
+    end
+    for (int j = TAPS - 1; j >= 0; j--) begin
+      for (int i = j; i < TAPS; i++) begin
+        entry = built_factor[phase][i][j];
+        operand = (i == j) ? 0 : gain[i];
+        built_factor[phase][i][j] = clamp(round_shift(cosine_beta[j] * entry - sine[j] * operand, 19), ENTRY_MIN,
+                                          ENTRY_MAX, other_saturated);
+        gain[i] = round_shift(cosine[j] * operand + ((sine_beta[j] * entry) <<< 2), 19);
+      end
+    end
+
+    // error and taps, scaled by the root of column 0
+    total = 0;
+    for (int i = 0; i < TAPS; i++) begin
+      total += built_taps[phase][i] * x[i];
+    end
+    error = round_shift((desired <<< 16) - total, 15);
+    scaled_error = round_shift(error * root, 20 + shift);
+    for (int i = 0; i < TAPS; i++) begin
+      built_taps[phase][i] = clamp(built_taps[phase][i] + round_shift(gain[i] * scaled_error, 17), ENTRY_MIN,
+                                   ENTRY_MAX, other_saturated);
+    end
+
+    if (word == FIRST_UPDATE_WORD) begin
+      built_pair_saturated[phase] = pair_saturated;
+      built_other_saturated |= other_saturated;
+    end
+    saturated |= pair_saturated || other_saturated;
+  endtask
+
+  // saturated updates among the first k of a frame from the regularized start
+  task automatic solve_built_frame(int kind, longint init, longint beta);
+    bit saturated;
+    for (int p = 0; p < PHASES; p++) begin
+      for (int i = 0; i < TAPS; i++) begin
+        for (int j = 0; j < TAPS; j++) begin
+          built_factor[p][i][j] = (i == j) ? init : 0;
+        end
+        built_taps[p][i] = 0;
+      end
+    end
+    built_other_saturated = 1'b0;
+    built_counts[0] = 0;
+    for (int word = FIRST_UPDATE_WORD; word < FRAME_WORDS; word++) begin
+      saturated = 1'b0;
+      for (int p = 0; p < PHASES; p++) begin
+        built_update(kind, word, p, beta, saturated);
+      end
+      built_counts[word - FIRST_UPDATE_WORD + 1] = built_counts[word - FIRST_UPDATE_WORD] + int'(saturated);
     end
   endtask
 
@@ -1620,6 +1831,94 @@ module rls_solver_tb;
     write_ok(IRQ_STATUS, saturating);
     expect_irq_status(32'h0020_FFFF, "saturation flags cleared");
     check_irq(32'hFF00_0000, "saturation flags cleared");
+    cut_saturating_updates();
+  endtask
+
+  // saturated updates among the first k of a built frame, read while the update count holds still
+  task automatic check_built_saturations(int lane, int minimum, string label);
+    logic [31:0] updates;
+    logic [31:0] updates_again;
+    logic [31:0] count;
+    int start;
+    start = cycle;
+    forever begin
+      read_ok(lane_register(lane, LANE_UPDATES), updates);
+      read_ok(lane_register(lane, LANE_SATURATIONS), count);
+      read_ok(lane_register(lane, LANE_UPDATES), updates_again);
+      if (updates == updates_again && updates >= minimum && updates <= UPDATES) begin
+        break;
+      end
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: lane %0d update count did not settle (%0d, %0d)", label, lane, updates, updates_again));
+        return;
+      end
+    end
+    if (count !== built_counts[updates]) begin
+      fail($sformatf("%s: lane %0d %0d saturations after %0d updates, expected %0d", label, lane, count, updates,
+                     built_counts[updates]));
+    end
+  endtask
+
+  // a built frame on every lane from the regularized start, checked after a few updates and cut by rst_n
+  task automatic check_built_frame(int kind, string label);
+    solve_built_frame(kind, INIT_RESET, BETA_MAX);
+    $display("%s: %0d of the first 8 updates saturate", label, built_counts[8]);
+    frame_kind = kind;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_command(lane, CMD_ARM);
+    end
+    feed_all(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_built_saturations(lane, 3, label);
+    end
+    core_reset_pulse(CORE_RESET_MIN);
+    forget_frames();
+    frame_kind = FRAME_FROM_CASE;
+    settle_after_reset();
+  endtask
+
+  // a rotator stage that kept its valid through rst_n would report a saturation that the next frame's first update
+  // carries, so rst_n cuts updates in which every factor entry saturates
+  task automatic cut_saturating_updates();
+    logic [31:0] count;
+    int start;
+    cycle_limit = cycle + 20000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup_lane(lane, 32'(BETA_MAX), 32'h1);
+      lane_command(lane, CMD_ARM);
+    end
+    frame_kind = FRAME_RICH_THEN_MUTED;
+    feed_all(0);
+
+    // ten rich updates fill every entry, and the muted updates after them double it up to the bound
+    start = cycle;
+    for (int lane = 0; lane < LANES; lane++) begin
+      do begin
+        read_ok(lane_register(lane, LANE_UPDATES), count);
+      end while (count < UPDATES + 40 && cycle - start < 6000);
+      if (count < UPDATES + 40) begin
+        fail($sformatf("lane %0d made %0d updates before the cut", lane, count));
+      end
+    end
+    core_reset_pulse(CORE_RESET_MIN);
+    forget_frames();
+    frame_kind = FRAME_FROM_CASE;
+    settle_after_reset();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, 0, 0, 0);
+      expect_status(lane, 8'hFF, 8'h44, "after rst_n in saturating updates");
+    end
+    check_built_frame(FRAME_MUTED, "muted frame after rst_n in saturating updates");
+
+    // a pair saturation alone in the first update, once in each phase
+    check_built_frame(FRAME_PAIR_PHASE_0, "pair saturation of phase 0 alone");
+    if (!built_pair_saturated[0] || built_pair_saturated[1] || built_other_saturated) begin
+      fail("built frame has no pair saturation of phase 0 alone in its first update");
+    end
+    check_built_frame(FRAME_PAIR_PHASE_1, "pair saturation of phase 1 alone");
+    if (built_pair_saturated[0] || !built_pair_saturated[1] || built_other_saturated) begin
+      fail("built frame has no pair saturation of phase 1 alone in its first update");
+    end
   endtask
 
   task automatic run_frames();
