@@ -231,7 +231,7 @@ The table gives the result of each run in Verilator and in the four-state simula
 
 The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench.
 
-The sign-off command's bench, coverage and mutant checks were run on both levels. The gate-level check was not run. Coverage reached 99.2% of lines and 98.6% of branches at the top and 99.0% and 98.4% in the tile. The branches not reached are the saturation of cb and sb in the boundary, which no input reaches because c is at most 1, s at most 1 in magnitude and beta below 2, the scan-mode arm of the reset synchronizer, and a few arms of the tap saturation, the frame scheduler and the command decode.
+The sign-off command's bench, coverage and mutant checks were run on both levels. The gate-level check was not run. Coverage reached 99.2% of lines and 98.6% of branches at the top and 99.0% and 98.4% in the tile. The branches not reached are the saturation of cb and sb in the boundary, the scan-mode arm of the reset synchronizer, and a few arms of the tap saturation, the frame scheduler and the command decode. No input reaches the saturation of sb, because s stays below 1 in magnitude and beta below 2. The saturation of cb is reached where the rounded c comes out above 1.0 at beta 0xFFFFF, which the top's saturation run has made since it was extended.
 
 .. list-table::
    :header-rows: 1
