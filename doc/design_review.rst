@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A balanced tree that clocks the lane port registers at the tiles' insertion delay leaves too little of the 332 ps inside the block for the lane outputs.
      - serious
      - See the clock plan in the floorplan section of the specification.
-     - Clock latency of the lane port registers on the routed top: 480 ps mean at SS (top-signoff-2), so the case still holds and is listed as open. An early branch fails sign-off's port-register skew, which counts from the mean of all registers on the clock.
+     - Clock latency of the lane port registers on the routed top: 526 ps mean at SS (top-route-4), so the case still holds and is listed as open. An early branch fails sign-off's port-register skew, which counts from the mean of all registers on the clock.
    * - R2.3
      - A capture cut short by a DAC retrain cannot be abandoned and mixes old and new samples in one frame.
      - serious
@@ -105,8 +105,8 @@ The plan was reviewed before design work against the requirements alone, by work
    * - R2.4
      - The top's IR run without the tiles' current at each stack landing can pass both shares and still break the 3% limit.
      - serious
-     - The tile's current is put in at its landings in all eight instances, and the sum is checked against the tile's power. The estimate shares it equally among the landings; taking each landing's current from the tile's workload IR run is not done yet.
-     - Top IR run and the per-instance drop report (1.86% worst at 1.25 times peak, top-signoff-2).
+     - The top's IR estimate draws at each landing of all eight instances the current that enters the tile there in the tile's own workload IR run, and checks the sum against the tile's power.
+     - Top IR estimate top-ir-2 (landings from 3.0 to 149.5 uA, worst instance 1.18% at 1.25 times peak) and the per-instance drop report on the top's sign-off run.
    * - R2.5
      - During an AXI reset alone, the running frame could take the reset value of the forgetting factor.
      - serious

@@ -23,3 +23,5 @@ top-route-3,51aaf64,rls_solver,route,8.5,0.0,2.9,,0,4821.9,52278
 flat-timing-2,51aaf64,rls_solver,flat,-21.6,-3817.8,1.3,,,,
 top-route-4,769baf1,rls_solver,route,13.8,0.0,3.7,,0,4802.2,52016
 flat-timing-3,769baf1,rls_solver,flat,7.6,0.0,4.6,,,,
+tile-signoff-4,51aaf64,rls_tile,signoff,28.1,,8.7,,0,7723.6,48131
+rtl-freeze,8bdc97e,both,freeze,,,,,,,
