@@ -190,6 +190,16 @@ The limit is 3% of the supply per rail at 1.25 times the peak-workload power, wh
 
 The tile's own run is fed only at its landings (the tile's ``power.sources``), so its figure is the drop it has in place. The top's run feeds the bumps and carries each tile's current into the grid at the tile's landings. ``scripts/ir_report.py`` reads both runs' ``ir/NET.voltage.csv`` and reports, for each rail, the worst drop in the top's own cells and in each tile instance, the latter being the top's worst drop at that instance's landings plus the tile's own worst drop, scaled by 1.25 and held to 3%. It fails on a missing file, an unexpected header, a row it cannot read or a tile instance with no row.
 
+``make ir-report`` also draws the drop maps below with ``scripts/ir_map.py``, from the same files. Each pixel shows the worst drop of the cell terminals inside it at 1.25 times peak, from blue (none) to red at the limit: 0.625% in the tile (its share of 0.5% at workload power) and 3% at the top, where each tile instance shows the top's drop at its landings plus the tile's own map. Black areas hold no cells (the SRAMs and the channels). The maps are from the sign-off runs tile-signoff-4 and top-signoff-3, whose worst figures are 0.44% (VDD) and 0.48% (VSS) in the tile and 1.82% (VDD, ``u_tile_3``) and 1.86% (VSS, ``u_tile_5``) in the tile instances.
+
+.. image:: images/rls_tile_ir_VSS.png
+   :width: 60%
+
+.. image:: images/rls_solver_ir_VSS.png
+   :width: 100%
+
+The VDD maps are ``images/rls_tile_ir_VDD.png`` and ``images/rls_solver_ir_VDD.png``.
+
 Each tile's current is put in at the landings, not at one point of the macro. In the top's estimate (``ir_estimate_top.tcl``), every tile instance is replaced by its own M6 straps and one small sink at each landing. Each sink draws the current that enters the tile at that landing in the tile's own sign-off IR run, which is fed at the same points, and every instance gets the same currents. A tile's current is far from uniform over its landings. In its workload run the busiest landing carries about twice the mean, and those at the corners far less.
 
 ``scripts/landing_currents.py`` takes these currents from the run's ``ir/NET.current.csv``, which holds the magnitude of the current in every segment of the grid. A source holds its node at the supply, so all current at that node flows away from it, and the source's current is the sum over the segments that meet there. A source point that lies between two nodes of the solver feeds the nearer one. Where both are equally near, the one whose segment currents do not balance is taken. The script stops if a source matches no such node or shares one with another source, if current enters at a node that no source lies next to, or if the landing currents of a net miss the run's power over the supply by more than 1%. The file prints four significant digits, and the sums come within 0.001%, so 1% leaves room for rounding but still catches a wrong node at a tie (3.9% too much on VDD). The top's estimate stops if a landing of any instance is not a source of the tile's run, if a source has no landing in an instance, or if the sinks of a net miss eight times the tile's power by more than 1%.

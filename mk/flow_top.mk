@@ -137,6 +137,8 @@ ir-landing-bad-inputs:
 # per-instance drop from the sign-off runs of both levels
 ir-report:
 	python3 scripts/ir_report.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7
+	python3 scripts/ir_map.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir \
+	  --top-def $(FLOW_TOP_BUILD)/final.def --tile-size 140.4 86.4 --supply 0.7 --out doc/images
 
 # placed picture
 image-top: $(FLOW_TOP_BUILD)/place.def
