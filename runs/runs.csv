@@ -25,3 +25,4 @@ top-route-4,769baf1,rls_solver,route,13.8,0.0,3.7,,0,4802.2,52016
 flat-timing-3,769baf1,rls_solver,flat,7.6,0.0,4.6,,,,
 tile-signoff-4,51aaf64,rls_tile,signoff,28.1,,8.7,,0,7723.6,48131
 rtl-freeze,8bdc97e,both,freeze,,,,,,,
+top-signoff-3,9ea332c,rls_solver,signoff,7.3,,1.7,,0,4395.6,
