@@ -105,3 +105,5 @@ Flat timing of top-route-3 (flat-timing-2) missed by 21.6 ps on 501 lane capture
      - 0
 
 On top-route-4 the ``clk`` registers have a mean latency of 528 ps at SS and the ``axi_clk`` registers 533 ps. The layout has 52,016 standard cells with taps (4,802 um2) and routed with no violation, and the equivalence check proved its netlist equal to the RTL. The 13 remaining tile pairs lie at the ends of each tile's own clock spread of about 45 ps and are listed in the pending list (worst 33.2 ps). Hold at FF is the thinnest margin, +1.7 ps in sign-off, against +4.6 ps in the flat session.
+
+An LVT ``BUFx4`` ahead of the leaves, whose delay grows less from FF to SS, was tried after top-signoff-3 and not taken. It brought every tile interface pair within 30 ps at both corners (worst 29.2 ps at FF), but the ``axi_clk`` registers came out 17 ps before the ``clk`` registers at SS and 22 ps at FF, 21 crossing pairs went over 30 ps at FF, and the flow's final hold read -3.6 ps. The layout was built again with the RVT buffer and came out identical to the signed-off one.
