@@ -63,3 +63,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_update_cycles"   # FIGURE update_cycles from the sustained workload run
 max = 59
+
+[[goal]]
+figure = "die_area_um2"          # about 2:1 around two rows of four tiles at 68%, channels of at most 12 um, and a south band sized to the ten SRAMs and the top's own cells, set at RTL freeze
+max = 145000

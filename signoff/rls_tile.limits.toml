@@ -21,3 +21,7 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"          # outline at 68% utilization of the core by the routed cells (11,358 um2 of core at 7,724 um2 of cells), set at RTL freeze
+max = 11900
