@@ -9,7 +9,7 @@ foreach vt {LVT SLVT RVT} {
 }
 
 # the macros' views of this corner
-foreach lib [split [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS) : ""}]] {
+foreach lib [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS) : ""}] {
   read_liberty $lib
 }
 read_db $::env(VIEW_DATABASE)
