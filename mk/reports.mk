@@ -1,0 +1,69 @@
+.PHONY: timing-report timing-report-files timing-report-bad-inputs
+
+TIMING_DIR ?= $(BUILD)/reports/timing
+TIMING_THREADS ?= 4
+TIMING_TIMEOUT ?= 1800
+TIMING_MODES := func capture shift
+TIMING_CORNERS := SS FF
+timing_suffix_SS := slow
+timing_suffix_FF := fast
+
+# The reports read the routed databases with the hand-off's parasitics of the same corner, so
+# they come after the finished layouts as the hand-off does.
+timing-report: $(HANDOFF_LAYOUTS)
+	$(MAKE) --no-print-directory timing-report-files
+
+timing-report-files timing-report-bad-inputs: THREADS := $(TIMING_THREADS)
+
+# one level, mode and corner a session, since a generated clock's latency mixes corners loaded together:
+# $(call timing_session,level,mode,corner,database,parasitics,macro views,folder)
+timing_session = rm -rf $(7) && mkdir -p $(7) \
+  && REPORT_LEVEL=$(1) REPORT_MODE=$(2) REPORT_CORNER=$(3) REPORT_DATABASE=$(abspath $(4)) REPORT_SPEF=$(abspath $(5)) \
+    REPORT_MACRO_LIBS="$(6)" REPORT_SDC=$(abspath constraints/$(1)_$(2).sdc) REPORT_OUT=$(abspath $(7)) \
+    timeout $(TIMING_TIMEOUT) $(call layout_session,flow/common/timing_report.tcl,$(7)/session.log) \
+  || { echo "$(1) $(2) $(3): session failed, see $(7)/session.log"; false; }
+
+timing_tile = $(call timing_session,rls_tile,$(1),$(2),$(HANDOFF_TILE_RESULTS)/6_final.odb,\
+  $(HANDOFF_TILE)/rls_tile_$(timing_suffix_$(2)).spef,,$(3))
+timing_top = $(call timing_session,rls_solver,$(1),$(2),$(HANDOFF_TOP_RESULTS)/6_final.odb,\
+  $(HANDOFF_TOP)/rls_solver_$(timing_suffix_$(2)).spef,\
+  $(abspath $(HANDOFF_TOP_TILE)/rls_tile_$(timing_suffix_$(2)).lib) $(HANDOFF_SRAM_LIB),$(3))
+
+TIMING_INPUTS := flow/common/timing_report.tcl \
+  $(foreach corner,$(TIMING_CORNERS),$(HANDOFF_TILE)/rls_tile_$(timing_suffix_$(corner)).spef \
+    $(HANDOFF_TOP)/rls_solver_$(timing_suffix_$(corner)).spef)
+timing_summary = python3 scripts/timing_summary.py --levels rls_tile rls_solver --modes $(TIMING_MODES) \
+  --corners $(TIMING_CORNERS)
+
+# A failed session leaves no summary, which the summary script then fails on.
+timing-report-files: $(TIMING_INPUTS)
+	@failed=0; \
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+	  $(call timing_tile,$(mode),$(corner),$(TIMING_DIR)/rls_tile/$(mode)_$(corner)) || failed=1; \
+	  $(call timing_top,$(mode),$(corner),$(TIMING_DIR)/rls_solver/$(mode)_$(corner)) || failed=1;)) \
+	$(timing_summary) --folder $(TIMING_DIR) --out $(TIMING_DIR)/summary.csv && [ $$failed -eq 0 ]
+
+# The summary on reports that must fail it, each for its own reason: a session on parasitics that
+# are missing, a report whose worst setup slack reads n/a, and a report cut off before its end.
+TIMING_BAD := $(TIMING_DIR)/bad
+timing_expect_fail = { ! $(timing_summary) --folder $(TIMING_BAD)/$(1) --out $(TIMING_BAD)/$(1).csv > $(TIMING_BAD)/$(1).txt 2>&1 \
+  && grep -E '$(strip $(2))' $(TIMING_BAD)/$(1).txt; } || { echo "the summary did not fail on $(1)"; false; }
+timing_bad_copy = mkdir -p $(TIMING_BAD)/$(1) && cp -r $(TIMING_DIR)/rls_tile $(TIMING_DIR)/rls_solver $(TIMING_BAD)/$(1)/
+
+timing-report-bad-inputs: $(TIMING_INPUTS)
+	@test -f $(TIMING_DIR)/summary.csv || { echo "run make timing-report first"; false; }
+	@rm -rf $(TIMING_BAD) && mkdir -p $(TIMING_BAD)
+	@echo "bad input: the top's FF parasitics missing in shift mode"
+	@$(call timing_bad_copy,no_spef)
+	@$(call timing_session,rls_solver,shift,FF,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(TIMING_BAD)/missing.spef,\
+	  $(abspath $(HANDOFF_TOP_TILE)/rls_tile_fast.lib) $(HANDOFF_SRAM_LIB),$(TIMING_BAD)/no_spef/rls_solver/shift_FF) || true
+	@$(call timing_expect_fail,no_spef,^FAIL rls_solver shift FF: .*summary.txt is missing)
+	@echo "bad input: the tile's worst setup slack unreadable"
+	@$(call timing_bad_copy,unparsed)
+	@sed -i 's/^setup_wns .*/setup_wns n\/a/' $(TIMING_BAD)/unparsed/rls_tile/capture_SS/summary.txt
+	@$(call timing_expect_fail,unparsed,^FAIL .*rls_tile/capture_SS/summary.txt: line [0-9]+ unparsed: .setup_wns n/a.)
+	@echo "bad input: the top's report cut off before its end"
+	@$(call timing_bad_copy,cut)
+	@head -n 20 $(TIMING_DIR)/rls_solver/func_FF/summary.txt > $(TIMING_BAD)/cut/rls_solver/func_FF/summary.txt
+	@$(call timing_expect_fail,cut,^FAIL .*rls_solver/func_FF/summary.txt: the report is cut short)
+	@echo "the summary failed on every bad input"
