@@ -72,9 +72,126 @@ The clock uncertainty is 30 ps for setup and 8 ps for hold in every mode, and on
 Sizing and throughput
 ---------------------
 
-Each tile has P = ``ROTATORS`` Givens rotators, and one update of both phase problems takes 110/P + 4 cycles. The RTL is built for P = 2, which gives 59 cycles an update (the schedule is derived in the chapter on the tile). P = 1 and P = 3 need a schedule and gain forwarding of their own, so they are not built. The first synthesis of the tile at P = 2 gave about 43,600 cells and 47,200 after placement, against an estimate of 37,000. The boundary unit with its two Newton steps is about 18,000 of them.
+Each tile has P = ``ROTATORS`` Givens rotators, and one update of both phase problems takes 110/P + 4 cycles. The RTL is built for P = 2, which gives 59 cycles an update (the schedule is derived in the chapter on the tile). P = 1 and P = 3 need a schedule and gain forwarding of their own, so they are not built.
 
 A frame is 256 capture words and gives 251 updates, so a lane streams a frame in about 251 x 59 = 14,809 cycles (14.1 us) plus the read-only pass and tap return.
+
+Size
+~~~~
+
+The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 330,000 cells for the block, and P was to be set after trial synthesis to the value whose tile count is nearest 37,000. Synthesis of the RTL at its freeze (commit 8bdc97e, ``make synth-tile`` and ``make synth-top``) gives the sizes below. Counts are standard cells after synthesis, and the top's count leaves out its ten SRAMs and eight tile instances. Layout adds cells of its own, so the tile of run tile-route-5 has 46,385 cells after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - level
+     - estimate
+     - synthesis
+     - registers
+   * - tile at P = 2
+     - 37,000
+     - 42,931
+     - 9,422
+   * - top's own logic
+     - 30,000
+     - 13,699
+     - 3,490
+   * - block (eight tiles and the top)
+     - 330,000
+     - 357,147
+     - 78,866
+
+The block is therefore about 357,000 cells, 8% over the estimate. The tile is 5,931 cells over its estimate because the boundary unit, with the two Newton steps of its reciprocal square root, is 18,083 cells, 42% of the tile, and serves both phases whatever P is. The top is 16,301 cells under its estimate because it holds no datapath, only control, counters and the paths between the pins, the SRAMs and the tiles, and the captures and snapshots sit in the SRAMs. Both levels stay within the specification's ceilings of 74,000 and 60,000 cells.
+
+P could not be chosen by the rule. A trial synthesis of the tile at P = 1 (run tile-synth-p1) stopped at elaboration, because the RTL supports P = 2 only, so no P = 1 count exists. A rotator is 7,136 to 7,594 cells (runs tile-units-1 and tile-units-2), a sixth of the tile rather than the third that the estimate assumed. Without one rotator the tile has 35,671 cells, and the state of the second phase in the remaining rotator adds about 350 registers, so P = 1 is estimated at 36,000 to 36,500 cells, 500 to 1,000 below 37,000. On this estimate P = 1 is nearer 37,000 than P = 2 is. It would take 114 cycles an update and about 27.3 us a frame, with the throughput goal derived again at 114. P stays at 2 because the frozen RTL builds no other value.
+
+Units of the top
+~~~~~~~~~~~~~~~~
+
+The top's units are listed below with their cells and registers, summed over their copies. The cells come from run top-units-1, a synthesis of the top from the same RTL with every module kept as a block of its own, which gives 13,688 cells against the flow's 13,699. That run is used because the flow's netlist is flat, and there 10,205 of the 13,699 cells carry no unit name. The registers keep their names in both netlists and agree unit by unit. ``make unit-cells`` counts the cells of a netlist by instance path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 12 15 15
+
+   * - unit
+     - module
+     - copies
+     - cells
+     - registers
+   * - AXI4-Lite slave
+     - ``rls_axi_slave``
+     - 1
+     - 327
+     - 94
+   * - register file and interrupt
+     - ``rls_regs``
+     - 1
+     - 2,274
+     - 412
+   * - reset distribution and both synchronizers
+     - ``rls_reset_tree``, ``rls_reset_sync``
+     - 1
+     - 44
+     - 20
+   * - last reset stage of each lane
+     - ``rls_lane``
+     - 8
+     - 16
+     - 8
+   * - SRAM window
+     - ``rls_window``
+     - 1
+     - 1,841
+     - 530
+   * - lane control (core copies of the controls, status and counters)
+     - ``rls_lane_ctl``
+     - 8
+     - 3,381
+     - 816
+   * - capture writer
+     - ``rls_capture``
+     - 8
+     - 1,365
+     - 584
+   * - frame scheduler
+     - ``rls_frame_sched``
+     - 8
+     - 2,835
+     - 632
+   * - snapshot engine
+     - ``rls_snapshot``
+     - 1
+     - 1,006
+     - 202
+   * - tap return
+     - ``rls_tap_return``
+     - 8
+     - 584
+     - 192
+   * - SRAM wrappers (chip enable held in reset)
+     - ``rls_sram_256x64``
+     - 10
+     - 10
+     - 0
+   * - clock gates
+     - ``rls_clock_gate``
+     - 0
+     - 0
+     - 0
+   * - scan outputs of the top's chains, outside every module
+     - ``rls_solver``
+     - 1
+     - 5
+     - 0
+   * - total
+     -
+     -
+     - 13,688
+     - 3,490
+
+The top has no clock gate of its own, since every clock gate sits in the tiles' factor files. Its test logic is the scan bypass of each reset synchronizer (two cells each, counted with the synchronizers) and a tie cell with four buffers that hold the top's four scan outputs low until layout stitches the chains. Layout also replaces every register by a scan flop, so the synthesized count holds no scan multiplexer.
 
 Scan
 ----
