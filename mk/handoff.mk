@@ -24,6 +24,9 @@ HANDOFF_TILE := $(HANDOFF_DIR)/rls_tile
 HANDOFF_TOP := $(HANDOFF_DIR)/rls_solver
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
+# The tile's views come before the top's layout, which would otherwise start a second tile build
+# of its own under make -j.
+.NOTPARALLEL: handoff
 handoff: $(HANDOFF_LAYOUTS)
 	$(MAKE) --no-print-directory handoff-files
 

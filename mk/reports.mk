@@ -10,6 +10,7 @@ timing_suffix_FF := fast
 
 # The reports read the routed databases with the hand-off's parasitics of the same corner, so
 # they come after the finished layouts as the hand-off does.
+.NOTPARALLEL: timing-report
 timing-report: $(HANDOFF_LAYOUTS)
 	$(MAKE) --no-print-directory timing-report-files
 
