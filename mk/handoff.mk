@@ -57,8 +57,10 @@ $(HANDOFF_WORK)/rls_solver_views.sdc: constraints/rls_solver_func.sdc
 HANDOFF_SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 handoff_session = timeout $(HANDOFF_TIMEOUT) $(call layout_session,$(1),$(2)) || { tail -20 $(2); false; }
 
+# The tile's view is read from the top's own copy and is no prerequisite, since its rule would copy
+# a newer tile view in beside a top that was not built on it.
 $(HANDOFF_TOP)/rls_solver_%.lib $(HANDOFF_TOP)/rls_solver_%.spef: $(HANDOFF_TOP_RESULTS)/6_final.odb \
-    $(HANDOFF_TOP_TILE)/rls_tile_%.lib $(HANDOFF_WORK)/rls_solver_views.sdc flow/common/handoff_views.tcl
+    $(HANDOFF_WORK)/rls_solver_views.sdc flow/common/handoff_views.tcl
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)
 	rm -f $(HANDOFF_TOP)/rls_solver_$*.lib $(HANDOFF_TOP)/rls_solver_$*.spef
 	RLS_SCAN_EN_FREE=1 VIEW_CORNER=$(handoff_corner_$*) VIEW_DATABASE=$(abspath $<) \
