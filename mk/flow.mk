@@ -30,7 +30,7 @@ TILE_LAYOUT := $(TILE_BUILD)/layout
 TILE_DONT_USE := DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*"
 
 TILE_NETLIST := $(TILE_BUILD)/synth/rls_tile.v
-tile_layout = $(call layout,flow/rls_tile/config.mk,$(TILE_LAYOUT),rls_tile,$(TILE_NETLIST),constraints/rls_tile_func.sdc,$(1),$(TILE_DONT_USE))
+tile_layout = $(call layout,flow/rls_tile/config.mk,$(TILE_LAYOUT),rls_tile,$(TILE_NETLIST),constraints/rls_tile_func.sdc,$(1),$(TILE_DONT_USE) $(TILE_TREE))
 
 floorplan-tile: $(TILE_NETLIST)
 	$(call tile_layout,floorplan)
@@ -129,7 +129,8 @@ report-cts-tile:
 # floorplan and scan targets of the placed layouts
 ASAP7_LEF := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220121a.lef SL_1x_220121a.lef R_1x_220121a.lef)
 check-floorplan: check-floorplan-tile check-floorplan-top
+# the tile's utilization counts the routed cells, as the outline was sized by them
 check-floorplan-tile:
-	python3 scripts/check_floorplan.py rls_tile $(TILE_BUILD)/place.def flow/rls_tile/config.mk $(ASAP7_LEF)
+	python3 scripts/check_floorplan.py rls_tile $(TILE_BUILD)/route.def flow/rls_tile/config.mk $(ASAP7_LEF)
 check-floorplan-top:
-	python3 scripts/check_floorplan.py rls_solver $(TOP_BUILD)/place.def flow/rls_solver/config.mk $(ASAP7_LEF)
+	python3 scripts/check_floorplan.py rls_solver $(TOP_BUILD)/place.def flow/rls_solver/config.mk $(ASAP7_LEF) $(RLS_TILE_LEF)

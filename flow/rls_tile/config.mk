@@ -14,8 +14,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # floorplan
-export DIE_AREA = 0 0 140.4 86.4
-export CORE_AREA = 1.08 1.08 139.32 85.32
+export DIE_AREA = 0 0 121.824 97.2
+export CORE_AREA = 1.08 1.08 120.744 96.12
 export FOOTPRINT_TCL = $(RLS_ROOT)/flow/rls_tile/pins.tcl
 export POST_FLOORPLAN_TCL = $(RLS_ROOT)/flow/common/scan_swap.tcl
 export PDN_TCL = $(RLS_ROOT)/flow/rls_tile/pdn.tcl
