@@ -27,6 +27,12 @@ flat_spef = if [ ! -f $(1) ]; then echo "missing $(1)"; rm -f $(FLAT_BUILD)/$(2)
       && mv $(FLAT_BUILD)/$(2).spef.partial $(FLAT_BUILD)/$(2).spef && mv $(FLAT_BUILD)/$(2).v.partial $(FLAT_BUILD)/$(2).v; \
   fi
 
+# The sessions run in the open static timer, which is the one that sign-off's timing runs. The
+# layout tool's own timer adds a delay for gate inputs that switch together, and in a flat session
+# its arrival windows overlap on the tiles' shared clock path, which put 77 ps of such delay on one
+# path inside a tile that the tile's own sign-off times at +41 ps (tools/README.rst).
+flat_timer = sta -no_splash -threads $(THREADS) -exit $(abspath $(1)) > $(abspath $(2)) 2>&1
+
 # One corner and mode a session, since a generated clock's latency mixes corners loaded together.
 # The exit status and wall time go beside the results for the judge.
 # $(call flat_session,folder,corner,mode,constraints,top spef,tile spef)
@@ -35,7 +41,7 @@ flat_session = mkdir -p $(1) && rm -f $(1)/summary.txt $(1)/skew_pairs.tsv $(1)/
   && { env -u RLS_SCAN_EN_FREE FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_SDC=$(abspath $(4)) \
     FLAT_TOP_NETLIST=$(abspath $(FLAT_BUILD))/rls_solver.v FLAT_TILE_NETLIST=$(abspath $(FLAT_BUILD))/rls_tile.v \
     FLAT_TOP_SPEF=$(abspath $(5)) FLAT_TILE_SPEF=$(abspath $(6)) FLAT_OUT=$(abspath $(1)) \
-    timeout $(FLAT_TIMEOUT) $(call layout_session,flow/rls_solver/flat_timing.tcl,$(1)/session.log); \
+    timeout $(FLAT_TIMEOUT) $(call flat_timer,flow/rls_solver/flat_timing.tcl,$(1)/session.log); \
     status=$$?; } \
   && printf 'status %s\nseconds %s\n' $$status $$(( $$(date +%s) - start )) > $(1)/status \
   && echo "$(2) $(3): status $$status, $$(( $$(date +%s) - start )) s" && [ $$status -eq 0 ]
@@ -45,16 +51,18 @@ flat_session = mkdir -p $(1) && rm -f $(1)/summary.txt $(1)/skew_pairs.tsv $(1)/
 # both judges wait for the same single run.
 $(FLAT_BUILD)/sessions.stamp: $(wildcard $(FLAT_INPUTS)) $(FLAT_SCRIPTS)
 	@mkdir -p $(FLAT_BUILD)
-	@rm -f $@
+	@rm -f $@ $(FLAT_BUILD)/failed
 	@failed=0; \
 	$(call flat_spef,$(FLAT_TOP_DATABASE),rls_solver) || failed=1; \
 	$(call flat_spef,$(FLAT_TILE_DATABASE),rls_tile) || failed=1; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
-	    $(call flat_session,$(FLAT_BUILD)/$${corner}_$${mode},$$corner,$$mode,constraints/rls_solver_$${mode}.sdc,$(FLAT_BUILD)/rls_solver.spef,$(FLAT_BUILD)/rls_tile.spef) \
-	      || failed=1; \
+	    { $(call flat_session,$(FLAT_BUILD)/$${corner}_$${mode},$$corner,$$mode,constraints/rls_solver_$${mode}.sdc,$(FLAT_BUILD)/rls_solver.spef,$(FLAT_BUILD)/rls_tile.spef) \
+	      || touch $(FLAT_BUILD)/failed; } & \
 	  done; \
+	  wait; \
 	done; \
+	if [ -e $(FLAT_BUILD)/failed ]; then failed=1; rm -f $(FLAT_BUILD)/failed; fi; \
 	if [ $$failed -eq 0 ]; then touch $@; fi
 
 flat-sessions: $(FLAT_BUILD)/sessions.stamp

@@ -148,9 +148,17 @@ report_checks -path_delay min -through $all_ports -group_path_count 10 -endpoint
 
 # clock arrival at both ends of every tile interface path and every crossing
 # Each arrival is the rising edge's, midway between early and late, as the port budgets take it.
+# the cell of a pin, none for a port
+proc pin_cell {pin} {
+  if {[catch {get_cells -of_objects $pin} cells] || [llength $cells] == 0} {
+    return ""
+  }
+  return [get_full_name [lindex $cells 0]]
+}
+
 set register_clock {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set register_clock [get_full_name [get_property $pin instance]] $pin
+  dict set register_clock [pin_cell $pin] $pin
 }
 
 proc arrival {pin} {
@@ -172,7 +180,7 @@ proc clock_pins {pins} {
   global register_clock others
   set found {}
   foreach pin $pins {
-    set cell [expr {[get_property $pin is_port] ? "" : [get_full_name [get_property $pin instance]]}]
+    set cell [pin_cell $pin]
     if {[dict exists $register_clock $cell]} {
       dict set found [get_full_name [dict get $register_clock $cell]] [dict get $register_clock $cell]
     } else {
@@ -227,7 +235,7 @@ foreach {from to} {clk axi_clk axi_clk clk} {
   }
   foreach capture $captures {
     set inputs {}
-    foreach pin [get_pins -of_objects [get_property $capture instance]] {
+    foreach pin [get_pins -of_objects [get_cells [pin_cell $capture]]] {
       if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne [get_full_name $capture]} {
         lappend inputs $pin
       }
