@@ -27,7 +27,7 @@ FLOW_TOP_TILE_FILES := $(RLS_TILE_LEF) $(RLS_TILE_LIB) $(RLS_TILE_FAST_LIB) $(FL
 FLOW_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if $(RLS_TILE_LIB),$(abspath $(RLS_TILE_LIB))) \
   RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) RLS_TILE_GDS=$(abspath $(RLS_TILE_GDS)) \
-  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" $(TOP_TREE)
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
 # The stock flow tracks its configuration but not the hooks or the tile's views, so a changed hook

@@ -21,10 +21,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RLS_TILE_LIB) $(PLATFORM_DIR)/lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RLS_TILE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # floorplan
-# 606.096 x 303.21 um (2:1): four tile columns at 151.2 um and two rows at 97.2 um above a band for the
+# 532.224 x 266.22 um (2:1): four tile columns at 129.6 um and two rows at 108 um above a band for the
 # SRAMs and the top's logic, derived in the floorplan chapter of the documentation
-export DIE_AREA = 0 0 606.096 303.21
-export CORE_AREA = 1.08 1.08 605.016 302.13
+export DIE_AREA = 0 0 532.224 266.22
+export CORE_AREA = 1.08 1.08 531.144 265.14
 export FOOTPRINT_TCL = $(RLS_TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RLS_TOP_FLOW)/control_region.tcl
 export TILE_CHANNEL_MIN = 3
@@ -34,8 +34,8 @@ export RAM_NORTH_GAP = 2.16
 export RAM_PAIR_GAP = 2
 export RAM_PIN_STRIP = 5
 export BAND_LOGIC_MIN_HEIGHT = 8
-export CONTROL_REGION_WIDTH = 50
-export CONTROL_REGION_SOUTH_GAP = 15
+export LANE_STRIP_HEIGHT = 4.32
+export CONTROL_REGION_FILL = 25
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
@@ -51,7 +51,7 @@ export PDN_M5_OFFSET = 1.35
 export PDN_M7_COLUMNS = 2
 export PDN_M7_WIDTH = 0.544
 export PDN_M7_SPACING = 0.5
-export PDN_M7_TILE_OFFSET = 2.0
+export PDN_M7_TILE_OFFSET = 1.512
 export PDN_M8_WIDTH = 2.0
 export PDN_M9_WIDTH = 2.0
 export PDN_M9_PITCH = 6.25
@@ -75,8 +75,10 @@ export PRE_CTS_TCL = $(RLS_TOP_FLOW)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RLS_TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
-export RLS_AXI_CLOCK_OFFSET = 60
-export RLS_LEAF_DELAY_CELL = BUFx4_ASAP7_75t_R
+export RLS_AXI_CLOCK_OFFSET = 10
+export RLS_TILE_PIN_WINDOW = 15
+export RLS_LEAF_DELAY_CELL = BUFx2_ASAP7_75t_L
+export RLS_TILE_PIN_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(RLS_TOP_FLOW)/final_report_rc.tcl

@@ -84,10 +84,10 @@ proc tree_leaves {root} {
 
 # top register leaves behind the tiles' registers
 # The tree builder balances each tile clock pin against the top's registers with the tile's
-# insertion delay, on the placement estimate. After routing, the tiles' registers trailed the
-# top's by about 26 ps at SS, because the estimate reads the top's register leaves slower than the
-# long tile branches. A buffer ahead of every leaf that clocks top registers moves them that much
-# later, and the srams and the axi_clk tree below follow the new mean.
+# insertion delay, on the placement estimate. After routing, the top's registers led the tiles'
+# by about 16 ps at SS (330 ps against 346 ps, flat-timing-8), because the estimate reads the top's
+# register leaves slower than the long tile branches. A buffer ahead of every leaf that clocks top
+# registers moves them that much later, and the srams and the axi_clk tree below follow the new mean.
 set delayed 0
 foreach leaf [tree_leaves [$block findNet clk]] {
   set leaf_driver [[driver_iterm $leaf] getInst]
@@ -99,6 +99,49 @@ foreach leaf [tree_leaves [$block findNet clk]] {
 }
 estimate_parasitics -placement
 puts "clock tree: $delayed register leaves delayed"
+
+# tile clock pins brought together
+# The tree builder reaches the eight tile clock pins over long branches, and after routing they lay
+# 36 ps apart at SS (154 to 191 ps), so that u_tile_4's registers ran 30 ps early against the top's.
+# Each pin more than RLS_TILE_PIN_WINDOW ps ahead of the latest gets delay buffers in front of it.
+# A buffer adds about 27 ps there, so the window is a little over half that, and a padded pin
+# ends within about 12 ps of the latest.
+set tile_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rls_tile"} {
+    lappend tile_pins [$inst findITerm clk]
+  }
+}
+proc tile_pin_latencies {pins} {
+  set result {}
+  foreach pin $pins {
+    dict set result [[$pin getInst] getName] [latency clk [sta_pin $pin]]
+  }
+  return $result
+}
+set tile_latency [tile_pin_latencies $tile_pins]
+set tile_target [tcl::mathfunc::max {*}[dict values $tile_latency]]
+set padded 0
+foreach pin $tile_pins {
+  set name [[$pin getInst] getName]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 2}]]
+  for {set count 0} {$count < 8} {incr count} {
+    set value [latency clk [sta_pin $pin]]
+    if {$value >= $tile_target - $::env(RLS_TILE_PIN_WINDOW)} {
+      break
+    }
+    set buffer [insert_buffer -buffer_cell $::env(RLS_TILE_PIN_DELAY_CELL) -load_pins [get_pins $name/clk] \
+      -location $location -buffer_name tile_clock_delay -net_name tile_clock_delay]
+    set_dont_touch $buffer
+    estimate_parasitics -placement
+    incr padded
+  }
+}
+dict for {name value} [tile_pin_latencies $tile_pins] {
+  puts [format "clock tree: %s clock pin at %.1f ps, was %.1f ps" $name $value [dict get $tile_latency $name]]
+}
+puts "clock tree: $padded delay buffers ahead of tile clock pins"
 
 # The srams were taken off the clock for the tree. Each gets a buffer of its own, placed at a
 # driver of the register tree near it that is about 60 ps ahead of the registers: its 55 ps hold
@@ -157,14 +200,17 @@ foreach entry $::rls_ram_clocks {
 }
 estimate_parasitics -placement
 
-# The axi_clk tree is far shallower than the clk tree, whose latency follows the tiles' insertion
+# The axi_clk tree is shallower than the clk tree, whose latency follows the tiles' insertion
 # delay. Buffers at its root bring it to the clk registers' mean latency, so that the crossings
-# between the two clocks keep only the pin skew window and OCV. After routing, the clk registers
-# came out about 46 ps earlier than the placement estimate and the chain about 10 ps later, so
-# the chain aims RLS_AXI_CLOCK_OFFSET (60 ps) below them.
+# between the two clocks keep only the pin skew window and OCV. After routing, the axi_clk
+# registers came out about 8 ps later against the clk registers than this estimate, so the chain
+# aims RLS_AXI_CLOCK_OFFSET (10 ps) below them.
 set axi_target [expr {$core_latency - $::env(RLS_AXI_CLOCK_OFFSET)}]
 set axi_port [[$block findBTerm axi_clk] getBBox]
-set axi_location [list [expr {[ord::dbu_to_microns [$axi_port xMin]] + 3}] [ord::dbu_to_microns [$axi_port yMin]]]
+set core [$block getCoreArea]
+set axi_x [expr {min(max(([$axi_port xMin] + [$axi_port xMax]) / 2, [$core xMin]), [$core xMax])}]
+set axi_y [expr {min(max(([$axi_port yMin] + [$axi_port yMax]) / 2, [$core yMin]), [$core yMax])}]
+set axi_location [list [ord::dbu_to_microns $axi_x] [expr {[ord::dbu_to_microns $axi_y] + 3}]]
 for {set count 0} {$count < 48} {incr count} {
   set axi_latency [mean_latency axi_clk]
   if {$axi_latency > $axi_target - 12} {

@@ -119,6 +119,14 @@ dict for {column names} $north_scan {
 # middle of the band's edge, then the read channels and irq.
 set west_names [concat $west_scan scan_mode scan_en \
   [bterm_bits "s_axi_aw*"] [bterm_bits "s_axi_w*"] [bterm_bits "s_axi_b*"] \
-  clk axi_clk rst_n axi_rst_n \
+  rst_n axi_rst_n \
   [bterm_bits "s_axi_ar*"] [bterm_bits "s_axi_r*"] irq]
 place_column $west_names $core_bottom $band_top
+
+# clocks
+# Both clocks enter at the middle of the south edge, between lane 3's and lane 4's pins, so that the
+# tree reaches the tiles and the lane port registers from the die's centre line, and the chip keeps
+# the pin window between the two clocks over a short distance.
+set middle [expr {($die_left + $die_right) / 2}]
+set clock_gap [expr {4 * $vertical_track_pitch}]
+place_row {clk axi_clk} south [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}]
