@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The block ``rls_solver`` is a rectangle of 606.096 x 303.21 um (2:1). Eight instances of the hardened tile ``rls_tile`` stand in two rows of four in the northern part, and a band along the south edge holds the ten SRAMs and the top's own logic. Signals route on M1 to M7, and M8 and M9 carry only power.
+The block ``rls_solver`` is a rectangle of 532.224 x 266.22 um (2:1, 141,690 um2). Eight instances of the hardened tile ``rls_tile`` (121.824 x 97.2 um) stand in two rows of four in the northern part, and a band along the south edge holds the ten SRAMs and the top's own logic. Signals route on M2 to M7, and M8 and M9 carry only power.
 
 .. figure:: images/rls_solver_placed.png
    :width: 100%
@@ -11,7 +11,51 @@ The block ``rls_solver`` is a rectangle of 606.096 x 303.21 um (2:1). Eight inst
 Top level
 ---------
 
-All coordinates in this section are in um from the die's lower left corner. The core lies 1.08 um inside the die on every side (20 sites across, 4 rows up), so it is 603.936 x 301.05 um in 1,115 rows of 0.27 um.
+All coordinates in this section are in um from the die's lower left corner. The core lies 1.08 um inside the die on every side (20 sites across, 4 rows up). It runs from 1.08 to 531.144 across and from 1.08 to 265.14 up, which makes it 530.064 x 264.06 um in 978 rows of 0.27 um.
+
+Outline
+~~~~~~~
+
+The outline follows from the tile. The specification asks for a die of about 2:1 with the tiles in two rows of four, and the die area goals are at most 11,900 um2 for the tile and 145,000 um2 for the top. The tile's area is set by its cells (see Tile below), so its height decides the rest. Four tile widths and three channels give the width of the die, its height is half of that, and what the two tile rows leave of the height is the band. The band needs at least 52.16 um for the SRAMs (42 um), the gap to the tiles (2.16 um) and 8 um of rows below the SRAMs (``BAND_LOGIC_MIN_HEIGHT``).
+
+A tile's height must be a whole number of its M6 strap pitches (5.4 um). The table compares the heights near the chosen one, each with a width that puts the tile's routed cells (7,786 um2, run tile-route-8) near 68% of its core, the pitches of the next section, 10.8 um between the array and each side of the die, and a die height of half its width rounded up to a whole row. The previous outline is listed as it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 14 10 20
+
+   * - tile (um)
+     - column / row pitch
+     - die (um)
+     - die area (um2)
+     - band (um)
+     - result
+   * - 140.4 x 86.4, previous
+     - 151.2 / 97.2
+     - 606.096 x 303.21
+     - 183,774
+     - 116.37
+     - die over its goal, band more than twice its need
+   * - 129.924 x 91.8
+     - 140.4 / 97.2
+     - 572.724 x 286.47
+     - 164,068
+     - 94.23
+     - die over its goal
+   * - 121.824 x 97.2
+     - 129.6 / 108
+     - 532.224 x 266.22
+     - 141,690
+     - 57.78
+     - chosen
+   * - 115.776 x 102.6
+     - 118.8 / 108
+     - 493.776 x 247.05
+     - 121,987
+     - 33.21
+     - band too low for the SRAMs
+
+A lower tile is wider, which makes the die wider and, at 2:1, taller than the tiles need, so the die misses its goal and the spare height falls to the band. The previous tile, 140.4 um wide, gave a die 606 um wide whose band, the south third of the die, held about 3,000 um2 of the top's cells. A taller tile narrows the die until the band no longer holds the SRAMs. At 102.6 um the width that holds 68% (116.2 um) leaves a column channel of 13.4 um at a pitch of 129.6 um, so the tile must shrink to 115.8 um for the pitch of 118.8 um. Only 97.2 um (18 strap pitches) meets both area goals and leaves a band that the SRAMs fill.
 
 Tile array
 ~~~~~~~~~~
@@ -26,26 +70,42 @@ Every tile is placed in R0. Column j (west to east) holds lane 2j in the south r
      - origin y
      - instances
    * - south
-     - 117.45
+     - 58.86
      - ``u_tile_0``, ``u_tile_2``, ``u_tile_4``, ``u_tile_6``
    * - north
-     - 214.65
+     - 166.86
      - ``u_tile_1``, ``u_tile_3``, ``u_tile_5``, ``u_tile_7``
 
-Column j has its origin at x = 6.048 + 151.2 j. The floorplan script finds the tiles by name and master, reads the outline and the M6 strap pitch from the tile's abstract, and derives the pitches as follows.
+Column j has its origin at x = 10.8 + 129.6 j. The floorplan script finds the tiles by name and master, reads the outline and the M6 strap pitch from the tile's abstract, and derives the pitches as follows.
 
-* The top's M8 pitch is twice the tile's M6 strap pitch, 2 x 5.4 = 10.8 um.
-* The column pitch is the smallest multiple of 10.8 um that leaves a channel of at least 3 um: 140.4 + 3 = 143.4 rounds up to 151.2 (14 pitches), a channel of 10.8 um.
-* The row pitch follows the same rule: 86.4 + 3 = 89.4 rounds up to 97.2 (9 pitches), again a channel of 10.8 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
 
-Both channels stay under the 12 um limit, and the script stops the flow if either would exceed it. Because both pitches are whole multiples of the M8 pitch, every tile sees the same M7 and M8 pattern, and one IR run of the tile stands for all eight instances. The array is 594.0 x 183.6 um and is centred across the core. The north row ends 1.08 um below the core's north edge (y = 301.05), and the band takes the rest of the height.
+   * - quantity
+     - rule
+     - value (um)
+   * - tile height
+     - a whole number of the tile's M6 strap pitches
+     - 97.2 = 18 x 5.4
+   * - top M8 pitch
+     - twice the tile's M6 strap pitch
+     - 10.8
+   * - column pitch
+     - the smallest multiple of 10.8 um that leaves a channel of at least 3 um (``TILE_CHANNEL_MIN``)
+     - 121.824 + 3 rounds up to 129.6 (12 pitches), a channel of 7.776
+   * - row pitch
+     - the same rule
+     - 97.2 + 3 rounds up to 108 (10 pitches), a channel of 10.8
 
-The die width is the array plus 6 um at each side, and the height is half the width. This gives the 2:1 outline and a band 116.37 um tall (y = 1.08 to 117.45), which is far more than the top's logic needs (about 3,000 um2 of cells). The spare rows are kept for hold buffers and the clock tree, and they lower the power density of the die.
+Both channels stay under the 12 um limit (``TILE_CHANNEL_MAX``), and the script stops the flow if either would exceed it. Both pitches are whole multiples of the M8 pitch, so every tile sees the same M7 and M8 pattern, and one IR run of the tile stands for all eight instances. The array is 510.624 x 205.2 um and is centred across the core, 10.8 um from the west and east edges of the die. The north row ends 1.08 um below the core's north edge (``TILE_NORTH_MARGIN``, y = 264.06), and the band takes the rest of the height, 57.78 um from y = 1.08 to 58.86.
+
+The die width is the array plus 10.8 um at each side, 532.224 um. Its height is half the width rounded up to a whole row, 266.22 um. Both are set in the flow's settings, and the script places the array in them. After routing, the top's own cells take 4,618 um2 in the band and the channels (run top-route-11).
 
 Band and SRAMs
 ~~~~~~~~~~~~~~
 
-The SRAMs (``fakeram_256x64``, 16.72 x 42 um, pins and supplies on M4) sit at the top of the band, 2.16 um below the tiles, so the rows below them run along the whole south edge and hold the lane port registers. The two capture SRAMs of a column stand back to back at its middle, 2 um apart, with their pins facing out: lane 2j's SRAM is placed in R0 with its pins to the west, and lane 2j+1's in MY with its pins to the east. Each lane's capture, scheduling and tap return logic is then on its own side of the pair. The snapshot SRAMs sit under the channel between the columns they serve, pins to the west.
+The SRAMs (``fakeram_256x64``, 16.72 x 42 um, pins and supplies on M4) sit at the top of the band, 2.316 um below the tiles. The rows below them, 13.46 um from y = 1.08 to 14.544, run along the whole south edge and hold the lane port registers. The two capture SRAMs of a column stand back to back at its middle (x = 71.712 + 129.6 j), 2 um apart, with their pins facing out. Lane 2j's SRAM is placed in R0 with its pins to the west, and lane 2j+1's in MY with its pins to the east. Each lane's capture, scheduling and tap return logic is then on its own side of the pair. The snapshot SRAMs sit under the channel between the columns they serve, pins to the west. Each SRAM is the macro ``u_ram`` inside its wrapper, and the script finds it by its wrapper's name.
 
 .. list-table::
    :header-rows: 1
@@ -56,30 +116,79 @@ The SRAMs (``fakeram_256x64``, 16.72 x 42 um, pins and supplies on M4) sit at th
      - origin y
      - orientation
    * - ``u_cap_ram_0``, 2, 4, 6
-     - 58.536 + 151.2 j
-     - 73.152
+     - 54.0 + 129.6 j
+     - 14.544
      - R0
    * - ``u_cap_ram_1``, 3, 5, 7
-     - 77.274 + 151.2 j
-     - 73.152
+     - 72.738 + 129.6 j
+     - 14.544
      - MY
    * - ``u_snap_ram_0`` (lanes 0 to 3)
-     - 143.478
-     - 73.152
+     - 128.142
+     - 14.544
      - R0
    * - ``u_snap_ram_1`` (lanes 4 to 7)
-     - 445.878
-     - 73.152
+     - 387.342
+     - 14.544
      - R0
 
-The SRAM pins are M4 stubs on the pin edge, which the router reaches only along an M4 track, so the SRAMs stand low enough in the band for their pins to lie on the M4 track grid (0.012 + 0.048 k). At the row-aligned height of 73.17 um, none of the 1,390 SRAM pins had an access point.
+The SRAM pins are M4 stubs on the pin edge, which the router reaches only along an M4 track. The script first puts the SRAMs on the highest row that leaves 2.16 um (``RAM_NORTH_GAP``) between their tops and the band top, at y = 14.58, and then lowers them until their pins lie on the M4 track grid (y = 0.012 + 0.048 k), at y = 14.544. In an earlier floorplan, with the SRAMs at a row-aligned height, none of the 1,390 SRAM pins had an access point.
 
-In front of each SRAM's pin edge, a soft placement blockage 5 um wide and as tall as the SRAM keeps global placement from filling the strip, so that the five or so hold buffers that each SRAM pin needs at every corner can be placed next to the pin. Rows stop 2 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``). The registers of the AXI slave, the register file and the reset logic are kept in an exclusive region at the band's west end, beside their pins: 50 um wide, from 15 um above the core's south edge up to the SRAMs, so that lane 0's port registers keep the rows along the edge. Their gates, which synthesis leaves without the unit's name, follow them. Without the region, the placer put the register file at the middle of the die, the centre of its eight lanes.
+In front of each SRAM's pin edge, a soft placement blockage 5 um wide (``RAM_PIN_STRIP``) and as tall as the SRAM keeps global placement from filling the strip. The five or so hold buffers that each SRAM pin needs at every corner can then be placed next to the pin. Rows stop 2 um short of every macro (``MACRO_ROWS_HALO_X`` and ``_Y``).
+
+Control region
+~~~~~~~~~~~~~~
+
+The registers of the AXI slave, the register file and the reset logic (the instances under ``u_axi_slave``, ``u_regs`` and ``u_reset_tree``) are kept in an exclusive region at the band's west end, beside their pins. Without the region, the placer put the register file at the middle of the die, the centre of its eight lanes. The region script finds the tiles and lane 0's capture SRAM by master and name, and sizes the region to its content.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - edge
+     - rule
+     - value (um)
+   * - west
+     - the core's west edge
+     - x = 1.08
+   * - south
+     - the core's south edge plus the lane strip (``LANE_STRIP_HEIGHT``)
+     - y = 1.08 + 4.32 = 5.4
+   * - north
+     - the band top less the macro halo (``MACRO_ROWS_HALO_Y``)
+     - y = 58.86 - 2 = 56.86
+   * - east
+     - the named cells' area at 25% fill (``CONTROL_REGION_FILL``) over the region's height, rounded up to a site
+     - 192.3 / 0.25 / 51.46 = 14.95, so 14.958 wide and x = 16.038
+   * - east, at most
+     - the west side of ``u_cap_ram_0``'s pin strip
+     - x = 49.0
+
+The region is 14.958 x 51.46 um (770 um2) and holds the 530 named instances, 192.3 um2 of cells. The lane strip below it keeps the rows along the south edge for lane 0's port registers, and the rows between the region and the first SRAM's pin strip are left for lane 0's capture logic. The script stops the flow if the region would reach that pin strip or if its top would lie below its bottom. The 25% fill leaves room for the hold and repair buffers that later stages add on the region's nets. In run top-route-11 the region held these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - stage
+     - cells
+     - area (um2)
+     - of the region
+   * - placed
+     - 550 (530 named, 20 repair buffers)
+     - 193.8
+     - 25.2%
+   * - routed
+     - 1,173 (530 named, 404 hold buffers, 239 repair buffers)
+     - 243.1
+     - 31.6%
+
+The gates that synthesis leaves without the unit's name are not in the region's group, so the region keeps them out, and they are placed along its east side. In the same run, 514 of the 516 gates that drive the data inputs of the region's registers lie within 30 um of the west edge.
 
 Pins
 ~~~~
 
-Pins on the south and north edges are on M5 tracks, and pins on the west edge on M4 tracks, each 0.024 um wide and 0.2 um deep at the die edge. The pin script finds the ports by name and the columns by the tiles' positions.
+Pins on the south and north edges are on M5 tracks, and pins on the west edge on M4 tracks, each 0.024 um wide and 0.2 um deep at the die edge. The pin script finds the ports by name and the columns by the tiles' positions. The top has 905 signal pins: 714 on the south edge, 64 on the north edge and 127 on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -90,20 +199,23 @@ Pins on the south and north edges are on M5 tracks, and pins on the west edge on
      - position
    * - lane n, 89 pins: its ``lane_cap_data`` bits 0 to 31, ``lane_cap_valid[n]``, bits 32 to 63, its ``lane_tap_value`` bits 0 to 8, ``lane_tap_valid[n]``, bits 9 to 17, its ``lane_tap_index`` bits
      - south
-     - under column n/2, west to east in this order: the west half for an even lane, the east half for an odd lane, evenly at 0.782 um
+     - under column n/2, west to east in this order, evenly at 0.701 um on the track grid: for an even lane from 1.5 um west of the tile's west edge to its middle, for an odd lane from the middle to 1.5 um past its east edge
+   * - ``clk``, ``axi_clk``
+     - south
+     - at the middle of the edge (x = 266.112), ``clk`` at x = 266.028 and ``axi_clk`` four tracks east at x = 266.220, between lane 3's last pin (x = 262.86) and lane 4's first (x = 269.34)
    * - ``scan_in[4n+k]``, ``scan_out[4n+k]`` (the tiles' chains)
      - north
-     - above column n/2, in chain order
-   * - ``scan_in[35:32]``, ``scan_out[35:32]``, ``scan_mode``, ``scan_en``, AXI write channels, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, AXI read channels, ``irq``
+     - above column n/2, over the tile's width at 7.614 um, the column's eight ``scan_in`` pins and then its eight ``scan_out`` pins in bit order
+   * - ``scan_in[35:32]``, ``scan_out[35:32]``, ``scan_mode``, ``scan_en``, AXI write channels, ``rst_n``, ``axi_rst_n``, AXI read channels, ``irq``
      - west
-     - in this order from south to north, evenly over the band's height, with ``clk`` at y = 64.668
+     - in this order from south to north, evenly at 0.455 um over the band's height (y = 1.08 to 58.86), with ``rst_n`` at y = 33.132
 
-A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table. Each valid bit sits in the middle of the bits it qualifies, because it reaches all their registers.
+A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table. Each valid bit sits in the middle of the bits it qualifies, because it reaches all their registers. Both clocks enter on the die's centre line, so that the trees reach the tiles and the lane port registers from the middle. They enter side by side, so that the chip brings them to the block over nearly the same path. ``make check-floorplan`` holds the placed top to these sides, layers and positions, the lane order and the channels, and it passed 54 of 54 checks on the placement of run top-route-11.
 
 Power grid
 ~~~~~~~~~~
 
-The top's grid repeats the tile's rails and M5/M6 straps in the band and the channels, and adds M7 stack columns and the M8 and M9 straps over the whole die. The M6 straps in the band are aligned with the tiles' straps, and every M8 strap is centred on a tile M6 strap of its own net. The grid is never thinned for routing or timing.
+The top's grid repeats the tile's rails and its M5 and M6 strap pitch in the band and the channels, and adds M7 stack columns and the M8 and M9 straps over the whole die. The M6 straps in the band are aligned with the tiles' straps, and every M8 strap is centred on a tile M6 strap of its own net. The grid is never thinned for routing or timing.
 
 .. list-table::
    :header-rows: 1
@@ -123,44 +235,44 @@ The top's grid repeats the tile's rails and M5/M6 straps in the band and the cha
      - vertical
      - 0.12
      - 5.4
-     - band and channels, as in the tile
+     - band and channels, VSS at x = 2.430 + 5.4 k and VDD 0.192 um east
    * - M6
      - horizontal
      - 0.288
      - 5.4
-     - band and channels, VDD at y = 120.264 + 5.4 k and VSS 0.384 um below, in line with the tiles' straps
+     - band and channels, VDD at y = 2.274 + 5.4 k and VSS 0.384 um below, in line with the tiles' straps
    * - M7
      - vertical
      - 0.544
      - 5.4
-     - whole die, VDD 2.0 um east of each tile's west edge plus 5.4 k, VSS 1.044 um east of VDD
+     - whole die, VDD at x = 1.512 + 5.4 k (1.512 um east of each tile's west edge), VSS 1.044 um east of VDD
    * - M8
      - horizontal
      - 2.0
      - 10.8
-     - whole die, VDD on the tiles' VDD straps at tile y = 2.814 + 10.8 j, VSS on their VSS straps at tile y = 7.830 + 10.8 j
+     - whole die, VDD at y = 7.674 + 10.8 j on the tiles' VDD straps (tile y = 2.814 + 10.8 j), VSS at y = 1.89 + 10.8 j on their VSS straps (tile y = 7.830 + 10.8 j)
    * - M9
      - vertical
      - 2.0
      - 6.25
-     - whole die, VDD 1.5625 um west of each bump column and VSS 1.5625 um east of it, plus 6.25 k
+     - whole die, VDD at x = 2.05 + 6.25 k and VSS at x = 5.175 + 6.25 k, 1.5625 um west and east of each bump column
 
-An M8 strap lies on an M6 strap of its own net at every tile, and joins it through the V6/V7 stack at each M7 column that crosses it. The M7 columns also take V6 vias to every tile M6 strap they cross, so each tile M6 strap is fed every 5.4 um along its length (416 landings a net in each tile). M7 is otherwise free: the two columns of a pitch take 1.59 um of every 5.4 um, which leaves 71% of the M7 tracks across every tile for the north row's signals.
+An M8 strap lies on an M6 strap of its own net at every tile, and joins it through the V6/V7 stack at each M7 column that crosses it. The M7 columns also take V6 vias to every tile M6 strap they cross, so each tile M6 strap is fed every 5.4 um along its length. The M7 offset of 1.512 um (``PDN_M7_TILE_OFFSET``) centres a tile's 23 VDD columns on its core, with the twelfth at the core's middle (tile x = 60.912). Every VDD column then lies within the length of the tile's M6 straps (tile x = 1.08 to 120.744), 0.16 um from either end. The 23rd VSS column (tile x = 121.356) lies past the straps' east end and lands on none, so each tile has 414 VDD landings (23 columns on 18 straps) and 396 VSS landings (22 on 18). M7 is otherwise free. The two columns of a pitch take 1.59 um of every 5.4 um, which leaves 71% of the M7 tracks across every tile for the north row's signals.
 
 V6 and V7 are laid with a cut pitch of 0.078 um and V8 with 0.114 um, because pdngen's default via arrays above M6 break the kit's spacing rules. M8 straps are 2.0 um wide, which is the layer's maximum width. On M9, 2.0 um keeps 1.125 um between the VDD and VSS straps of a pitch, over the 1.0 um that wide straps need.
 
-After pdngen, a check in the flow confirms that every M8 strap over every tile is centred on a tile M6 strap of its own net and that every tile has stacks on both nets, and it stops the flow otherwise.
+After pdngen, a check in the flow confirms that every M8 strap over every tile is centred on a tile M6 strap of its own net and that every tile has stacks on both nets, and it stops the flow otherwise. It passed on the floorplan of run top-route-11.
 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
 
-The supply comes only from a bump array at 50 um pitch over the whole die, VDD and VSS alternating in both directions. With 20 um pads, 12 columns and 6 rows fit, centred on the die: 72 bumps, 36 of each net, at x = 28.048 + 50 i and y = 26.605 + 50 j, VDD where i + j is even. The bump pitch is eight M9 pitches, so every bump column sees the same M9 pattern, and each pad covers three M9 straps of its own net.
+The supply comes only from a bump array at 50 um pitch over the whole die, VDD and VSS alternating in both directions. With 20 um pads, the outermost pad centres can lie 512.2 um apart across the die and 246.2 um apart up it, which holds 11 columns and 5 rows, centred on the die. That makes 55 bumps, 28 VDD and 27 VSS, at x = 16.112 + 50 i and y = 33.11 + 50 j, VDD where i + j is even. The bump pitch is eight M9 pitches, so every bump column sees the same M9 pattern, and each pad covers three M9 straps of its own net.
 
 ``scripts/bump_map.py`` reads the top's DEF after the grid is built and writes:
 
-* the bump map (``doc/bump_map.csv``, a copy of the one built with the committed floorplan),
-* the top's ``power.sources``: points on each M9 strap of the bump's net that lies wholly under its pad, every 2 um along the pad, because the pad's via array joins the strap over its whole length,
-* the tile's ``power.sources``: the V6 landings of the top's stacks in tile coordinates, on M6. The script checks that all eight tiles have exactly the same landings and stops otherwise.
+* The bump map. ``doc/bump_map.csv`` is a copy of the one built with the committed floorplan by ``make bumps-top``.
+* The top's ``power.sources``, with points on each M9 strap of the bump's net that lies wholly under its pad, every 2 um along the pad, because the pad's via array joins the strap over its whole length. That gives 11 points a strap and 33 a bump, 924 on VDD and 891 on VSS.
+* The tile's ``power.sources``, with the V6 landings of the top's stacks in tile coordinates on M6, 414 on VDD and 396 on VSS. The script checks that all eight tiles have exactly the same landings and stops otherwise.
 
 IR budget
 ~~~~~~~~~
@@ -207,39 +319,7 @@ Each tile's current is put in at the landings, not at one point of the macro. In
 Placement estimate
 ~~~~~~~~~~~~~~~~~~
 
-These figures are an estimate of run top-ir-1 (``make ir-estimate-top`` as it stood then, with an equal share of the tile's power at every landing). They rest on the typical corner (0.70 V) and on assumed activity, because the workload's activity was not known yet. The tile's power came from its routed database, each SRAM counts 1.5 mW, and M8 and M9 are given 0.01 per um of minimum width (0.4 ohm a square), as the platform gives them no resistance. Two activities bounded the range: the timer's defaults, propagated through the logic, which grow through the multipliers' adder trees, and 0.25 on every net (``IR_ACTIVITY=0.25``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - run, VDD / VSS
-     - default activity
-     - 0.25 on every net
-     - share
-     - at 1.25 x peak
-   * - tile power
-     - 171 mW
-     - 33.6 mW
-     -
-     -
-   * - tile, fed at its landings
-     - 2.88% / 3.29%
-     - 0.60% / 0.58%
-     - 0.5%
-     - 0.75% / 0.73%
-   * - top, bumps to landings
-     - 4.61% / 4.21%
-     - 0.90% / 0.83%
-     - 1.9%
-     - 1.13% / 1.04%
-   * - worst tile instance, both levels (``u_tile_1`` / ``u_tile_7``)
-     -
-     - 1.51% / 1.40%
-     - 2.4%
-     - 1.88% / 1.76%
-
-At 0.25 the total holds with room to spare, but the tile's own drop is over its share of 0.5%. The tile's drop is set by its rails and M5 straps, not by the landings: fed at every M6 pin it drops 2.78% and 3.21% at the default activity, only 0.1 point less. With its M5 straps at 2.7 um in place of 5.4 um it drops 1.76% and 1.80%, which scales to about 0.36% at 0.25. The worst top drop is at the north-west corner of ``u_tile_1``, whose nearest VDD bumps are 50 um away. Against the first grid (M7 columns every 10.8 um, 16 um pads, 7.07% and 5.64% at the default activity), the stack columns every 5.4 um and the 20 um pads took off a third.
+Run top-ir-1 estimated the drop of both levels on the placed top of the previous outlines (tile 140.4 x 86.4 um, top 606.096 x 303.21 um, 72 bumps), with an equal share of the tile's power at every landing and with assumed activity. Its figures are kept in its run record. Run top-ir-2, below, repeated the estimate with each landing's own current.
 
 Landing currents
 ~~~~~~~~~~~~~~~~
@@ -296,7 +376,7 @@ The landings at the tile's edges carry the least, and the rows through the middl
 Clock entry and lane port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``clk`` enters at the middle of the band's west edge (y = 64.668), beside ``axi_clk``, so that both trees start together.
+``clk`` enters at the middle of the south edge (x = 266.028), with ``axi_clk`` beside it (x = 266.220), so that both trees start together.
 
 One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains, so seven of the ten SRAMs hang on their nearest leaf in the current layout. The tree builder balances the tile clock pins against the top's registers on the placement estimate, which reads the top's register leaves slower than the long tile branches. After routing, the tiles' registers then trailed the top's by about 26 ps at SS. A buffer (``BUFx4``) ahead of every leaf that clocks the top's registers moves them that much later, and the SRAM buffers and the ``axi_clk`` chain below follow the new mean. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 60 ps below them, because after routing the ``clk`` registers come out about 46 ps earlier than the placement estimate and the chain about 10 ps later.
 
@@ -338,46 +418,52 @@ The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 p
 Scan
 ~~~~
 
-The top has four chains, three on ``clk`` and one on ``axi_clk``, whose pins are on the west edge. After the first global placement the flops of each clock are split by y into bands of equal count, one band a chain. Each chain runs east along the south half of its band and returns west along the north half, so that it starts and ends at the band's west end. The last flop of each chain lies between 1.5 and 58 um from the west edge. No chain ends on a reset synchronizer's first stage.
+The top has four chains, three on ``clk`` with 993 flops each and one on ``axi_clk`` with 511, whose pins are on the west edge. After the first global placement the flops of each clock are split by y into strips of equal count, one strip a chain. Each chain runs east along the south half of its strip and returns west along the north half, so that it starts and ends at the strip's west end. In run top-route-11 the last flop of each chain lies between 1.2 and 24.5 um from the west edge. No chain ends on a reset synchronizer's first stage.
 
 Tile
 ----
 
-The tile ``rls_tile`` is a hardened block of 140.4 x 86.4 um, placed in R0 at every instance. Its core lies 1.08 um inside the outline on every side (20 sites across, 4 rows up), so the core is 138.24 x 84.24 um (11,645 um2) in 312 rows of 0.27 um. All coordinates below are in um from the tile's lower left corner.
+The tile ``rls_tile`` is a hardened block of 121.824 x 97.2 um (11,841 um2, against the goal of at most 11,900 um2), placed in R0 at every instance. Its core lies 1.08 um inside the outline on every side (20 sites across, 4 rows up), so the core is 119.664 x 95.04 um (11,373 um2) in 352 rows of 2,216 sites. All coordinates below are in um from the tile's lower left corner.
 
-The outline follows from the synthesis of the tile at ``ROTATORS`` = 2, on the slow corner with LVT, SLVT and RVT cells.
+The cells of the tile at ``ROTATORS`` = 2, on the slow corner with LVT, SLVT and RVT cells, grow as follows through the stages of run tile-route-8.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 16 16 16
 
-   * - step
+   * - stage
      - cells
      - area (um2)
+     - of the core
    * - synthesis
      - 42,931
      - 6,712
-   * - scan flops in place of 9,422 plain flops (0.073 um2 each)
-     -
-     - +687
-   * - port buffers, taps and setup repair at placement
-     - 46,385
-     - 7,492
-   * - clock tree, hold buffers and routing
-     - 48,131
-     - 7,724
-   * - core, 66% used after routing
-     -
-     - 11,645
+     - 59.0%
+   * - floorplan: tie cells, setup repair, and scan flops in place of the 9,422 plain flops (0.073 um2 more each)
+     - 43,364
+     - 7,456
+     - 65.6%
+   * - placement with setup repair
+     - 45,525
+     - 7,573
+     - 66.6%
+   * - clock tree and hold repair
+     - 46,881
+     - 7,730
+     - 68.0%
+   * - routed
+     - 47,307
+     - 7,786
+     - 68.5%
 
-Scan, taps and the repairs of the later stages raise the cell area by 15% over synthesis. The outline leaves room for them and for about 2.5% more cell area before the utilization passes 68%.
+The specification asks for 68% utilization in the tile, and the floorplan check holds the routed cells to 67 to 69% of the core. At 68%, the 7,786 um2 of routed cells need a core of 11,450 um2. The height is 18 strap pitches (97.2 um, see the outline of the top), so the core is 95.04 um high and would be 120.48 um wide. With the 1.08 um margin that is a die of 122.64 x 97.2 um (11,920 um2), just over the goal. The outline is 121.824 um wide (2,256 sites), 0.8 um less, which puts the routed cells at 68.5% of the core, inside the window, and the die at 11,841 um2. ``make check-floorplan`` passed 19 of 19 checks on the routed tile of run tile-route-8, with 68.5% utilization and 11.3% SLVT cells. Scan, ties and the repairs of the later stages raise the cell area by 16% over synthesis.
 
-The height is 16 strap pitches of 5.4 um, which is also 8 pitches of the top's M8 grid (10.8 um), so a tile whose origin lies on the M8 pitch sees the same strap pattern at every instance. The width is 26 strap pitches. The tile is wider than tall (1.63:1), which leaves height for the band of SRAMs and top logic within the die's 2:1 outline.
+The height is also 9 pitches of the top's M8 grid (10.8 um), so a tile whose origin lies on the M8 pitch sees the same strap pattern at every instance. The tile is 1.25 times as wide as it is tall, the shape that lets the 2:1 die fill its band.
 
 Pins
 ~~~~
 
-Every signal pin is on M5, 0.024 um wide and 0.4 um deep, on an M5 track (x = 0.012 + 0.048 n) and touching the die edge. The pin script places them in a fixed order, spread evenly within each group, so the positions do not move from run to run. The LEF abstract of the tile gives the exact positions.
+Every signal pin is on M5, 0.024 um wide and 0.4 um deep, on an M5 track (x = 0.012 + 0.048 n) and touching the die edge. The pin script places them in a fixed order, spread evenly within each group, so the positions do not move from run to run. The LEF abstract of the tile gives the exact positions. The tile has 197 signal pins.
 
 .. list-table::
    :header-rows: 1
@@ -388,19 +474,19 @@ Every signal pin is on M5, 0.024 um wide and 0.4 um deep, on an M5 track (x = 0.
      - position
    * - ``clk``
      - south
-     - x = 70.188, the track nearest the middle of the edge
+     - x = 60.924, the track nearest the middle of the edge (60.912)
    * - ``rst_n``, ``cmd_restart``, ``ctl_init``, ``ctl_lambda``, ``smp_ready``, ``smp_first``, ``smp_valid``, ``smp_data``
      - south
-     - west half, from x = 1.0 to 69.2, in this order from west to east, bits from 0 upwards
+     - west half, 109 pins from x = 1.0 to 59.912, in this order from west to east, bits from 0 upwards
    * - ``snap_en``, ``snap_write``, ``snap_index``, ``snap_wdata``, ``snap_rdata``, ``tap_valid``, ``tap_index``, ``tap_value``, ``st_*``
      - south
-     - east half, from x = 71.2 to 139.4, in this order from west to east
+     - east half, 78 pins from x = 61.912 to 120.824, in this order from west to east
    * - ``scan_in[k]``, ``scan_out[k]``
      - north
-     - above quarter k of the tile (x from 35.1 k to 35.1 (k + 1)), ``scan_in`` one eighth of a quarter from its west end and ``scan_out`` one eighth from its east end
+     - above quarter k of the tile (x from 30.456 k to 30.456 (k + 1)), ``scan_in`` one eighth of a quarter from its west end and ``scan_out`` one eighth from its east end
    * - ``scan_en``
      - north
-     - x = 70.188
+     - x = 60.924
 
 Power grid
 ~~~~~~~~~~
@@ -427,23 +513,25 @@ The grid is one uniform mesh over the whole core, so the factor file and the rot
      - vertical
      - 0.12
      - 5.4
-     - x = 2.622 + 5.4 k, k = 0 to 25
-     - x = 2.430 + 5.4 k, k = 0 to 25
+     - x = 1.572 + 5.4 k, k = 0 to 22
+     - x = 1.380 + 5.4 k, k = 0 to 22
    * - M6
      - horizontal
      - 0.288
      - 5.4
-     - y = 2.814 + 5.4 k, k = 0 to 15
-     - y = 2.430 + 5.4 k, k = 0 to 15
+     - y = 2.814 + 5.4 k, k = 0 to 17
+     - y = 2.430 + 5.4 k, k = 0 to 17
 
-The M6 straps run the width of the core, from x = 1.08 to 139.32. Vias join M1 to M2, M2 to M5 and M5 to M6 wherever they cross. A top M8 strap at twice the M6 pitch lands on every second M6 strap of its own net: with the tile origin on the M8 pitch, VDD straps of M8 at y = 2.814 + 10.8 j and VSS straps at y = 7.830 + 10.8 j (tile coordinates) each cover one tile strap of their net.
+The core is 22.16 M5 pitches wide. The M5 pairs start 0.3 um inside the core's west edge, so that a 23rd pair stands 0.37 um from its east edge. With the first pair 1.35 um in, as in the top's band, the east edge would lie 4.7 um past the last strap and hang on the rails alone. The M6 straps run the width of the core, from x = 1.08 to 120.744. Vias join M1 to M2, M2 to M5 and M5 to M6 wherever they cross.
+
+A top M8 strap at twice the M6 pitch lands on every second M6 strap of its own net. With the tile origin on the M8 pitch, VDD straps of M8 at y = 2.814 + 10.8 j and VSS straps at y = 7.830 + 10.8 j (tile coordinates) each cover one tile strap of their net. The top's M7 columns stand at x = 1.512 + 5.4 k (VDD) and 2.556 + 5.4 k (VSS) and land on every M6 strap they cross, 414 landings on VDD and 396 on VSS. The tile's own IR run is fed at these landings alone. On them, run tile-ir-1 gives a worst drop of 2.39 mV (0.341%), against the tile's share of 0.5% (3.5 mV at 0.70 V).
 
 Signals route on M2 to M6 inside the tile. M7 and above stay free for the top.
 
 Scan
 ~~~~
 
-Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``, swapped for the plain flop of the same size and threshold after the floorplan). The tile has four chains on ``clk``. After a first global placement, the flops are split by x into four stripes of equal count, and each chain walks its stripe in an even number of columns about 8 um wide, south in the first column and north in the next. So each chain starts and ends at the north edge, below its own ``scan_in`` and ``scan_out`` pins. ``scan_en`` reaches the scan flops through a buffer tree that placement builds.
+Every flop is a scan flop (``SDFHx1`` to ``SDFHx3``, swapped for the plain flop of the same size and threshold after the floorplan). The tile has four chains on ``clk``, of 2,355 or 2,356 flops. After a first global placement, the flops are split by x into four stripes of equal count, and each chain walks its stripe in an even number of columns about 8 um wide, south in the first column and north in the next. Each chain therefore starts and ends at the north edge, below its own ``scan_in`` and ``scan_out`` pins. In run tile-route-8 the first and last flops of every chain lie within 9 um of the north edge. ``scan_en`` reaches the scan flops through a buffer tree that placement builds, whose widest net has 63 loads.
 
 Views
 ~~~~~
