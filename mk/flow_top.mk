@@ -70,10 +70,11 @@ route-top: cts-top
 # timing repair on the routed layout with extracted parasitics, as a stage between the fillers and
 # the final step: 5_route from 5_3_fillcell
 FLOW_TOP_LOGS := $(FLOW_TOP_LAYOUT)/logs/asap7/rls_solver/base
-$(FLOW_TOP_LAYOUT)/eco.stamp: $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl $(ECO_REPAIR)
+$(FLOW_TOP_LAYOUT)/eco.stamp: $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl flow/rls_solver/eco_clock.tcl flow/rls_solver/cts_procs.tcl $(ECO_REPAIR)
 	RLS_SCAN_EN_FREE=1 ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $(FLOW_TOP_RESULTS))/5_route.odb \
 	  ECO_METRICS=$(abspath $(FLOW_TOP_LOGS))/5_4_eco.json RLS_FLOW_SDC=$(abspath $(FLOW_TOP_SDC)) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_REPAIR=$(abspath $(ECO_REPAIR)) \
+	  RLS_ECO_SKEW_MARGIN=6 RLS_TILE_INSERTION=162 \
 	  RLS_TILE_LIB=$(abspath $(RLS_TILE_LIB)) RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) \
 	  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" \
 	  $(PNR_RUN) flow/rls_solver/eco.tcl > $(FLOW_TOP_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_TOP_LOGS)/5_4_eco.log; false; }
@@ -138,7 +139,7 @@ ir-landing-bad-inputs:
 ir-report:
 	python3 scripts/ir_report.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7
 	python3 scripts/ir_map.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir \
-	  --top-def $(FLOW_TOP_BUILD)/final.def --tile-size 140.4 86.4 --supply 0.7 --out doc/images
+	  --top-def $(FLOW_TOP_BUILD)/final.def --tile-size $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $(RLS_TILE_LEF)) --supply 0.7 --out doc/images
 
 # placed picture
 image-top: $(FLOW_TOP_BUILD)/place.def

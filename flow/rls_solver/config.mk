@@ -77,7 +77,6 @@ export POST_CTS_TCL = $(RLS_TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export RLS_AXI_CLOCK_OFFSET = 10
 export RLS_TILE_PIN_WINDOW = 15
-export RLS_LEAF_DELAY_CELL = BUFx2_ASAP7_75t_L
 export RLS_TILE_PIN_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # final report

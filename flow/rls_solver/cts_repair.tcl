@@ -6,99 +6,7 @@ read_sdc $::env(RLS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# latency of a rising edge at a clock pin at the slow corner, midway between early and late
-proc latency {clock pin} {
-  with_output_to_variable text [list report_arrival -scene slow $pin]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
-}
-
-# mean latency of the top's own registers on a clock, from every fourth one
-proc mean_latency {clock} {
-  set total 0.0
-  set count 0
-  set index 0
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    if {[incr index] % 4 || ![string match SDFH* [get_property [get_property $pin instance] ref_name]]} {
-      continue
-    }
-    set value [latency $clock $pin]
-    if {$value ne ""} {
-      set total [expr {$total + $value}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
-}
-
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-
-proc sta_pin {iterm} {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}
-
-# leaf nets of the tree below a root net, through buffers and an even count of inverters
-proc tree_leaves {root} {
-  set leaves {}
-  set queue [list [list $root 0]]
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry net inverted
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        set registers [expr {!$inverted}]
-      } elseif {[regexp {^(BUF|INV|CKINV)} $master] && [[output_iterm $inst] getNet] ne "NULL"} {
-        lappend queue [list [[output_iterm $inst] getNet] [expr {[string match *INV* $master] ? !$inverted : $inverted}]]
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# top register leaves behind the tiles' registers
-# The tree builder balances each tile clock pin against the top's registers with the tile's
-# insertion delay, on the placement estimate. After routing, the top's registers led the tiles'
-# by about 16 ps at SS (330 ps against 346 ps, flat-timing-8), because the estimate reads the top's
-# register leaves slower than the long tile branches. A buffer ahead of every leaf that clocks top
-# registers moves them that much later, and the srams and the axi_clk tree below follow the new mean.
-set delayed 0
-foreach leaf [tree_leaves [$block findNet clk]] {
-  set leaf_driver [[driver_iterm $leaf] getInst]
-  lassign [[$leaf_driver findITerm A] getAvgXY] found x y
-  set buffer [insert_buffer -buffer_cell $::env(RLS_LEAF_DELAY_CELL) -load_pins [get_pins [$leaf_driver getName]/A] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name leaf_clock_delay -net_name leaf_clock_delay]
-  set_dont_touch $buffer
-  incr delayed
-}
-estimate_parasitics -placement
-puts "clock tree: $delayed register leaves delayed"
+source [file join [file dirname [info script]] cts_procs.tcl]
 
 # tile clock pins brought together
 # The tree builder reaches the eight tile clock pins over long branches, and after routing they lay
@@ -111,13 +19,6 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rls_tile"} {
     lappend tile_pins [$inst findITerm clk]
   }
-}
-proc tile_pin_latencies {pins} {
-  set result {}
-  foreach pin $pins {
-    dict set result [[$pin getInst] getName] [latency clk [sta_pin $pin]]
-  }
-  return $result
 }
 set tile_latency [tile_pin_latencies $tile_pins]
 set tile_target [tcl::mathfunc::max {*}[dict values $tile_latency]]

@@ -37,6 +37,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 remove_fillers
 
+# clock skew across the tile boundaries, on the extracted wires
+# The tree builder balanced the tiles' clock pins against the top's registers on the placement
+# estimate, and on the routed layout the top's registers spread over about 60 ps at SS. The
+# constraints are read again after it, so that the port budgets count from the new mean arrival.
+source [file join [file dirname [info script]] eco_clock.tcl]
+read_sdc $::env(RLS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # LVT buffers on the lane capture inputs
 # These inputs need hold delay at FF and setup room at SS, within a window that the 5% OCV on the
 # tree's latency leaves narrow. An LVT buffer gives the same delay at FF for less at SS than an RVT

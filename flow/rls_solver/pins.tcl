@@ -115,8 +115,8 @@ dict for {column names} $north_scan {
 }
 
 # west edge
-# From south to north: the top's own scan ports, the AXI write channels, clocks and resets at the
-# middle of the band's edge, then the read channels and irq.
+# From south to north: the top's own scan ports, the AXI write channels, the resets at the middle
+# of the band's edge, then the read channels and irq.
 set west_names [concat $west_scan scan_mode scan_en \
   [bterm_bits "s_axi_aw*"] [bterm_bits "s_axi_w*"] [bterm_bits "s_axi_b*"] \
   rst_n axi_rst_n \
