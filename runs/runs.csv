@@ -26,3 +26,15 @@ flat-timing-3,769baf1,rls_solver,flat,7.6,0.0,4.6,,,,
 tile-signoff-4,51aaf64,rls_tile,signoff,28.1,,8.7,,0,7723.6,48131
 rtl-freeze,8bdc97e,both,freeze,,,,,,,
 top-signoff-3,9ea332c,rls_solver,signoff,7.3,,1.7,,0,4395.6,
+tile-route-6,b361964,rls_tile,route,,,,,,,
+tile-route-7,b361964,rls_tile,route,,,,,,,
+tile-route-8,fc01ebb,rls_tile,route,11.4,0.0,7.9,,0,7786.3,47307
+tile-ir-1,fc01ebb,rls_tile,ir,,,,,,,
+tile-signoff-5,fc01ebb,rls_tile,signoff,19.7,,,,0,7786.3,
+top-route-10,62f460b,rls_solver,route,29.0,0.0,9.0,,0,,
+flat-timing-8,62f460b,rls_solver,flat,,,,,,,
+top-route-11,07ee11b,rls_solver,route,18.2,0.0,5.7,,0,,
+flat-timing-9,07ee11b,rls_solver,flat,13.7,0.0,14.2,,,,
+top-route-13,07ee11b,rls_solver,route,-1.9,-1.9,,,0,,
+flat-timing-10,07ee11b,rls_solver,flat,-8.9,,7.9,,,,
+top-route-14,a1d1e20,rls_solver,route,5.2,0.0,9.0,,0,,
