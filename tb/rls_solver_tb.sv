@@ -7,6 +7,7 @@ module rls_solver_tb;
   localparam int TAP_COUNT = PHASES * TAPS;
   localparam int LANE_FRAMES_MAX = 3;
   localparam int RESULTS_MAX = 3;
+  localparam int SOAK_FRAMES_MAX = 40;
   localparam int SNAP_WORDS = 44;
   localparam int SNAP_SETS = 8;
 
@@ -119,7 +120,7 @@ module rls_solver_tb;
 
   // case data from the reference model
   logic [WORD_BITS-1:0]    case_words [LANES*LANE_FRAMES_MAX*FRAME_WORDS];
-  logic [TAP_OUT_BITS-1:0] case_taps  [LANES*RESULTS_MAX*TAP_COUNT];
+  logic [TAP_OUT_BITS-1:0] case_taps  [LANES*SOAK_FRAMES_MAX*TAP_COUNT];
   logic [63:0]             case_snap  [SNAP_SETS*SNAP_WORDS];
   logic [31:0]             case_setup [64];
 
@@ -693,6 +694,7 @@ module rls_solver_tb;
   endtask
 
   // tap return checks, one result of 20 taps per finished frame
+  int  lane_results = RESULTS_MAX;
   int  result_index [LANES];
   int  taps_seen [LANES];
   int  frames_open [LANES];
@@ -732,7 +734,7 @@ module rls_solver_tb;
       return;
     end
     tap_mask[lane][index] = 1'b1;
-    expected = case_taps[(lane*RESULTS_MAX+result_index[lane])*TAP_COUNT+index];
+    expected = case_taps[(lane*lane_results+result_index[lane])*TAP_COUNT+index];
     if (value !== expected) begin
       fail($sformatf("lane %0d result %0d tap %0d: 0x%05h, model 0x%05h", lane, result_index[lane], index,
                      value, expected));
@@ -2028,6 +2030,41 @@ module rls_solver_tb;
     check_counters(1, UPDATES, 1, 0);
   endtask
 
+  // every lane in continuous capture, its three captures in turn, until each update counter has passed bit 13
+  task automatic run_soak();
+    int frames;
+    frames = case_setup[2];
+    if (frames > SOAK_FRAMES_MAX) begin
+      fail($sformatf("%0d soak frames, the bench holds %0d", frames, SOAK_FRAMES_MAX));
+      return;
+    end
+    lane_results = frames;
+    for (int lane = 0; lane < LANES; lane++) begin
+      setup_lane(lane, case_setup[1], 32'h3);
+    end
+    for (int frame = 0; frame < frames; frame++) begin
+      if (frame > 0) begin
+        repeat ((UPDATES - 4) * UPDATE_CYCLES) @(negedge clk);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_state(lane, STATE_CAPTURE, 2000);
+        if (frame == frames - 1) begin
+          write_ok(lane_register(lane, LANE_CTRL), 32'h1);
+        end
+        frames_open[lane]++;
+      end
+      feed_all(frame % LANE_FRAMES_MAX);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_results(lane, frames, 20000);
+    end
+    repeat (100) @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_counters(lane, frames * UPDATES, frames, case_setup[3 + lane]);
+      expect_status(lane, 8'hFF, 8'h44, "after the soak");
+    end
+  endtask
+
   initial begin
     #0;
     load_case();
@@ -2048,6 +2085,7 @@ module rls_solver_tb;
       "frames": run_frames();
       "conflicts": run_conflicts();
       "phases": run_phases();
+      "soak": run_soak();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -171,6 +171,8 @@ LANES = 8
 LANE_FRAMES = 3
 RESULTS = 3
 SNAP_WORDS = 44
+UPDATES = FRAME_WORDS - 5
+UPDATE_CYCLES = 59
 
 
 def pack_snapshot(entries):
@@ -188,11 +190,11 @@ def pack_snapshot(entries):
 class TopCase:
     """Captures and results of each lane, snapshot images and control values of one top-level run."""
 
-    def __init__(self, name, limit):
+    def __init__(self, name, limit, results=RESULTS):
         self.name = name
         self.setup = [limit]
         self.words = [[[0] * FRAME_WORDS for _ in range(LANE_FRAMES)] for _ in range(LANES)]
-        self.taps = [[[0] * TAP_COUNT for _ in range(RESULTS)] for _ in range(LANES)]
+        self.taps = [[[0] * TAP_COUNT for _ in range(results)] for _ in range(LANES)]
         self.snapshots = []
 
     def frame(self, lane, index, words):
@@ -335,6 +337,22 @@ def top_cases(generator):
     case.setup += [BETA_SLOW]
     for lane in range(LANES):
         case.frame(lane, 0, random_frame(generator))
+    cases.append(case)
+
+    # every lane solves its three captures in turn, warm, until its update counter has passed bit 13
+    frames = -(-(1 << 13) // UPDATES)
+    case = TopCase("soak", frames * (UPDATES * UPDATE_CYCLES + 400) + 20000, frames)
+    counts = []
+    for lane in range(LANES):
+        captures = [case.frame(lane, index, random_frame(generator)) for index in range(LANE_FRAMES)]
+        tile = model.Tile(INIT_RESET)
+        count = 0
+        for index in range(frames):
+            taps, flags, _ = tile.run_frame(captures[index % LANE_FRAMES], BETA_SLOW)
+            case.result(lane, index, taps)
+            count += sum(flags)
+        counts.append(count)
+    case.setup += [BETA_SLOW, frames] + counts
     cases.append(case)
 
     return cases
