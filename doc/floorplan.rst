@@ -378,9 +378,11 @@ Clock entry and lane port timing
 
 ``clk`` enters at the middle of the south edge (x = 266.028), with ``axi_clk`` beside it (x = 266.220), so that both trees start together.
 
-One balanced tree clocks the top's registers, the lane port registers among them. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains, so seven of the ten SRAMs hang on their nearest leaf in the current layout. The tree builder balances the tile clock pins against the top's registers on the placement estimate, which reads the top's register leaves slower than the long tile branches. After routing, the tiles' registers then trailed the top's by about 26 ps at SS. A buffer (``BUFx4``) ahead of every leaf that clocks the top's registers moves them that much later, and the SRAM buffers and the ``axi_clk`` chain below follow the new mean. The ``axi_clk`` tree is shallow, so a chain of buffers at its root brings its registers to the latency of the ``clk`` registers. The chain aims 60 ps below them, because after routing the ``clk`` registers come out about 46 ps earlier than the placement estimate and the chain about 10 ps later.
+One balanced tree clocks the top's registers, the lane port registers among them. Its buffers are LVT, from ``BUFx4`` to ``BUFx12f``, and its wires are estimated on M5, as in the tile. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains. The ``axi_clk`` tree is shallow, so a chain of buffers at its root can bring its registers to within 10 ps below the mean latency of the ``clk`` registers. In run top-route-14 they already came out later than that aim, and the chain is empty.
 
-The latencies below are those of the routed top (run top-route-4, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
+The tree builder balances on the placement estimate, and after routing the top's register leaves spread over about 60 ps at SS, so some stood more than 30 ps from the tile registers they exchange data with. The ECO stage therefore balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. Each tile clock pin gets ``BUFx2`` delay buffers until the tile's registers (the pin's arrival plus the tile's own 162 ps) stand 6 ps below the latest top register. Then every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. The constraints are read again after it, so that the port budgets count from the new mean arrival. In run top-route-14 this took 9 buffers at the tile pins and 309 at 170 leaves, and flat timing then found every tile interface and crossing register pair within 17.1 ps at SS and 19.5 ps at FF (flat-timing-11, functional mode).
+
+The latencies below are those of the routed top (run top-route-14, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -392,28 +394,30 @@ The latencies below are those of the routed top (run top-route-4, ``make clock-r
      - FF, min / mean / max (ps)
    * - lane port registers
      - 704
-     - 518.5 / 525.7 / 538.3
-     - 294.6 / 304.4 / 316.5
+     - 365.9 / 373.0 / 385.6
+     - 215.8 / 224.8 / 238.7
    * - other ``clk`` registers
      - 2,275
-     - 517.8 / 528.2 / 539.9
-     - 292.3 / 306.0 / 318.6
+     - 366.3 / 375.4 / 388.9
+     - 216.0 / 224.9 / 237.6
    * - tile clock pins
      - 8
-     - 320.1 / 331.3 / 338.8
-     - 193.2 / 205.4 / 212.1
+     - 206.5 / 210.3 / 214.1
+     - 126.8 / 134.3 / 139.8
    * - SRAM clock pins
      - 10
-     - 515.8 / 553.0 / 604.2
-     - 290.7 / 316.7 / 344.8
+     - 286.4 / 382.6 / 446.4
+     - 173.7 / 228.2 / 264.3
    * - ``axi_clk`` registers
      - 511
-     - 529.2 / 532.6 / 534.5
-     - 301.3 / 303.5 / 305.1
+     - 370.4 / 373.3 / 376.2
+     - 221.9 / 223.8 / 226.1
 
-signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. The 520 lane capture inputs take about 1,770 hold buffers to meet hold against that mean arrival, because the 5% OCV acts on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (1,768 buffers in run top-route-2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup. On the same routed layout the worst sign-off setup slack went from -7.5 ps to +12.0 ps, with hold at +2.8 ps.
+The SRAM clock pins lie far from their aim of 60 ps ahead of the registers, because the ECO's delay buffers sit ahead of the leaves from which several SRAM buffers hang.
 
-The integration budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 526 ps at SS, against the 150 ps planned for them.
+signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against that mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (1,768 buffers in run top-route-2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup. On the same routed layout the worst sign-off setup slack went from -7.5 ps to +12.0 ps, with hold at +2.8 ps.
+
+The clock plan's budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 373 ps at SS (top-route-14), against the 150 ps planned for them. The chip must then balance its lane DSP to the block's insertion delay.
 
 Scan
 ~~~~

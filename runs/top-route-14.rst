@@ -32,9 +32,9 @@ Latencies are at SS on extracted wires, for a rising edge, midway between early 
      - 360.4 to 391.0
      -
    * - top-route-14
-     - see flat-timing-11
-     -
-     -
+     - 366.3 to 388.9, mean 375.4
+     - within 15 ps of the top's, pair by pair
+     - 206.5 to 214.1
 
 The tree's buffers are LVT up to BUFx12f on both levels, on M5 wire estimates, and the tile's own tree is held within 20 ps (tile-route-8). Against top-route-4, the top's registers came about 160 ps earlier and the tile pins about 150 ps earlier.
 
@@ -95,9 +95,9 @@ Skew across levels
    * - top-route-14
      - ECO: tiles to 6 ps below the latest top register, every leaf to the tiles' mean, BUFx2 of the flavor nearest the target, constraints read again
      - flat-timing-11
-     -
-     -
-     -
+     - 0 (0 at FF)
+     - 17.1 (crossing); tile pairs 14.9 at SS and 19.5 at FF
+     - adopted
 
 Tree settings tried and rejected without routing: the tree builder without balancing (``-no_tree_balance``, registers at 386 ps at the estimate), a 20 ps skew bound on the top's tree (421 ps), and an exclusive region for each lane's logic (placement setup -1,156 ps).
 
@@ -105,4 +105,13 @@ Two causes came out of these runs. The tree builder balances the tile pins again
 
 Flow figures of top-route-14: ECO setup +15.9 ps and hold +9.0 ps, final setup +5.2 ps and hold +9.0 ps with both corners loaded, 0 router DRC violations, 9 buffers ahead of tile clock pins and 309 ahead of 170 top leaves. Hold buffers in top-route-14 (the same placement and tree as top-route-10): 2,983 after the tree, 2,469 at global route and 1,092 more in the ECO after the clock changes.
 
-Runs top-route-10, -12 and -13 ran on working-tree changes over the commit that the runs table names, and those changes are described above. Not run on these layouts: the sign-off command's timing and the whole sign-off.
+Runs top-route-10, -12 and -13 ran on working-tree changes over the commit that the runs table names, and those changes are described above. flat-timing-11 on top-route-14 passed in the functional mode: setup +13.7 ps at SS and hold +7.9 ps at FF on both levels' wires, no failing endpoint, and every tile interface and crossing pair within 30 ps at both corners:
+
+.. code-block:: text
+
+   SS func u_tile_1   280 pairs  -14.9 to 14.8 ps   0 over
+   SS func clk>axi_clk 957 pairs -17.1 to 7.8 ps    0 over
+   FF func u_tile_2   280 pairs  -16.0 to 19.5 ps   0 over
+   HIERARCHY SKEW PASS: every pair within 30 ps in 2 corner and mode sessions
+
+The latencies of top-route-14 in the first table are those of ``make clock-report-top``, in the layout tool on the top's extracted wires with the tile's timing view. Not run on these layouts: the capture and shift modes of flat timing, the sign-off command's timing and the whole sign-off.

@@ -6,44 +6,40 @@ The block is one ASAP7 partition at 1.05 GHz (SS, 0.63 V, 100 C): a top level `r
 
 ![Routed top level](doc/images/rls_solver_routed.png)
 
-**Status: both levels give SIGNOFF PASS, and the project's own skew check across levels still misses.** The tile `rls_tile` passes in run tile-signoff-4 (commit 51aaf64) and the top `rls_solver`, with all eight tile instances merged into its GDS, in run top-signoff-3 (commit 9ea332c). The design is not signed off as a whole, because the project's check of clock skew across the levels finds 13 tile interface register pairs 30 to 33.2 ps apart against 30 ps. That miss and the project's other unmet targets are listed in `signoff/pending`.
+**Status: not signed off.** Both levels are laid out on the outlines of the specification's limits, and no `make signoff` run has been made on them yet. The tile `rls_tile` (run tile-route-8, commit fc01ebb) passed 27 of the sign-off command's 28 checks in a whole run, and failed only `record`, whose figures still come from the old outline. The top `rls_solver` (run top-route-14, commit a1d1e20) has been through the flow, the router's DRC and the project's flat timing and skew check across levels, which now passes in the functional mode, but not through the sign-off command. The last levels signed off were those of the old, larger outlines (tile-signoff-4 at commit 51aaf64 and top-signoff-3 at commit 9ea332c), which the current limits no longer allow. The open items are listed in `signoff/pending` and below.
 
 The RTL is frozen at commit 8bdc97e (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Figures come from the named run in `runs/runs.csv` and the commit it ran on. Figures that rest on the SRAMs' typical-only timing view are estimates.
+Figures come from the named run in `runs/runs.csv` and the commit it ran on. Figures that rest on the SRAMs' typical-only timing view are estimates. The flow's figures are read with both corners loaded, and flat timing's in OpenSTA on both levels' netlists and wires.
 
 | target | limit | tile | top | run, commit |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 26 checks | PASS, 29 checks | tile-signoff-4 (51aaf64), top-signoff-3 (9ea332c) |
-| setup slack, every mode, SS | >= 0 at 952 ps | +28.1 ps | +7.3 ps | same |
-| hold slack, every mode, SS and FF | >= 0 | +8.7 ps | +1.7 ps | same |
-| update period | at most 59 cycles | 59 (tile bench) | 59 (`FIGURE update_cycles`) | same |
-| static IR drop at workload power | tile 0.5%, top 1.9% | 0.351% VDD, 0.382% VSS | 1.11% on each rail | same |
-| worst drop per tile instance at 1.25 times peak | 3% | | 1.86% (`u_tile_5`, VSS) | top-signoff-3, `make ir-report` |
-| workload power (TT) | | 22.2 mW | 229 mW, tiles included | same |
-| router DRC, KLayout DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | same |
-| coverage, lines and branches | 90% | 99.0%, 98.8% | 99.5%, 99.1% | same |
+| die area | tile at most 11,900 um2, top at most 145,000 um2 | 11,841 um2 (121.824 x 97.2 um) | 141,690 um2 (532.224 x 266.22 um) | tile-route-8 (fc01ebb), top-route-14 (a1d1e20) |
+| sign-off verdict | SIGNOFF PASS | 27 of 28 checks, `record` fails | not run | tile-signoff-5 (fc01ebb) |
+| setup slack, SS | >= 0 at 952 ps | +19.7 ps (sign-off) | +5.2 ps (flow) | tile-signoff-5, top-route-14 |
+| hold slack, SS and FF | >= 0 | +7.9 ps (flow) | +9.0 ps (flow) | tile-route-8, top-route-14 |
+| router DRC | 0 | 0 | 0 | tile-route-8, top-route-14 |
+| tile utilization | 67 to 69% by routed cells | 68.5% | | tile-route-8, `make check-floorplan` |
+| channels between tiles | at most 12 um | | 7.776 and 10.8 um | top-route-14, `make check-floorplan` |
+| static IR drop of the tile on the top's landings | 0.5% | 0.341% (2.39 mV) | | tile-ir-1 (fc01ebb) |
+| update period | at most 59 cycles | 59 (tile bench) | 59 (`FIGURE update_cycles`) | tile-function in CI |
+| coverage, lines and branches (RTL) | 90% | 99.0%, 98.8% | 99.5%, 99.1% | tile-signoff-4 (51aaf64), top-signoff-3 (9ea332c) |
 | mutants caught, all and control | 85%, 70% | 100%, 90% | 93%, 90% | same |
-| cells after synthesis | estimate 37,000 (tile), 30,000 (top own) | 42,931 | 13,699 | same |
-| tile utilization | 68% | 66.7% | | tile-signoff-4 |
-| channels between tiles | at most 12 um | | 10.8 um | floorplan script, Floorplan document |
-| SLVT share | at most 28% of cells | 13.2% | 18.7% (13.7% whole block) | `make check-slvt` on the final netlists (top-route-4) |
-| flat timing across the hierarchy, every mode, SS and FF | >= 0 | | setup +7.6 ps, hold +4.6 ps | flat-timing-3 (769baf1) |
-| skew of tile interface and crossing register pairs | at most 30 ps | | 13 of 2,240 tile pairs over, worst 33.2 ps at SS; crossings within | flat-timing-3 (769baf1) |
-| lane port register clock latency | 150 ps (clock plan) | | 526 ps mean at SS, not met | top-route-4 (769baf1) |
-
-The outlines are: tile die 140.4 x 86.4 um (core 138.24 x 84.24 um), top die 606.096 x 303.21 um (core 603.936 x 301.05 um).
+| cells after synthesis | tile 42,931 and top 13,699 at RTL freeze (specification, Size) | 42,931 | 13,699 | tile-synth, top-synth at 8bdc97e |
+| flat timing across the hierarchy, SS and FF | >= 0 | | setup +13.7 ps at SS, hold +7.9 ps at FF, functional mode | flat-timing-11 (a1d1e20) |
+| skew of tile interface and crossing register pairs | at most 30 ps | | every pair within 30 ps: tile pairs within 14.9 ps at SS and 19.5 ps at FF, crossings within 17.1 ps, functional mode | flat-timing-11 (a1d1e20) |
+| lane port register clock latency, SS | 150 ps (clock plan) | | 365.9 to 385.6 ps, mean 373.0 | top-route-14, `make clock-report-top` |
 
 ## Open items
 
-These are listed in `signoff/pending` with their figures.
+These are listed in `signoff/pending` with their figures, or are work not yet run.
 
-- Thirteen register pairs across the tile boundaries are 30 to 33.2 ps apart at SS, at the ends of each tile's own clock spread of about 45 ps. Flat timing of the same layout meets every path.
-- The lane port registers are clocked late (526 ps against the 150 ps of the clock plan). Sign-off's port budgets pass because they count from the registers' own mean arrival, and an early branch would fail its port-register skew check.
-- The RTL is built for two rotators a tile only. The tile is larger than its estimate, and no other rotator count was synthesized.
-- The margins are thin: sign-off reads setup at +7.3 ps and hold at +1.7 ps on the lane capture inputs, whose window between SS setup and FF hold is narrow because of the 5% OCV on about 500 ps of clock latency.
+- No `make signoff` run on the new outlines: the top has not been through the sign-off command, the tile's figures in `runs/signoff.csv` are still those of the old outline, and the hand-off views, timing reports in every mode and the drop maps have not been built from a signed-off run.
+- Flat timing and the skew across levels ran in the functional mode only on the current layout (flat-timing-11). The capture and shift modes were not run on it.
+- The lane port registers are clocked at 373 ps mean at SS against the 150 ps of the clock plan. Sign-off's port budgets count from the block's mean arrival, so an early branch would break them, and the integration notes give the chip-side cost of balancing to this delay.
+- Two tile and four top mutants survive the mutant check. Their tests and proofs are not finished.
 
 ## Building
 
