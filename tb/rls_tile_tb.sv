@@ -140,6 +140,10 @@ module rls_tile_tb;
   bit [TAP_COUNT-1:0] tap_mask = '0;
   int      period_min = 1 << 30;
   int      period_max = 0;
+  localparam int STALL_CYCLES = 3 * UPDATE_CYCLES;
+  bit      stalling = 1'b0;
+  int      stall_updates = 0;
+  int      stall_period = 0;
 
   // expected values of a muted frame from a written state, built from the specification
   localparam int BUILT = -1;
@@ -213,7 +217,15 @@ module rls_tile_tb;
           if (cycle - last_update_cycle < period_min) begin
             period_min = cycle - last_update_cycle;
           end
-          if (cycle - last_update_cycle > period_max) begin
+          // periods up to the second update after a stall are the stall's, and stay out of the figure
+          if (stall_updates > 0) begin
+            if (cycle - last_update_cycle > stall_period) begin
+              stall_period = cycle - last_update_cycle;
+            end
+            if (!stalling) begin
+              stall_updates--;
+            end
+          end else if (cycle - last_update_cycle > period_max) begin
             period_max = cycle - last_update_cycle;
           end
           if (cycle - last_update_cycle < UPDATE_CYCLES) begin
@@ -329,21 +341,32 @@ module rls_tile_tb;
     settle();
   endtask
 
-  // one frame from the case words; gaps in valid come from $urandom and change timing only
-  task automatic stream_frame(int frame, int gap_percent, bit muted = 1'b0);
+  // one frame from the case words; gaps in valid come from $urandom and change timing only. A stall
+  // holds valid low for stall_cycles before word stall_word, so that the tile waits for a word.
+  task automatic stream_frame(int frame, int gap_percent, bit muted = 1'b0, int stall_word = -1,
+                              int stall_cycles = 0);
     int word;
     int waited;
+    int stalled;
     word = 0;
     waited = 0;
+    stalled = 0;
     must_idle = 1'b0;
     while (word < FRAME_WORDS) begin
       @(negedge clk);
       waited++;
-      if (waited > 4 * UPDATE_CYCLES + 400) begin
+      if (waited > 4 * UPDATE_CYCLES + 400 + stall_cycles) begin
         fail($sformatf("word %0d of frame %0d not taken", word, frame));
         break;
       end
-      if (gap_percent > 0 && ($urandom % 100) < gap_percent) begin
+      stalling = word == stall_word && stalled < stall_cycles;
+      if (stalling) begin
+        stalled++;
+        stall_updates = 2;
+        smp_valid = 1'b0;
+        smp_first = 1'b0;
+        smp_data = {$urandom, $urandom};
+      end else if (gap_percent > 0 && ($urandom % 100) < gap_percent) begin
         smp_valid = 1'b0;
         smp_first = 1'($urandom);
         smp_data = {$urandom, $urandom};
@@ -362,6 +385,7 @@ module rls_tile_tb;
       end
     end
     @(negedge clk);
+    stalling = 1'b0;
     smp_valid = 1'b0;
     smp_first = 1'b0;
   endtask
@@ -463,9 +487,14 @@ module rls_tile_tb;
     case (test_name)
       "frames": begin
         stream_frame(0, 20);
-        stream_frame(1, 5);
+        stream_frame(1, 5, 1'b0, 120, STALL_CYCLES);
         wait_frames(2, 40000);
         snap_check_entries(0, "after two frames");
+        // the stall must have held an update back, so the sequencer waited for the word
+        $display("update period across the stall %0d cycles", stall_period);
+        if (stall_period < UPDATE_CYCLES + STALL_CYCLES / 2) begin
+          fail($sformatf("update period across the stall %0d: the stall did not make the tile wait", stall_period));
+        end
       end
 
       "workload": begin
