@@ -114,4 +114,13 @@ Runs top-route-10, -12 and -13 ran on working-tree changes over the commit that 
    FF func u_tile_2   280 pairs  -16.0 to 19.5 ps   0 over
    HIERARCHY SKEW PASS: every pair within 30 ps in 2 corner and mode sessions
 
-The latencies of top-route-14 in the first table are those of ``make clock-report-top``, in the layout tool on the top's extracted wires with the tile's timing view. Not run on these layouts: the capture and shift modes of flat timing, the sign-off command's timing and the whole sign-off.
+The latencies of top-route-14 in the first table are those of ``make clock-report-top``, in the layout tool on the top's extracted wires with the tile's timing view. The sign-off command's timing groups then ran on the same layout (``signoff run signoff/rls_solver.toml --only slack,electrical,clocks -j 4``, run top-timing-14, 23 minutes beside a CI run), in every mode at SS and FF with the tile timed by its views:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 528 s
+   PASS  slack        54 of 54 items passed, 530 s
+   PASS  clocks       24 of 24 items passed, 1358 s
+   figures: period_ns=0.952 setup_slack_ns=0.017521 hold_slack_ns=0.007904
+
+Not run on these layouts: the capture and shift modes of flat timing and the whole sign-off.

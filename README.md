@@ -6,7 +6,7 @@ The block is one ASAP7 partition at 1.05 GHz (SS, 0.63 V, 100 C): a top level `r
 
 ![Routed top level](doc/images/rls_solver_routed.png)
 
-**Status: not signed off.** Both levels are laid out on the outlines of the specification's limits, and no `make signoff` run has been made on them yet. The tile `rls_tile` (run tile-route-8, commit fc01ebb) passed 27 of the sign-off command's 28 checks in a whole run, and failed only `record`, whose figures still come from the old outline. The top `rls_solver` (run top-route-14, commit a1d1e20) has been through the flow, the router's DRC and the project's flat timing and skew check across levels, which now passes in the functional mode, but not through the sign-off command. The last levels signed off were those of the old, larger outlines (tile-signoff-4 at commit 51aaf64 and top-signoff-3 at commit 9ea332c), which the current limits no longer allow. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels are laid out on the outlines of the specification's limits, and no `make signoff` run has been made on them yet. The tile `rls_tile` (run tile-route-8, commit fc01ebb) passed 27 of the sign-off command's 28 checks in a whole run, and failed only `record`, whose figures still come from the old outline. The top `rls_solver` (run top-route-14, commit a1d1e20) has been through the flow, the router's DRC, the project's flat timing and skew check across levels, which now passes in the functional mode, and the sign-off command's slack, electrical and clocks groups (run top-timing-14), but not through a whole sign-off run. The last levels signed off were those of the old, larger outlines (tile-signoff-4 at commit 51aaf64 and top-signoff-3 at commit 9ea332c), which the current limits no longer allow. The open items are listed in `signoff/pending` and below.
 
 The RTL is frozen at commit 8bdc97e (`runs/rtl-freeze.rst`).
 
@@ -17,9 +17,9 @@ Figures come from the named run in `runs/runs.csv` and the commit it ran on. Fig
 | target | limit | tile | top | run, commit |
 |---|---|---|---|---|
 | die area | tile at most 11,900 um2, top at most 145,000 um2 | 11,841 um2 (121.824 x 97.2 um) | 141,690 um2 (532.224 x 266.22 um) | tile-route-8 (fc01ebb), top-route-14 (a1d1e20) |
-| sign-off verdict | SIGNOFF PASS | 27 of 28 checks, `record` fails | not run | tile-signoff-5 (fc01ebb) |
-| setup slack, SS | >= 0 at 952 ps | +19.7 ps (sign-off) | +5.2 ps (flow) | tile-signoff-5, top-route-14 |
-| hold slack, SS and FF | >= 0 | +7.9 ps (flow) | +9.0 ps (flow) | tile-route-8, top-route-14 |
+| sign-off verdict | SIGNOFF PASS | 27 of 28 checks, `record` fails | timing groups only: slack, electrical and clocks pass (97 items) | tile-signoff-5 (fc01ebb), top-timing-14 (a1d1e20) |
+| setup slack, every mode, SS | >= 0 at 952 ps | +19.7 ps (sign-off) | +17.5 ps (sign-off) | tile-signoff-5 (fc01ebb), top-timing-14 (a1d1e20) |
+| hold slack, every mode, SS and FF | >= 0 | +7.9 ps (flow) | +7.9 ps (sign-off) | tile-route-8, top-timing-14 (a1d1e20) |
 | router DRC | 0 | 0 | 0 | tile-route-8, top-route-14 |
 | tile utilization | 67 to 69% by routed cells | 68.5% | | tile-route-8, `make check-floorplan` |
 | channels between tiles | at most 12 um | | 7.776 and 10.8 um | top-route-14, `make check-floorplan` |
