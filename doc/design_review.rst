@@ -87,6 +87,21 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - The workload run reads each counter until it has just stepped at both ends.
      - Top workload run.
+   * - 16
+     - The clock plan's 150 ps early branch for the lane port registers cannot stand, because the port budgets count from the block's mean clock arrival and sign-off holds port registers within 30 ps of it.
+     - serious
+     - The lane port registers stay on the balanced tree, and the open item states their insertion delay at SS and FF and the chip-side cost of balancing to it.
+     - Sign-off clocks group on top-route-14 (top-timing-14, 24 of 24 items) and ``make clock-report-top``.
+   * - 17
+     - On the shorter band of the new outline, the control region's floor at core bottom + 15 um lies above the SRAM bottoms, so the region is inverted.
+     - serious
+     - The region runs from the lane register strip to the band top, west of the first capture SRAM's pin strip, and is sized to its named cells at 25% fill. The script stops the flow if it is inverted or does not fit.
+     - Floorplan of top-route-11 and -14: 14.958 x 51.46 um, 530 named cells, and ``make check-floorplan``.
+   * - 18
+     - On the new landings the tile's drop may come near its 0.5% share.
+     - moderate
+     - The tile's IR ran on the new landings before the rest of the layout work.
+     - tile-ir-1: 0.341% (2.39 mV).
    * - R2.1
      - After a reset of one domain alone, a toggle request and its last-seen copy disagree, so the core repeats an old command (for example a snapshot save that overwrites a good snapshot).
      - serious
@@ -96,7 +111,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A balanced tree that clocks the lane port registers at the tiles' insertion delay leaves too little of the 332 ps inside the block for the lane outputs.
      - serious
      - See the clock plan in the floorplan section of the specification.
-     - Clock latency of the lane port registers on the routed top: 526 ps mean at SS (top-route-4), so the case still holds and is listed as open. An early branch fails sign-off's port-register skew, which counts from the mean of all registers on the clock.
+     - Clock latency of the lane port registers on the routed top of the new outline: 365.9 / 373.0 / 385.6 ps at SS (top-route-14, ``make clock-report-top``). The case holds: the lane outputs cannot meet the clock plan's budget, and the chip balances its lane DSP to the block's insertion delay, whose cost the integration notes give. It stays listed as open (``lane_port_clock_latency``).
    * - R2.3
      - A capture cut short by a DAC retrain cannot be abandoned and mixes old and new samples in one frame.
      - serious
