@@ -256,7 +256,37 @@ The other two cannot be seen at the tile's ports. A lost reset of the seventh st
 
 The seven mutants that survived at the top were planted by hand in the same way, each in the one tile instance or lane that the mutant check had chosen, and all seven passed the top bench as it stood in Verilator. The saturation run was then extended, and it now catches three of them in Verilator and in the four-state simulator: a lost reset of the first stage of a rotator's valid pipeline in tile 7 and of the third stage in tile 5, because the stale stage reports a saturation after the reset that the next frame's first update carries, and a saturated rotation pair of phase 0 in tile 7 that is left out of the update's flag. Faults of the same kinds planted elsewhere were caught in the same way in the four-state simulator: lost resets of the second and fourth stages of rotator 1 in tiles 0 and 3 and of the second stage of rotator 0 in tile 6, and a saturated pair of phase 1 left out in tile 2. With twelve timing seeds each, the lost resets in tiles 5 and 7 were caught every time.
 
-The other four still pass the extended bench in Verilator and in the four-state simulator. They cannot be seen at the top's ports, or only after a run far longer than the bench. An inverted low bit of the rotator's mode at the stage that reports column products only makes a regularized start report them, and every frame begins with a read-only pass that rewrites all stored products before an update reads one. With bit 0 of the sequencer's window position held at 0 on each step, the position stays at 4 and the sequencer does not see the last update of a frame. It then waits for a next word, which the sample unit never reports at position 255, and the frame ends on its 251st update as before. A lost stall state in the sequencer matters only when a tile waits for a word, and the top never starves a tile, because the scheduler streams only a captured frame and has priority over the window on the capture SRAM (the workload and phases runs measure 59 cycles an update on every lane). Bit 13 of a lane's update counter is first set after 8,192 updates of that lane, which is 33 frames and at least 483,000 core cycles. Verilator runs the top at about 6,800 core cycles a second with all tiles busy, so that run would take over 70 s, about twice the whole top bench. No run goes beyond 502 updates a lane, so bits 9 and above of ``LANE_UPDATES`` are only seen at 0. The sign-off mutant check has not been run on either extended bench.
+The other four still pass the extended bench in Verilator and in the four-state simulator. They cannot be seen at the top's ports, or only after a run far longer than the bench. An inverted low bit of the rotator's mode at the stage that reports column products only makes a regularized start report them, and every frame begins with a read-only pass that rewrites all stored products before an update reads one. With bit 0 of the sequencer's window position held at 0 on each step, the position stays at 4 and the sequencer does not see the last update of a frame. It then waits for a next word, which the sample unit never reports at position 255, and the frame ends on its 251st update as before. A lost stall state in the sequencer matters only when a tile waits for a word, and the top never starves a tile, because the scheduler streams only a captured frame and has priority over the window on the capture SRAM (the workload and phases runs measure 59 cycles an update on every lane). Bit 13 of a lane's update counter is first set after 8,192 updates of that lane, which is 33 frames and at least 483,000 core cycles. The soak run makes that run (see below). The sign-off mutant check has not been run on either extended bench.
+
+The survivors were then planted again, each in a copy of the RTL under ``build/mutants`` (``scripts/mutants/plant.py``; a rotator mutant in rotator 0 through its ``PHASE``, M4 in lane 3 through a renamed copy of the lane). The design itself is unchanged. Two are now killed by a run. For the others, the proof compares the mutated tile with the original at the tile's ports, because M1 and M2 also lie inside the tile, and the top reaches a tile only through its ports. The first proof uses the equivalence checker from a reset of 4 ticks (``tools/mutant_equiv.sh``: the synthesized mutant against the reference of the RTL, budget 900 s). The second uses Yosys and ABC from a start of zeros as a stand-in (``scripts/mutants/seq_equiv.sh``: a miter of the two tiles, 12 ticks of bounded search, then ``dprove``). ``make mutant-kills`` and ``make mutant-proofs`` run them. An undecided proof is not a pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - survivor
+     - test or proof
+     - result
+   * - T1, lost reset of stage 7 of rotator 0's valid pipeline, planted as the flop without its reset (T1h: holding its value through the reset)
+     - checker, mode reset; Yosys and ABC
+     - undecided. The checker ran out of its budget with no relation between the registers found (exit 2, 891 s each). ABC undecided: no difference in 12 ticks of bounded search, and ``dprove`` stopped at 1,500 s with no answer (about 1,690 s in all).
+   * - T2, mode term of the tap update's error part stuck at 1
+     - checker, mode reset; Yosys and ABC
+     - undecided. Checker exit 2, 892 s. ABC undecided: no difference in 12 ticks of bounded search, and ``dprove`` stopped at 1,500 s with no answer (about 1,690 s in all).
+   * - M1, low bit of rotator 0's mode inverted at stage 7
+     - checker, mode reset; Yosys and ABC
+     - undecided. Checker exit 2, 891 s. ABC undecided: no difference in 12 ticks of bounded search, and ``dprove`` stopped at 1,500 s with no answer (about 1,690 s in all).
+   * - M2, bit 0 of the sequencer's window position held at 0
+     - checker, mode reset; Yosys and ABC
+     - undecided. Checker exit 2, 891 s. ABC undecided: no difference in 12 ticks of bounded search, and ``dprove`` stopped at 1,500 s with no answer (about 1,690 s in all).
+   * - M3, the sequencer's stall state (``lead_waiting``) stuck at 0
+     - tile bench, ``frames`` run: the stream stops for 177 cycles before word 120 of the second frame
+     - killed at the tile's ports (the mutant hangs at word 121, 1.0 s). The RTL passes, and the update across the stall takes 157 cycles. At the top it still survives, because no top run starves a tile. No proof at the top was run (it would need lane, capture SRAM and tile together).
+   * - M4, bit 13 of lane 3's ``LANE_UPDATES`` stuck at 0
+     - top bench, ``soak`` run: 33 frames on every lane, 8,283 updates each
+     - killed (lane 3 reads 0x5b, expected 0x205b, 146 s). The RTL passes in 129 to 138 s. The run is in ``make sim-top`` but not in ``design.json``, because sign-off allows 40 s for all runs of a bench.
+
+The checker proved the original equivalent to itself in 38 s. On a mutant that the ports show, ``tap_value`` resetting to 1, both proofs fail. The checker found it not equivalent (exit 1, 122 s) and ABC's bounded search found it at tick 1, in 6 minutes with the synthesis (``make mutant-proofs-bad-inputs``). The miter keeps both tiles whole (18,628 latches), which is likely why ABC does not finish. A narrower proof that cuts the datapath away was not tried. T1, T1h, T2, M1, M2 and, at the top, M3 remain survivors with no proof.
 
 Limits of the benches
 ---------------------
