@@ -53,4 +53,12 @@ The whole sign-off ran on this layout without ``--record`` (``signoff run signof
 
    setup_slack_ns 0.0197   power_mw 22.8   cell_area_um2 7786.3   die_area_um2 11841
 
-The figures are recorded again by the release run.
+A second whole run, with ``--record`` (run tile-signoff-6, ``signoff run signoff/rls_tile.toml --record -j 4``, 48 minutes beside a CI run), gave SIGNOFF PASS and wrote the new outline's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: die_area_um2=11841 core_area_um2=11373 cell_area_um2=7786.3 power_mw=22.809
+            setup_slack_ns=0.019654 hold_slack_ns=0.007985 timed_endpoints=57021
+   SIGNOFF PASS rls_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The DRC deck ran on 36 of the tile's 130 windows, and the equivalence check left 1,222 of 28,315 compare points to 20,000 random cycles, as sign-off's notes say.

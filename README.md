@@ -6,7 +6,7 @@ The block is one ASAP7 partition at 1.05 GHz (SS, 0.63 V, 100 C): a top level `r
 
 ![Routed top level](doc/images/rls_solver_routed.png)
 
-**Status: not signed off.** Both levels are laid out on the outlines of the specification's limits, and no `make signoff` run has been made on them yet. The tile `rls_tile` (run tile-route-8, commit fc01ebb) passed 27 of the sign-off command's 28 checks in a whole run, and failed only `record`, whose figures still come from the old outline. The top `rls_solver` (run top-route-14, commit a1d1e20) has been through the flow, the router's DRC, the project's flat timing and skew check across levels, which now passes in the functional mode, and the sign-off command's slack, electrical and clocks groups (run top-timing-14), but not through a whole sign-off run. The last levels signed off were those of the old, larger outlines (tile-signoff-4 at commit 51aaf64 and top-signoff-3 at commit 9ea332c), which the current limits no longer allow. The open items are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels are laid out on the outlines of the specification's limits, and no `make signoff` run has been made on them yet. The tile `rls_tile` (layout of run tile-route-8) gives SIGNOFF PASS in a whole run with `--record` (tile-signoff-6 on commit c9b3938: 27 checks passed, workload power 22.8 mW), and its figures in `runs/signoff.csv` are now those of the new outline. The top `rls_solver` (run top-route-14, commit a1d1e20) has been through the flow, the router's DRC, the project's flat timing and skew check across levels, which now passes in the functional mode, and the sign-off command's slack, electrical and clocks groups (run top-timing-14), but not through a whole sign-off run. The last levels signed off were those of the old, larger outlines (tile-signoff-4 at commit 51aaf64 and top-signoff-3 at commit 9ea332c), which the current limits no longer allow. The open items are listed in `signoff/pending` and below.
 
 The RTL is frozen at commit 8bdc97e (`runs/rtl-freeze.rst`).
 
@@ -17,9 +17,9 @@ Figures come from the named run in `runs/runs.csv` and the commit it ran on. Fig
 | target | limit | tile | top | run, commit |
 |---|---|---|---|---|
 | die area | tile at most 11,900 um2, top at most 145,000 um2 | 11,841 um2 (121.824 x 97.2 um) | 141,690 um2 (532.224 x 266.22 um) | tile-route-8 (fc01ebb), top-route-14 (a1d1e20) |
-| sign-off verdict | SIGNOFF PASS | 27 of 28 checks, `record` fails | timing groups only: slack, electrical and clocks pass (97 items) | tile-signoff-5 (fc01ebb), top-timing-14 (a1d1e20) |
-| setup slack, every mode, SS | >= 0 at 952 ps | +19.7 ps (sign-off) | +17.5 ps (sign-off) | tile-signoff-5 (fc01ebb), top-timing-14 (a1d1e20) |
-| hold slack, every mode, SS and FF | >= 0 | +7.9 ps (flow) | +7.9 ps (sign-off) | tile-route-8, top-timing-14 (a1d1e20) |
+| sign-off verdict | SIGNOFF PASS | PASS, 27 checks | timing groups only: slack, electrical and clocks pass (97 items) | tile-signoff-6 (c9b3938), top-timing-14 (a1d1e20) |
+| setup slack, every mode, SS | >= 0 at 952 ps | +19.7 ps (sign-off) | +17.5 ps (sign-off) | tile-signoff-6 (c9b3938), top-timing-14 (a1d1e20) |
+| hold slack, every mode, SS and FF | >= 0 | +8.0 ps (sign-off) | +7.9 ps (sign-off) | tile-signoff-6 (c9b3938), top-timing-14 (a1d1e20) |
 | router DRC | 0 | 0 | 0 | tile-route-8, top-route-14 |
 | tile utilization | 67 to 69% by routed cells | 68.5% | | tile-route-8, `make check-floorplan` |
 | channels between tiles | at most 12 um | | 7.776 and 10.8 um | top-route-14, `make check-floorplan` |
@@ -36,7 +36,7 @@ Figures come from the named run in `runs/runs.csv` and the commit it ran on. Fig
 
 These are listed in `signoff/pending` with their figures, or are work not yet run.
 
-- No `make signoff` run on the new outlines: the top has not been through the sign-off command, the tile's figures in `runs/signoff.csv` are still those of the old outline, and the hand-off views, timing reports in every mode and the drop maps have not been built from a signed-off run.
+- No `make signoff` run on the new outlines: the top has not been through the sign-off command, the top's figures in `runs/signoff.csv` are still those of the old outline, and the hand-off views, timing reports in every mode and the drop maps have not been built from a signed-off run.
 - Flat timing and the skew across levels ran in the functional mode only on the current layout (flat-timing-11). The capture and shift modes were not run on it.
 - The lane port registers are clocked at 373 ps mean at SS against the 150 ps of the clock plan. Sign-off's port budgets count from the block's mean arrival, so an early branch would break them, and the integration notes give the chip-side cost of balancing to this delay.
 - Two tile and four top mutants survive the sign-off mutant check. Planted by hand (`make mutant-kills`), the stall state of the sequencer is killed at the tile's ports by the tile bench, and bit 13 of an update counter by the top's soak run (about 130 s, so it runs in `make sim-top` and not in the sign-off bench, whose runs must fit in 40 s). The other four, and the stall state at the top, are not killed, and the equivalence proofs of the tile mutants at the tile's ports ended without an answer (`make mutant-proofs`), so they stay open.
