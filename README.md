@@ -36,7 +36,7 @@ Figures come from the named run in `runs/runs.csv` and the commit it ran on. Fig
 
 These are listed in `signoff/pending` with their figures, or are work not yet run.
 
-- No `make signoff` run on the new outlines: the top has not been through the sign-off command, the top's figures in `runs/signoff.csv` are still those of the old outline, and the hand-off views, timing reports in every mode and the drop maps have not been built from a signed-off run.
+- No `make signoff` run on the new outlines: the top has not been through a whole sign-off run, the top's figures in `runs/signoff.csv` are still those of the old outline, and the hand-off views, timing reports in every mode and the drop maps have not been built from a signed-off run.
 - Flat timing and the skew across levels ran in the functional mode only on the current layout (flat-timing-11). The capture and shift modes were not run on it.
 - The lane port registers are clocked at 373 ps mean at SS against the 150 ps of the clock plan. Sign-off's port budgets count from the block's mean arrival, so an early branch would break them, and the integration notes give the chip-side cost of balancing to this delay.
 - Two tile and four top mutants survive the sign-off mutant check. Planted by hand (`make mutant-kills`), the stall state of the sequencer is killed at the tile's ports by the tile bench, and bit 13 of an update counter by the top's soak run (about 130 s, so it runs in `make sim-top` and not in the sign-off bench, whose runs must fit in 40 s). The other four, and the stall state at the top, are not killed, and the equivalence proofs of the tile mutants at the tile's ports ended without an answer (`make mutant-proofs`), so they stay open.
