@@ -135,11 +135,37 @@ ir-landing-bad-inputs:
 	grep "VDD.current.csv is missing" $(LANDING_BAD)/missing.log
 	@echo "the landing table failed on every bad input"
 
-# per-instance drop from the sign-off runs of both levels
+# per-instance drop from the sign-off runs of both levels, and where the tile's drop lies
+IR_REPORT := $(BUILD)/ir_report
 ir-report:
-	python3 scripts/ir_report.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7
+	mkdir -p $(IR_REPORT)
+	set -o pipefail; python3 scripts/ir_report.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir \
+	  --supply 0.7 | tee $(IR_REPORT)/instances.txt
+	set -o pipefail; python3 scripts/ir_regions.py --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7 | tee $(IR_REPORT)/tile_units.txt
 	python3 scripts/ir_map.py --top $(BUILD)/signoff/rls_solver/ir --tile $(BUILD)/signoff/rls_tile/ir \
 	  --top-def $(FLOW_TOP_BUILD)/final.def --tile-size $$(awk '/^ *SIZE/ {print $$2, $$4; exit}' $(RLS_TILE_LEF)) --supply 0.7 --out doc/images
+
+# the drop reports on inputs that must fail them: a top file without one tile instance, a tile
+# cell 60 mV low, a tile file cut off in a row, and a tile file without the factor file's registers
+IR_BAD := $(IR_REPORT)/bad
+.PHONY: ir-report-bad-inputs
+ir-report-bad-inputs:
+	mkdir -p $(IR_BAD)/no_instance $(IR_BAD)/low_cell $(IR_BAD)/cut $(IR_BAD)/no_unit
+	grep -v '^u_tile_3/' $(BUILD)/signoff/rls_solver/ir/VDD.voltage.csv > $(IR_BAD)/no_instance/VDD.voltage.csv
+	cp $(BUILD)/signoff/rls_solver/ir/VSS.voltage.csv $(IR_BAD)/no_instance/
+	! python3 scripts/ir_report.py --top $(IR_BAD)/no_instance --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7 > $(IR_BAD)/no_instance.log 2>&1
+	grep "has no row of u_tile_3" $(IR_BAD)/no_instance.log
+	sed '2s/,[0-9.]*$$/,0.640000/' $(BUILD)/signoff/rls_tile/ir/VDD.voltage.csv > $(IR_BAD)/low_cell/VDD.voltage.csv
+	cp $(BUILD)/signoff/rls_tile/ir/VSS.voltage.csv $(IR_BAD)/low_cell/
+	! python3 scripts/ir_report.py --top $(BUILD)/signoff/rls_solver/ir --tile $(IR_BAD)/low_cell --supply 0.7 > $(IR_BAD)/low_cell.log 2>&1
+	grep "over 3.0% at 1.25 x peak" $(IR_BAD)/low_cell.log
+	head -c -10 $(BUILD)/signoff/rls_tile/ir/VDD.voltage.csv > $(IR_BAD)/cut/VDD.voltage.csv
+	! python3 scripts/ir_regions.py --tile $(IR_BAD)/cut --supply 0.7 > $(IR_BAD)/cut.log 2>&1
+	grep "has 5 fields\|cannot be read" $(IR_BAD)/cut.log
+	grep -v '^u_factor_file\.' $(BUILD)/signoff/rls_tile/ir/VDD.voltage.csv > $(IR_BAD)/no_unit/VDD.voltage.csv
+	! python3 scripts/ir_regions.py --tile $(IR_BAD)/no_unit --supply 0.7 > $(IR_BAD)/no_unit.log 2>&1
+	grep "0 registers of u_factor_file" $(IR_BAD)/no_unit.log
+	@echo "the drop reports failed on every bad input"
 
 # placed picture
 image-top: $(FLOW_TOP_BUILD)/place.def
