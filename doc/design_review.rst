@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix taken into the specification (or the reason for none), and the test or run that covers it. A second reading of the plan added the rows marked R2. Where the covering test or run is not in place yet, or fails, the row says so.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it. Each row gives the failing case, its severity, the fix taken into the specification (or the reason for none), and the test or run that covers it. A second reading of the plan added the rows marked R2. Rows marked F come from a one-reader review of the floorplan on the new outlines (tile 121.824 x 97.2 um, top 532.224 x 266.22 um), against the requirements, the floorplan chapter of the specification, the integration notes and the run records. Where the covering test or run is not in place yet, or fails, the row says so.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed before design work against the requirements alone, by work
      - serious
      - An AXI reset blocks every control load, the forgetting factor included, until the lane's current frame ends.
      - Top bench, a short ``axi_rst_n`` in mid-frame with a forgetting factor unlike its reset value.
+   * - F1
+     - On the new outline 55 bumps (28 VDD, 27 VSS) feed the block where 72 did, and the tile draws 22.8 mW against 22.2 mW, so each bump feeds about 1.34 times as much tile current as before. Every corner bump of the array is VDD, so the north-west corner of ``u_tile_1`` and the north-east corner of ``u_tile_7`` lie about 63 um from their nearest VSS bump and 31 um from a VDD bump. VSS also has fewer landings a tile (396 against 414) and was already the worse rail on the old outline (1.86% at 1.25 times peak in ``u_tile_5``, top-signoff-3). No IR run of the top has been made on the new outline, and the landing currents and drop maps in the floorplan chapter are still those of the previous outline (416 landings a net, tile-signoff-4 and top-signoff-3).
+     - serious
+     - Proposed. The top's estimate runs on the new outline with the landing currents of the tile's sign-off run tile-signoff-6, and its figures replace the chapter's landing currents and maps. If VSS misses its share, the grid is made denser, never thinner (M7 columns every 3.6 um gained about half a point in top-ir-1, at the cost of 44% of the M7 tracks).
+     - Not covered yet. The top's estimate on the new outline (``make ir-estimate-top``) and the per-instance drop report of the release sign-off run would cover it. The tile's own drop on the new landings is 0.341% (tile-ir-1).
+   * - F2
+     - The per-instance drop report of the release run adds the tile's worst drop to the top's drop at each instance, and the top's sign-off IR run gives each tile instance one row of its voltage file. The top's part is therefore read at one point of the instance, not at the worst of its 414 VDD and 396 VSS landings. Neither tile pitch (129.6 and 108 um) is a multiple of the 50 um bump pitch, so every instance sits differently over the bumps and the top's drop varies over its landings. On the old outline the sign-off figures at the tiles (6.77 to 7.76 mV) were not compared with the estimate at the landings (top-ir-2).
+     - moderate
+     - Proposed. The release report also takes the top's drop at every landing from the estimate on the final grid and gives the larger figure for each instance, or the two are compared once on the new outline and the difference is stated with the result.
+     - Not covered yet. A comparison, on one layout, of the sign-off run's row for each instance with the estimate's worst landing of that instance would cover it.
+   * - F3
+     - The clock plan drives each SRAM from a node about 60 ps ahead of the registers, because its 55 ps hold time (with the 10% derate) would otherwise need hold buffers on all of its 138 inputs, and its 5 um pin strip holds about five a pin. After the clock ECO the SRAM clock pins lie at 286.4 to 446.4 ps at SS, against 366.3 to 388.9 ps at the other ``clk`` registers (top-route-14, ``make clock-report-top``), because the ECO's delay buffers sit ahead of the leaves from which several SRAM buffers hang. The latest SRAM is clocked 57.5 ps after the latest register, so its inputs need hold delay for that skew as well as for its hold time, and the margin rests on the typical-only SRAM view.
+     - minor
+     - Proposed. Each SRAM's buffer is taken from a node ahead of the ECO's leaf delay buffers, or the clock ECO moves the SRAM buffers after it has balanced the leaves.
+     - top-timing-14 passes setup (+17.5 ps) and hold (+7.9 ps) in every mode at SS and FF, with the SRAM paths as estimates. No check holds the SRAM clock pins to the plan's aim.
+   * - F4
+     - The routed tile fills 68.5% of its core (7,786.3 of 11,372.9 um2, tile-route-8), so 61 um2 of added cells (0.54 points) takes it above the 69% that the floorplan check allows. On the same outline the clock tree settings of tile-route-6 gave 69.2%. A later tile change, such as the hold repair of an ECO, can therefore fail the check, and the outline can widen by at most 11 sites (0.594 um) before the tile passes its die-area goal of 11,900 um2.
+     - minor
+     - None now, because the tile is signed off on this outline (tile-signoff-6). A change that crosses 69% would need the wider outline, with new layouts of both levels and a new tile IR run.
+     - ``make check-floorplan`` on the routed tile of tile-route-8 (68.5%, 19 of 19 checks).
+   * - F5
+     - The AXI4-Lite interface is to be on the west edge, but its clock ``axi_clk`` enters at the middle of the south edge (x = 266.220 um), 266 um from the AXI pins, while ``axi_rst_n`` and the AXI channels stay on the west edge. The chip must bring the AXI clock to the middle of the south edge, away from the rest of the interface.
+     - minor
+     - None in the layout, because both clocks must enter side by side to hold the 40 ps window between them, and ``clk`` enters at the middle so that its tree reaches the tiles and the lane port registers from the centre. Proposed for the documents: the pin section of the floorplan chapter and the integration notes state this departure and its reason.
+     - ``make check-floorplan`` holds both clock pins at the middle of the south edge (54 of 54 checks on the placement of top-route-11), and the integration notes give their positions. Crossing register pairs are within 17.1 ps at SS (flat-timing-11).
