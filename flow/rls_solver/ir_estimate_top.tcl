@@ -71,7 +71,16 @@ foreach tile [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] getNa
     set net_object [$block findNet $net]
     foreach swire [$net_object getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia] && [string match "via6_7*" [[$sbox getBlockVia] getName]]} {
+        if {![$sbox isVia]} {
+          continue
+        }
+
+        # the grid of the new outline lays some stacks as the technology's own vias
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[string match "via6_7*" [$via getName]]} {
           set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
           set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
           if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
