@@ -151,7 +151,7 @@ IR_BAD := $(IR_REPORT)/bad
 .PHONY: ir-report-bad-inputs
 ir-report-bad-inputs:
 	mkdir -p $(IR_BAD)/no_instance $(IR_BAD)/low_cell $(IR_BAD)/cut $(IR_BAD)/no_unit
-	grep -v '^u_tile_3/' $(BUILD)/signoff/rls_solver/ir/VDD.voltage.csv > $(IR_BAD)/no_instance/VDD.voltage.csv
+	grep -v '^u_tile_3[,/]' $(BUILD)/signoff/rls_solver/ir/VDD.voltage.csv > $(IR_BAD)/no_instance/VDD.voltage.csv
 	cp $(BUILD)/signoff/rls_solver/ir/VSS.voltage.csv $(IR_BAD)/no_instance/
 	! python3 scripts/ir_report.py --top $(IR_BAD)/no_instance --tile $(BUILD)/signoff/rls_tile/ir --supply 0.7 > $(IR_BAD)/no_instance.log 2>&1
 	grep "has no row of u_tile_3" $(IR_BAD)/no_instance.log
