@@ -90,10 +90,11 @@ finish-top: eco-top
 	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_TOP_BUILD)/final.gds
 
 # bump map and feed points of both levels, from the grid as built
+BUMP_RUN ?= local
 bumps-top: $(FLOW_TOP_BUILD)/floorplan.def $(RLS_TILE_LEF)
 	mkdir -p $(FLOW_TOP_BUILD)/bumps
 	python3 scripts/bump_map.py $< --tile-lef $(RLS_TILE_LEF) --config flow/rls_solver/config.mk --out $(FLOW_TOP_BUILD)/bumps \
-	  --command "make bumps-top (scripts/bump_map.py on the top's floorplan DEF)"
+	  --command "make bumps-top (scripts/bump_map.py on the top's floorplan DEF)" --run $(BUMP_RUN)
 
 # early IR estimate at placement, both levels, fed at the planned points
 # Each landing of the top's stacks draws the current that enters the tile there in the tile's own

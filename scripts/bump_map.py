@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--config", required=True, help="the top's flow settings, for BUMP_PITCH and BUMP_PAD")
     parser.add_argument("--out", required=True, help="folder for bump_map.csv and the two source lists")
     parser.add_argument("--command", default="", help="the command line recorded in the map")
+    parser.add_argument("--run", default="", help="the run recorded in the map")
     parser.add_argument("--supply", type=float, default=0.7, help="VDD of the estimate's voltage source files")
     args = parser.parse_args()
 
@@ -125,15 +126,32 @@ def main():
             sys.exit(f"bump_map: no M9 straps on {net}")
 
     bumps = bump_array(die, pitch, pad)
+    tile_points = landings(tiles, vias, tile_size)
+
+    # each landing of every instance counts towards the nearest bump of its net
+    nearest = collections.Counter()
+    for tile_x, tile_y in tiles.values():
+        for net in ("VDD", "VSS"):
+            for x, y in tile_points[net]:
+                best = min((bump for bump in bumps if bump[1] == net),
+                           key=lambda bump: (bump[2] - tile_x - x) ** 2 + (bump[3] - tile_y - y) ** 2)
+                nearest[best[0]] += 1
+
     sources = collections.defaultdict(list)
-    lines = [f"# made by: {args.command}" if args.command else "# made by scripts/bump_map.py",
-             "bump,net,x_um,y_um,pad_um,feed_points"]
+    lines = [f"# made by: {args.command}" if args.command else "# made by scripts/bump_map.py"]
+    if args.run:
+        lines.append(f"# run: {args.run}")
+    lines.append("bump,net,x_um,y_um,pad_um,feed_points,nearest_landings")
     for bump in bumps:
         points = feed_points(bump, straps, pad)
         if not points:
             sys.exit(f"bump_map: bump {bump[0]} ({bump[1]}) has no M9 strap of its net under its pad")
         sources[bump[1]].extend(points)
-        lines.append(f"{bump[0]},{bump[1]},{bump[2]:.3f},{bump[3]:.3f},{pad:g},{len(points)}")
+        lines.append(f"{bump[0]},{bump[1]},{bump[2]:.3f},{bump[3]:.3f},{pad:g},{len(points)},{nearest[bump[0]]}")
+    for net in ("VDD", "VSS"):
+        counted = sum(nearest[bump[0]] for bump in bumps if bump[1] == net)
+        if counted != 8 * len(tile_points[net]):
+            sys.exit(f"bump_map: {counted} {net} landings assigned to bumps, not {8 * len(tile_points[net])}")
 
     with open(f"{args.out}/bump_map.csv", "w") as csv:
         csv.write("\n".join(lines) + "\n")
@@ -141,8 +159,6 @@ def main():
         toml.write("[power]\n")
         for net in ("VDD", "VSS"):
             toml.write(f"sources.{net} = {toml_points('M9', sources[net])}\n")
-
-    tile_points = landings(tiles, vias, tile_size)
 
     # voltage source files of the placement estimate (x, y, size and volts a line)
     for level, points, size in (("rls_solver", sources, 1.0), ("rls_tile", tile_points, 0.3)):
