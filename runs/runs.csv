@@ -41,3 +41,7 @@ top-route-14,a1d1e20,rls_solver,route,5.2,0.0,9.0,,0,,
 flat-timing-11,a1d1e20,rls_solver,flat,13.7,0.0,7.9,,,,
 top-timing-14,a1d1e20,rls_solver,signoff,17.5,,7.9,,,,
 tile-signoff-6,c9b3938,rls_tile,signoff,19.7,,8.0,,0,7786.3,47307
+release-1.0,08a0dfd,rls_tile,signoff,19.7,,8.0,,0,7786.3,47307
+release-1.0,08a0dfd,rls_solver,signoff,17.5,,7.9,,0,4561.2,38275
+release-1.0,08a0dfd,rls_solver,flat,13.7,0.0,7.9,,,,
+top-ir-3,08a0dfd,rls_solver,ir,,,,,,,
