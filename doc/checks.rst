@@ -333,6 +333,8 @@ Run flat-timing-1, on tile views without wires, found pairs up to 52.1 ps apart,
 
 The skew check pairs registers by structure. Every register in a port's fan-in is paired with every register in its fan-out through that port, whether or not case analysis leaves a timed path between them. The arrivals are midway values without OCV or reconvergence credit, which the flat timing counts. Only SS and FF are timed, and the SRAMs keep their typical view at both.
 
+On the release layout (run release-1.0), every pair of the six sessions lies within 30 ps. Tile interface pairs are within 14.9 ps at SS and 19.5 ps at FF, and crossing pairs within 17.1 ps at SS and 8.8 ps at FF. Flat timing there gives setup +13.7 ps at SS and hold +7.9 ps at FF in every mode, with no failing endpoint.
+
 Bad inputs of the flat checks
 -----------------------------
 
@@ -347,6 +349,17 @@ Bad inputs of the flat checks
    bad input: the pair list of a session cut to half
    FAIL SS func: 7203 pairs listed in build/flat/bad/cut_pairs/SS_func/skew_pairs.tsv, 14407 counted by the session
    every check failed on its bad input
+
+Bad inputs of the drop reports
+------------------------------
+
+``make ir-report-bad-inputs`` gives the per-instance report and the unit report (``scripts/ir_regions.py``) inputs on which they must fail: the top's VDD file without the row of ``u_tile_3``, a tile VDD file with one cell at 0.64 V, a tile file cut off in its last row, and a tile file without the factor file's registers. Its first version removed only rows named with a pin and passed the first input, because the top's sign-off file names a tile instance without one. On the release build the corrected target gave::
+
+   ir_report: the top's VDD file has no row of u_tile_3
+   ir_report: over 3.0% at 1.25 x peak: u_tile_0 VDD, u_tile_1 VDD, u_tile_2 VDD, u_tile_3 VDD, u_tile_4 VDD, u_tile_5 VDD, u_tile_6 VDD, u_tile_7 VDD
+   ir_regions: build/ir_report/bad/cut/VDD.voltage.csv line 88874 has 5 fields
+   ir_regions: VDD file has 0 registers of u_factor_file, fewer than 20
+   the drop reports failed on every bad input
 
 Limits of the checks
 --------------------

@@ -91,7 +91,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The clock plan's 150 ps early branch for the lane port registers cannot stand, because the port budgets count from the block's mean clock arrival and sign-off holds port registers within 30 ps of it.
      - serious
      - The lane port registers stay on the balanced tree, and the open item states their insertion delay at SS and FF and the chip-side cost of balancing to it.
-     - Sign-off clocks group on top-route-14 (top-timing-14, 24 of 24 items) and ``make clock-report-top``.
+     - Sign-off clocks group on the release layout (release-1.0, 24 of 24 items), ``make clock-report-top`` and ``make timing-report``.
    * - 17
      - On the shorter band of the new outline, the control region's floor at core bottom + 15 um lies above the SRAM bottoms, so the region is inverted.
      - serious
@@ -130,13 +130,13 @@ The plan was reviewed before design work against the requirements alone, by work
    * - F1
      - On the new outline 55 bumps (28 VDD, 27 VSS) feed the block where 72 did, and the tile draws 22.8 mW against 22.2 mW, so each bump feeds about 1.34 times as much tile current as before. Every corner bump of the array is VDD, so the north-west corner of ``u_tile_1`` and the north-east corner of ``u_tile_7`` lie about 63 um from their nearest VSS bump and 31 um from a VDD bump. VSS also has fewer landings a tile (396 against 414) and was already the worse rail on the old outline (1.86% at 1.25 times peak in ``u_tile_5``, top-signoff-3). No IR run of the top has been made on the new outline, and the landing currents and drop maps in the floorplan chapter are still those of the previous outline (416 landings a net, tile-signoff-4 and top-signoff-3).
      - serious
-     - Proposed. The top's estimate runs on the new outline with the landing currents of the tile's sign-off run tile-signoff-6, and its figures replace the chapter's landing currents and maps. If VSS misses its share, the grid is made denser, never thinner (M7 columns every 3.6 um gained about half a point in top-ir-1, at the cost of 44% of the M7 tracks).
-     - Not covered yet. The top's estimate on the new outline (``make ir-estimate-top``) and the per-instance drop report of the release sign-off run would cover it. The tile's own drop on the new landings is 0.341% (tile-ir-1).
+     - The top's estimate ran on the new outline with the landing currents of the tile's sign-off run (top-ir-3), and the release run's figures replaced the chapter's landing currents and maps. VSS stays within its share, so the grid was not made denser.
+     - Per-instance drop report of release-1.0 (``make ir-report``): worst instance 1.96% on VSS (``u_tile_3``) and 1.50% on VDD (``u_tile_5``) at 1.25 times peak, the tile's own drop 0.43% and 0.37%. The floorplan chapter's figures and maps are those of release-1.0 and top-ir-3. The grid was not changed.
    * - F2
      - The per-instance drop report of the release run adds the tile's worst drop to the top's drop at each instance, and the top's sign-off IR run gives each tile instance one row of its voltage file. The top's part is therefore read at one point of the instance, not at the worst of its 414 VDD and 396 VSS landings. Neither tile pitch (129.6 and 108 um) is a multiple of the 50 um bump pitch, so every instance sits differently over the bumps and the top's drop varies over its landings. On the old outline the sign-off figures at the tiles (6.77 to 7.76 mV) were not compared with the estimate at the landings (top-ir-2).
      - moderate
-     - Proposed. The release report also takes the top's drop at every landing from the estimate on the final grid and gives the larger figure for each instance, or the two are compared once on the new outline and the difference is stated with the result.
-     - Not covered yet. A comparison, on one layout, of the sign-off run's row for each instance with the estimate's worst landing of that instance would cover it.
+     - The two were compared once on the release build and the result is stated in the floorplan chapter. The report itself still reads the sign-off row alone.
+     - top-ir-3 on the release build: the sign-off row is the larger in 13 of 16 instance rails, by up to 4.68 mV. Where the estimate is larger (VDD in ``u_tile_0``, ``u_tile_1`` and ``u_tile_7``, by at most 0.79 mV), both levels together give at most 1.12% at 1.25 times peak.
    * - F3
      - The clock plan drives each SRAM from a node about 60 ps ahead of the registers, because its 55 ps hold time (with the 10% derate) would otherwise need hold buffers on all of its 138 inputs, and its 5 um pin strip holds about five a pin. After the clock ECO the SRAM clock pins lie at 286.4 to 446.4 ps at SS, against 366.3 to 388.9 ps at the other ``clk`` registers (top-route-14, ``make clock-report-top``), because the ECO's delay buffers sit ahead of the leaves from which several SRAM buffers hang. The latest SRAM is clocked 57.5 ps after the latest register, so its inputs need hold delay for that skew as well as for its hold time, and the margin rests on the typical-only SRAM view.
      - minor
@@ -150,5 +150,5 @@ The plan was reviewed before design work against the requirements alone, by work
    * - F5
      - The AXI4-Lite interface is to be on the west edge, but its clock ``axi_clk`` enters at the middle of the south edge (x = 266.220 um), 266 um from the AXI pins, while ``axi_rst_n`` and the AXI channels stay on the west edge. The chip must bring the AXI clock to the middle of the south edge, away from the rest of the interface.
      - minor
-     - None in the layout, because both clocks must enter side by side to hold the 40 ps window between them, and ``clk`` enters at the middle so that its tree reaches the tiles and the lane port registers from the centre. Proposed for the documents: the pin section of the floorplan chapter and the integration notes state this departure and its reason.
+     - None in the layout, because both clocks must enter side by side to hold the 40 ps window between them, and ``clk`` enters at the middle so that its tree reaches the tiles and the lane port registers from the centre. The pin section of the floorplan chapter and the integration notes state this departure and its reason.
      - ``make check-floorplan`` holds both clock pins at the middle of the south edge (54 of 54 checks on the placement of top-route-11), and the integration notes give their positions. Crossing register pairs are within 17.1 ps at SS (flat-timing-11).

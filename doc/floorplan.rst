@@ -210,7 +210,7 @@ Pins on the south and north edges are on M5 tracks, and pins on the west edge on
      - west
      - in this order from south to north, evenly at 0.455 um over the band's height (y = 1.08 to 58.86), with ``rst_n`` at y = 33.132
 
-A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table. Each valid bit sits in the middle of the bits it qualifies, because it reaches all their registers. Both clocks enter on the die's centre line, so that the trees reach the tiles and the lane port registers from the middle. They enter side by side, so that the chip brings them to the block over nearly the same path. ``make check-floorplan`` holds the placed top to these sides, layers and positions, the lane order and the channels, and it passed 54 of 54 checks on the placement of run top-route-11.
+A chain belongs to a tile when its port's net reaches that tile, so the chain map is read from the netlist and not from a table. Each valid bit sits in the middle of the bits it qualifies, because it reaches all their registers. Both clocks enter on the die's centre line, so that the trees reach the tiles and the lane port registers from the middle. They enter side by side, so that the chip brings them to the block over nearly the same path. ``axi_clk`` therefore enters 266 um from the rest of the AXI4-Lite interface on the west edge, which the chip must allow for. ``make check-floorplan`` holds the placed top to these sides, layers and positions, the lane order and the channels, and it passed 54 of 54 checks on the placement of run top-route-11.
 
 Power grid
 ~~~~~~~~~~
@@ -270,7 +270,7 @@ The supply comes only from a bump array at 50 um pitch over the whole die, VDD a
 
 ``scripts/bump_map.py`` reads the top's DEF after the grid is built and writes:
 
-* The bump map. ``doc/bump_map.csv`` is a copy of the one built with the committed floorplan by ``make bumps-top``.
+* The bump map, with each bump's position, net, feed points and the number of tile landings, over all eight instances, to which it is the nearest bump of their net (between 14 and 200). ``doc/bump_map.csv`` is a copy of the one built by ``make bumps-top BUMP_RUN=release-1.0`` on the release build's floorplan.
 * The top's ``power.sources``, with points on each M9 strap of the bump's net that lies wholly under its pad, every 2 um along the pad, because the pad's via array joins the strap over its whole length. That gives 11 points a strap and 33 a bump, 924 on VDD and 891 on VSS.
 * The tile's ``power.sources``, with the V6 landings of the top's stacks in tile coordinates on M6, 414 on VDD and 396 on VSS. The script checks that all eight tiles have exactly the same landings and stops otherwise.
 
@@ -302,7 +302,7 @@ The limit is 3% of the supply per rail at 1.25 times the peak-workload power, wh
 
 The tile's own run is fed only at its landings (the tile's ``power.sources``), so its figure is the drop it has in place. The top's run feeds the bumps and carries each tile's current into the grid at the tile's landings. ``scripts/ir_report.py`` reads both runs' ``ir/NET.voltage.csv`` and reports, for each rail, the worst drop in the top's own cells and in each tile instance, the latter being the top's worst drop at that instance's landings plus the tile's own worst drop, scaled by 1.25 and held to 3%. It fails on a missing file, an unexpected header, a row it cannot read or a tile instance with no row.
 
-``make ir-report`` also draws the drop maps below with ``scripts/ir_map.py``, from the same files. Each pixel shows the worst drop of the cell terminals inside it at 1.25 times peak, from blue (none) to red at the limit: 0.625% in the tile (its share of 0.5% at workload power) and 3% at the top, where each tile instance shows the top's drop at its landings plus the tile's own map. Black areas hold no cells (the SRAMs and the channels). The maps are from the sign-off runs tile-signoff-4 and top-signoff-3, whose worst figures are 0.44% (VDD) and 0.48% (VSS) in the tile and 1.82% (VDD, ``u_tile_3``) and 1.86% (VSS, ``u_tile_5``) in the tile instances.
+``make ir-report`` also draws the drop maps below with ``scripts/ir_map.py``, from the same files. Each pixel shows the worst drop of the cell terminals inside it at 1.25 times peak, from blue (none) to red at the limit: 0.625% in the tile (its share of 0.5% at workload power) and 3% at the top, where each tile instance shows the top's drop at its landings plus the tile's own map. Black areas hold no cells (the SRAMs and the channels). The maps are from the release run release-1.0. Its worst figures are 0.37% (VDD) and 0.43% (VSS) in the tile, and 1.50% (VDD, ``u_tile_5``) and 1.96% (VSS, ``u_tile_3``) in the tile instances.
 
 .. image:: images/rls_tile_ir_VSS.png
    :width: 60%
@@ -312,66 +312,76 @@ The tile's own run is fed only at its landings (the tile's ``power.sources``), s
 
 The VDD maps are ``images/rls_tile_ir_VDD.png`` and ``images/rls_solver_ir_VDD.png``.
 
-Each tile's current is put in at the landings, not at one point of the macro. In the top's estimate (``ir_estimate_top.tcl``), every tile instance is replaced by its own M6 straps and one small sink at each landing. Each sink draws the current that enters the tile at that landing in the tile's own sign-off IR run, which is fed at the same points, and every instance gets the same currents. A tile's current is far from uniform over its landings. In its workload run the busiest landing carries about twice the mean, and those at the corners far less.
+.. list-table::
+   :header-rows: 1
 
-``scripts/landing_currents.py`` takes these currents from the run's ``ir/NET.current.csv``, which holds the magnitude of the current in every segment of the grid. A source holds its node at the supply, so all current at that node flows away from it, and the source's current is the sum over the segments that meet there. A source point that lies between two nodes of the solver feeds the nearer one. Where both are equally near, the one whose segment currents do not balance is taken. The script stops if a source matches no such node or shares one with another source, if current enters at a node that no source lies next to, or if the landing currents of a net miss the run's power over the supply by more than 1%. The file prints four significant digits, and the sums come within 0.001%, so 1% leaves room for rounding but still catches a wrong node at a tie (3.9% too much on VDD). The top's estimate stops if a landing of any instance is not a source of the tile's run, if a source has no landing in an instance, or if the sinks of a net miss eight times the tile's power by more than 1%.
+   * - release-1.0
+     - VDD
+     - VSS
+   * - tile, own drop
+     - 2.07 mV, 0.37%
+     - 2.39 mV, 0.43%
+   * - worst tile instance, top and tile
+     - 8.38 mV, 1.50% (``u_tile_5``)
+     - 10.98 mV, 1.96% (``u_tile_3``)
+   * - best tile instance, top and tile
+     - 4.89 mV, 0.87% (``u_tile_0``)
+     - 7.78 mV, 1.39% (``u_tile_1``)
+   * - top's own cells
+     - 5.69 mV, 1.02%
+     - 6.17 mV, 1.10%
+
+Percentages are at 1.25 times peak. VSS is the worse rail, because each tile has 396 VSS landings against 414 on VDD and the bump array has 27 VSS bumps against 28.
+
+Factor file and rotators
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification names one power risk: the factor file and both rotators switch together in every update, under the grid that feeds them. ``scripts/ir_regions.py`` (run by ``make ir-report``) boxes each unit by its registers, between the 5th and 95th percentile of their positions, and reads the drop of every cell terminal in the box from the tile's IR run. On the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - box, tile x by y (um)
+     - mean drop, VDD / VSS
+     - worst drop, VDD / VSS
+   * - ``u_factor_file``
+     - 2,810
+     - 80.6-117.9 by 3.5-49.4
+     - 0.29 / 0.36 mV
+     - 1.81 / 2.01 mV
+   * - ``g_rotator[0]``
+     - 1,139
+     - 27.0-58.9 by 4.6-68.8
+     - 0.61 / 0.76 mV
+     - 2.07 / 2.39 mV
+   * - ``g_rotator[1]``
+     - 1,144
+     - 2.7-60.9 by 3.5-66.7
+     - 0.57 / 0.70 mV
+     - 2.07 / 2.39 mV
+   * - ``u_boundary``
+     - 3,200
+     - 11.8-114.0 by 53.7-93.7
+     - 0.49 / 0.60 mV
+     - 2.04 / 2.11 mV
+   * - ``u_tap_update``
+     - 602
+     - 53.0-84.9 by 6.2-39.1
+     - 0.52 / 0.64 mV
+     - 1.85 / 1.95 mV
+
+The factor file fills the south-east of the tile, and the two rotators overlap in its south-west. The tile's worst terminal on both rails lies at about (30.6, 52.7), inside both rotator boxes and 50 um west of the factor file's box. The factor file has the lowest mean drop of any unit. The grid over both units is the tile's uniform mesh. Each M6 strap is fed every 5.4 um along its length by an M7 stack of the top, so no cell lies more than 2.7 um along a strap from a landing, and M5 straps at the same pitch join the M6 straps to the rails. At 0.43% at 1.25 times peak the worst point is within the tile's share of 0.625%, so the grid over the rotators is not made denser.
 
 Placement estimate
 ~~~~~~~~~~~~~~~~~~
 
-Run top-ir-1 estimated the drop of both levels on the placed top of the previous outlines (tile 140.4 x 86.4 um, top 606.096 x 303.21 um, 72 bumps), with an equal share of the tile's power at every landing and with assumed activity. Its figures are kept in its run record. Run top-ir-2, below, repeated the estimate with each landing's own current.
+Before the routed top existed, its drop was estimated on the placed top with each tile instance replaced by its own M6 straps and one small sink at each landing (``make ir-estimate-top``, ``ir_estimate_top.tcl``). Each sink draws the current that enters the tile at that landing in the tile's own sign-off IR run, which is fed at the same points, and every instance gets the same currents. A tile's current is far from uniform over its landings. In the release run the busiest landing carries about twice the mean (152.5 uA on VDD against a mean of 78.7 uA), and those at the corners far less (3.9 uA).
 
-Landing currents
-~~~~~~~~~~~~~~~~
+``scripts/landing_currents.py`` takes these currents from the run's ``ir/NET.current.csv``, which holds the magnitude of the current in every segment of the grid. A source holds its node at the supply, so all current at that node flows away from it, and the source's current is the sum over the segments that meet there. A source point that lies between two nodes of the solver feeds the nearer one. Where both are equally near, the one whose segment currents do not balance is taken. The script stops if a source matches no such node or shares one with another source, if current enters at a node that no source lies next to, or if the landing currents of a net miss the run's power over the supply by more than 1%. The file prints four significant digits, and the sums come within 0.001%, so 1% leaves room for rounding but still catches a wrong node at a tie (3.9% too much on VDD). The top's estimate stops if a landing of any instance is not a source of the tile's run, if a source has no landing in an instance, or if the sinks of a net miss eight times the tile's power by more than 1%.
 
-Run top-ir-2 took each landing's current from the tile's sign-off IR run at the workload's power (22.2 mW a tile at 0.70 V) and ran the top's estimate on the placed top (``make ir-estimate-top``). The top's own cells kept the timer's default activity, and each SRAM counted 1.5 mW. The landing currents of one tile are these:
-
-.. list-table::
-   :header-rows: 1
-
-   * - net
-     - landings
-     - least
-     - most
-     - mean
-     - sum
-     - power over supply
-   * - VDD
-     - 416
-     - 4.9 uA
-     - 146.8 uA
-     - 76.2 uA
-     - 31.711 mA
-     - 31.711 mA
-   * - VSS
-     - 416
-     - 3.0 uA
-     - 149.5 uA
-     - 76.2 uA
-     - 31.711 mA
-     - 31.711 mA
-
-The landings at the tile's edges carry the least, and the rows through the middle of the tile the most. Against equal shares at the same power, the worst drop of the top at a tile instance's landings rose by up to 0.53 mV in the instances of the south row and changed by less than 0.4 mV in the north row, where the drop is highest. Both levels together stay within the limit with room to spare:
-
-.. list-table::
-   :header-rows: 1
-
-   * - top-ir-2, VDD / VSS
-     - top at the landings
-     - with the tile's own drop
-     - at 1.25 x peak
-   * - worst tile instance (``u_tile_1`` / ``u_tile_7``)
-     - 4.13 / 3.47 mV
-     - 6.59 / 6.15 mV
-     - 1.18% / 1.10%
-   * - best tile instance (``u_tile_4`` / ``u_tile_6``)
-     - 2.59 / 2.56 mV
-     - 5.04 / 5.23 mV
-     - 0.90% / 0.93%
-   * - top's own cells
-     - 3.98 / 4.14 mV
-     -
-     - 0.71% / 0.74%
+The sign-off IR run of the routed top gives each tile instance one row of its voltage file, so the per-instance report reads the top's part of the drop at one point of each instance. Run top-ir-3 compared it with the estimate's worst landing of each instance on the release build. The sign-off figure was the larger in 13 of the 16 instance rails, by up to 4.68 mV. Where the estimate was larger (VDD in ``u_tile_0``, ``u_tile_1`` and ``u_tile_7``, by at most 0.79 mV), both levels together stay at most 1.12% at 1.25 times peak. The estimates of the previous outlines are kept in the records of runs top-ir-1 and top-ir-2.
 
 Clock entry and lane port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,22 +6,63 @@ These notes give what the chip around ``rls_solver`` must provide and what it re
 Views
 -----
 
+``make handoff`` builds every view below from a checkout into ``build/handoff``, after laying out both levels if they are not built yet. ``build/handoff/manifest.csv`` lists each file with its level, corner or mode, size and SHA-256, and the run and commit that made it. Release 1.0 is commit 08a0dfd (run release-1.0).
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 43 43
 
    * - view
-     - made by
-   * - GDS of the top with all eight tile instances
-     - ``make`` on the top level, after the tile's GDS
-   * - tile GDS, LEF abstract, Liberty at SS, TT and FF
-     - ``make finish-tile views-tile``, each Liberty view written in a session with one corner and from constraints without a driving cell
-   * - netlists, SPEF and SDC of both levels
-     - the layout flow's final stage and the sign-off run's extraction
-   * - bump map
-     - ``make bumps-top``; a copy is kept in the documentation folder
+     - ``rls_tile``
+     - ``rls_solver``
+   * - GDS
+     - ``rls_tile.gds``
+     - ``rls_solver.gds``, with the eight tile instances merged
+   * - LEF
+     - ``rls_tile.lef``: signal pins on M5, supply pins on the M6 straps, obstructions M1 to M6
+     - ``rls_solver.lef``: pins by edge (next section), supply pins on the M8 and M9 straps, obstructions M1 to M7
+   * - Liberty
+     - ``rls_tile_slow.lib``, ``rls_tile_typical.lib``, ``rls_tile_fast.lib``
+     - ``rls_solver_slow.lib``, ``rls_solver_typical.lib``, ``rls_solver_fast.lib``, with the tile by its own views
+   * - netlist
+     - ``rls_tile.v``, with scan and the clock tree
+     - ``rls_solver.v``, with ``rls_tile`` as a module
+   * - SPEF
+     - ``rls_tile_slow.spef``, ``_typical``, ``_fast``
+     - ``rls_solver_slow.spef``, ``_typical``, ``_fast``, the tile by instance
+   * - SDC
+     - ``rls_tile_func.sdc``, ``_capture``, ``_shift``
+     - ``rls_solver_func.sdc``, ``_capture``, ``_shift``
 
-Figures that rest on the SRAMs' typical-only timing view carry a 10% derate and are estimates.
+Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The SDC files are those that sign-off used. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
+
+Figures that rest on the SRAMs' typical-only timing view carry a 10% derate and are estimates. These are every path to or from an SRAM pin, the SRAM clock pins' insertion delay and the SRAMs' 1.5 mW each in the IR runs.
+
+Pins
+----
+
+The block is 532.224 x 266.22 um. Pins are 0.024 um wide and 0.2 um deep, at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - south
+     - M5
+     - 714
+     - ``lane_cap_data`` (512), ``lane_cap_valid`` (8), ``lane_tap_value`` (144), ``lane_tap_index`` (40), ``lane_tap_valid`` (8), ``clk``, ``axi_clk``
+   * - west
+     - M4
+     - 127
+     - the AXI4-Lite slave ``s_axi_*`` (114), ``irq``, ``rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[35:32]``, ``scan_out[35:32]``
+   * - north
+     - M5
+     - 64
+     - ``scan_in[31:0]``, ``scan_out[31:0]``, the chains through the tiles
 
 Clocks
 ------
@@ -30,12 +71,12 @@ Clocks
 
 In shift mode the tester drives both clock pins at 10 ns, in phase, with the divider bypassed.
 
-Both clock pins are on M5 at the middle of the south edge (``clk`` at x = 266.028 um, ``axi_clk`` at x = 266.220 um), so that the chip can hold the 40 ps window between them over a short distance.
+Both clock pins are on M5 at the middle of the south edge (``clk`` at x = 266.028 um, ``axi_clk`` at x = 266.220 um), so that the chip can hold the 40 ps window between them over a short distance. ``axi_clk`` therefore enters 266 um from the rest of the AXI4-Lite interface on the west edge, and the chip must route it to the south edge with ``clk``.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block has one balanced tree a clock, and the port registers sit on it at the block's mean insertion delay, because the port budgets count from that mean. The figures below are those of the routed top of run top-route-14 (``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late. They are not yet from a signed-off layout.
+The block has one balanced tree a clock, and the port registers sit on it at the block's mean insertion delay, because the port budgets count from that mean. The figures below are those of the routed top of release 1.0, whose layout is that of run top-route-14 (``make clock-report-top`` and ``make timing-report``), on extracted wires, for a rising edge, midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +87,7 @@ The block has one balanced tree a clock, and the port registers sit on it at the
      - FF, min / mean / max (ps)
    * - lane port registers (``clk``)
      - 365.9 / 373.0 / 385.6
-     - 215.8 / 224.8 / 238.7
+     - 215.8 / 224.9 / 238.7
    * - other ``clk`` registers
      - 366.3 / 375.4 / 388.9
      - 216.0 / 224.9 / 237.6
@@ -89,4 +130,17 @@ Every input is driven in the constraints by a ``BUFx4`` and every output loads 5
 Power
 -----
 
-The block takes its supply only from its own bump array of 55 bumps (28 VDD, 27 VSS, 50 um pitch, VDD and VSS alternating, pads of 20 um assumed), listed in the bump map of the documentation folder. M8 and M9 carry only power, so the chip's routing above the block must stay off them. The IR budget of 3% per rail at 1.25 times the peak-workload power is used inside the block, and the package and the chip's bump supply must be budgeted apart.
+At the workload, which is also the peak workload (all eight tiles updating back to back), the block draws 234.8 mW at TT, of which each tile takes 22.8 mW (run release-1.0). The IR limit of 3% per rail applies at 1.25 times that, 293.5 mW.
+
+The block takes its supply only from its own bump array of 55 bumps (28 VDD, 27 VSS, 50 um pitch, VDD and VSS alternating, pads of 20 um assumed), listed with their coordinates, nets, feed points and the tile landings nearest to each in ``doc/bump_map.csv``. M8 and M9 carry only power, so the chip's routing above the block must stay off them. The block's M8 straps run east to west at a pitch of 10.8 um and its M9 straps north to south at 6.25 um, with widths and positions given in the power grid section of the floorplan chapter. A chip grid that joins the block on M9 must land on those straps, and the bumps must lie on the array of the bump map. The IR budget of 3% per rail at 1.25 times peak is used inside the block, where the worst tile instance reaches 1.96% on VSS (``u_tile_3``, release-1.0), so the package and the chip's bump supply must be budgeted apart.
+
+Test
+----
+
+``scan_mode`` high selects test, which bypasses the reset synchronizers, and ``scan_en`` high shifts. The 36 chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 31 run through the tiles (four a tile, 2,355 or 2,356 flops each), chains 32 to 34 through the top's ``clk`` registers (993 flops each) and chain 35 through the ``axi_clk`` registers (511 flops). The even-numbered chains 0 to 30 and chains 32 to 35 invert from input to output, because the scan flops have only an inverting output, and the tester must allow for it. Shift runs at 10 ns on both clock pins.
+
+Open items
+----------
+
+* The lane port registers' insertion delay (above) is not the 150 ps early branch of the clock plan, so the chip balances its lane DSP to the block's delay and carries the cost given there.
+* The SRAM clock pins arrive over 286.4 to 446.4 ps at SS, away from the registers, and their paths rest on the typical-only model.
