@@ -300,9 +300,9 @@ The limit is 3% of the supply per rail at 1.25 times the peak-workload power, wh
      - 16.8 mV
      - 3.0%
 
-The tile's own run is fed only at its landings (the tile's ``power.sources``), so its figure is the drop it has in place. The top's run feeds the bumps and carries each tile's current into the grid at the tile's landings. ``scripts/ir_report.py`` reads both runs' ``ir/NET.voltage.csv`` and reports, for each rail, the worst drop in the top's own cells and in each tile instance, the latter being the top's worst drop at that instance's landings plus the tile's own worst drop, scaled by 1.25 and held to 3%. It fails on a missing file, an unexpected header, a row it cannot read or a tile instance with no row.
+The tile's own run is fed only at its landings (the tile's ``power.sources``), so its figure is the drop it has in place. The top's run feeds the bumps and draws each tile instance's current through one terminal per rail, which meets the grid at the mid-length of each of the tile's 18 M6 pin straps of that rail. ``scripts/ir_report.py`` reads both runs' ``ir/NET.voltage.csv`` and reports, for each rail, the worst drop in the top's own cells and in each tile instance, the latter being the top's drop at that instance's terminal (at its worst landing in the placement estimate) plus the tile's own worst drop, scaled by 1.25 and held to 3%. It fails on a missing file, an unexpected header, a row it cannot read or a tile instance with no row.
 
-``make ir-report`` also draws the drop maps below with ``scripts/ir_map.py``, from the same files. Each pixel shows the worst drop of the cell terminals inside it at 1.25 times peak, from blue (none) to red at the limit: 0.625% in the tile (its share of 0.5% at workload power) and 3% at the top, where each tile instance shows the top's drop at its landings plus the tile's own map. Black areas hold no cells (the SRAMs and the channels). The maps are from the release run release-1.0. Its worst figures are 0.37% (VDD) and 0.43% (VSS) in the tile, and 1.50% (VDD, ``u_tile_5``) and 1.96% (VSS, ``u_tile_3``) in the tile instances.
+``make ir-report`` also draws the drop maps below with ``scripts/ir_map.py``, from the same files. Each pixel shows the worst drop of the cell terminals inside it at 1.25 times peak, from blue (none) to red at the limit: 0.625% in the tile (its share of 0.5% at workload power) and 3% at the top, where each tile instance shows the top's drop at its terminal plus the tile's own map. Black areas hold no cells (the SRAMs and the channels). Each map has its colour scale in mV and in percent of 0.7 V. The top's maps outline the tile instances and mark the bumps of ``doc/bump_map.csv``, VDD as squares and VSS as circles, and the tile's maps mark the landings of their rail. The maps are from the release run release-1.0. Its worst figures are 0.37% (VDD) and 0.43% (VSS) in the tile, and 1.50% (VDD, ``u_tile_5``) and 1.96% (VSS, ``u_tile_3``) in the tile instances.
 
 .. image:: images/rls_tile_ir_VSS.png
    :width: 60%
@@ -332,6 +332,8 @@ The VDD maps are ``images/rls_tile_ir_VDD.png`` and ``images/rls_solver_ir_VDD.p
      - 6.17 mV, 1.10%
 
 Percentages are at 1.25 times peak. VSS is the worse rail, because each tile has 396 VSS landings against 414 on VDD and the bump array has 27 VSS bumps against 28.
+
+The middle tile columns drop more than the outer ones in release-1.0, 1.77 to 1.96% on VSS against 1.39 to 1.48%, although every instance draws the same current. The cause is where the top's run draws each instance's current. Its terminal meets the grid on the tile's centre line, so 79 to 92% of an instance's VSS current climbs the stacks within 11 um of that line, against 22% in the tile's own run. The centre lines of columns 0 and 3 pass 5.6 um from a bump column, inside the pads. Those of columns 1 and 2 pass 14.8 um from one, because the 129.6 um column pitch is 2.59 bump pitches, and their current crosses about 10 um more of M8 to the fed M9 straps. No position of the 11-column array inside the die brings all four lines nearer, and an estimate that draws the current at the landings, as the tile's own run does, shows no column spread at all. Estimates that model the terminal reproduce the sign-off figures within 0.51 mV. In them, inverting the checkerboard together with an M8 pitch of 9.0 um a net would narrow the spread from 2.45 to 1.38 mV on VSS and from 2.43 to 2.10 mV on VDD, and only moving bump columns off the 50 um pitch closes it. Run top-ir-4 gives the figures and the candidates.
 
 Factor file and rotators
 ~~~~~~~~~~~~~~~~~~~~~~~~
