@@ -18,6 +18,8 @@ synthesize = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5) > $(
 # $(call layout,config,work folder,design,netlist,constraints,target,variables)
 # The netlist and constraints are put in place by hand and named to make with -o, so that the
 # flow does not synthesize again. Since -o also hides a new netlist, its database goes with it.
+# The flow's check for the layout viewer is a target without a file, which would merge the GDS again
+# on every call, with new dates inside it, so it is named with -o too.
 layout_results = $(abspath $(2))/results/asap7/$(3)/base
 layout = mkdir -p $(layout_results) \
   && { cmp -s $(4) $(layout_results)/1_2_yosys.v || { cp $(4) $(layout_results)/1_2_yosys.v; rm -f $(layout_results)/1_synth.odb; }; } \
@@ -25,10 +27,11 @@ layout = mkdir -p $(layout_results) \
   && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
     OPENROAD_EXE=$(LAYPNR) PNR_EFFORT=$(LAYPNR_EFFORT) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(4)) $(7) \
-    -o $(layout_results)/1_2_yosys.v -o $(layout_results)/1_2_yosys.sdc $(6)
+    -o $(layout_results)/1_2_yosys.v -o $(layout_results)/1_2_yosys.sdc -o check-klayout $(6)
 
-# a stage's database as DEF: $(call layout_def,work folder,design,stage)
-layout_def = DEF_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb DEF_FILE=$(abspath $(1))/def/$(3).def \
+# a stage's database as DEF, unless the DEF is newer: $(call layout_def,work folder,design,stage)
+layout_def = [ $(abspath $(1))/def/$(3).def -nt $(abspath $(1))/results/asap7/$(2)/base/$(3).odb ] \
+  || DEF_DATABASE=$(abspath $(1))/results/asap7/$(2)/base/$(3).odb DEF_FILE=$(abspath $(1))/def/$(3).def \
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_def.tcl > /dev/null
 
 # timing and size of a stage in one mode: $(call layout_report,work folder,design,stage,constraints,report,variables)
