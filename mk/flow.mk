@@ -1,4 +1,4 @@
-.PHONY: synth-tile floorplan-tile place-tile report-tile image-tile image-routed-tile equiv-tile check-route-tile check-route-bad-inputs check-sources-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
+.PHONY: tile-hooks synth-tile floorplan-tile place-tile report-tile image-tile image-routed-tile equiv-tile check-route-tile check-route-bad-inputs check-sources-tile cts-tile report-cts-tile route-tile finish-tile views-tile synth-top check-floorplan check-floorplan-tile check-floorplan-top
 
 TILE_BUILD := $(BUILD)/rls_tile
 TOP_BUILD := $(BUILD)/rls_solver
@@ -10,8 +10,15 @@ TOP_RTL ?= $(DESIGN_RTL)
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 
 # synthesis
+# a sum of the sources' content, renewed only when it changes, stands for them as a prerequisite
+content_sum = $(call stamp_differs,$(1),$(2),$(3)) && $(call stamp_renew,$(1)) || rm -f $(1).new
+.PHONY: FORCE
+FORCE:
+
 synth-tile: $(TILE_BUILD)/synth/rls_tile.v
-$(TILE_BUILD)/synth/rls_tile.v: $(TILE_RTL) constraints/rls_tile_func.sdc tools/synth.tcl
+$(TILE_BUILD)/synth/inputs.sum: FORCE
+	$(call content_sum,$@,$(TILE_RTL) constraints/rls_tile_func.sdc tools/synth.tcl)
+$(TILE_BUILD)/synth/rls_tile.v: $(TILE_BUILD)/synth/inputs.sum
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TILE_RTL)) > $(@D)/files.f
 	$(call synthesize,rls_tile,$(@D)/files.f,constraints/rls_tile_func.sdc,$(@D))
@@ -19,7 +26,9 @@ $(TILE_BUILD)/synth/rls_tile.v: $(TILE_RTL) constraints/rls_tile_func.sdc tools/
 	for vt in L SL R; do echo "cells_$$vt $$(grep -c "_ASAP7_75t_$$vt " $@)"; done
 
 synth-top: $(TOP_BUILD)/synth/rls_solver.v
-$(TOP_BUILD)/synth/rls_solver.v: $(TOP_RTL) constraints/rls_solver_func.sdc tools/synth.tcl
+$(TOP_BUILD)/synth/inputs.sum: FORCE
+	$(call content_sum,$@,$(TOP_RTL) constraints/rls_solver_func.sdc tools/synth.tcl)
+$(TOP_BUILD)/synth/rls_solver.v: $(TOP_BUILD)/synth/inputs.sum
 	mkdir -p $(@D)
 	printf '%s\n' $(abspath $(TOP_RTL)) > $(@D)/files.f
 	SYNTH_BLACKBOXES=rls_tile $(call synthesize,rls_solver,$(@D)/files.f,constraints/rls_solver_func.sdc,$(@D),$(SRAM_LIB))
@@ -32,40 +41,71 @@ TILE_DONT_USE := DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DF
 TILE_NETLIST := $(TILE_BUILD)/synth/rls_tile.v
 tile_layout = $(call layout,flow/rls_tile/config.mk,$(TILE_LAYOUT),rls_tile,$(TILE_NETLIST),constraints/rls_tile_func.sdc,$(1),$(TILE_DONT_USE) $(TILE_TREE))
 
-floorplan-tile: $(TILE_NETLIST)
+# Sources are followed by content, since a new checkout gives every file a new date, and a changed
+# hook restarts the layout at the stage that first reads it. Results inside the build keep their dates.
+stamp_differs = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new && ! cmp -s $(1).new $(1)
+stamp_renew = mv $(1).new $(1)
+# The stock flow also follows some hooks by date, so a hook whose content is unchanged takes the
+# date of its sum, which is older than every stage laid out since: $(call hooks_current,sum,files)
+hooks_current = touch -r $(1) $(filter-out $(BUILD)/%,$(2))
+update_file = { cmp -s $(1) $(2) || { mkdir -p $(dir $(2)) && cp $(1) $(2); }; }
+
+TILE_RESULTS := $(TILE_LAYOUT)/results/asap7/rls_tile/base
+TILE_PLACE_HOOKS := flow/rls_tile/config.mk flow/rls_tile/pins.tcl flow/rls_tile/pdn.tcl flow/rls_tile/place_repair.tcl \
+  $(wildcard flow/common/scan_*.tcl)
+TILE_CTS_HOOKS := $(wildcard flow/rls_tile/cts_*.tcl)
+tile-hooks:
+	if $(call stamp_differs,$(TILE_LAYOUT)/hooks.sum,$(TILE_PLACE_HOOKS),$(TILE_DONT_USE) $(TILE_TREE)); then \
+	  rm -f $(TILE_RESULTS)/2_1_floorplan.odb && $(call stamp_renew,$(TILE_LAYOUT)/hooks.sum); \
+	else $(call hooks_current,$(TILE_LAYOUT)/hooks.sum,$(TILE_PLACE_HOOKS)); fi
+	if $(call stamp_differs,$(TILE_LAYOUT)/cts_hooks.sum,$(TILE_CTS_HOOKS)); then \
+	  rm -f $(TILE_RESULTS)/4_1_cts.odb && $(call stamp_renew,$(TILE_LAYOUT)/cts_hooks.sum); \
+	else $(call hooks_current,$(TILE_LAYOUT)/cts_hooks.sum,$(TILE_CTS_HOOKS)); fi
+
+floorplan-tile: $(TILE_NETLIST) tile-hooks
 	$(call tile_layout,floorplan)
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,2_floorplan)
 
 place-tile: floorplan-tile
 	$(call tile_layout,place)
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,3_place)
-	cp $(TILE_LAYOUT)/def/3_place.def $(TILE_BUILD)/place.def
+	$(call update_file,$(TILE_LAYOUT)/def/3_place.def,$(TILE_BUILD)/place.def)
 
 cts-tile: place-tile
 	$(call tile_layout,cts)
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,4_cts)
-	cp $(TILE_LAYOUT)/def/4_cts.def $(TILE_BUILD)/cts.def
+	$(call update_file,$(TILE_LAYOUT)/def/4_cts.def,$(TILE_BUILD)/cts.def)
 
 route-tile: cts-tile
 	$(call tile_layout,route)
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,5_route)
-	cp $(TILE_LAYOUT)/def/5_route.def $(TILE_BUILD)/route.def
+	$(call update_file,$(TILE_LAYOUT)/def/5_route.def,$(TILE_BUILD)/route.def)
 
 finish-tile: route-tile
 	$(call tile_layout,finish)
 	$(call layout_def,$(TILE_LAYOUT),rls_tile,6_final)
-	cp $(TILE_LAYOUT)/def/6_final.def $(TILE_BUILD)/final.def
-	cp $(TILE_LAYOUT)/results/asap7/rls_tile/base/6_final.gds $(TILE_BUILD)/final.gds
+	$(call update_file,$(TILE_LAYOUT)/def/6_final.def,$(TILE_BUILD)/final.def)
+	$(call update_file,$(TILE_RESULTS)/6_final.gds,$(TILE_BUILD)/final.gds)
 
 # abstract and timing views for the top, from the functional constraints without driving cells,
 # which the timing model would otherwise count into every arc
 TILE_VIEWS := $(TILE_BUILD)/views
+# The views are written again only when the database, the script or the constraints change, and a
+# view replaces the old one only where it differs, so that the top stays up to date.
+TILE_VIEW_WORK := $(TILE_VIEWS)/work
+TILE_VIEW_FILES := rls_tile.lef rls_tile_slow.lib rls_tile_typical.lib rls_tile_fast.lib
 views-tile: finish-tile
-	mkdir -p $(TILE_VIEWS)
-	grep -v set_driving_cell constraints/rls_tile_func.sdc > $(TILE_VIEWS)/rls_tile_views.sdc
-	$(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,SS,slow,$(TILE_VIEWS)/rls_tile_slow.lib,$(TILE_VIEWS)/rls_tile.lef)
-	$(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,TT,typical,$(TILE_VIEWS)/rls_tile_typical.lib)
-	$(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,FF,fast,$(TILE_VIEWS)/rls_tile_fast.lib)
+	mkdir -p $(TILE_VIEW_WORK)
+	grep -v set_driving_cell constraints/rls_tile_func.sdc > $(TILE_VIEW_WORK)/rls_tile_views.sdc
+	$(call update_file,$(TILE_VIEW_WORK)/rls_tile_views.sdc,$(TILE_VIEWS)/rls_tile_views.sdc)
+	if $(call stamp_differs,$(TILE_VIEWS)/inputs.sum,$(TILE_RESULTS)/6_final.odb flow/common/write_views.tcl \
+	    $(TILE_VIEWS)/rls_tile_views.sdc) || ! ls $(addprefix $(TILE_VIEWS)/,$(TILE_VIEW_FILES)) > /dev/null; then \
+	  { $(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,SS,slow,$(TILE_VIEW_WORK)/rls_tile_slow.lib,$(TILE_VIEW_WORK)/rls_tile.lef); } \
+	  && { $(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,TT,typical,$(TILE_VIEW_WORK)/rls_tile_typical.lib); } \
+	  && { $(call layout_view,$(TILE_LAYOUT),rls_tile,$(TILE_VIEWS)/rls_tile_views.sdc,FF,fast,$(TILE_VIEW_WORK)/rls_tile_fast.lib); } \
+	  && for view in $(TILE_VIEW_FILES); do $(call update_file,$(TILE_VIEW_WORK)/$$view,$(TILE_VIEWS)/$$view) || exit 1; done \
+	  && $(call stamp_renew,$(TILE_VIEWS)/inputs.sum); \
+	else echo "tile views up to date"; fi
 
 # placed timing in each mode, at the slow corner
 report-tile:

@@ -14,15 +14,15 @@ RLS_TILE_LEF ?= $(FLOW_TOP_TILE)/rls_tile.lef
 RLS_TILE_LIB ?= $(FLOW_TOP_TILE)/rls_tile_slow.lib
 RLS_TILE_FAST_LIB ?= $(FLOW_TOP_TILE)/rls_tile_fast.lib
 RLS_TILE_GDS ?= $(FLOW_TOP_TILE)/rls_tile.gds
-$(addprefix $(TILE_VIEW_SOURCE)/,rls_tile.lef rls_tile_slow.lib rls_tile_typical.lib rls_tile_fast.lib) $(BUILD)/rls_tile/final.gds: flow/common/write_views.tcl
-	$(MAKE) views-tile
-$(FLOW_TOP_TILE)/%: $(TILE_VIEW_SOURCE)/%
-	mkdir -p $(@D)
-	cp $< $@
-$(FLOW_TOP_TILE)/rls_tile.gds: $(BUILD)/rls_tile/final.gds
-	mkdir -p $(@D)
-	cp $< $@
+# A copy changes only where the tile's file differs, so a tile that is remade the same leaves the top as it is.
 FLOW_TOP_TILE_FILES := $(RLS_TILE_LEF) $(RLS_TILE_LIB) $(RLS_TILE_FAST_LIB) $(FLOW_TOP_TILE)/rls_tile_typical.lib $(RLS_TILE_GDS)
+.PHONY: tile-views-top
+tile-views-top: views-tile
+	$(foreach view,rls_tile.lef rls_tile_slow.lib rls_tile_typical.lib rls_tile_fast.lib,\
+	  $(call update_file,$(TILE_VIEW_SOURCE)/$(view),$(FLOW_TOP_TILE)/$(view)) &&) true
+	$(call update_file,$(BUILD)/rls_tile/final.gds,$(FLOW_TOP_TILE)/rls_tile.gds)
+$(FLOW_TOP_TILE)/%:
+	$(MAKE) --no-print-directory tile-views-top
 
 FLOW_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if $(RLS_TILE_LIB),$(abspath $(RLS_TILE_LIB))) \
@@ -30,33 +30,34 @@ FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if 
   DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" $(TOP_TREE)
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
-# The stock flow tracks its configuration but not the hooks or the tile's views, so a changed hook
-# or view restarts it at the stage that first reads it.
+# The stock flow tracks neither the hooks nor the tile's views, so a change of content in either
+# restarts it at the stage that first reads it. The tile's GDS is read only by the merge, which the
+# stock flow follows itself.
 FLOW_TOP_PLACE_HOOKS := $(addprefix flow/rls_solver/,floorplan.tcl control_region.tcl pdn.tcl pdn_check.tcl pins.tcl \
-  scan_stitch.tcl place_repair.tcl config.mk) $(wildcard flow/common/scan_*.tcl)
-$(FLOW_TOP_LAYOUT)/hooks.stamp: $(FLOW_TOP_PLACE_HOOKS) $(FLOW_TOP_TILE_FILES)
-	mkdir -p $(@D)
-	rm -f $(FLOW_TOP_RESULTS)/2_1_floorplan.odb
-	touch $@
-$(FLOW_TOP_LAYOUT)/cts_hooks.stamp: $(wildcard flow/rls_solver/cts_*.tcl)
-	mkdir -p $(@D)
-	rm -f $(FLOW_TOP_RESULTS)/4_1_cts.odb
-	touch $@
+  scan_stitch.tcl place_repair.tcl final_report_rc.tcl config.mk) $(wildcard flow/common/scan_*.tcl)
+.PHONY: top-hooks
+top-hooks: tile-views-top
+	if $(call stamp_differs,$(FLOW_TOP_LAYOUT)/hooks.sum,$(FLOW_TOP_PLACE_HOOKS) $(filter-out $(RLS_TILE_GDS),$(FLOW_TOP_TILE_FILES)),$(FLOW_TOP_DONT_USE) $(TOP_TREE)); then \
+	  rm -f $(FLOW_TOP_RESULTS)/2_1_floorplan.odb && $(call stamp_renew,$(FLOW_TOP_LAYOUT)/hooks.sum); \
+	else $(call hooks_current,$(FLOW_TOP_LAYOUT)/hooks.sum,$(FLOW_TOP_PLACE_HOOKS)); fi
+	if $(call stamp_differs,$(FLOW_TOP_LAYOUT)/cts_hooks.sum,$(wildcard flow/rls_solver/cts_*.tcl)); then \
+	  rm -f $(FLOW_TOP_RESULTS)/4_1_cts.odb && $(call stamp_renew,$(FLOW_TOP_LAYOUT)/cts_hooks.sum); \
+	else $(call hooks_current,$(FLOW_TOP_LAYOUT)/cts_hooks.sum,$(wildcard flow/rls_solver/cts_*.tcl)); fi
 
-floorplan-top: $(FLOW_TOP_NETLIST) $(FLOW_TOP_TILE_FILES) $(FLOW_TOP_LAYOUT)/hooks.stamp
+floorplan-top: $(FLOW_TOP_NETLIST) top-hooks
 	$(call flow_top_layout,floorplan)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,2_floorplan)
-	cp $(FLOW_TOP_LAYOUT)/def/2_floorplan.def $(FLOW_TOP_BUILD)/floorplan.def
+	$(call update_file,$(FLOW_TOP_LAYOUT)/def/2_floorplan.def,$(FLOW_TOP_BUILD)/floorplan.def)
 
 place-top: floorplan-top
 	$(call flow_top_layout,place)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,3_place)
-	cp $(FLOW_TOP_LAYOUT)/def/3_place.def $(FLOW_TOP_BUILD)/place.def
+	$(call update_file,$(FLOW_TOP_LAYOUT)/def/3_place.def,$(FLOW_TOP_BUILD)/place.def)
 
-cts-top: place-top $(FLOW_TOP_LAYOUT)/cts_hooks.stamp
+cts-top: place-top
 	$(call flow_top_layout,cts)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,4_cts)
-	cp $(FLOW_TOP_LAYOUT)/def/4_cts.def $(FLOW_TOP_BUILD)/cts.def
+	$(call update_file,$(FLOW_TOP_LAYOUT)/def/4_cts.def,$(FLOW_TOP_BUILD)/cts.def)
 
 # global route alone, to judge a change before detailed routing
 grt-top: cts-top
@@ -65,29 +66,33 @@ grt-top: cts-top
 route-top: cts-top
 	$(call flow_top_layout,route)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,5_route)
-	cp $(FLOW_TOP_LAYOUT)/def/5_route.def $(FLOW_TOP_BUILD)/route.def
+	$(call update_file,$(FLOW_TOP_LAYOUT)/def/5_route.def,$(FLOW_TOP_BUILD)/route.def)
 
 # timing repair on the routed layout with extracted parasitics, as a stage between the fillers and
 # the final step: 5_route from 5_3_fillcell
 FLOW_TOP_LOGS := $(FLOW_TOP_LAYOUT)/logs/asap7/rls_solver/base
-$(FLOW_TOP_LAYOUT)/eco.stamp: $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl flow/rls_solver/eco_clock.tcl flow/rls_solver/cts_procs.tcl $(ECO_REPAIR)
-	RLS_SCAN_EN_FREE=1 ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $(FLOW_TOP_RESULTS))/5_route.odb \
-	  ECO_METRICS=$(abspath $(FLOW_TOP_LOGS))/5_4_eco.json RLS_FLOW_SDC=$(abspath $(FLOW_TOP_SDC)) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_REPAIR=$(abspath $(ECO_REPAIR)) \
-	  RLS_ECO_SKEW_MARGIN=6 RLS_TILE_INSERTION=162 \
-	  RLS_TILE_LIB=$(abspath $(RLS_TILE_LIB)) RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) \
-	  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" \
-	  $(PNR_RUN) flow/rls_solver/eco.tcl > $(FLOW_TOP_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_TOP_LOGS)/5_4_eco.log; false; }
-	grep -E "^worst slack|^tns|^eco:" $(FLOW_TOP_LOGS)/5_4_eco.log
-	touch $@
+# The stage runs again when the routed database, a script, the settings or the tile's views change.
+FLOW_TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_SKEW_MARGIN=6 RLS_TILE_INSERTION=162
+FLOW_TOP_ECO_INPUTS := $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl flow/rls_solver/eco_clock.tcl \
+  flow/rls_solver/cts_procs.tcl $(ECO_REPAIR) $(FLOW_TOP_SDC) $(RLS_TILE_LIB) $(RLS_TILE_FAST_LIB)
 eco-top: route-top
-	$(MAKE) --no-print-directory $(FLOW_TOP_LAYOUT)/eco.stamp
+	if $(call stamp_differs,$(FLOW_TOP_LAYOUT)/eco.sum,$(FLOW_TOP_ECO_INPUTS),$(FLOW_TOP_ECO_SETTINGS) $(FLOW_TOP_DONT_USE)) \
+	    || ! sha256sum --status -c $(FLOW_TOP_LAYOUT)/eco_output.sum 2> /dev/null; then \
+	  RLS_SCAN_EN_FREE=1 ECO_INPUT=$(abspath $(FLOW_TOP_RESULTS))/5_3_fillcell.odb ECO_OUTPUT=$(abspath $(FLOW_TOP_RESULTS))/5_route.odb \
+	    ECO_METRICS=$(abspath $(FLOW_TOP_LOGS))/5_4_eco.json RLS_FLOW_SDC=$(abspath $(FLOW_TOP_SDC)) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(FLOW_TOP_ECO_SETTINGS) RLS_ECO_REPAIR=$(abspath $(ECO_REPAIR)) \
+	    RLS_TILE_LIB=$(abspath $(RLS_TILE_LIB)) RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) \
+	    DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" \
+	    $(PNR_RUN) flow/rls_solver/eco.tcl > $(FLOW_TOP_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(FLOW_TOP_LOGS)/5_4_eco.log; exit 1; }; \
+	  grep -E "^worst slack|^tns|^eco:" $(FLOW_TOP_LOGS)/5_4_eco.log \
+	    && sha256sum $(FLOW_TOP_RESULTS)/5_route.odb > $(FLOW_TOP_LAYOUT)/eco_output.sum && $(call stamp_renew,$(FLOW_TOP_LAYOUT)/eco.sum); \
+	else echo "eco: up to date"; fi
 
 finish-top: eco-top
 	$(call flow_top_layout,finish)
 	$(call layout_def,$(FLOW_TOP_LAYOUT),rls_solver,6_final)
-	cp $(FLOW_TOP_LAYOUT)/def/6_final.def $(FLOW_TOP_BUILD)/final.def
-	cp $(FLOW_TOP_RESULTS)/6_final.gds $(FLOW_TOP_BUILD)/final.gds
+	$(call update_file,$(FLOW_TOP_LAYOUT)/def/6_final.def,$(FLOW_TOP_BUILD)/final.def)
+	$(call update_file,$(FLOW_TOP_RESULTS)/6_final.gds,$(FLOW_TOP_BUILD)/final.gds)
 
 # bump map and feed points of both levels, from the grid as built
 BUMP_RUN ?= local
