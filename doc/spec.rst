@@ -79,32 +79,40 @@ A frame is 256 capture words and gives 251 updates, so a lane streams a frame in
 Size
 ~~~~
 
-The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 330,000 cells for the block, and P was to be set after trial synthesis to the value whose tile count is nearest 37,000. Synthesis of the RTL at its freeze (commit 8bdc97e, ``make synth-tile`` and ``make synth-top``) gives the sizes below. Counts are standard cells after synthesis, and the top's count leaves out its ten SRAMs and eight tile instances. Layout adds cells of its own, so the tile of run tile-route-5 has 46,385 cells after placement.
+The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 330,000 cells for the block, and P was to be set after trial synthesis to the value whose tile count is nearest 37,000. Synthesis of the RTL at its freeze (commit 8bdc97e, ``make synth-tile`` and ``make synth-top``) gives the sizes below. Counts are standard cells, and the top's counts leave out its ten SRAMs and eight tile instances. Layout adds buffers, clock tree and hold cells of its own, so the table also gives the cells of the release layouts (run release-1.0) after placement and after routing, without tap, filler and decap cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 15 15 15 15 12
 
    * - level
      - estimate
      - synthesis
+     - placed
+     - routed
      - registers
    * - tile at P = 2
      - 37,000
      - 42,931
+     - 45,525
+     - 47,307
      - 9,422
    * - top's own logic
      - 30,000
      - 13,699
+     - 21,086
+     - 38,275
      - 3,490
    * - block (eight tiles and the top)
      - 330,000
      - 357,147
+     - 385,286
+     - 416,731
      - 78,866
 
 The block is therefore about 357,000 cells, 8% over the estimate. The tile is 5,931 cells over its estimate because the boundary unit, with the two Newton steps of its reciprocal square root, is 18,083 cells, 42% of the tile, and serves both phases whatever P is. The top is 16,301 cells under its estimate because it holds no datapath, only control, counters and the paths between the pins, the SRAMs and the tiles, and the captures and snapshots sit in the SRAMs. Both levels stay within the specification's ceilings of 74,000 and 60,000 cells.
 
-P could not be chosen by the rule. A trial synthesis of the tile at P = 1 (run tile-synth-p1) stopped at elaboration, because the RTL supports P = 2 only, so no P = 1 count exists. A rotator is 7,136 to 7,594 cells (runs tile-units-1 and tile-units-2), a sixth of the tile rather than the third that the estimate assumed. Without one rotator the tile has 35,671 cells, and the state of the second phase in the remaining rotator adds about 350 registers, so P = 1 is estimated at 36,000 to 36,500 cells, 500 to 1,000 below 37,000. On this estimate P = 1 is nearer 37,000 than P = 2 is. It would take 114 cycles an update and about 27.3 us a frame, with the throughput goal derived again at 114. P stays at 2 because the frozen RTL builds no other value.
+P could not be chosen by the tile's count alone. A trial synthesis of the tile at P = 1 (run tile-synth-p1) stopped at elaboration, because the RTL supports P = 2 only, so no P = 1 count exists. A rotator is 7,136 to 7,594 cells (runs tile-units-1 and tile-units-2), a sixth of the tile rather than the third that the estimate assumed. Without one rotator the tile has 35,671 cells, and the state of the second phase in the remaining rotator adds about 350 registers, so P = 1 is estimated at 36,000 to 36,500 cells a tile. The 330,000 cells are the block's estimate, so the choice is made on the block. At P = 2 the block has 357,147 cells, about 27,000 above the estimate. At P = 1 it would have eight such tiles and the same top, 302,000 to 306,000 cells, 24,000 to 28,000 below it. Within the estimate's error both values lie equally far from it, and P = 2 is kept as planned, because it updates in 59 cycles against 114 at P = 1.
 
 Units of the top
 ~~~~~~~~~~~~~~~~
