@@ -99,3 +99,106 @@ dict for {group pins} $groups {
   puts $out [format "%-22s %6d %8.1f %8.1f %8.1f" $group [llength $values] [lindex $values 0] $mean [lindex $values end]]
 }
 close $out
+
+# srams against the registers that they exchange data with
+# Hold buffers are counted back from each sram input through buffers that drive that input alone,
+# where the repair named them hold. The slacks are those of the typical-only sram view with its derate.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc worst_slack_of {filter delay} {
+  set path [find_timing_paths {*}$filter -path_delay $delay -group_path_count 1]
+  expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}
+}
+
+set out [open $::env(REPORT_FILE) a]
+puts $out ""
+puts $out [format "%-20s %8s %9s %6s %-20s %5s %6s %6s %11s %8s %8s %8s %8s" sram latency registers lead \
+  "hung from" ram "leaf" tree "hold bufs" "w setup" "r setup" "w hold" "r hold"]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set name [$inst getName]
+  set clock_pin [get_pins $name/clk]
+  set inputs [get_pins $name/* -filter "direction == input && lib_pin_name != clk"]
+
+  # registers on both sides
+  set partners {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      foreach register_clock [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+        dict set partners [get_full_name $register_clock] $register_clock
+      }
+    }
+  }
+  set values {}
+  foreach pin [dict values $partners] {
+    set value [latency clk $pin]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  set partner_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set value [latency clk $clock_pin]
+
+  # branch from the clock root
+  set hung ""
+  set counts [dict create ram 0 leaf 0 tree 0]
+  set net [[$inst findITerm clk] getNet]
+  while {[set driver [driver_iterm $net]] ne "NULL"} {
+    set cell_name [[$driver getInst] getName]
+    if {$hung eq "" && [string match clknet_* [$net getName]]} {
+      set hung [$net getName]
+    }
+    if {[string match ram_clock* $cell_name]} {
+      dict incr counts ram
+    } elseif {[string match leaf_clock_delay* $cell_name]} {
+      dict incr counts leaf
+    } else {
+      dict incr counts tree
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # hold buffers on the inputs
+  set holds 0
+  set held_pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set found 0
+    while {[set driver [driver_iterm $net]] ne "NULL" && [llength [$net getITerms]] == 2} {
+      set buffer [$driver getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        break
+      }
+      if {[string match hold* [$buffer getName]]} {
+        incr found
+      }
+      set net [[$buffer findITerm A] getNet]
+    }
+    incr holds $found
+    if {$found} {
+      incr held_pins
+    }
+  }
+
+  puts $out [format "%-20s %8.1f %9.1f %6.1f %-20s %5d %6d %6d %11s %8s %8s %8s %8s" $name $value $partner_mean \
+    [expr {$partner_mean - $value}] $hung [dict get $counts ram] [dict get $counts leaf] [dict get $counts tree] "$holds/$held_pins" \
+    [worst_slack_of [list -to $inputs] max] [worst_slack_of [list -from $clock_pin] max] \
+    [worst_slack_of [list -to $inputs] min] [worst_slack_of [list -from $clock_pin] min]]
+}
+close $out

@@ -1,6 +1,6 @@
-# latency of a rising edge at a clock pin at the slow corner, midway between early and late
-proc latency {clock pin} {
-  with_output_to_variable text [list report_arrival -scene slow $pin]
+# latency of a rising edge at a clock pin, at the slow corner unless named, midway between early and late
+proc latency {clock pin {scene slow}} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
   if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }

@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] cts_procs.tcl]
 # tile's interface registers sit at its clock pin plus its own insertion delay (RLS_TILE_INSERTION,
 # from the tile's routed clock tree), within a few ps of each other. The top's registers spread
 # wider, so the tiles are delayed to RLS_ECO_SKEW_MARGIN below the latest top register, and every
-# top leaf that leads the tiles then gets delay buffers ahead of its driver. Both steps only add
-# delay, measured on the extracted wires of the routed tree.
+# top leaf that leads the tiles then gets delay buffers ahead of its driver, and every sram last
+# follows the registers that it exchanges data with. Each step only adds delay, measured on the
+# extracted wires of the routed tree.
 set block [ord::get_db_block]
 set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
 
@@ -117,13 +118,94 @@ foreach span $spans {
     [list leaf_early $leaf $clock] $leaf_target leaf_clock_delay]
   incr leaves_delayed
 }
+
+# clock pins of the registers that an sram exchanges data with: the start points of its inputs and
+# the end points of its read data
+proc ram_partners {name} {
+  set inputs [get_pins $name/* -filter "direction == input && lib_pin_name != clk"]
+  set pins [concat [get_fanin -to $inputs -startpoints_only -flat] \
+    [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -flat]]
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc mean_latency_of {pins clock} {
+  set values {}
+  foreach pin $pins {
+    set value [latency $clock $pin]
+    if {$value ne ""} {
+      lappend values $value
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# worst slack into an sram's inputs or out of its clock pin, a large value where no path matches
+proc ram_slack {name side delay corner} {
+  if {$side eq "write"} {
+    set filter [list -to [get_pins $name/* -filter "direction == input && lib_pin_name != clk"]]
+  } else {
+    set filter [list -from [get_pins $name/clk]]
+  }
+  set path [find_timing_paths {*}$filter -path_delay $delay -corner $corner -group_path_count 1]
+  expr {$path eq "" ? 1e6 : [get_property $path slack]}
+}
+
+# srams to the registers that they exchange data with
+# The leaves have moved, so each sram gets delay buffers ahead of its own BUFx4 up to the mean latency
+# of the registers on both sides of it. No lead is kept for its 55 ps hold time, because the write
+# paths from the lane logic cross the band and lose setup first, and the repair has given the
+# inputs their hold buffers. Pads only add delay, so a late sram stays as it is. The aim is raised
+# where the write paths need a later clock for setup, and held down where the read setup at SS or
+# the write hold at FF would fall below the repair's margins.
+set ram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins $name/clk]
+  set arrival [latency clk $pin]
+  set partner_mean [mean_latency_of [ram_partners $name] clk]
+  set write_setup [ram_slack $name write max slow]
+  set read_setup [ram_slack $name read max slow]
+  set write_hold [ram_slack $name write min fast]
+  set ratio [expr {[latency clk $pin fast] / $arrival}]
+  set low [expr {$arrival + max(0, $::env(RLS_ECO_SETUP_MARGIN) - $write_setup)}]
+  set high [expr {min($arrival + $read_setup - $::env(RLS_ECO_SETUP_MARGIN), \
+    $arrival + ($write_hold - $::env(HOLD_SLACK_MARGIN)) / $ratio)}]
+  set aim [expr {min(max($partner_mean, $low), $high)}]
+
+  # the BUFx4 is dont_touch, so it is freed while its input is split
+  set buffer [[driver_iterm [[$inst findITerm clk] getNet]] getInst]
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  unset_dont_touch [get_cells [$buffer getName]]
+  set count [pad_to [$buffer getName]/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    [list latency clk $pin] $aim ram_clock_delay]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr ram_buffers $count
+  puts [format "eco clock: %s at %.1f ps, was %.1f ps, aim %.1f ps, registers %.1f ps, %d delay buffers" $name \
+    [latency clk $pin] $arrival $aim $partner_mean $count]
+}
+
 # Inserting a buffer takes the wires off the net it splits, and the timing repair routes it again.
 detailed_placement
 
 set spans [top_spans]
 set tiles [tile_arrivals $tile_pins]
-puts [format "eco clock: %d buffers ahead of tile clock pins, %d ahead of %d top leaves" $tile_buffers $leaf_buffers \
-  $leaves_delayed]
+puts [format "eco clock: %d buffers ahead of tile clock pins, %d ahead of %d top leaves, %d ahead of srams" $tile_buffers \
+  $leaf_buffers $leaves_delayed $ram_buffers]
 puts [format "eco clock: top registers %.1f to %.1f ps, tile registers %.1f to %.1f ps, without the new wires" \
   [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 2}]] [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]] \
   [tcl::mathfunc::min {*}[dict values $tiles]] [tcl::mathfunc::max {*}[dict values $tiles]]]
