@@ -138,10 +138,10 @@ The plan was reviewed before design work against the requirements alone, by work
      - The two were compared once on the release build and the result is stated in the floorplan chapter. The report itself still reads the sign-off row alone.
      - top-ir-3 on the release build: the sign-off row is the larger in 13 of 16 instance rails, by up to 4.68 mV. Where the estimate is larger (VDD in ``u_tile_0``, ``u_tile_1`` and ``u_tile_7``, by at most 0.79 mV), both levels together give at most 1.12% at 1.25 times peak.
    * - F3
-     - The clock plan drives each SRAM from a node about 60 ps ahead of the registers, because its 55 ps hold time (with the 10% derate) would otherwise need hold buffers on all of its 138 inputs, and its 5 um pin strip holds about five a pin. After the clock ECO the SRAM clock pins lie at 286.4 to 446.4 ps at SS, against 366.3 to 388.9 ps at the other ``clk`` registers (top-route-14, ``make clock-report-top``), because the ECO's delay buffers sit ahead of the leaves from which several SRAM buffers hang. The latest SRAM is clocked 57.5 ps after the latest register, so its inputs need hold delay for that skew as well as for its hold time, and the margin rests on the typical-only SRAM view.
+     - The clock plan drives each SRAM from a node about 60 ps ahead of the registers, because its 55 ps hold time (with the 10% derate) would otherwise need hold buffers on all of its 74 inputs, and its 5 um pin strip holds about five a pin. After the clock ECO the SRAM clock pins lie at 286.4 to 446.4 ps at SS, against 366.3 to 388.9 ps at the other ``clk`` registers (top-route-14, ``make clock-report-top``), because the ECO's delay buffers sit ahead of the leaves from which several SRAM buffers hang. The latest SRAM is clocked 57.5 ps after the latest register, so its inputs need hold delay for that skew as well as for its hold time, and the margin rests on the typical-only SRAM view.
      - minor
-     - Proposed. Each SRAM's buffer is taken from a node ahead of the ECO's leaf delay buffers, or the clock ECO moves the SRAM buffers after it has balanced the leaves.
-     - top-timing-14 passes setup (+17.5 ps) and hold (+7.9 ps) in every mode at SS and FF, with the SRAM paths as estimates. No check holds the SRAM clock pins to the plan's aim.
+     - The tree stage counted 20 ps for each SRAM's buffer and its wire, which take 65 to 80 ps at SS, so nine SRAMs were 5 to 79 ps late on the tree's estimate and the repairs gave them 1,078 hold buffers on 479 pins. Three of them hung on leaves that the ECO then delayed. The clock ECO now takes each SRAM after the leaves and brings it to the mean latency of the registers that it exchanges data with, by delay buffers ahead of its ``BUFx4``, within the margins of its write setup, read setup and write hold. No lead is kept, because the write paths lose setup first (a 60 ps lead gave -196.3 ps). Six SRAMs are within 3.6 ps of their registers at SS. ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` stay 26.1 to 69.8 ps late as scheduled skew for their write paths, whose worst setup slack would go from +39.0 to +43.7 ps down to -29.3 to +17.6 ps without it. A change at the tree stage, which would also take off their hold buffers, did not close setup in two trials and stays open.
+     - top-sramclock-1, the ECO on the routed top of release-1.0: SRAM clock pins at 371.0 to 445.9 ps at SS against 366.1 to 388.7 ps at the other ``clk`` registers, the worst SRAM path +39.0 ps at SS (was +15.9 ps), 1,102 hold buffers on SRAM pins, and the level at +16.0 ps of setup and +9.0 ps of hold in every mode at SS and FF in the layout tool, with the SRAM paths as estimates. ``make clock-report-top`` lists each SRAM against its registers. The sign-off command has not run on this layout.
    * - F4
      - The routed tile fills 68.5% of its core (7,786.3 of 11,372.9 um2, tile-route-8), so 61 um2 of added cells (0.54 points) takes it above the 69% that the floorplan check allows. On the same outline the clock tree settings of tile-route-6 gave 69.2%. A later tile change, such as the hold repair of an ECO, can therefore fail the check, and the outline can widen by at most 11 sites (0.594 um) before the tile passes its die-area goal of 11,900 um2.
      - minor
