@@ -38,7 +38,7 @@ The run took 16 minutes on one thread a session. Both sessions reproduce sign-of
      - 234.72
      - -0.03%
 
-The top's difference lies in its combinational group (0.45 against 0.40 mW) and was not traced. One difference between the sessions is the SRAM view, which sign-off reads with its read arc changed to combinational, while this session reads the view of the PDK as it is.
+The top's difference lies in its combinational group (0.45 against 0.40 mW) and was not traced. One difference between the sessions is the SRAM view, which sign-off reads with its read arc changed to combinational, while this session reads the flow platform's view as it is.
 
 The groups are disjoint. Clock tree cells are the buffers and inverters whose output carries a clock, clock gates are the integrated clock gating cells, and registers are the edge-triggered flops. A register's clocking is its power with the clock alone switching, and its data power is the remainder. Leakage is given once, as its own group, and the other groups hold internal and switching power only.
 
