@@ -46,3 +46,5 @@ release-1.0,08a0dfd,rls_solver,signoff,17.5,,7.9,,0,4561.2,38275
 release-1.0,08a0dfd,rls_solver,flat,13.7,0.0,7.9,,,,
 top-ir-3,08a0dfd,rls_solver,ir,,,,,,,
 top-sramclock-1,9cd213c,rls_solver,route,16.0,0.0,9.0,,0,,
+top-ir-4,08a0dfd,rls_solver,ir,,,,,,,
+release-1.0-power,08a0dfd,rls_solver,power,,,,,,,
