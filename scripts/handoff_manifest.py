@@ -5,10 +5,12 @@ import argparse
 import collections
 import csv
 import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
+import tomllib
 
 # text that each kind of view must contain, level being the design's name
 CONTENT = {
@@ -42,6 +44,67 @@ def contains(path, pattern):
                 return True
             tail = block[-4096:]
     return False
+
+
+# Commands that a hand-off SDC may hold. Anything else, a file read or an environment variable above
+# all, would need something besides the hand-off files and the kit to load.
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "concat", "create_clock", "create_generated_clock",
+    "current_design", "delete_from_list", "get_cells", "get_clocks", "get_lib_cells", "get_nets", "get_pins",
+    "get_ports", "list", "set", "set_case_analysis", "set_clock_groups", "set_clock_latency", "set_clock_transition",
+    "set_clock_uncertainty", "set_disable_timing", "set_driving_cell", "set_false_path", "set_input_delay",
+    "set_input_transition", "set_load", "set_max_capacitance", "set_max_delay", "set_max_fanout",
+    "set_max_transition", "set_min_delay", "set_multicycle_path", "set_output_delay", "set_propagated_clock",
+    "set_timing_derate", "set_units",
+}
+READERS = {"source", "read_sdc", "open", "glob", "file", "exec", "read", "gets", "load", "include", "package"}
+
+
+def check_sdc(path):
+    """Fails a constraints view that reads a file, the environment or a procedure of another file."""
+    lines = open(path).read().replace("\\\n", " ").splitlines()
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        if re.search(r"::env\b|\$env\(|\benv\(", text):
+            raise Failure(f"{path} line {number}: reads an environment variable ('{text}')")
+        bare = re.sub(r'"[^"]*"|\{[^{}]*\}', "{}", text)
+        for word in [bare.split()[0]] + re.findall(r"\[\s*([^\s\]]+)", bare):
+            if word in READERS:
+                raise Failure(f"{path} line {number}: '{word}' reads a file or runs a command ('{text}')")
+            if word not in SDC_COMMANDS:
+                raise Failure(f"{path} line {number}: '{word}' is not an SDC command ('{text}')")
+
+
+def check_signoff(level, report, config, written, rows, verdict_only):
+    """The level's sign-off verdict, and the DEF written from the handed-off database against the one it read."""
+    if not os.path.isfile(report):
+        raise Failure(f"{level}: no sign-off report {report}")
+    try:
+        result = json.load(open(report))
+        verdict = result["verdict"]
+        inputs = result["inputs"]
+    except (ValueError, KeyError) as error:
+        raise Failure(f"{level}: {report} unreadable ({error})")
+    # the report's verdict PASS is the command's SIGNOFF PASS
+    if verdict != "PASS" or result.get("not_run"):
+        raise Failure(f"{level}: sign-off verdict {verdict} in {report}, not SIGNOFF PASS"
+                      + (f" (not run: {', '.join(result['not_run'])})" if result.get("not_run") else ""))
+    if verdict_only:
+        return
+    try:
+        name = tomllib.load(open(config, "rb"))["files"]["def"]
+    except (OSError, ValueError, KeyError) as error:
+        raise Failure(f"{level}: no [files] def in {config} ({error})")
+    if name not in inputs:
+        raise Failure(f"{level}: {report} names no input {name}")
+    if not os.path.isfile(written):
+        raise Failure(f"{level}: {written} is missing")
+    if digest(written) != inputs[name]:
+        raise Failure(f"{level}: the DEF of the handed-off database ({written}) is not the one that sign-off read "
+                      f"({name}, {inputs[name][:12]})")
+    rows.append([level, "signed_off_def", "-", name, os.path.getsize(written), inputs[name]])
 
 
 def git(*words):
@@ -152,8 +215,8 @@ def check_layout(path, level, macro, count, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--folder", required=True, help="hand-off folder that the views are listed from")
-    parser.add_argument("--run", required=True, help="name of the run that made the views")
+    parser.add_argument("--folder", help="hand-off folder that the views are listed from")
+    parser.add_argument("--run", help="name of the run that made the views")
     parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("LEVEL", "KIND", "TAG", "PATH"),
                         help="an expected view, TAG its corner or mode or '-'")
     parser.add_argument("--abstract", nargs=3, action="append", default=[], metavar=("LEVEL", "TOP", "SUPPLY"),
@@ -162,12 +225,27 @@ def main():
                         help="GDS whose top cell is LEVEL with COUNT merged instances of MACRO ('-' 0 for none)")
     parser.add_argument("--same", nargs=2, action="append", default=[], metavar=("FILE", "FILE"),
                         help="two files that must be equal byte for byte")
-    parser.add_argument("--out", required=True, help="manifest CSV")
+    parser.add_argument("--signoff", nargs=4, action="append", default=[], metavar=("LEVEL", "REPORT", "CONFIG", "DEF"),
+                        help="sign-off's report.json and configuration of a level, and the DEF written from its handed-off database")
+    parser.add_argument("--parasitics", nargs=3, action="append", default=[], metavar=("LEVEL", "KIND", "TEXT"),
+                        help="the extraction that a level's views of a kind rest on")
+    parser.add_argument("--verdict-only", action="store_true",
+                        help="check only that every level given by --signoff has passed sign-off")
+    parser.add_argument("--out", help="manifest CSV")
     parser.add_argument("--report", help="abstract and layout summary")
     args = parser.parse_args()
+    if args.verdict_only and not args.signoff:
+        parser.error("--verdict-only needs a level given by --signoff")
+    if not args.verdict_only and not (args.folder and args.run and args.out):
+        parser.error("--folder, --run and --out are needed unless --verdict-only")
 
     report = []
     try:
+        if args.verdict_only:
+            for level, verdict_report, config, written in args.signoff:
+                check_signoff(level, verdict_report, config, written, [], True)
+                print(f"{level}: SIGNOFF PASS in {verdict_report}")
+            return 0
         described = git("describe", "--always", "--dirty")
         head = git("rev-parse", "HEAD")
         rows = []
@@ -182,9 +260,18 @@ def main():
                 raise Failure(f"{path}: empty {level} {kind} {tag}")
             if CONTENT[kind] and not contains(path, CONTENT[kind].format(level=level)):
                 raise Failure(f"{path}: no '{CONTENT[kind].format(level=level)}' in the {kind} of {level}")
+            if kind == "sdc":
+                check_sdc(path)
             views[(level, kind)] = path
             name = os.path.relpath(path, args.folder)
-            rows.append([level, kind, tag, name, size, digest(path), args.run, described, head])
+            rows.append([level, kind, tag, name, size, digest(path)])
+        for level, verdict_report, config, written in args.signoff:
+            check_signoff(level, verdict_report, config, written, rows, False)
+        extractions = {(level, kind): text for level, kind, text in args.parasitics}
+        for row in rows:
+            if row[1] in ("liberty", "spef") and (row[0], row[1]) not in extractions:
+                raise Failure(f"no extraction given for the {row[1]} views of {row[0]}")
+            row += [extractions.get((row[0], row[1]), "-"), args.run, described, head]
         for level, top, supply in args.abstract:
             if (level, "lef") not in views:
                 raise Failure(f"no abstract of {level} listed")
@@ -205,12 +292,16 @@ def main():
 
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["level", "kind", "corner_or_mode", "file", "bytes", "sha256", "run", "describe", "commit"])
+        writer.writerow(["level", "kind", "corner_or_mode", "file", "bytes", "sha256", "parasitics", "run", "describe",
+                         "commit"])
         writer.writerows(rows)
     if args.report:
         with open(args.report, "w") as handle:
             handle.write("\n".join(report) + "\n")
     print("\n".join(report))
+    for row in rows:
+        if row[1] == "signed_off_def":
+            print(f"{row[0]}: SIGNOFF PASS on {row[3]} ({row[5][:12]}), the DEF of the handed-off database")
     print(f"manifest: {len(rows)} views of run {args.run} at {described}, in {args.out}")
     return 0
 
