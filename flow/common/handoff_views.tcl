@@ -14,14 +14,12 @@ foreach lib [expr {[info exists ::env(VIEW_MACRO_LIBS)] ? $::env(VIEW_MACRO_LIBS
 }
 read_db $::env(VIEW_DATABASE)
 
-# behind the tree, with extracted wires
+# sign-off's parasitics of this layout, before and after the constraints, since the port delays
+# count from the clock arrival with wires and an SDC that asked for one keeps its nets' old models
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-
-# the timer sees extracted wires only once they are read back
-write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_SUFFIX) $::env(VIEW_LIB)
