@@ -361,7 +361,139 @@ Bad inputs of the drop reports
    ir_regions: VDD file has 0 registers of u_factor_file, fewer than 20
    the drop reports failed on every bad input
 
+Hand-off constraints
+--------------------
+
+The project's constraints count every port delay from the register nearest the mean clock arrival, which sign-off's helper finds in each session (``at_mean_arrival``), and the functional files free the scan controls for the layout flow through an environment variable. A chip team cannot load them with the hand-off files alone. ``make handoff`` therefore writes each level's SDC of each mode (``scripts/handoff_sdc.py``) from the project's text. The helper's lines are replaced by the clock and a register's clock pin, named in each port delay (``-reference_pin [get_pins {...}]``), each condition on the environment keeps the branch that sign-off takes, and the clocks are propagated. The text is kept rather than the timer's ``write_sdc`` output, which lists every port apart and drops the comments that give each exception its reason. The manifest fails an SDC view that holds anything but SDC commands, and names a ``source``, a file read or an environment variable where it finds one.
+
+Sign-off picks the register at each corner on its own, and one file must serve all three. The project's constraints are therefore timed in one session a corner, at SS, TT and FF, on the hand-off netlist with sign-off's parasitics (``flow/common/handoff_sdc_session.tcl``). Each session lists the early and late clock arrival at every register of the clock, without macros and clock gates, and the helper's own mean and pick. The script takes the register whose midway arrival lies nearest the mean at the worst of the three corners, as the helper ranks registers with several corners loaded, ties going by name. It first checks that the listed registers give the helper's mean within 0.001 ps and rank the helper's pick first at each corner alone. Loading the three corners in one session instead would let a generated clock's latency mix them.
+
+The sessions run in OpenROAD's timer, which sign-off runs. The helper leaves the tiles and SRAMs out of the mean only where it finds them in a layout database, so in OpenSTA alone the top's ``clk`` mean fell by 0.42 ps and the lane capture inputs' setup slack moved by 0.8 ps. The layout tool's timer put the mean 0.15 ps off.
+
+The check times each level and mode once more at SS and at FF, on the hand-off files and the kit alone with the hand-off SDC. Each port group's worst setup and hold slack must lie within 0.5 ps of the session on the project's SDC (``HANDOFF_SDC_TOLERANCE``). The check fails on a group without a path in either session, unless the group is listed as untimed in that mode, on a session that fails or leaves no summary, and on constraints that, as the timer holds them (``write_sdc``), differ in anything but the reference pins. The hand-off SDC is also read at SS by OpenSTA alone, which must give the same port delays, the same reference pins and the same slacks within 0.5 ps, and by the layout tool, which must give the same port delays and reference pins. The layout tool's slacks are only recorded, because its delay calculator differs. ``build/handoff/sdc_check.csv`` holds every group's slacks and ``build/handoff/sdc_pins.csv`` every register with its distance from the mean and from the helper's pick.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 48 20
+
+   * - level
+     - group
+     - ports
+     - untimed
+   * - ``rls_solver``
+     - ``lane_capture``
+     - from ``lane_cap_data*``, ``lane_cap_valid*``
+     -
+   * -
+     - ``lane_taps``
+     - to ``lane_tap_value*``, ``lane_tap_index*``, ``lane_tap_valid*``
+     -
+   * -
+     - ``axi_inputs``, ``axi_outputs``
+     - from the ``s_axi_*`` inputs, to the ``s_axi_*`` outputs
+     -
+   * -
+     - ``irq``
+     - to ``irq``
+     -
+   * -
+     - ``scan_in_core``, ``scan_out_core``
+     - from ``scan_in[0]`` to ``scan_in[34]``, to ``scan_out[0]`` to ``scan_out[34]``
+     -
+   * -
+     - ``scan_in_axi``, ``scan_out_axi``
+     - from ``scan_in[35]``, to ``scan_out[35]``
+     -
+   * -
+     - ``scan_controls``
+     - from ``scan_en``, ``scan_mode``
+     - every mode (case analysis)
+   * -
+     - ``resets``
+     - from ``rst_n``, ``axi_rst_n``
+     - hold in ``func`` (asynchronous)
+   * - ``rls_tile``
+     - ``inputs``, ``outputs``
+     - every input but ``clk``, ``scan_en`` and ``scan_in*``, every output but ``scan_out*``
+     -
+   * -
+     - ``scan_in``, ``scan_out``
+     - from ``scan_in*``, to ``scan_out*``
+     -
+   * -
+     - ``scan_en``
+     - from ``scan_en``
+     - every mode (case analysis)
+
+Run handoff-sdc-1, on the signed-off databases of release-1.0, gave the registers and differences below. The setup and hold differences of a group follow from the hand-off register's late and early arrival against those of the helper's pick at that corner. OpenSTA alone gave the same slacks as OpenROAD's timer in every group, and both other timers read the same port delays and reference pins. The 42 sessions took 18 minutes on four threads (four sessions of one thread side by side).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 9 33 12 12 12
+
+   * - level
+     - modes
+     - clock
+     - register
+     - from the mean, worst corner
+     - largest difference at SS
+     - largest difference at FF
+   * - ``rls_tile``
+     - ``func``, ``capture``
+     - ``clk``
+     - ``u_tap_update.partial_low[20]``
+     - 0.050 ps
+     - 0.082 ps
+     - 0.047 ps
+   * - ``rls_tile``
+     - ``shift``
+     - ``clk``
+     - ``g_rotator[1].u_rotator.sum_column[1]``
+     - 0.025 ps
+     - 0.175 ps
+     - 0.169 ps
+   * - ``rls_solver``
+     - all
+     - ``clk``
+     - ``u_window.capture_stage[241]``
+     - 0.110 ps
+     - 1.140 ps (fail)
+     - 0.005 ps
+   * - ``rls_solver``
+     - all
+     - ``axi_clk``
+     - ``u_regs.irq_status[15]``
+     - 0.060 ps
+     - 0.070 ps
+     - 0.088 ps
+
+The check fails at the top. At SS the chosen ``clk`` register's midway arrival lies 0.11 ps from the mean, but its early arrival is 1.14 ps later and its late arrival 0.92 ps earlier than those of the helper's pick (``u_lane_5.u_tap_return.lane_tap_index[0]``), because the spread between early and late arrival differs by up to 7 ps between the top's registers (48.3 to 55.4 ps at SS). The lane capture, lane tap and core scan groups therefore move by 0.92 ps in setup and 1.14 ps in hold, in every mode. No single register does better than 0.52 ps against the helper's picks at both SS and FF (``u_lane_0.u_ctl.frames[6]``), or 0.63 ps at all three corners, so the 0.5 ps limit cannot be met at the top's ``clk`` with one reference pin. The tile and the top's ``axi_clk`` pass.
+
+In the tile's shift mode the kit's Liberty puts the mean 0.88 ps earlier at SS than in the functional mode (174.62 against 175.50 ps), because its clock gates' arcs carry conditions on the scan enable, which the mode holds high. Sign-off's own timing of that mode reads the functional figure. The hand-off register of that mode is chosen on the kit's Liberty, with which a chip team loads the file.
+
+``make handoff-bad-inputs`` gives the manifest and this check inputs on which they must fail. On run handoff-sdc-1 it gave, shortened::
+
+   bad input: the top's functional constraints sourcing the sign-off helper again
+   FAIL .../bad/rls_solver_func.sdc line 41: 'source' reads a file or runs a command ('source /opt/signoff/sdc.tcl')
+   bad input: the top's database other than the one signed off (the tile's DEF in its place)
+   FAIL rls_solver: the DEF of the handed-off database (.../work/rls_tile_final.def) is not the one that sign-off read (build/rls_solver/final.def, 1d28577cd0cd)
+   bad input: the tile's sign-off report with another verdict
+   FAIL rls_tile: sign-off verdict FAIL in .../bad/signoff/report.json, not SIGNOFF PASS
+   bad input: the top's sign-off report missing
+   FAIL rls_solver: no sign-off report .../bad/signoff/missing.json
+   bad input: the tile's functional constraints with the output delay 2 ps longer
+   FAIL rls_tile func SS sign-off timer outputs setup: -2.082 ps
+   bad input: the tile's functional constraints without their reference pin
+   FAIL rls_tile func SS sign-off timer inputs setup: +190.541 ps
+   bad input: the tile's functional constraints without output delays
+   FAIL rls_tile func SS sign-off timer outputs setup: no path in the hand-off session
+   bad input: a hand-off session that fails (the tile's SS parasitics missing)
+   FAIL rls_tile func: .../handoff_SS/summary.txt is missing (the session failed or did not run)
+   every check failed on its bad input
+
+The earlier inputs (a missing Liberty view, an empty SDC view, an abstract without its M9 supply pins and a tile view other than the top's) fail as before. The bad input runs took 6 minutes, most of it in the four tile sessions. Run handoff-sdc-1 built the manifest and ran the bad inputs with ``HANDOFF_SDC_TOLERANCE=1.2``, since the top fails at 0.5 ps.
+
 Limits of the checks
 --------------------
 
-The scan simulation has no delays (specify blocks are off), so it checks connectivity and shift order, not shift timing, which sign-off's ``shift`` mode covers. At the top the tiles run as the netlist of the tile's latest stage, which need not be the one whose abstract the top was placed with. The four-state run is on RTL, where an unknown ``if`` condition takes the ``else`` branch, so it can miss an X that a gate-level run would show. Capture traffic, window accesses, snapshots and interrupts are not exercised in it. The SLVT count follows the cell names of the ASAP7 libraries and counts instances, not area.
+The scan simulation has no delays (specify blocks are off), so it checks connectivity and shift order, not shift timing, which sign-off's ``shift`` mode covers. At the top the tiles run as the netlist of the tile's latest stage, which need not be the one whose abstract the top was placed with. The four-state run is on RTL, where an unknown ``if`` condition takes the ``else`` branch, so it can miss an X that a gate-level run would show. Capture traffic, window accesses, snapshots and interrupts are not exercised in it. The SLVT count follows the cell names of the ASAP7 libraries and counts instances, not area. The hand-off constraints are compared at SS and FF only. At TT only the chosen register's distance from the mean is known.

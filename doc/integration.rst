@@ -6,7 +6,7 @@ These notes give what the chip around ``rls_solver`` must provide and what it re
 Views
 -----
 
-``make handoff`` builds every view below from a checkout into ``build/handoff``, after laying out both levels if they are not built yet. ``build/handoff/manifest.csv`` lists each file with its level, corner or mode, size and SHA-256, and the run and commit that made it. Release 1.0 is commit 08a0dfd (run release-1.0).
+``make handoff`` builds every view below from a checkout into ``build/handoff``, after laying out both levels if they are not built yet. It starts only when both levels' sign-off reports (``build/signoff/LEVEL/report.json``) give SIGNOFF PASS, and it takes the views from the databases that were signed off: the DEF written again from each handed-off database must have the SHA-256 of the DEF that sign-off read. ``build/handoff/manifest.csv`` lists each file with its level, corner or mode, size and SHA-256, the extraction that its timing rests on, and the run and commit that made it, and it names each level's signed-off DEF by its SHA-256. Release 1.0 is commit 08a0dfd (run release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +28,17 @@ Views
      - ``rls_tile.v``, with scan and the clock tree
      - ``rls_solver.v``, with ``rls_tile`` as a module
    * - SPEF
-     - ``rls_tile_slow.spef``, ``_typical``, ``_fast``
-     - ``rls_solver_slow.spef``, ``_typical``, ``_fast``, the tile by instance
+     - ``rls_tile_slow.spef``, ``_typical``, ``_fast``, sign-off's extraction
+     - ``rls_solver_slow.spef``, ``_typical``, ``_fast``, sign-off's extraction, the tile by instance
    * - SDC
      - ``rls_tile_func.sdc``, ``_capture``, ``_shift``
      - ``rls_solver_func.sdc``, ``_capture``, ``_shift``
 
-Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The SDC files are those that sign-off used. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
+Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The tile's views are written in the tile's own layout run from the layout tool's extraction, and the top was built and signed off on them. The top's views read sign-off's parasitics.
+
+The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off.
+
+The SDC files load on their own, with the netlist, the SPEF, the tile's Liberty for the top and the kit's Liberty, in OpenSTA and in the layout tool. They hold the signed-off constraints of each mode with sign-off's side of every condition, and name in each port delay the register clock pin that it counts from (``-reference_pin``). That register is the one nearest the block's mean clock arrival at SS, TT and FF together, so one file serves every corner. Clocks are propagated in the files. Sign-off picks its register at each corner alone, and against that pick the top's ports on ``clk`` read up to 1.14 ps apart at SS, and the tile's and the ``axi_clk`` ports within 0.18 ps (run handoff-sdc-1). ``build/handoff/sdc_pins.csv`` gives each register and its distance from the mean, and the Project checks chapter describes how the files are checked. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
 
 Figures that rest on the SRAMs' typical-only timing view carry a 10% derate and are estimates. These are every path to or from an SRAM pin, the SRAM clock pins' insertion delay and the SRAMs' 1.5 mW each in the IR runs.
 
