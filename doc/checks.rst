@@ -364,9 +364,9 @@ Bad inputs of the drop reports
 Hand-off constraints
 --------------------
 
-The project's constraints count every port delay from the register nearest the mean clock arrival, which sign-off's helper finds in each session (``at_mean_arrival``), and the functional files free the scan controls for the layout flow through an environment variable. A chip team cannot load them with the hand-off files alone. ``make handoff`` therefore writes each level's SDC of each mode (``scripts/handoff_sdc.py``) from the project's text. The helper's lines are replaced by the clock and a register's clock pin, named in each port delay (``-reference_pin [get_pins {...}]``), each condition on the environment keeps the branch that sign-off takes, and the clocks are propagated. The text is kept rather than the timer's ``write_sdc`` output, which lists every port apart and drops the comments that give each exception its reason. The manifest fails an SDC view that holds anything but SDC commands, and names a ``source``, a file read or an environment variable where it finds one.
+The project's constraints count every port delay from the register nearest the mean clock arrival, which sign-off's helper finds in each session (``at_mean_arrival``), and the functional files free the scan controls for the layout flow through an environment variable. A chip team cannot load them with the hand-off files alone. ``make handoff`` therefore writes each level's SDC of each mode and corner (``scripts/handoff_sdc.py``), as ``LEVEL_MODE_slow.sdc``, ``_typical.sdc`` and ``_fast.sdc``, from the project's text. The helper's lines are replaced by the clock and a register's clock pin, named in each port delay (``-reference_pin [get_pins {...}]``), each condition on the environment keeps the branch that sign-off takes, and the clocks are propagated. The text is kept rather than the timer's ``write_sdc`` output, which lists every port apart and drops the comments that give each exception its reason. The manifest fails an SDC view that holds anything but SDC commands, and names a ``source``, a file read or an environment variable where it finds one.
 
-Sign-off picks the register at each corner on its own, and one file must serve all three. The project's constraints are therefore timed in one session a corner, at SS, TT and FF, on the hand-off netlist with sign-off's parasitics (``flow/common/handoff_sdc_session.tcl``). Each session lists the early and late clock arrival at every register of the clock, without macros and clock gates, and the helper's own mean and pick. The script takes the register whose midway arrival lies nearest the mean at the worst of the three corners, as the helper ranks registers with several corners loaded, ties going by name. It first checks that the listed registers give the helper's mean within 0.001 ps and rank the helper's pick first at each corner alone. Loading the three corners in one session instead would let a generated clock's latency mix them.
+Sign-off picks the register in each corner's session on its own, and the hand-off names the same register in the file of that corner. The project's constraints are timed in one session a corner, at SS, TT and FF, on the hand-off netlist with sign-off's parasitics (``flow/common/handoff_sdc_session.tcl``). Each session lists the early and late clock arrival at every register of the clock, without macros and clock gates, and the helper's own mean and pick. The script takes the register whose midway arrival lies nearest the mean, ties going by name, after checking that the listed registers give the helper's mean within 0.001 ps and rank the helper's pick first. One file for all corners was tried first (run handoff-sdc-1). A register's early and late arrival lie 48.3 to 55.4 ps apart at SS across the top's registers, so no single register matched the helper's picks at both SS and FF within 0.52 ps, and the top's ``clk`` port groups missed the 0.5 ps limit by up to 1.14 ps. Naming one register for the early and another for the late arrival does not help either, because a timer keeps one reference pin for a port and the later ``-min`` delay took the pin of the ``-max`` one too (4.0 ps off in setup).
 
 The sessions run in OpenROAD's timer, which sign-off runs. The helper leaves the tiles and SRAMs out of the mean only where it finds them in a layout database, so in OpenSTA alone the top's ``clk`` mean fell by 0.42 ps and the lane capture inputs' setup slack moved by 0.8 ps. The layout tool's timer put the mean 0.15 ps off.
 
@@ -425,49 +425,7 @@ The check times each level and mode once more at SS and at FF, on the hand-off f
      - from ``scan_en``
      - every mode (case analysis)
 
-Run handoff-sdc-1, on the signed-off databases of release-1.0, gave the registers and differences below. The setup and hold differences of a group follow from the hand-off register's late and early arrival against those of the helper's pick at that corner. OpenSTA alone gave the same slacks as OpenROAD's timer in every group, and both other timers read the same port delays and reference pins. The 42 sessions took 18 minutes on four threads (four sessions of one thread side by side).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 10 9 33 12 12 12
-
-   * - level
-     - modes
-     - clock
-     - register
-     - from the mean, worst corner
-     - largest difference at SS
-     - largest difference at FF
-   * - ``rls_tile``
-     - ``func``, ``capture``
-     - ``clk``
-     - ``u_tap_update.partial_low[20]``
-     - 0.050 ps
-     - 0.082 ps
-     - 0.047 ps
-   * - ``rls_tile``
-     - ``shift``
-     - ``clk``
-     - ``g_rotator[1].u_rotator.sum_column[1]``
-     - 0.025 ps
-     - 0.175 ps
-     - 0.169 ps
-   * - ``rls_solver``
-     - all
-     - ``clk``
-     - ``u_window.capture_stage[241]``
-     - 0.110 ps
-     - 1.140 ps (fail)
-     - 0.005 ps
-   * - ``rls_solver``
-     - all
-     - ``axi_clk``
-     - ``u_regs.irq_status[15]``
-     - 0.060 ps
-     - 0.070 ps
-     - 0.088 ps
-
-The check fails at the top. At SS the chosen ``clk`` register's midway arrival lies 0.11 ps from the mean, but its early arrival is 1.14 ps later and its late arrival 0.92 ps earlier than those of the helper's pick (``u_lane_5.u_tap_return.lane_tap_index[0]``), because the spread between early and late arrival differs by up to 7 ps between the top's registers (48.3 to 55.4 ps at SS). The lane capture, lane tap and core scan groups therefore move by 0.92 ps in setup and 1.14 ps in hold, in every mode. No single register does better than 0.52 ps against the helper's picks at both SS and FF (``u_lane_0.u_ctl.frames[6]``), or 0.63 ps at all three corners, so the 0.5 ps limit cannot be met at the top's ``clk`` with one reference pin. The tile and the top's ``axi_clk`` pass.
+Run handoff-sdc-2, on the signed-off databases of release-1.0, named at every corner the register that the helper picks there, and every port group's worst setup and hold slack on the hand-off files came out equal to the project's, to 0.001 ps, in every level, mode and corner checked. OpenSTA alone gave the same slacks as OpenROAD's timer, and both other timers read the same port delays and reference pins. The 30 new sessions took about 15 minutes as three sessions of one thread side by side.
 
 In the tile's shift mode the kit's Liberty puts the mean 0.88 ps earlier at SS than in the functional mode (174.62 against 175.50 ps), because its clock gates' arcs carry conditions on the scan enable, which the mode holds high. Sign-off's own timing of that mode reads the functional figure. The hand-off register of that mode is chosen on the kit's Liberty, with which a chip team loads the file.
 
@@ -491,9 +449,9 @@ In the tile's shift mode the kit's Liberty puts the mean 0.88 ps earlier at SS t
    FAIL rls_tile func: .../handoff_SS/summary.txt is missing (the session failed or did not run)
    every check failed on its bad input
 
-The earlier inputs (a missing Liberty view, an empty SDC view, an abstract without its M9 supply pins and a tile view other than the top's) fail as before. The bad input runs took 6 minutes, most of it in the four tile sessions. Run handoff-sdc-1 built the manifest and ran the bad inputs with ``HANDOFF_SDC_TOLERANCE=1.2``, since the top fails at 0.5 ps.
+The earlier inputs (a missing Liberty view, an empty SDC view, an abstract without its M9 supply pins and a tile view other than the top's) fail as before. The bad input runs took 6 minutes, most of it in the four tile sessions. Run handoff-sdc-1 built the manifest and ran these bad inputs on the single-file constraints, with ``HANDOFF_SDC_TOLERANCE=1.2``.
 
 Limits of the checks
 --------------------
 
-The scan simulation has no delays (specify blocks are off), so it checks connectivity and shift order, not shift timing, which sign-off's ``shift`` mode covers. At the top the tiles run as the netlist of the tile's latest stage, which need not be the one whose abstract the top was placed with. The four-state run is on RTL, where an unknown ``if`` condition takes the ``else`` branch, so it can miss an X that a gate-level run would show. Capture traffic, window accesses, snapshots and interrupts are not exercised in it. The SLVT count follows the cell names of the ASAP7 libraries and counts instances, not area. The hand-off constraints are compared at SS and FF only. At TT only the chosen register's distance from the mean is known.
+The scan simulation has no delays (specify blocks are off), so it checks connectivity and shift order, not shift timing, which sign-off's ``shift`` mode covers. At the top the tiles run as the netlist of the tile's latest stage, which need not be the one whose abstract the top was placed with. The four-state run is on RTL, where an unknown ``if`` condition takes the ``else`` branch, so it can miss an X that a gate-level run would show. Capture traffic, window accesses, snapshots and interrupts are not exercised in it. The SLVT count follows the cell names of the ASAP7 libraries and counts instances, not area. The hand-off constraints are compared at SS and FF only, and the TT file is written the same way but not timed against the project's.

@@ -31,14 +31,14 @@ Views
      - ``rls_tile_slow.spef``, ``_typical``, ``_fast``, sign-off's extraction
      - ``rls_solver_slow.spef``, ``_typical``, ``_fast``, sign-off's extraction, the tile by instance
    * - SDC
-     - ``rls_tile_func.sdc``, ``_capture``, ``_shift``
-     - ``rls_solver_func.sdc``, ``_capture``, ``_shift``
+     - ``rls_tile_MODE_CORNER.sdc`` for the modes ``func``, ``capture`` and ``shift`` and the corners ``slow``, ``typical`` and ``fast``
+     - ``rls_solver_MODE_CORNER.sdc``, the same nine
 
 Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The tile's views are written in the tile's own layout run from the layout tool's extraction, and the top was built and signed off on them. The top's views read sign-off's parasitics.
 
 The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off.
 
-The SDC files load on their own, with the netlist, the SPEF, the tile's Liberty for the top and the kit's Liberty, in OpenSTA and in the layout tool. They hold the signed-off constraints of each mode with sign-off's side of every condition, and name in each port delay the register clock pin that it counts from (``-reference_pin``). That register is the one nearest the block's mean clock arrival at SS, TT and FF together, so one file serves every corner. Clocks are propagated in the files. Sign-off picks its register at each corner alone, and against that pick the top's ports on ``clk`` read up to 1.14 ps apart at SS, and the tile's and the ``axi_clk`` ports within 0.18 ps (run handoff-sdc-1). ``build/handoff/sdc_pins.csv`` gives each register and its distance from the mean, and the Project checks chapter describes how the files are checked. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
+The SDC files load on their own, with the netlist, the SPEF, the tile's Liberty for the top and the kit's Liberty, in OpenSTA and in the layout tool. They hold the signed-off constraints of each mode with sign-off's side of every condition, and name in each port delay the register clock pin that it counts from (``-reference_pin``). That register is the one nearest the block's mean clock arrival at the file's corner, as in sign-off's session of that corner, so a corner's file must be used with that corner's Liberty. Clocks are propagated in the files. ``build/handoff/sdc_pins.csv`` gives each register and its distance from the mean, and the Project checks chapter describes how the files are checked. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
 
 Figures that rest on the SRAMs' typical-only timing view carry a 10% derate and are estimates. These are every path to or from an SRAM pin, the SRAM clock pins' insertion delay and the SRAMs' 1.5 mW each in the IR runs.
 

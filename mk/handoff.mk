@@ -169,20 +169,27 @@ define handoff_sdc_rules
 $(call handoff_session_rules,$(1),$(2),project_SS,handoff_signoff_timer,SS,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
 $(call handoff_session_rules,$(1),$(2),project_TT,handoff_signoff_timer,TT,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
 $(call handoff_session_rules,$(1),$(2),project_FF,handoff_signoff_timer,FF,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
-$(call handoff_session_rules,$(1),$(2),handoff_SS,handoff_signoff_timer,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc)
-$(call handoff_session_rules,$(1),$(2),handoff_FF,handoff_signoff_timer,FF,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc)
-$(call handoff_session_rules,$(1),$(2),open_SS,handoff_open_timer,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc)
-$(call handoff_session_rules,$(1),$(2),layout_SS,layout_session,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc)
+$(call handoff_session_rules,$(1),$(2),handoff_SS,handoff_signoff_timer,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_slow.sdc)
+$(call handoff_session_rules,$(1),$(2),handoff_FF,handoff_signoff_timer,FF,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_fast.sdc)
+$(call handoff_session_rules,$(1),$(2),open_SS,handoff_open_timer,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_slow.sdc)
+$(call handoff_session_rules,$(1),$(2),layout_SS,layout_session,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_slow.sdc)
+endef
 
-$(HANDOFF_SDC_WORK)/$(1)_$(2)/sdc.sum: $(foreach corner,SS TT FF,$(HANDOFF_SDC_WORK)/$(1)_$(2)/project_$(corner)/summary.txt) handoff-always
+# A register's early and late arrival move apart by different amounts between the top's registers,
+# so one reference register cannot stand for sign-off's pick at every corner (release-1.0: 0.52 ps
+# at best at SS and FF), and a timer keeps one reference pin a port. Each corner gets a file of its own.
+define handoff_corner_sdc_rules
+$(HANDOFF_SDC_WORK)/$(1)_$(2)/sdc_$(3).sum: $(HANDOFF_SDC_WORK)/$(1)_$(2)/project_$(4)/summary.txt handoff-always
 	$$(call handoff_sum,$$@,$$(filter-out handoff-always,$$^) constraints/$(1)_$(2).sdc scripts/handoff_sdc.py)
-$(HANDOFF_SDC_WORK)/$(1)_$(2)/$(1)_$(2).sdc: $(HANDOFF_SDC_WORK)/$(1)_$(2)/sdc.sum
+$(HANDOFF_SDC_WORK)/$(1)_$(2)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_WORK)/$(1)_$(2)/sdc_$(3).sum
 	python3 scripts/handoff_sdc.py write --level $(1) --mode $(2) --project constraints/$(1)_$(2).sdc \
-	  --single $(foreach corner,SS TT FF,$(corner)=$(HANDOFF_SDC_WORK)/$(1)_$(2)/project_$(corner)) --out $$@
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_SDC_WORK)/$(1)_$(2)/$(1)_$(2).sdc handoff-always
+	  --single $(4)=$(HANDOFF_SDC_WORK)/$(1)_$(2)/project_$(4) --out $$@
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_WORK)/$(1)_$(2)/$(1)_$(2)_$(3).sdc handoff-always
 	$$(call handoff_update,$$<,$$@)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_corner_sdc_rules,$(level),$(mode),$(corner),$(handoff_corner_$(corner)))))))
 
 HANDOFF_SDC_SESSIONS := project_SS project_FF handoff_SS handoff_FF open_SS layout_SS
 HANDOFF_SDC_SUMMARIES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
@@ -210,7 +217,8 @@ handoff_views = \
     $(foreach corner,$(HANDOFF_CORNERS),\
       --view $(level) liberty $(handoff_corner_$(corner)) $(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib \
       --view $(level) spef $(handoff_corner_$(corner)) $(HANDOFF_DIR)/$(level)/$(level)_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),--view $(level) sdc $(mode) $(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+      --view $(level) sdc $(mode)/$(handoff_corner_$(corner)) $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_FILES = $(filter $(HANDOFF_DIR)/%,$(handoff_views))
 
 # The tile's layout and views must be those that the top merged and was timed with, and each
@@ -260,13 +268,13 @@ handoff-bad-inputs: $(HANDOFF_DIR)/manifest.csv
 	@$(call handoff_manifest_bad,$(subst $(HANDOFF_TOP)/rls_solver_fast.lib,$(HANDOFF_BAD)/rls_solver_fast.lib,$(handoff_all_views)),\
 	  missing,^FAIL .*rls_solver_fast.lib: missing rls_solver liberty FF)
 	@echo "bad input: the tile's shift constraints empty"
-	@touch $(HANDOFF_BAD)/rls_tile_shift.sdc
-	@$(call handoff_manifest_bad,$(subst $(HANDOFF_TILE)/rls_tile_shift.sdc,$(HANDOFF_BAD)/rls_tile_shift.sdc,$(handoff_all_views)),\
-	  empty,^FAIL .*rls_tile_shift.sdc: empty rls_tile sdc shift)
+	@touch $(HANDOFF_BAD)/rls_tile_shift_fast.sdc
+	@$(call handoff_manifest_bad,$(subst $(HANDOFF_TILE)/rls_tile_shift_fast.sdc,$(HANDOFF_BAD)/rls_tile_shift_fast.sdc,$(handoff_all_views)),\
+	  empty,^FAIL .*rls_tile_shift_fast.sdc: empty rls_tile sdc shift/FF)
 	@echo "bad input: the top's functional constraints sourcing the sign-off helper again"
-	@sed '/^set_propagated_clock/a source $(HANDOFF_HELPER)' $(HANDOFF_TOP)/rls_solver_func.sdc > $(HANDOFF_BAD)/rls_solver_func.sdc
-	@$(call handoff_manifest_bad,$(subst $(HANDOFF_TOP)/rls_solver_func.sdc,$(HANDOFF_BAD)/rls_solver_func.sdc,$(handoff_all_views)),\
-	  sourced,^FAIL .*rls_solver_func.sdc line [0-9]+: .source. reads a file)
+	@sed '/^set_propagated_clock/a source $(HANDOFF_HELPER)' $(HANDOFF_TOP)/rls_solver_func_slow.sdc > $(HANDOFF_BAD)/rls_solver_func_slow.sdc
+	@$(call handoff_manifest_bad,$(subst $(HANDOFF_TOP)/rls_solver_func_slow.sdc,$(HANDOFF_BAD)/rls_solver_func_slow.sdc,$(handoff_all_views)),\
+	  sourced,^FAIL .*rls_solver_func_slow.sdc line [0-9]+: .source. reads a file)
 	@echo "bad input: the top's abstract with its supply pins on M8 alone"
 	@awk '/^  PIN V(DD|SS)$$/ { supply = 1 } /^  END V(DD|SS)$$/ { supply = 0 } \
 	  supply && /LAYER M9/ { drop = 1; next } /LAYER/ { drop = 0 } !(supply && drop)' \
@@ -293,19 +301,19 @@ handoff-bad-inputs: $(HANDOFF_DIR)/manifest.csv
 	  $(subst $(HANDOFF_SIGNOFF)/rls_solver/report.json,$(HANDOFF_BAD)/signoff/missing.json,$(handoff_signoff_checks)),\
 	  no_report,^FAIL rls_solver: no sign-off report)
 	@echo "bad input: the tile's functional constraints with the output delay 2 ps longer"
-	@sed '/^set_output_delay .* -max 571 /s/-max 571 /-max 573 /' $(HANDOFF_TILE)/rls_tile_func.sdc > $(HANDOFF_BAD)/longer.sdc
-	@! cmp -s $(HANDOFF_BAD)/longer.sdc $(HANDOFF_TILE)/rls_tile_func.sdc
+	@sed '/^set_output_delay .* -max 571 /s/-max 571 /-max 573 /' $(HANDOFF_TILE)/rls_tile_func_slow.sdc > $(HANDOFF_BAD)/longer.sdc
+	@! cmp -s $(HANDOFF_BAD)/longer.sdc $(HANDOFF_TILE)/rls_tile_func_slow.sdc
 	@$(call handoff_bad_case,longer,$(HANDOFF_BAD)/longer.sdc)
 	@$(call handoff_expect_fail,$(call handoff_bad_check,longer),longer,^FAIL rls_tile func SS sign-off timer outputs setup: -2.0[0-9]* ps)
 	@echo "bad input: the tile's functional constraints without their reference pin"
-	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_TILE)/rls_tile_func.sdc > $(HANDOFF_BAD)/unreferenced.sdc
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_TILE)/rls_tile_func_slow.sdc > $(HANDOFF_BAD)/unreferenced.sdc
 	@$(call handoff_bad_case,unreferenced,$(HANDOFF_BAD)/unreferenced.sdc)
 	@$(call handoff_expect_fail,$(call handoff_bad_check,unreferenced),unreferenced,^FAIL rls_tile func SS sign-off timer inputs setup: \+[0-9.]+ ps)
 	@echo "bad input: the tile's functional constraints without output delays"
-	@grep -v '^set_output_delay' $(HANDOFF_TILE)/rls_tile_func.sdc > $(HANDOFF_BAD)/no_outputs.sdc
+	@grep -v '^set_output_delay' $(HANDOFF_TILE)/rls_tile_func_slow.sdc > $(HANDOFF_BAD)/no_outputs.sdc
 	@$(call handoff_bad_case,no_outputs,$(HANDOFF_BAD)/no_outputs.sdc)
 	@$(call handoff_expect_fail,$(call handoff_bad_check,no_outputs),no_outputs,^FAIL rls_tile func SS sign-off timer outputs setup: no path in the hand-off session)
 	@echo "bad input: a hand-off session that fails (the tile's SS parasitics missing)"
-	@$(call handoff_bad_case,no_spef,$(HANDOFF_TILE)/rls_tile_func.sdc,$(HANDOFF_BAD)/missing.spef)
+	@$(call handoff_bad_case,no_spef,$(HANDOFF_TILE)/rls_tile_func_slow.sdc,$(HANDOFF_BAD)/missing.spef)
 	@$(call handoff_expect_fail,$(call handoff_bad_check,no_spef),no_spef,^FAIL rls_tile func: .*handoff_SS/summary.txt is missing)
 	@echo "every check failed on its bad input"

@@ -104,8 +104,8 @@ def drop_flow_comment(out, variable):
 
 def write(args):
     singles = dict(entry.split("=", 1) for entry in args.single)
-    if sorted(singles) != sorted(CORNERS):
-        raise Failure(f"sessions given for {' '.join(sorted(singles))}, expected {' '.join(CORNERS)}")
+    if not singles or set(singles) - set(CORNERS):
+        raise Failure(f"sessions given for {' '.join(sorted(singles))}, expected some of {' '.join(CORNERS)}")
     sessions = {corner: read_summary(folder) for corner, folder in singles.items()}
     clocks = sorted(set().union(*(session["mean"] for session in sessions.values())))
     if not clocks:
@@ -114,13 +114,14 @@ def write(args):
     for clock in clocks:
         pins[clock], offset = choose(sessions, clock)
         print(f"{args.level} {args.mode} {clock}: {pins[clock]}, at most {offset:.3f} ps from the mean at "
-              + ", ".join(CORNERS))
+              + ", ".join(sorted(singles)))
 
     text = open(args.project).read()
     body = derive_text(text, pins, args.project)
-    header = (f"# {args.level} in mode {args.mode}, from {args.project} by scripts/handoff_sdc.py\n"
-              f"# Each port delay counts from the register nearest the mean clock arrival at SS, TT and FF\n"
-              f"# together, on the signed-off layout and its sign-off parasitics.\n\n")
+    corners = " and ".join(sorted(singles))
+    header = (f"# {args.level} in mode {args.mode} at {corners}, from {args.project} by scripts/handoff_sdc.py\n"
+              f"# Each port delay counts from the register nearest the mean clock arrival at {corners},\n"
+              f"# on the signed-off layout and its sign-off parasitics, as in sign-off's session of that corner.\n\n")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out + ".partial", "w") as handle:
         handle.write(header + body)
@@ -363,7 +364,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write", help="hand-off constraints of one level and mode")
     writer.add_argument("--project", required=True, help="the project's constraints of the mode")
-    writer.add_argument("--single", nargs=3, required=True, metavar="CORNER=FOLDER",
+    writer.add_argument("--single", nargs="+", required=True, metavar="CORNER=FOLDER",
                         help="folders of the project's sessions at SS, TT and FF")
     writer.add_argument("--level", required=True)
     writer.add_argument("--mode", required=True)
