@@ -152,3 +152,93 @@ The plan was reviewed before design work against the requirements alone, by work
      - minor
      - None in the layout, because both clocks must enter side by side to hold the 40 ps window between them, and ``clk`` enters at the middle so that its tree reaches the tiles and the lane port registers from the centre. The pin section of the floorplan chapter and the integration notes state this departure and its reason.
      - ``make check-floorplan`` holds both clock pins at the middle of the south edge (54 of 54 checks on the placement of top-route-11), and the integration notes give their positions. Crossing register pairs are within 17.1 ps at SS (flat-timing-11).
+
+Release 1.1 power changes
+-------------------------
+
+Two changes proposed for release 1.1 alter the clock structure, so they had a one-reader review before their RTL, against the requirements, the Tile, Scan and Power sections of the specification, the floorplan chapter and the run records release-1.0-power and top-sramclock-1. Rows P1 to P8 cover clock gates on the registers of the boundary unit and the rotators, each opened by the load enable or valid tag that its registers already have. Rows P9 to P15 cover a clock gate in each SRAM's clock branch at the top, opened by the SRAM's chip enable. Where a case was worked through without a fault, the row says what was checked. Figures from power-attempt-1 rest on placement and on a simulation of the placed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A register with a synchronous reset behind a gate misses its reset. The boundary's valid tags, ``root_valid`` and ``coef_valid``, and the rotator's ``write_enable``, ``saturated``, ``sum_valid`` and ``gain_valid`` are cleared by ``rst_n`` at a clock edge. The gates are opened by the valid tags, which reset holds low, so a gated ``write_enable`` would keep its power-up value through reset and could write a factor entry in the first cycle after it.
+     - serious
+     - Every register with a reset stays on the free clock. Only registers without a reset, whose value is read under a valid tag, go behind gates, and no gate has to be opened by reset.
+     - Tile bench runs on the changed RTL (power-attempt-1, all six pass, the reset run included) and the four-state check of the tile's control outputs after reset (passes).
+   * - P2
+     - A gated register keeps its old value in cycles in which the free-running one loaded invalid data, so any reader that uses it without its tag sees another value. Worked through: the rotation pair is loaded only on a diagonal slot, where the rotator's assertion requires ``coef_valid``. The tap update reads the root of column 0 only under ``root_valid``. The squares and the previous root and shift are loaded and read under ``valid[5]`` and ``valid[24]``. The local copies of beta load with the stage that reads them, and beta does not change inside a frame. No reader was found that takes a value outside its tag. The rotator's accumulator adds a product in every cycle and is not gated.
+     - none found
+     - None needed. The gated registers power up unknown and stay so until their first load, where the free-running ones could take defined values during reset, so every control output must still be known after reset.
+     - Tile bench runs with the rotator's assertions, and the four-state check of the tile's control outputs after reset, which passes on the change (power-attempt-1).
+   * - P3
+     - The read-rotate-write loop of a factor entry must close within 7 cycles (6 in the schedule of the Tile section). Worked through: a gate adds no register stage. The loop's registers (the factor file's read register, rotator stages 1 to 4, ``write_enable``, ``write_index`` and ``write_data``) are not gated, because the rotators' tags are high in 92.6% of the workload's cycles. The rotation pair loads in the same cycle as before, and the gain recurrence (read in slot t, written at the end of t+3) passes a gate per gain row whose enable is decoded from the stage 3 tags in that cycle.
+     - none found
+     - None needed.
+     - Tile workload run on the changed RTL (``FIGURE update_cycles`` 59, power-attempt-1).
+   * - P4
+     - The gates are clocked one tree level ahead of their registers, so their enable paths lose that insertion delay against register paths, and the shift lines of the boundary (about 1,100 bits that pass from one stage to the next without logic) now run between registers under different gates. Worked through: every enable is one tag register or a compare of tags (row, column, phase) with no more than three levels of logic. The factor file's 130 gates already sit in the same tree, which is built within 20 ps of skew, and none of the gated registers is a port register, so the skew check at the port registers is not affected.
+     - none found
+     - None at placement. The clock gating checks and the hold buffers on the shift lines appear only after the tree and must be read there.
+     - Placed timing of power-attempt-1 (+20.7 ps with ideal clocks, against +22.1 ps for release 1.0). The tree, routing and sign-off of the change have not run.
+   * - P5
+     - The tile fills 68.5% of its core against the 69% that the floorplan check allows (F4), and 76 gates are added.
+     - none found
+     - None needed. The gates take the place of the load multiplexers of 1,318 register bits that had an enable (the product store, squares, previous roots, rotation pairs, gain rows and final gain), so synthesis gives 113 um2 less than release 1.0.
+     - power-attempt-1: placed cell area 7,576.2 against 7,702.2 um2 (66.6% against 67.7% of the core).
+   * - P6
+     - Gating the rows of a register that had a load enable takes away its multiplexer, so the logic ahead of it drives every row directly. In the rotator the last bit of the gain sum then drives the ten gain rows and the final gain, and synthesis of power-attempt-1 ended at -156.7 ps against -114.5 ps for release 1.0. Placement repair resized 12,074 cells against 88, and the placed tile holds 13.83% SLVT cells against 10.56%, above the 12.3% of release 1.0.
+     - serious
+     - The gain sum is buffered or copied ahead of the gain rows in the RTL, and synthesis and placement are run again before the change is judged on its Vt mix.
+     - power-attempt-1 (failed on the Vt share at placement). The second attempt is not run.
+   * - P7
+     - Shift must clock every flop. Worked through: each new gate is an instance of the clock gate wrapper with its test enable on ``scan_en``, as in the factor file, so shift opens it. In capture the gates follow their enables, which come from scan flops. The scan stitching traces a flop's clock through a gate to the clock port, so chains stay on ``clk``. A gate inferred by synthesis instead of the wrapper would leave its test enable to synthesis, and the synthesis script bars the kit's gate cells so that every gate comes from the wrapper.
+     - none found
+     - None needed, provided the gates stay in the RTL as wrappers.
+     - Scan shift simulation through every chain, not run on the change.
+   * - P8
+     - The equivalence check must pair gated registers on both sides. Worked through: the gates are wrapper instances in the RTL, kept by synthesis like the factor file's, so the check compares the same gated clocks in the RTL and the netlist and needs no hints of inferred gates.
+     - none found
+     - None needed.
+     - The synthesized netlist of power-attempt-1 holds 206 gates (130 + 76). The equivalence check has not run on it.
+   * - P9
+     - A gate latches the chip enable at its own clock pin, which lies ahead of the SRAM's clock pin by the gate's delay, the SRAM's buffer stage (65 to 80 ps at SS, top-sramclock-1) and any delay buffers of the clock ECO behind it. The chip enable is formed combinationally in the frame scheduler and the snapshot engine, and its worst setup slack at the SRAM in release-1.0 at SS is +46.8 ps (``u_snap_ram_1`` from ``u_window.busy``) and +71.9 ps (``u_cap_ram_7``). The enable of ``u_snap_ram_1`` would therefore miss the gate by about 18 ps or more (the gate's enable setup at SS is 41 to 54 ps against the SRAM's 50 ps), and ``u_snap_ram_1`` is one of the four SRAMs that the ECO holds 26.1 to 69.8 ps late for their write paths.
+     - serious
+     - The gate's enable must come from a register. Either each request is decided one cycle earlier and the chip enable registered, or the gate stands after the delay buffers at the SRAM's pin and the clock ECO counts it in the branch, with the enable paths timed against it. Both change the clock ECO, and the first also the frame scheduler and the snapshot engine with their tests.
+     - Not run. Top timing at SS with the clock gating checks of the ten gates.
+   * - P10
+     - A gate in the branch delays the SRAM's clock pin by its own delay (about 20 to 45 ps at SS for the kit's smallest gate). The six SRAMs that the clock ECO brought within 3.6 ps of their registers have no lead left to absorb it, so each of their 74 inputs needs that much more hold delay, on top of the 55 ps hold time that already takes 1,102 hold buffers in pin strips of about five buffers a pin (F3).
+     - moderate
+     - The clock ECO balances each SRAM with its gate in the branch, taking the gate's delay off the delay buffers ahead of it, and the branch of an SRAM without delay buffers is shortened by the gate's delay.
+     - Not run. Hold buffer count on SRAM pins after the clock ECO (``make clock-report-top``).
+   * - P11
+     - An SRAM read whose data must stay valid while its clock is stopped. Worked through: the frame scheduler takes the read word in the cycle after the read (``read_wait``), the window in the cycle of its acknowledge, which follows the access, and the snapshot engine in its load wait state after the read. No reader holds off past the next clock edge, and the view's model holds its read port in cycles without chip enable, so the read port shows the same word with the clock stopped as with it running.
+     - none found
+     - None needed. This rests on the abstract SRAM view, which does not describe the macro with a stopped clock beyond its model.
+     - Top bench runs (workload, snapshot, registers) on the change, not run.
+   * - P12
+     - Reset with a gated SRAM clock. Worked through: the chip enable is held low while each SRAM's domain is in reset, so the gate stays shut and no access can start. The gate's latch has no reset and is transparent while the clock is low, so it holds the chip enable from the first low phase of the clock. In a four-state run the gate output is unknown before the first clock while the chip enable is already low, so the model writes nothing. A reset of one domain alone changes only the chip enable, which the gate follows.
+     - none found
+     - None needed.
+     - Top bench reset runs and the four-state run on the change, not run.
+   * - P13
+     - Shift with a gated SRAM clock. With its test enable on ``scan_en``, as the Scan section requires of every gate, the gate passes the shift clock, and the SRAM can be written from the chip and write enables of flops that are shifting. The free clock of release 1.0 does the same, so the change adds no fault, and SRAM contents are not kept across scan in either release.
+     - none found
+     - None needed.
+     - Scan shift simulation of the top, not run on the change.
+   * - P14
+     - The equivalence check compares each SRAM at its pins. Worked through: the gate sits in the SRAM wrapper in the RTL, so both sides show the gated clock at the macro's clock pin, and the chip enable still reaches the macro.
+     - none found
+     - None needed.
+     - Not run.
+   * - P15
+     - The saving is the view's. The SRAM view charges 1.345 pJ on every clock edge whatever the chip enable (release-1.0-power), so gating removes 27.5 mW of the block's 28.3 mW by the view. If the kit's macro charges a disabled cycle less, the real saving is smaller, and the 15.0 mW that sign-off adds for IR (1.5 mW a macro) is not changed by the design.
+     - minor
+     - None. The run records give the saving as an estimate on the abstract view.
+     - release-1.0-power.
