@@ -190,7 +190,7 @@ Two changes proposed for release 1.1 alter the clock structure, so they had a on
    * - P5
      - The tile fills 68.5% of its core against the 69% that the floorplan check allows (F4), and 76 gates are added.
      - none found
-     - None needed. The gates take the place of the load multiplexers of 1,318 register bits that had an enable (the product store, squares, previous roots, rotation pairs, gain rows and final gain), so synthesis gives 113 um2 less than release 1.0.
+     - None needed. The gates take the place of the load multiplexers of 1,314 register bits that had an enable (the product store, squares, previous roots, rotation pairs, gain rows and final gain), so synthesis gives 113 um2 less than release 1.0.
      - power-attempt-1: placed cell area 7,576.2 against 7,702.2 um2 (66.6% against 67.7% of the core).
    * - P6
      - Gating the rows of a register that had a load enable takes away its multiplexer, so the logic ahead of it drives every row directly. In the rotator the last bit of the gain sum then drives the ten gain rows and the final gain, and synthesis of power-attempt-1 ended at -156.7 ps against -114.5 ps for release 1.0. Placement repair resized 12,074 cells against 88, and the placed tile holds 13.83% SLVT cells against 10.56%, above the 12.3% of release 1.0.

@@ -48,3 +48,4 @@ top-ir-3,08a0dfd,rls_solver,ir,,,,,,,
 top-sramclock-1,9cd213c,rls_solver,route,16.0,0.0,9.0,,0,,
 top-ir-4,08a0dfd,rls_solver,ir,,,,,,,
 release-1.0-power,08a0dfd,rls_solver,power,,,,,,,
+power-attempt-1,483ab63,rls_tile,place,20.7,0.0,,,,7576.2,45996
