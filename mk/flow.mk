@@ -43,7 +43,8 @@ tile_layout = $(call layout,flow/rls_tile/config.mk,$(TILE_LAYOUT),rls_tile,$(TI
 
 # Sources are followed by content, since a new checkout gives every file a new date, and a changed
 # hook restarts the layout at the stage that first reads it. Results inside the build keep their dates.
-stamp_differs = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new && ! cmp -s $(1).new $(1)
+stamp_differs = mkdir -p $(dir $(1)) && { sha256sum $(2) && echo '$(3)'; } > $(1).new \
+  && if cmp -s $(1).new $(1); then rm -f $(1).new; false; fi
 stamp_renew = mv $(1).new $(1)
 # The stock flow also follows some hooks by date, so a hook whose content is unchanged takes the
 # date of its sum, which is older than every stage laid out since: $(call hooks_current,sum,files)
