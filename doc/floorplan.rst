@@ -390,11 +390,11 @@ Clock entry and lane port timing
 
 ``clk`` enters at the middle of the south edge (x = 266.028), with ``axi_clk`` beside it (x = 266.220), so that both trees start together.
 
-One balanced tree clocks the top's registers, the lane port registers among them. Its buffers are LVT, from ``BUFx4`` to ``BUFx12f``, and its wires are estimated on M5, as in the tile. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a buffer of its own, from the node of the tree above its nearest leaf that is about 60 ps ahead of the registers. Its hold time of 50 ps (55 ps with the 10% derate) would otherwise need hold buffers on all of its 138 inputs. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains. The ``axi_clk`` tree is shallow, so a chain of buffers at its root can bring its registers to within 10 ps below the mean latency of the ``clk`` registers. In run top-route-14 they already came out later than that aim, and the chain is empty.
+One balanced tree clocks the top's registers, the lane port registers among them. Its buffers are LVT, from ``BUFx4`` to ``BUFx12f``, and its wires are estimated on M5, as in the tile. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a ``BUFx4`` of its own, from the node of the tree above its nearest leaf that the tree stage estimates at about 60 ps ahead of the registers. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains. The stage counts 20 ps for the new buffer and its wire, which in fact take 65 to 80 ps at SS into the SRAM's 25 fF clock pin, so most SRAMs come out late after the tree, and hold repair puts about 1,100 buffers on their inputs (run top-sramclock-1). The ``axi_clk`` tree is shallow, so a chain of buffers at its root can bring its registers to within 10 ps below the mean latency of the ``clk`` registers. In run top-route-14 they already came out later than that aim, and the chain is empty.
 
-The tree builder balances on the placement estimate, and after routing the top's register leaves spread over about 60 ps at SS, so some stood more than 30 ps from the tile registers they exchange data with. The ECO stage therefore balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. Each tile clock pin gets ``BUFx2`` delay buffers until the tile's registers (the pin's arrival plus the tile's own 162 ps) stand 6 ps below the latest top register. Then every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. The constraints are read again after it, so that the port budgets count from the new mean arrival. In run top-route-14 this took 9 buffers at the tile pins and 309 at 170 leaves, and flat timing then found every tile interface and crossing register pair within 17.1 ps at SS and 19.5 ps at FF (flat-timing-11, functional mode).
+The tree builder balances on the placement estimate, and after routing the top's register leaves spread over about 60 ps at SS, so some stood more than 30 ps from the tile registers they exchange data with. The ECO stage therefore balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. Each tile clock pin gets ``BUFx2`` delay buffers until the tile's registers (the pin's arrival plus the tile's own 162 ps) stand 6 ps below the latest top register. Then every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. The constraints are read again after it, so that the port budgets count from the new mean arrival. In run top-route-14 this took 9 buffers at the tile pins and 309 at 170 leaves, and flat timing then found every tile interface and crossing register pair within 17.1 ps at SS and 19.5 ps at FF (flat-timing-11, functional mode). Each SRAM is taken last. Delay buffers ahead of its ``BUFx4`` bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. Delay cannot bring a late SRAM forward, so an SRAM that is late after the tree stays late, as scheduled skew that its write paths use (run top-sramclock-1 gives their slack with and without it).
 
-The latencies below are those of the routed top (run top-route-14, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
+The latencies below are those of the routed top (run release-1.0.1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -406,26 +406,26 @@ The latencies below are those of the routed top (run top-route-14, ``make clock-
      - FF, min / mean / max (ps)
    * - lane port registers
      - 704
-     - 365.9 / 373.0 / 385.6
-     - 215.8 / 224.8 / 238.7
+     - 366.0 / 373.0 / 385.3
+     - 215.5 / 224.8 / 239.2
    * - other ``clk`` registers
      - 2,275
-     - 366.3 / 375.4 / 388.9
-     - 216.0 / 224.9 / 237.6
+     - 366.1 / 375.4 / 388.7
+     - 215.7 / 224.8 / 238.0
    * - tile clock pins
      - 8
-     - 206.5 / 210.3 / 214.1
-     - 126.8 / 134.3 / 139.8
+     - 206.2 / 210.2 / 213.9
+     - 126.9 / 134.2 / 139.9
    * - SRAM clock pins
      - 10
-     - 286.4 / 382.6 / 446.4
-     - 173.7 / 228.2 / 264.3
+     - 371.0 / 397.4 / 445.9
+     - 218.4 / 236.4 / 264.1
    * - ``axi_clk`` registers
      - 511
-     - 370.4 / 373.3 / 376.2
-     - 221.9 / 223.8 / 226.1
+     - 370.5 / 373.4 / 376.3
+     - 222.1 / 223.9 / 226.2
 
-The SRAM clock pins lie far from their aim of 60 ps ahead of the registers, because the ECO's delay buffers sit ahead of the leaves from which several SRAM buffers hang.
+Six SRAMs lie within 3.6 ps of their registers' mean at SS. ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` stay 26 to 70 ps late, because the tree stage hung them from a register leaf or above the latest registers, and the ECO can only add delay. Their write paths are at +39.0 to +43.7 ps of setup at SS with that offset and would be at -29.3 to +17.6 ps without it (run top-sramclock-1).
 
 signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against that mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (1,768 buffers in run top-route-2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup. On the same routed layout the worst sign-off setup slack went from -7.5 ps to +12.0 ps, with hold at +2.8 ps.
 

@@ -36,7 +36,7 @@ Views
 
 Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The tile's views are written in the tile's own layout run from the layout tool's extraction, and the top was built and signed off on them. The top's views read sign-off's parasitics.
 
-The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off.
+The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off. In OpenSTA and in OpenROAD's timer the hand-off files give sign-off's port slacks to 0.001 ps (run release-1.0.1). ``make timing-report`` reads the same parasitics in the layout tool's timer, whose delay calculation puts the tile's worst internal path at +7.3 ps at SS against sign-off's +19.7 ps (another path), and the top at +17.6 ps against +17.5 ps.
 
 The SDC files load on their own, with the netlist, the SPEF, the tile's Liberty for the top and the kit's Liberty, in OpenSTA and in the layout tool. They hold the signed-off constraints of each mode with sign-off's side of every condition, and name in each port delay the register clock pin that it counts from (``-reference_pin``). That register is the one nearest the block's mean clock arrival at the file's corner, as in sign-off's session of that corner, so a corner's file must be used with that corner's Liberty. Clocks are propagated in the files. ``build/handoff/sdc_pins.csv`` gives each register and its distance from the mean, and the Project checks chapter describes how the files are checked. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
 
@@ -147,4 +147,4 @@ Open items
 ----------
 
 * The lane port registers' insertion delay (above) is not the 150 ps early branch of the clock plan, so the chip balances its lane DSP to the block's delay and carries the cost given there.
-* The SRAM clock pins arrive over 286.4 to 446.4 ps at SS, away from the registers, and their paths rest on the typical-only model.
+* Six SRAM clock pins arrive within 3.6 ps of their registers' mean at SS, and ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` 26 to 70 ps after it (371.0 to 445.9 ps), as skew that their write paths use. Their paths rest on the typical-only model.

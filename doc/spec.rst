@@ -79,7 +79,7 @@ A frame is 256 capture words and gives 251 updates, so a lane streams a frame in
 Size
 ~~~~
 
-The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 330,000 cells for the block, and P was to be set after trial synthesis to the value whose tile count is nearest 37,000. Synthesis of the RTL at its freeze (commit 8bdc97e, ``make synth-tile`` and ``make synth-top``) gives the sizes below. Counts are standard cells, and the top's counts leave out its ten SRAMs and eight tile instances. Layout adds buffers, clock tree and hold cells of its own, so the table also gives the cells of the release layouts (run release-1.0) after placement and after routing, without tap, filler and decap cells.
+The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 330,000 cells for the block, and P was to be set after trial synthesis to the value whose tile count is nearest 37,000. Synthesis of the RTL at its freeze (commit 8bdc97e, ``make synth-tile`` and ``make synth-top``) gives the sizes below. Counts are standard cells, and the top's counts leave out its ten SRAMs and eight tile instances. Layout adds buffers, clock tree and hold cells of its own, so the table also gives the cells of the release layouts (run release-1.0.1) after placement and after routing, without tap, filler and decap cells.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +101,13 @@ The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 
      - 30,000
      - 13,699
      - 21,086
-     - 38,275
+     - 38,102
      - 3,490
    * - block (eight tiles and the top)
      - 330,000
      - 357,147
      - 385,286
-     - 416,731
+     - 416,558
      - 78,866
 
 The block is therefore about 357,000 cells, 8% over the estimate. The tile is 5,931 cells over its estimate because the boundary unit, with the two Newton steps of its reciprocal square root, is 18,083 cells, 42% of the tile, and serves both phases whatever P is. The top is 16,301 cells under its estimate because it holds no datapath, only control, counters and the paths between the pins, the SRAMs and the tiles, and the captures and snapshots sit in the SRAMs. Both levels stay within the specification's ceilings of 74,000 and 60,000 cells.

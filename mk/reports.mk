@@ -8,8 +8,8 @@ TIMING_CORNERS := SS FF
 timing_suffix_SS := slow
 timing_suffix_FF := fast
 
-# The reports read the routed databases with the hand-off's parasitics of the same corner, so
-# they come after the finished layouts as the hand-off does.
+# The reports read the routed databases in the layout tool's timer with the hand-off's parasitics of
+# the same corner, which are sign-off's own extraction, so they come after the hand-off.
 .NOTPARALLEL: timing-report
 timing-report: $(HANDOFF_LAYOUTS)
 	$(MAKE) --no-print-directory timing-report-files
