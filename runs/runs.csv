@@ -49,3 +49,7 @@ top-sramclock-1,9cd213c,rls_solver,route,16.0,0.0,9.0,,0,,
 top-ir-4,08a0dfd,rls_solver,ir,,,,,,,
 release-1.0-power,08a0dfd,rls_solver,power,,,,,,,
 power-attempt-1,483ab63,rls_tile,place,20.7,0.0,,,,7576.2,45996
+release-1.0.1,661f83c,rls_tile,signoff,19.7,,8.0,,0,7786.3,47307
+release-1.0.1,661f83c,rls_solver,signoff,17.5,,7.6,,0,4546.9,38102
+release-1.0.1,661f83c,rls_solver,flat,13.7,0.0,7.9,,,,
+handoff-sdc-2,b6cc999,rls_solver,handoff,,,,,,,
