@@ -21,7 +21,19 @@ With ``--release`` (``build/signoff-release/NAME``, three threads each, beside t
 
    SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The release bars opened nothing at the tile: its record check passed against ``runs/signoff.csv``, and ``lane_port_clock_latency`` is a project key, which sign-off does not judge. The top's run with ``--release`` had passed every check but DRC and the record when this was written, and its DRC windows were still running.
+The release bars opened nothing at the tile: its record check passed against ``runs/signoff.csv``, and ``lane_port_clock_latency`` is a project key, which sign-off does not judge.
+
+At the top the first run with ``--release`` failed two checks:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+           fail rls_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       17 of 18 items passed
+           fail power_mw: 52.323, recorded as 234.78 (within 4.7)
+   SIGNOFF FAIL rls_solver (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run had been started together with the tile's runs, before any run of the tile had ended, so it found no passing run of the tile's GDS and counted the eight tiles with no power of their own (52.3 mW in place of 234.8 mW). Every other check passed, DRC and LVS among them. The same run made by ``make signoff`` after the tile's passed both checks. The top's ``--release`` run was therefore started again on the same build once both tile runs had passed (``build/signoff-release2/rls_solver``, ten threads), with the checkout at commit cbbcdcd, whose changes read by sign-off are none. The second run had not ended when this was written.
 
 .. list-table::
    :header-rows: 1
