@@ -46,7 +46,7 @@ The tile of release-1.0.1 is that of run tile-route-8, with the same DEF checksu
 - Two tile and four top mutants survive the sign-off mutant check, within its limits. Planted by hand (`make mutant-kills`), the stall state of the sequencer is killed at the tile's ports by the tile bench, and bit 13 of an update counter by the top's soak run (about 130 s, so it runs in `make sim-top` and not in the sign-off bench, whose runs must fit in 40 s). The other four, and the stall state at the top, are not killed, and the equivalence proofs of the tile mutants at the tile's ports ended without an answer (`make mutant-proofs`), so they stay open.
 - Four SRAMs (`u_cap_ram_3`, `u_cap_ram_5`, `u_cap_ram_6`, `u_snap_ram_1`) are clocked 26 to 70 ps after their registers' mean at SS, because the tree stage hangs them from a register leaf or above the latest registers and the clock ECO can only add delay. Their write paths use that skew (+39.0 to +43.7 ps of setup with it, -29.3 to +17.6 ps without it, run top-sramclock-1). A change at the tree stage was tried twice and lost setup, and the hold buffers on SRAM inputs stay at 1,102 (1,078 in release 1.0). The SRAM paths rest on the typical-only model.
 - The middle tile columns drop more than the outer ones (VSS 1.77 to 1.96% against 1.39 to 1.48% at 1.25 times peak), because the top's sign-off run draws each instance's current through the tile's strap midpoints on its centre line, which passes 14.8 um from a bump column in columns 1 and 2 and 5.6 um in columns 0 and 3 (run top-ir-4). The project's estimate with the current where the cells are shows no column spread. The grid and bumps are kept as in release 1.0, since the candidates that keep the 50 um bump array narrowed the worst instance only from 1.95% to 1.74% in the estimate.
-- `make timing-report` times the hand-off files in the layout tool's timer, which reads the tile's worst internal path at +7.3 ps at SS against sign-off's +19.7 ps on the same parasitics. OpenSTA and OpenROAD's timer give sign-off's figures on the hand-off files.
+- `make timing-report` times the hand-off files in the layout tool's timer, which reads the tile's worst internal path at +7.3 ps at SS against sign-off's +19.7 ps on the same parasitics. On the hand-off files, OpenSTA and OpenROAD's timer give each port group the slack of the project's constraints to 0.001 ps; the internal paths were not compared in them.
 - Release 1.1 (power at most 211 mW for the block and 20.5 mW for the tile) is not built. The breakdown (`runs/release-1.0-power.rst`), the review of clock gating in the tile and at the SRAMs (`doc/design_review.rst`, rows P1 to P15) and a first attempt at placement (`runs/power-attempt-1.rst`, about 19.75 mW a tile but 13.83% SLVT against 12.3%) are the start of it.
 
 ## Building
