@@ -33,7 +33,13 @@ At the top the first run with ``--release`` failed two checks:
            fail power_mw: 52.323, recorded as 234.78 (within 4.7)
    SIGNOFF FAIL rls_solver (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
-The run had been started together with the tile's runs, before any run of the tile had ended, so it found no passing run of the tile's GDS and counted the eight tiles with no power of their own (52.3 mW in place of 234.8 mW). Every other check passed, DRC and LVS among them. The same run made by ``make signoff`` after the tile's passed both checks. The top's ``--release`` run was therefore started again on the same build once both tile runs had passed (``build/signoff-release2/rls_solver``, ten threads), with the checkout at commit cbbcdcd, whose changes read by sign-off are none. The second run had not ended when this was written.
+The run had been started together with the tile's runs, before any run of the tile had ended, so it found no passing run of the tile's GDS and counted the eight tiles with no power of their own (52.3 mW in place of 234.8 mW). Every other check passed, DRC and LVS among them. The same run made by ``make signoff`` after the tile's passed both checks. The top's ``--release`` run was therefore started again on the same build once both tile runs had passed (``build/signoff-release2/rls_solver``, ten threads), with the checkout at commit cbbcdcd, whose changes read by sign-off are none.
+
+.. code-block:: text
+
+   SIGNOFF PASS rls_solver: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The second run passed every check with the release bars, levels and record among them (power 234.8 mW as recorded).
 
 .. list-table::
    :header-rows: 1

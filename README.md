@@ -6,7 +6,7 @@ The block is one ASAP7 partition at 1.05 GHz (SS, 0.63 V, 100 C): a top level `r
 
 ![Routed top level](doc/images/rls_solver_routed.png)
 
-**Status: signed off, release 1.0.1 (commit 661f83c, hand-off from commit cbbcdcd).** `make finish-top` and then `make signoff` in a clean checkout beside the locked limits, with an empty build folder, gave SIGNOFF PASS at both levels, `rls_tile` with 27 checks passed and `rls_solver` with 29, the lock check passing in the run, and every project script passed: scan shift through all 4 tile and 36 top chains, four-state control outputs, SLVT share, the drop of every tile instance at 1.25 times peak, flat timing in every mode at SS and FF and the skew across levels (run release-1.0.1, `runs/release-1.0.1.rst`). `signoff run --release` gave SIGNOFF PASS at `rls_tile` (28 checks, the record among them) and failed at `rls_solver` in its levels and record checks, because it was started before any run of the tile had passed and so counted the tiles without their power; it was started again after the tile's runs (`runs/release-1.0.1.rst`). The second run had not ended when this was written. The hand-off views were then written from the same signed-off databases (`make handoff`, which lays nothing out), with sign-off's own parasitics and constraints that load without the sign-off command. One item stays open in `signoff/pending`, the lane port registers' clock latency, listed below with its figures; it is a project key, which sign-off does not judge.
+**Status: signed off, release 1.0.1 (commit 661f83c, hand-off from commit cbbcdcd).** `make finish-top` and then `make signoff` in a clean checkout beside the locked limits, with an empty build folder, gave SIGNOFF PASS at both levels, `rls_tile` with 27 checks passed and `rls_solver` with 29, the lock check passing in the run, and every project script passed: scan shift through all 4 tile and 36 top chains, four-state control outputs, SLVT share, the drop of every tile instance at 1.25 times peak, flat timing in every mode at SS and FF and the skew across levels (run release-1.0.1, `runs/release-1.0.1.rst`). `signoff run --release` gave SIGNOFF PASS at `rls_tile` (28 checks, the record among them) and failed at `rls_solver` in its levels and record checks, because it was started before any run of the tile had passed and so counted the tiles without their power; started again after the tile's runs, it gave SIGNOFF PASS with 30 checks passed (`runs/release-1.0.1.rst`). The hand-off views were then written from the same signed-off databases (`make handoff`, which lays nothing out), with sign-off's own parasitics and constraints that load without the sign-off command. One item stays open in `signoff/pending`, the lane port registers' clock latency, listed below with its figures; it is a project key, which sign-off does not judge.
 
 The RTL is frozen at commit 8bdc97e (`runs/rtl-freeze.rst`).
 
@@ -17,7 +17,7 @@ Figures come from run release-1.0.1 at commit 661f83c unless another run is name
 | target | limit | tile | top | run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 29 checks | release-1.0.1 |
-| release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | first run FAIL (levels, record: started before the tile's runs), second run not ended | release-1.0.1 |
+| release bars (`--release`) | SIGNOFF PASS | PASS, 28 checks | first run FAIL (levels, record: started before the tile's runs), second run PASS, 30 checks | release-1.0.1 |
 | die area | tile at most 11,900 um2, top at most 145,000 um2 | 11,841 um2 (121.824 x 97.2 um) | 141,689 um2 (532.224 x 266.22 um) | release-1.0.1 |
 | setup slack, every mode, SS | >= 0 at 952 ps | +19.7 ps | +17.5 ps | release-1.0.1 |
 | hold slack, every mode, SS and FF | >= 0 | +8.0 ps | +7.6 ps | release-1.0.1 |
