@@ -3,6 +3,7 @@ module rls_boundary
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic [ENTRY_BITS-1:0]             beta,
 
@@ -138,13 +139,25 @@ module rls_boundary
     endcase
   endfunction
 
-  // column products, ten a phase
+  // column products, ten a phase, one clock gate an entry
   logic signed [23:0] product_store [PHASES][TAPS];
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PHASES; p++) begin
-      if (sum_valid[p]) begin
-        product_store[p][sum_column[p]] <= sum_value[p];
+  for (genvar p = 0; p < PHASES; p++) begin : g_store_phase
+    for (genvar c = 0; c < TAPS; c++) begin : g_store
+      logic store_load;
+      logic store_clk;
+
+      assign store_load = sum_valid[p] && sum_column[p] == 4'(c);
+
+      rls_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (store_load),
+        .scan_en   (scan_en),
+        .gated_clk (store_clk)
+      );
+
+      always_ff @(posedge store_clk) begin
+        product_store[p][c] <= sum_value[p];
       end
     end
   end
@@ -167,10 +180,32 @@ module rls_boundary
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage clocks: stage k loads only behind a valid tag, so an idle stage holds its value
+  logic stage_load [1:LATENCY];
+  logic stage_clk [1:LATENCY];
+
+  assign stage_load[1] = start_valid;
+
+  for (genvar k = 2; k <= LATENCY; k++) begin : g_stage_load
+    assign stage_load[k] = valid[k-1];
+  end
+
+  for (genvar k = 1; k <= LATENCY; k++) begin : g_stage
+    rls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[k])
+    );
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     phase[1] <= start_phase;
     column[1] <= start_column;
-    for (int k = 2; k <= LATENCY; k++) begin
+  end
+
+  for (genvar k = 2; k <= LATENCY; k++) begin : g_tag
+    always_ff @(posedge stage_clk[k]) begin
       phase[k] <= phase[k-1];
       column[k] <= column[k-1];
     end
@@ -179,7 +214,7 @@ module rls_boundary
   // stored product
   logic signed [23:0] product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     product <= product_store[start_phase][start_column];
   end
 
@@ -187,8 +222,11 @@ module rls_boundary
   logic [ENTRY_BITS-1:0] beta_projection;
   logic [ENTRY_BITS-1:0] beta_pair;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     beta_projection <= beta;
+  end
+
+  always_ff @(posedge stage_clk[25]) begin
     beta_pair <= beta;
   end
 
@@ -198,16 +236,19 @@ module rls_boundary
   logic signed [24:0] projection [3:22];
   logic signed [45:0] beta_sum;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     beta_low <= $signed({1'b0, beta_projection}) * $signed({1'b0, product[11:0]});
     beta_high <= $signed({1'b0, beta_projection}) * $signed(product[23:12]);
   end
 
   assign beta_sum = 46'(beta_low) + (46'(beta_high) <<< 12) + 46'sd262144;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     projection[3] <= beta_sum[43:19];
-    for (int k = 4; k <= 22; k++) begin
+  end
+
+  for (genvar k = 4; k <= 22; k++) begin : g_projection
+    always_ff @(posedge stage_clk[k]) begin
       projection[k] <= projection[k-1];
     end
   end
@@ -218,14 +259,14 @@ module rls_boundary
   logic [47:0] square_sum;
   logic [39:0] square;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     square_low <= projection[3] * $signed({1'b0, projection[3][12:0]});
     square_high <= projection[3] * $signed(projection[3][24:13]);
   end
 
   assign square_sum = 48'(square_low) + (48'(square_high) <<< 13) + 48'd128;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     square <= square_sum[47:8];
   end
 
@@ -236,13 +277,25 @@ module rls_boundary
 
   assign squares_next = (column[5] == 4'(TAPS - 1) ? 44'd16777216 : squares[phase[5]]) + 44'(square);
 
-  always_ff @(posedge clk) begin
-    if (valid[5]) begin
-      squares[phase[5]] <= squares_next;
+  for (genvar p = 0; p < PHASES; p++) begin : g_squares
+    logic squares_load;
+    logic squares_clk;
+
+    assign squares_load = valid[5] && phase[5] == 1'(p);
+
+    rls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (squares_load),
+      .scan_en   (scan_en),
+      .gated_clk (squares_clk)
+    );
+
+    always_ff @(posedge squares_clk) begin
+      squares[p] <= squares_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     squares_total <= squares_next;
   end
 
@@ -260,10 +313,13 @@ module rls_boundary
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     squares_held <= squares_total;
     shift[7] <= shift_found;
-    for (int k = 8; k <= 24; k++) begin
+  end
+
+  for (genvar k = 8; k <= 24; k++) begin : g_shift
+    always_ff @(posedge stage_clk[k]) begin
       shift[k] <= shift[k-1];
     end
   end
@@ -274,9 +330,12 @@ module rls_boundary
 
   assign shifted = squares_held >> (2 * shift[7] + 4);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     mantissa[8] <= shifted[21:0];
-    for (int k = 9; k <= 22; k++) begin
+  end
+
+  for (genvar k = 9; k <= 22; k++) begin : g_mantissa
+    always_ff @(posedge stage_clk[k]) begin
       mantissa[k] <= mantissa[k-1];
     end
   end
@@ -285,14 +344,17 @@ module rls_boundary
   logic [10:0] estimate [9:13];
   logic [21:0] estimate_square;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     estimate[9] <= root_table(mantissa[8][21:15]);
-    for (int k = 10; k <= 13; k++) begin
+  end
+
+  for (genvar k = 10; k <= 13; k++) begin : g_estimate
+    always_ff @(posedge stage_clk[k]) begin
       estimate[k] <= estimate[k-1];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     estimate_square <= estimate[9] * estimate[9];
   end
 
@@ -307,31 +369,34 @@ module rls_boundary
   logic [33:0] refine_sum;
   logic [20:0] refined [15:20];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[11]) begin
     first_low <= mantissa[10] * estimate_square[10:0];
     first_high <= mantissa[10] * estimate_square[21:11];
   end
 
   assign first_sum = 44'(first_low) + (44'(first_high) << 11) + 44'd524288;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[12]) begin
     first_scale <= first_sum[41:20];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[13]) begin
     first_factor <= THREE - first_scale;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[14]) begin
     refine_low <= estimate[13] * first_factor[10:0];
     refine_high <= estimate[13] * first_factor[21:11];
   end
 
   assign refine_sum = 34'(refine_low) + (34'(refine_high) << 11) + 34'd1024;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[15]) begin
     refined[15] <= refine_sum[31:11];
-    for (int k = 16; k <= 20; k++) begin
+  end
+
+  for (genvar k = 16; k <= 20; k++) begin : g_refined
+    always_ff @(posedge stage_clk[k]) begin
       refined[k] <= refined[k-1];
     end
   end
@@ -351,40 +416,40 @@ module rls_boundary
   logic [43:0] root_sum;
   logic [20:0] root [22:22];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[16]) begin
     refined_low <= refined[15] * refined[15][10:0];
     refined_high <= refined[15] * refined[15][20:11];
   end
 
   assign refined_sum = 43'(refined_low) + (43'(refined_high) << 11) + 43'd524288;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[17]) begin
     refined_square <= refined_sum[41:20];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[18]) begin
     second_low <= mantissa[17] * refined_square[10:0];
     second_high <= mantissa[17] * refined_square[21:11];
   end
 
   assign second_sum = 44'(second_low) + (44'(second_high) << 11) + 44'd524288;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[19]) begin
     second_scale <= second_sum[41:20];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[20]) begin
     second_factor <= THREE - second_scale;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[21]) begin
     root_low <= refined[20] * second_factor[10:0];
     root_high <= refined[20] * second_factor[21:11];
   end
 
   assign root_sum = 44'(root_low) + (44'(root_high) << 11) + 44'd1048576;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[22]) begin
     root[22] <= root_sum[41:21];
   end
 
@@ -424,7 +489,7 @@ module rls_boundary
 
   assign chain_root = column[22] == 4'(TAPS - 1) ? 22'd1048576 : previous_root[phase[22]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[23]) begin
     norm_low <= mantissa[22] * root[22][10:0];
     norm_high <= mantissa[22] * root[22][20:11];
     cosine_low <= chain_root * root[22][10:0];
@@ -433,7 +498,7 @@ module rls_boundary
     sine_high <= projection[22] * $signed({1'b0, root[22][20:11]});
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[24]) begin
     norm_product <= 43'(norm_low) + (43'(norm_high) << 11);
     cosine_product <= 43'(cosine_low) + (43'(cosine_high) << 11);
     sine_product <= 46'(sine_low) + (46'(sine_high) <<< 11);
@@ -441,10 +506,22 @@ module rls_boundary
 
   assign norm_sum = norm_product + 43'd524288;
 
-  always_ff @(posedge clk) begin
-    if (valid[24]) begin
-      previous_root[phase[24]] <= norm_sum[41:20];
-      previous_shift[phase[24]] <= shift[24];
+  for (genvar p = 0; p < PHASES; p++) begin : g_previous
+    logic previous_load;
+    logic previous_clk;
+
+    assign previous_load = valid[24] && phase[24] == 1'(p);
+
+    rls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (previous_load),
+      .scan_en   (scan_en),
+      .gated_clk (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+      previous_root[p] <= norm_sum[41:20];
+      previous_shift[p] <= shift[24];
     end
   end
 
@@ -455,7 +532,7 @@ module rls_boundary
   assign cosine_half = cosine_product >> cosine_shift;
   assign sine_half = sine_product >>> sine_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[25]) begin
     cosine <= 20'((cosine_half + 43'd1) >> 1);
     sine <= 20'((sine_half + 46'sd1) >>> 1);
   end
@@ -472,7 +549,7 @@ module rls_boundary
   logic [19:0] cosine_held [26:27];
   logic [19:0] sine_held [26:27];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[26]) begin
     cos_beta_low <= cosine * beta_pair[10:0];
     cos_beta_high <= cosine * beta_pair[19:11];
     sin_beta_low <= sine * $signed({1'b0, beta_pair[10:0]});
@@ -484,7 +561,7 @@ module rls_boundary
   assign cos_beta_sum = 40'(cos_beta_low) + (40'(cos_beta_high) << 11) + 40'd262144;
   assign sin_beta_sum = 41'(sin_beta_low) + (41'(sin_beta_high) <<< 11) + 41'sd262144;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[27]) begin
     cos_beta_wide <= cos_beta_sum[39:19];
     sin_beta_wide <= sin_beta_sum[40:19];
     cosine_held[27] <= cosine_held[26];
@@ -499,7 +576,7 @@ module rls_boundary
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[28]) begin
     coef_phase <= phase[27];
     coef_column <= column[27];
     coef_cos <= cosine_held[27];

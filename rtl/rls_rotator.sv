@@ -5,6 +5,7 @@ module rls_rotator
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // slot from the sequencer
   input  logic                          slot_valid,
@@ -94,23 +95,30 @@ module rls_rotator
   logic signed [ENTRY_BITS-1:0] sine_beta;
   logic                   pair_saturated;
 
+  logic                   pair_clk;
+
   assign load_pair = slot_valid && slot_row == slot_column;
 
-  always_ff @(posedge clk) begin
-    if (load_pair) begin
-      if (slot_mode == MODE_UPDATE) begin
-        cos_beta <= coef_cos_beta;
-        sine <= coef_sin;
-        cosine <= coef_cos;
-        sine_beta <= coef_sin_beta;
-        pair_saturated <= coef_saturated;
-      end else begin
-        cos_beta <= ONE;
-        sine <= '0;
-        cosine <= ONE;
-        sine_beta <= '0;
-        pair_saturated <= 1'b0;
-      end
+  rls_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (load_pair),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    if (slot_mode == MODE_UPDATE) begin
+      cos_beta <= coef_cos_beta;
+      sine <= coef_sin;
+      cosine <= coef_cos;
+      sine_beta <= coef_sin_beta;
+      pair_saturated <= coef_saturated;
+    end else begin
+      cos_beta <= ONE;
+      sine <= '0;
+      cosine <= ONE;
+      sine_beta <= '0;
+      pair_saturated <= 1'b0;
     end
   end
 
@@ -126,11 +134,19 @@ module rls_rotator
   // gain registers, one a row
   logic signed [23:0] gain [TAPS];
   logic signed [23:0] gain_operand;
+  logic signed [23:0] gain_held;
+  logic [3:0]         gain_held_row;
+  logic               gain_forward;
+
+  assign gain_held_row = row[4];
+  assign gain_forward = valid[4] && mode[4] == MODE_UPDATE;
 
   // outside updates the gain registers are never written, so a pass must not read them
   always_ff @(posedge clk) begin
     if (slot_row == slot_column || slot_mode != MODE_UPDATE) begin
       gain_operand <= '0;
+    end else if (gain_forward && gain_held_row == slot_row) begin
+      gain_operand <= gain_held;
     end else begin
       gain_operand <= gain[slot_row];
     end
@@ -187,9 +203,40 @@ module rls_rotator
     entry_wide <= entry_sum[46:19];
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[3] && mode[3] == MODE_UPDATE) begin
-      gain[row[3]] <= gain_next;
+  // the new gain waits a cycle in gain_held, so that the sum drives two registers and not
+  // eleven; a read of its row in that cycle takes it from gain_held
+  logic gain_held_load;
+  logic gain_held_clk;
+
+  assign gain_held_load = valid[3] && mode[3] == MODE_UPDATE;
+
+  rls_clock_gate u_gain_held_gate (
+    .clk       (clk),
+    .enable    (gain_held_load),
+    .scan_en   (scan_en),
+    .gated_clk (gain_held_clk)
+  );
+
+  always_ff @(posedge gain_held_clk) begin
+    gain_held <= gain_next;
+  end
+
+  // one clock gate a gain row
+  for (genvar r = 0; r < TAPS; r++) begin : g_gain
+    logic gain_load;
+    logic gain_clk;
+
+    assign gain_load = gain_forward && gain_held_row == 4'(r);
+
+    rls_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (gain_load),
+      .scan_en   (scan_en),
+      .gated_clk (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      gain[r] <= gain_held;
     end
   end
 
@@ -201,11 +248,21 @@ module rls_rotator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (column[3] == 4'd0) begin
-      gain_row <= row[3];
-      gain_value <= gain_next;
-    end
+  logic gain_out_load;
+  logic gain_out_clk;
+
+  assign gain_out_load = column[3] == 4'd0;
+
+  rls_clock_gate u_gain_out_gate (
+    .clk       (clk),
+    .enable    (gain_out_load),
+    .scan_en   (scan_en),
+    .gated_clk (gain_out_clk)
+  );
+
+  always_ff @(posedge gain_out_clk) begin
+    gain_row <= row[3];
+    gain_value <= gain_next;
   end
 
   // saturation and the factor file write

@@ -190,6 +190,7 @@ module rls_tile
   rls_boundary u_boundary (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_en        (scan_en),
     .beta           (beta),
     .sum_valid      (sum_valid),
     .sum_column     (sum_column),
@@ -226,6 +227,7 @@ module rls_tile
     ) u_rotator (
       .clk            (clk),
       .rst_n          (reset_n),
+      .scan_en        (scan_en),
       .slot_valid     (slot_valid[p]),
       .slot_mode      (slot_mode[p]),
       .slot_row       (slot_row[p]),
