@@ -140,7 +140,9 @@ module rls_boundary
   endfunction
 
   // column products, ten a phase, one clock gate an entry
-  logic signed [23:0] product_store [PHASES][TAPS];
+  // Registers whose elements load on different gated clocks are packed arrays, since an unpacked
+  // array with a write clock an element reads as one memory in some tools.
+  logic [0:PHASES-1][0:TAPS-1][23:0] product_store;
 
   for (genvar p = 0; p < PHASES; p++) begin : g_store_phase
     for (genvar c = 0; c < TAPS; c++) begin : g_store
@@ -164,8 +166,8 @@ module rls_boundary
 
   // tags along the pipeline
   logic       valid [1:LATENCY];
-  logic       phase [1:LATENCY];
-  logic [3:0] column [1:LATENCY];
+  logic [1:LATENCY]      phase;
+  logic [1:LATENCY][3:0] column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -233,7 +235,7 @@ module rls_boundary
   // projection a = beta * u
   logic signed [33:0] beta_low;
   logic signed [32:0] beta_high;
-  logic signed [24:0] projection [3:22];
+  logic [3:22][24:0] projection;
   logic signed [45:0] beta_sum;
 
   always_ff @(posedge stage_clk[2]) begin
@@ -260,8 +262,8 @@ module rls_boundary
   logic [39:0] square;
 
   always_ff @(posedge stage_clk[4]) begin
-    square_low <= projection[3] * $signed({1'b0, projection[3][12:0]});
-    square_high <= projection[3] * $signed(projection[3][24:13]);
+    square_low <= $signed(projection[3]) * $signed({1'b0, projection[3][12:0]});
+    square_high <= $signed(projection[3]) * $signed(projection[3][24:13]);
   end
 
   assign square_sum = 48'(square_low) + (48'(square_high) <<< 13) + 48'd128;
@@ -271,7 +273,7 @@ module rls_boundary
   end
 
   // sum of squares, from 1.0 at column 9
-  logic [43:0] squares [PHASES];
+  logic [0:PHASES-1][43:0] squares;
   logic [43:0] squares_next;
   logic [43:0] squares_total;
 
@@ -301,7 +303,7 @@ module rls_boundary
 
   // even shift: E = (msb - 24) / 2
   logic [43:0] squares_held;
-  logic [3:0]  shift [7:24];
+  logic [7:24][3:0] shift;
   logic [3:0]  shift_found;
 
   always_comb begin
@@ -325,7 +327,7 @@ module rls_boundary
   end
 
   // mantissa M in [2^20, 2^22)
-  logic [21:0] mantissa [8:22];
+  logic [8:22][21:0] mantissa;
   logic [43:0] shifted;
 
   assign shifted = squares_held >> (2 * shift[7] + 4);
@@ -341,7 +343,7 @@ module rls_boundary
   end
 
   // table estimate
-  logic [10:0] estimate [9:13];
+  logic [9:13][10:0] estimate;
   logic [21:0] estimate_square;
 
   always_ff @(posedge stage_clk[9]) begin
@@ -367,7 +369,7 @@ module rls_boundary
   logic [22:0] refine_low;
   logic [21:0] refine_high;
   logic [33:0] refine_sum;
-  logic [20:0] refined [15:20];
+  logic [15:20][20:0] refined;
 
   always_ff @(posedge stage_clk[11]) begin
     first_low <= mantissa[10] * estimate_square[10:0];
@@ -466,8 +468,8 @@ module rls_boundary
   assign root_shift = shift[22];
 
   // square-root mantissa m, cosine and sine
-  logic [21:0] previous_root [PHASES];
-  logic [3:0]  previous_shift [PHASES];
+  logic [0:PHASES-1][21:0] previous_root;
+  logic [0:PHASES-1][3:0]  previous_shift;
   logic [21:0] chain_root;
   logic [32:0] norm_low;
   logic [31:0] norm_high;
@@ -494,8 +496,8 @@ module rls_boundary
     norm_high <= mantissa[22] * root[22][20:11];
     cosine_low <= chain_root * root[22][10:0];
     cosine_high <= chain_root * root[22][20:11];
-    sine_low <= projection[22] * $signed({1'b0, root[22][10:0]});
-    sine_high <= projection[22] * $signed({1'b0, root[22][20:11]});
+    sine_low <= $signed(projection[22]) * $signed({1'b0, root[22][10:0]});
+    sine_high <= $signed(projection[22]) * $signed({1'b0, root[22][20:11]});
   end
 
   always_ff @(posedge stage_clk[24]) begin
@@ -546,8 +548,8 @@ module rls_boundary
   logic signed [40:0] sin_beta_sum;
   logic [20:0] cos_beta_wide;
   logic signed [21:0] sin_beta_wide;
-  logic [19:0] cosine_held [26:27];
-  logic [19:0] sine_held [26:27];
+  logic [26:27][19:0] cosine_held;
+  logic [26:27][19:0] sine_held;
 
   always_ff @(posedge stage_clk[26]) begin
     cos_beta_low <= cosine * beta_pair[10:0];

@@ -132,7 +132,7 @@ module rls_rotator
   end
 
   // gain registers, one a row
-  logic signed [23:0] gain [TAPS];
+  logic [0:TAPS-1][23:0] gain;
   logic signed [23:0] gain_operand;
   logic signed [23:0] gain_held;
   logic [3:0]         gain_held_row;
