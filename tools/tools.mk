@@ -53,6 +53,9 @@ layout_view = RLS_SCAN_EN_FREE=1 VIEW_DATABASE=$(abspath $(1))/results/asap7/$(2
   $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) flow/common/write_views.tcl > $(abspath $(6)).log 2>&1 \
   || { tail -20 $(abspath $(6)).log; false; }
 
+# settings that leave the layout tool's timer with the Liberty table delays alone, for the timer comparison
+LAYOUT_TIMER_TABLES := tools/timer_tables.tcl
+
 # a session of the layout tool on a timing script, with its settings in the environment and its
 # exit status left to the caller: $(call layout_session,script,log)
 layout_session = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) $(abspath $(1)) > $(abspath $(2)) 2>&1
