@@ -53,3 +53,4 @@ release-1.0.1,661f83c,rls_tile,signoff,19.7,,8.0,,0,7786.3,47307
 release-1.0.1,661f83c,rls_solver,signoff,17.5,,7.6,,0,4546.9,38102
 release-1.0.1,661f83c,rls_solver,flat,13.7,0.0,7.9,,,,
 handoff-sdc-2,b6cc999,rls_solver,handoff,,,,,,,
+timer-compare-1,d91587d,rls_tile,timer-compare,19.7,,,,,,
