@@ -54,7 +54,7 @@ update_file = { cmp -s $(1) $(2) || { mkdir -p $(dir $(2)) && cp $(1) $(2); }; }
 TILE_RESULTS := $(TILE_LAYOUT)/results/asap7/rls_tile/base
 TILE_PLACE_HOOKS := flow/rls_tile/config.mk flow/rls_tile/pins.tcl flow/rls_tile/pdn.tcl flow/rls_tile/place_repair.tcl \
   $(wildcard flow/common/scan_*.tcl)
-TILE_CTS_HOOKS := $(wildcard flow/rls_tile/cts_*.tcl)
+TILE_CTS_HOOKS := $(wildcard flow/rls_tile/cts_*.tcl) flow/rls_tile/route_vt.tcl flow/common/vt_recover.tcl
 tile-hooks:
 	if $(call stamp_differs,$(TILE_LAYOUT)/hooks.sum,$(TILE_PLACE_HOOKS),$(TILE_DONT_USE) $(TILE_TREE)); then \
 	  rm -f $(TILE_RESULTS)/2_1_floorplan.odb && $(call stamp_renew,$(TILE_LAYOUT)/hooks.sum); \

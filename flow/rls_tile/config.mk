@@ -40,3 +40,9 @@ export PRE_CTS_TCL = $(RLS_ROOT)/flow/rls_tile/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RLS_ROOT)/flow/rls_tile/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routing: SLVT cells with room go back to LVT once the wires are routed
+export POST_DETAIL_ROUTE_TCL = $(RLS_ROOT)/flow/rls_tile/route_vt.tcl
+export RLS_VT_ROOM = 40
+export RLS_VT_MARGIN = 20
+export RLS_VT_SLEW = 150
