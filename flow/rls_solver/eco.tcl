@@ -127,6 +127,12 @@ if {[llength $removed]} {
 }
 puts "eco: [llength $removed] hold buffers taken off the lane capture inputs"
 
+# SLVT cells with room become LVT, on the routed wires
+extract_parasitics -ext_model_file $rules
+write_spef $::env(ECO_OUTPUT).spef
+read_spef $::env(ECO_OUTPUT).spef
+source [file join [file dirname [info script]] .. common vt_recover.tcl]
+
 filler_placement $fillers
 global_connect
 check_placement

@@ -84,6 +84,19 @@ dict for {lane inst} $tiles {
   $inst setPlacementStatus FIRM
 }
 set band_top $south_row
+
+# channels between the tile columns
+# The channels carry the tile pins' wires to the band, and the placer filled their mouths above
+# u_snap_ram_0 with snapshot and lane logic, where global routing then overflowed at up to twice
+# the tracks. A soft blockage keeps logic out of them and lets repair buffers in. The channel
+# between the rows stays open, since the north tiles' clock pins face it and their tree ends there.
+for {set column 0} {$column < 3} {incr column} {
+  set left [expr {$array_left + $column * $column_pitch + $tile_width}]
+  set right [expr {$array_left + ($column + 1) * $column_pitch}]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $south_row] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$north_row + $tile_height}]]]
+  $blockage setSoft
+}
 utl::info FLW 106 "tiles at x [format %.3f $array_left] + j * [format %.3f $column_pitch],\
   y [format %.3f $south_row] and [format %.3f $north_row]; band below y [format %.3f $band_top]"
 
