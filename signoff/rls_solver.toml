@@ -55,3 +55,8 @@ reason = "the top's four scan chains are stitched by location after the first gl
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "address bits 1:0 are ignored, as the interface specification states under AXI4-Lite slave"
+
+# release 1.1 power goal for the block, tiles included, at the workload, TT
+[[goal]]
+figure = "power_mw"
+max = 211

@@ -32,3 +32,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the four scan chains are stitched by location after the first global placement"
+
+# release 1.1 power goal at the workload, TT
+[[goal]]
+figure = "power_mw"
+max = 20.5
