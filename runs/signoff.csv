@@ -16,15 +16,15 @@ rls_solver,synth_cells,13699
 rls_solver,timed_endpoints,27380
 rls_solver,wire_length_um,685151
 rls_tile,bench_update_cycles,59
-rls_tile,cell_area_um2,7786.26
+rls_tile,cell_area_um2,7695.31
 rls_tile,core_area_um2,11372.9
 rls_tile,die_area_um2,11841.3
 rls_tile,excepted_endpoints,0
 rls_tile,exceptions,3
-rls_tile,hold_slack_ns,0.007985
+rls_tile,hold_slack_ns,0.008652
 rls_tile,period_ns,0.952
-rls_tile,power_mw,22.8085
-rls_tile,setup_slack_ns,0.019654
-rls_tile,synth_cells,42931
-rls_tile,timed_endpoints,57021
-rls_tile,wire_length_um,204585
+rls_tile,power_mw,17.5435
+rls_tile,setup_slack_ns,0.022454
+rls_tile,synth_cells,41564
+rls_tile,timed_endpoints,57561
+rls_tile,wire_length_um,211908
