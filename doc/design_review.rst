@@ -156,7 +156,7 @@ The plan was reviewed before design work against the requirements alone, by work
 Release 1.1 power changes
 -------------------------
 
-Two changes proposed for release 1.1 alter the clock structure, so they had a one-reader review before their RTL, against the requirements, the Tile, Scan and Power sections of the specification, the floorplan chapter and the run records release-1.0-power and top-sramclock-1. Rows P1 to P8 cover clock gates on the registers of the boundary unit and the rotators, each opened by the load enable or valid tag that its registers already have. Rows P9 to P15 cover a clock gate in each SRAM's clock branch at the top, opened by the SRAM's chip enable. Where a case was worked through without a fault, the row says what was checked. Figures from power-attempt-1 rest on placement and on a simulation of the placed netlist.
+Two changes proposed for release 1.1 alter the clock structure, so they had a one-reader review before their RTL, against the requirements, the Tile, Scan and Power sections of the specification, the floorplan chapter and the run records release-1.0-power and top-sramclock-1. Rows P1 to P8 cover clock gates on the registers of the boundary unit and the rotators, each opened by the load enable or valid tag that its registers already have. Rows P9 to P15 cover a clock gate in each SRAM's clock branch at the top, opened by the SRAM's chip enable. Where a case was worked through without a fault, the row says what was checked. Figures from power-attempt-1 rest on placement and on a simulation of the placed netlist. Release 1.1 builds the tile's gates of rows P1 to P8. The SRAM gates of rows P9 to P15 are not built, because the tile's gates alone bring the block under its goal (run release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,8 @@ Two changes proposed for release 1.1 alter the clock structure, so they had a on
    * - P6
      - Gating the rows of a register that had a load enable takes away its multiplexer, so the logic ahead of it drives every row directly. In the rotator the last bit of the gain sum then drives the ten gain rows and the final gain, and synthesis of power-attempt-1 ended at -156.7 ps against -114.5 ps for release 1.0. Placement repair resized 12,074 cells against 88, and the placed tile holds 13.83% SLVT cells against 10.56%, above the 12.3% of release 1.0.
      - serious
-     - The gain sum is buffered or copied ahead of the gain rows in the RTL, and synthesis and placement are run again before the change is judged on its Vt mix.
-     - power-attempt-1 (failed on the Vt share at placement). The second attempt is not run.
+     - The new gain is registered once in ``gain_held`` and written to its row from there a cycle later, and a read of that row in the same cycle takes ``gain_held``, so the recurrence keeps its four slots and the gain sum drives two registers. Synthesis then ends at -96.9 ps and placement repair resizes 26 cells.
+     - power-attempt-1 (failed on the Vt share at placement) and release-1.1 (fixed, tile bench 6 of 6 with 59 cycles an update).
    * - P7
      - Shift must clock every flop. Worked through: each new gate is an instance of the clock gate wrapper with its test enable on ``scan_en``, as in the factor file, so shift opens it. In capture the gates follow their enables, which come from scan flops. The scan stitching traces a flop's clock through a gate to the clock port, so chains stay on ``clk``. A gate inferred by synthesis instead of the wrapper would leave its test enable to synthesis, and the synthesis script bars the kit's gate cells so that every gate comes from the wrapper.
      - none found
@@ -208,10 +208,10 @@ Two changes proposed for release 1.1 alter the clock structure, so they had a on
      - None needed.
      - The synthesized netlist of power-attempt-1 holds 206 gates (130 + 76). The equivalence check has not run on it.
    * - P9
-     - A gate latches the chip enable at its own clock pin, which lies ahead of the SRAM's clock pin by the gate's delay, the SRAM's buffer stage (65 to 80 ps at SS, top-sramclock-1) and any delay buffers of the clock ECO behind it. The chip enable is formed combinationally in the frame scheduler and the snapshot engine, and its worst setup slack at the SRAM in release-1.0 at SS is +46.8 ps (``u_snap_ram_1`` from ``u_window.busy``) and +71.9 ps (``u_cap_ram_7``). The enable of ``u_snap_ram_1`` would therefore miss the gate by about 18 ps or more (the gate's enable setup at SS is 41 to 54 ps against the SRAM's 50 ps), and ``u_snap_ram_1`` is one of the four SRAMs that the ECO holds 26.1 to 69.8 ps late for their write paths.
+     - A gate latches the chip enable at its own clock pin, which lies ahead of the SRAM's clock pin by the gate's delay, the SRAM's buffer stage (65 to 80 ps at SS, top-sramclock-1) and any delay buffers of the clock ECO behind it. The chip enable is formed combinationally in the frame scheduler and the snapshot engine, and its worst setup slack at the SRAM in release-1.0 at SS is +46.8 ps (``u_snap_ram_1`` from ``u_window.busy``) and +71.9 ps (``u_cap_ram_7``). The enable of ``u_snap_ram_1`` would therefore miss the gate by about 18 ps or more (the gate's enable setup at SS is 41 to 54 ps against the SRAM's 50 ps), and ``u_snap_ram_1`` is one of the four SRAMs that the ECO holds 26.1 to 69.8 ps late for their write paths. A later reading of the kit's tables on the routed top of release 1.0.1 corrects the setup figure: 41 to 54 ps is the falling enable, and the rising enable, which opens the gate, needs 64 to 80 ps at SS. The enable of ``u_snap_ram_1`` would then miss by about 24 ps wherever the gate stands, and that of ``u_cap_ram_7`` would close only with the gate after its delay buffers.
      - serious
      - The gate's enable must come from a register. Either each request is decided one cycle earlier and the chip enable registered, or the gate stands after the delay buffers at the SRAM's pin and the clock ECO counts it in the branch, with the enable paths timed against it. Both change the clock ECO, and the first also the frame scheduler and the snapshot engine with their tests.
-     - Not run. Top timing at SS with the clock gating checks of the ten gates.
+     - Not built in release 1.1, since the tile's gates alone bring the block within its power goal. Timing estimated from the kit's tables on release 1.0.1 only.
    * - P10
      - A gate in the branch delays the SRAM's clock pin by its own delay (about 20 to 45 ps at SS for the kit's smallest gate). The six SRAMs that the clock ECO brought within 3.6 ps of their registers have no lead left to absorb it, so each of their 74 inputs needs that much more hold delay, on top of the 55 ps hold time that already takes 1,102 hold buffers in pin strips of about five buffers a pin (F3).
      - moderate

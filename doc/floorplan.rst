@@ -102,6 +102,8 @@ Both channels stay under the 12 um limit (``TILE_CHANNEL_MAX``), and the script 
 
 The die width is the array plus 10.8 um at each side, 532.224 um. Its height is half the width rounded up to a whole row, 266.22 um. Both are set in the flow's settings, and the script places the array in them. After routing, the top's own cells take 4,618 um2 in the band and the channels (run top-route-11).
 
+The three channels between the tile columns carry soft placement blockages from the south row's base to the north row's top, so that global placement puts no logic in them and repair buffers may still go there. Release 1.1's first top placement put 399 cells in the mouth of the channel above ``u_snap_ram_0``, against 181 in release 1.0.1, and global routing failed there at up to twice the tracks. The channel between the rows is left open, because the north tiles' clock pins face it and the tree ends there. With that channel blocked too, the routed tile clock pins came 25 to 50 ps later than the tree stage's estimate.
+
 Band and SRAMs
 ~~~~~~~~~~~~~~
 
@@ -392,7 +394,7 @@ Clock entry and lane port timing
 
 One balanced tree clocks the top's registers, the lane port registers among them. Its buffers are LVT, from ``BUFx4`` to ``BUFx12f``, and its wires are estimated on M5, as in the tile. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a ``BUFx4`` of its own, from the node of the tree above its nearest leaf that the tree stage estimates at about 60 ps ahead of the registers. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains. The stage counts 20 ps for the new buffer and its wire, which in fact take 65 to 80 ps at SS into the SRAM's 25 fF clock pin, so most SRAMs come out late after the tree, and hold repair puts about 1,100 buffers on their inputs (run top-sramclock-1). The ``axi_clk`` tree is shallow, so a chain of buffers at its root can bring its registers to within 10 ps below the mean latency of the ``clk`` registers. In run top-route-14 they already came out later than that aim, and the chain is empty.
 
-The tree builder balances on the placement estimate, and after routing the top's register leaves spread over about 60 ps at SS, so some stood more than 30 ps from the tile registers they exchange data with. The ECO stage therefore balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. Each tile clock pin gets ``BUFx2`` delay buffers until the tile's registers (the pin's arrival plus the tile's own 162 ps) stand 6 ps below the latest top register. Then every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. The constraints are read again after it, so that the port budgets count from the new mean arrival. In run top-route-14 this took 9 buffers at the tile pins and 309 at 170 leaves, and flat timing then found every tile interface and crossing register pair within 17.1 ps at SS and 19.5 ps at FF (flat-timing-11, functional mode). Each SRAM is taken last. Delay buffers ahead of its ``BUFx4`` bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. Delay cannot bring a late SRAM forward, so an SRAM that is late after the tree stays late, as scheduled skew that its write paths use (run top-sramclock-1 gives their slack with and without it).
+The tree builder balances on the placement estimate, and after routing the top's register leaves spread over about 60 ps at SS, so some stood more than 30 ps from the tile registers they exchange data with. The ECO stage therefore balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. Each tile clock pin gets ``BUFx2`` delay buffers until the tile's registers (the pin's arrival plus the tile's own 168 ps, 162 ps before release 1.1) stand 6 ps below the latest top register. Then every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. The constraints are read again after it, so that the port budgets count from the new mean arrival. In run top-route-14 this took 9 buffers at the tile pins and 309 at 170 leaves, and flat timing then found every tile interface and crossing register pair within 17.1 ps at SS and 19.5 ps at FF (flat-timing-11, functional mode). Each SRAM is taken last. Delay buffers ahead of its ``BUFx4`` bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. Delay cannot bring a late SRAM forward, so an SRAM that is late after the tree stays late, as scheduled skew that its write paths use (run top-sramclock-1 gives their slack with and without it).
 
 The latencies below are those of the routed top (run release-1.0.1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
 
@@ -473,6 +475,8 @@ The cells of the tile at ``ROTATORS`` = 2, on the slow corner with LVT, SLVT and
      - 68.5%
 
 The specification asks for 68% utilization in the tile, and the floorplan check holds the routed cells to 67 to 69% of the core. At 68%, the 7,786 um2 of routed cells need a core of 11,450 um2. The height is 18 strap pitches (97.2 um, see the outline of the top), so the core is 95.04 um high and would be 120.48 um wide. With the 1.08 um margin that is a die of 122.64 x 97.2 um (11,920 um2), just over the goal. The outline is 121.824 um wide (2,256 sites), 0.8 um less, which puts the routed cells at 68.5% of the core, inside the window, and the die at 11,841 um2. ``make check-floorplan`` passed 19 of 19 checks on the routed tile of run tile-route-8, with 68.5% utilization and 11.3% SLVT cells. Scan, ties and the repairs of the later stages raise the cell area by 16% over synthesis.
+
+From release 1.1 the tile has 208 clock gates, in the factor file, the boundary unit and the rotators. The RTL instantiates them as the kit's ``ICGx1`` in RVT, whose simulation model the benches use, and the tree stage makes each one an ``ICGx3`` in LVT before the tree is built. With the small gates the tree took one more level and its latency at the tree stage rose from 194 to 203 ps (release 1.0.1) to 222 to 233 ps, and the top would have had to follow that at every branch. With the larger gates it is 196 to 215 ps, and the routed tile's free registers, which hold its interface, sit at a mean of 122.4 ps at SS against 115.8 ps in release 1.0.1. Once the tile is routed, each SLVT logic cell whose paths keep 40 ps of setup slack on the extracted wires becomes LVT, which shares its footprint, and a cell on any path that then falls below 20 ps gets its SLVT master back. This took 2,606 cells and the tile's SLVT share from 12.9% to 7.4%, with the flow's setup slack at +13.5 ps before and +13.7 ps after. The top's ECO stage does the same after its repair.
 
 The height is also 9 pitches of the top's M8 grid (10.8 um), so a tile whose origin lies on the M8 pitch sees the same strap pattern at every instance. The tile is 1.25 times as wide as it is tall, the shape that lets the 2:1 die fill its band.
 

@@ -36,7 +36,7 @@ Views
 
 Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The tile's views are written in the tile's own layout run from the layout tool's extraction, and the top was built and signed off on them. The top's views read sign-off's parasitics.
 
-The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off. In OpenSTA and in OpenROAD's timer the hand-off files give sign-off's port slacks to 0.001 ps (run release-1.0.1). ``make timing-report`` reads the same parasitics in the layout tool's timer, whose delay calculation puts the tile's worst internal path at +7.3 ps at SS against sign-off's +19.7 ps (another path), and the top at +17.6 ps against +17.5 ps.
+The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off. In OpenSTA and in OpenROAD's timer the hand-off files give sign-off's port slacks to 0.001 ps (run release-1.0.1). ``make timing-report`` reads the same parasitics in the layout tool's timer, whose delay calculation reads some internal paths of the tile lower than sign-off does. In release 1.0.1 it put the tile's worst path at +7.3 ps at SS, in the first rotator's carry chain, against sign-off's +19.7 ps on a path of the boundary unit. Run timer-compare-1 timed both paths in both timers on the same files. The layout tool's timer adds about 12 ps at each of three gates of the carry chain whose inputs it takes to switch together, a delay that the Liberty tables do not hold, and with that delay off it agrees with OpenSTA to within 0.2 ps at every endpoint under 100 ps of slack. A chip team should time the block against sign-off's figure, which is made from the kit's Liberty tables with 5% OCV on sign-off's own extraction and which OpenSTA reproduces from the hand-off files. A timer that adds such a term reads internal paths of the tile up to 69 ps lower (release 1.0.1), and those readings are not violations of the signed-off figure.
 
 The SDC files load on their own, with the netlist, the SPEF, the tile's Liberty for the top and the kit's Liberty, in OpenSTA and in the layout tool. They hold the signed-off constraints of each mode with sign-off's side of every condition, and name in each port delay the register clock pin that it counts from (``-reference_pin``). That register is the one nearest the block's mean clock arrival at the file's corner, as in sign-off's session of that corner, so a corner's file must be used with that corner's Liberty. Clocks are propagated in the files. ``build/handoff/sdc_pins.csv`` gives each register and its distance from the mean, and the Project checks chapter describes how the files are checked. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
 
@@ -80,7 +80,7 @@ Both clock pins are on M5 at the middle of the south edge (``clk`` at x = 266.02
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block has one balanced tree a clock, and the port registers sit on it at the block's mean insertion delay, because the port budgets count from that mean. The figures below are those of the routed top of release 1.0, whose layout is that of run top-route-14 (``make clock-report-top`` and ``make timing-report``), on extracted wires, for a rising edge, midway between early and late.
+The block has one balanced tree a clock, and the port registers sit on it at the block's mean insertion delay, because the port budgets count from that mean. The figures below are those of the routed top of release 1.1 (run release-1.1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late. Release 1.0.1 clocked the lane port registers at 366.0 / 373.0 / 385.3 ps at SS. In release 1.1 the gated tile's interface registers sit about 6.6 ps further behind its clock pin, and the clock ECO brings every tile and top leaf up to the latest tile, whose routed clock pin came 47 ps after the earliest, so the block's insertion delay at SS is about 18 ps longer. At FF it is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -90,16 +90,16 @@ The block has one balanced tree a clock, and the port registers sit on it at the
      - SS, min / mean / max (ps)
      - FF, min / mean / max (ps)
    * - lane port registers (``clk``)
-     - 365.9 / 373.0 / 385.6
-     - 215.8 / 224.9 / 238.7
+     - 386.1 / 391.5 / 400.0
+     - 219.5 / 223.5 / 234.1
    * - other ``clk`` registers
-     - 366.3 / 375.4 / 388.9
-     - 216.0 / 224.9 / 237.6
+     - 385.4 / 395.2 / 403.7
+     - 218.4 / 227.1 / 236.2
    * - ``axi_clk`` registers
-     - 370.4 / 373.3 / 376.2
-     - 221.9 / 223.8 / 226.1
+     - 396.2 / 400.8 / 406.3
+     - 233.4 / 236.7 / 240.0
 
-The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 37 ps at SS. The block's branches scale from SS to FF by 0.60 to 0.64, so a chip branch that scales otherwise adds about 13 ps at FF.
+The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 39 ps at SS. The block's branches scale from SS to FF by about 0.57 to 0.60, so a chip branch that scales otherwise adds about 12 ps at FF.
 
 Resets
 ------

@@ -199,7 +199,7 @@ The top's units are listed below with their cells and registers, summed over the
      - 13,688
      - 3,490
 
-The top has no clock gate of its own, since every clock gate sits in the tiles' factor files. Its test logic is the scan bypass of each reset synchronizer (two cells each, counted with the synchronizers) and a tie cell with four buffers that hold the top's four scan outputs low until layout stitches the chains. Layout also replaces every register by a scan flop, so the synthesized count holds no scan multiplexer.
+The top has no clock gate of its own, since every clock gate sits in the tiles, in the factor file and, from release 1.1, in the boundary unit and the rotators. Its test logic is the scan bypass of each reset synchronizer (two cells each, counted with the synchronizers) and a tie cell with four buffers that hold the top's four scan outputs low until layout stitches the chains. Layout also replaces every register by a scan flop, so the synthesized count holds no scan multiplexer.
 
 Scan
 ----

@@ -188,9 +188,9 @@ The rotator latches the pair when ``coef_valid`` is high for its phase, which ha
    * - t+1, t+2
      - products cb·L, s·g, c·g and sb·L (two stages)
    * - t+3
-     - L' and g_i summed and rounded, g_i written back to the rotator's gain register of row i
+     - L' and g_i summed and rounded, g_i registered in ``gain_held``
    * - t+4
-     - L' saturated; x_i of the next word selected
+     - L' saturated; x_i of the next word selected; g_i written from ``gain_held`` to the rotator's gain register of row i
    * - t+5
      - factor file write; product L'·x_i, first stage
    * - t+6, t+7
@@ -416,7 +416,7 @@ One update of both phases takes 59 cycles at P = 2. Rotator 0 follows the slots 
 
 The period follows from three constraints:
 
-- Gain recurrence. g_i is read in slot t and written back at the end of cycle t+3, so the next entry of row i may come no earlier than slot t+4. In column-major order with rows ascending, the entries (i, j) and (i, j-1) are 11-j slots apart, which is 2 after column 9 and 3 after column 8. Two idle slots after column 9 and one after column 8 bring both to 4, so each rotator needs 55 + 3 = 58 slots.
+- Gain recurrence. g_i is read in slot t and leaves the sum at the end of cycle t+3, so the next entry of row i may come no earlier than slot t+4. The row register itself is written one cycle later, from ``gain_held``, and a read of row i in slot t+4 takes the value from ``gain_held`` instead, which is the value that the row register holds from the next cycle on. In column-major order with rows ascending, the entries (i, j) and (i, j-1) are 11-j slots apart, which is 2 after column 9 and 3 after column 8. Two idle slots after column 9 and one after column 8 bring both to 4, so each rotator needs 55 + 3 = 58 slots.
 - Shared boundary. Rotator 1 trails rotator 0 by one cycle, so the two phases' pairs never leave the boundary in the same cycle, and the 58 slots of each rotator fit in 59 cycles.
 - Sample window. The last product of an update selects its x in cycle 62 (rotator 1, slot 58 + 4), and the first product of the next update in cycle 59 + 4 = 63. The window moves at the end of cycle 62, which is slot 3 of the next update.
 

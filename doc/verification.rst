@@ -288,6 +288,8 @@ The survivors were then planted again, each in a copy of the RTL under ``build/m
 
 The checker proved the original equivalent to itself in 38 s. On a mutant that the ports show, ``tap_value`` resetting to 1, both proofs fail. The checker found it not equivalent (exit 1, 122 s) and ABC's bounded search found it at tick 1, in 6 minutes with the synthesis (``make mutant-proofs-bad-inputs``). The miter keeps both tiles whole (18,628 latches), which is likely why ABC does not finish. A narrower proof that cuts the datapath away was not tried. T1, T1h, T2, M1, M2 and, at the top, M3 remain survivors with no proof.
 
+Release 1.1 changed the tile's clocking and not its benches, which are kept as they were. The tile's sign-off run on the release 1.1 layout caught every mutant of the first draw (100%) and 18 of 20 control mutants (90%), and the two survivors are the same two as before: the lost reset of the seventh valid stage of a rotator and the tap update ignoring its mode during a restart. The draw also held a mutant of the new clock gating, the enable of the boundary unit's stage 8 held at 1, which the check set aside. With the gate held open the stage loads in every cycle, as every stage did in release 1.0, and no reader takes a stage's value without its valid tag, so the bench cannot see it. Such mutants of the gates' enables cost only power, which no bench checks.
+
 Limits of the benches
 ---------------------
 
