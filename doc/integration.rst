@@ -134,9 +134,9 @@ Every input is driven in the constraints by a ``BUFx4`` and every output loads 5
 Power
 -----
 
-At the workload, which is also the peak workload (all eight tiles updating back to back), the block draws 234.8 mW at TT, of which each tile takes 22.8 mW (run release-1.0). The IR limit of 3% per rail applies at 1.25 times that, 293.5 mW.
+At the workload, which is also the peak workload (all eight tiles updating back to back), the block draws 192.5 mW at TT, of which each tile takes 17.5 mW (run release-1.1; 234.8 and 22.8 mW in release 1.0.1). Of the rest, the ten SRAMs take 28.3 mW by their view and 15.0 mW more that sign-off adds from the specification's limits, and the top's own cells 8.9 mW. The block leaks 5.5 mW at SS. The IR limit of 3% per rail applies at 1.25 times the workload's power, 240.7 mW. ``doc/bump_currents.csv`` gives each bump's current in the top's sign-off IR run at 192.5 mW (275.0 mA on each net, 1.55 to 26.97 mA a VDD bump and 1.81 to 19.45 mA a VSS bump) and at 1.25 times that.
 
-The block takes its supply only from its own bump array of 55 bumps (28 VDD, 27 VSS, 50 um pitch, VDD and VSS alternating, pads of 20 um assumed), listed with their coordinates, nets, feed points and the tile landings nearest to each in ``doc/bump_map.csv``. M8 and M9 carry only power, so the chip's routing above the block must stay off them. The block's M8 straps run east to west at a pitch of 10.8 um and its M9 straps north to south at 6.25 um, with widths and positions given in the power grid section of the floorplan chapter. A chip grid that joins the block on M9 must land on those straps, and the bumps must lie on the array of the bump map. The IR budget of 3% per rail at 1.25 times peak is used inside the block, where the worst tile instance reaches 1.96% on VSS (``u_tile_3``, release-1.0), so the package and the chip's bump supply must be budgeted apart.
+The block takes its supply only from its own bump array of 55 bumps (28 VDD, 27 VSS, 50 um pitch, VDD and VSS alternating, pads of 20 um assumed), listed with their coordinates, nets, feed points and the tile landings nearest to each in ``doc/bump_map.csv``. M8 and M9 carry only power, so the chip's routing above the block must stay off them. The block's M8 straps run east to west at a pitch of 10.8 um and its M9 straps north to south at 6.25 um, with widths and positions given in the power grid section of the floorplan chapter. A chip grid that joins the block on M9 must land on those straps, and the bumps must lie on the array of the bump map. The IR budget of 3% per rail at 1.25 times peak is used inside the block, where the worst tile instance reaches 1.55% on VSS (``u_tile_3``, release-1.1), so the package and the chip's bump supply must be budgeted apart.
 
 Test
 ----

@@ -110,7 +110,7 @@ The tile was estimated at 37,000 cells and the top's own logic at 30,000, about 
      - 416,558
      - 78,866
 
-The block is therefore about 357,000 cells, 8% over the estimate. The tile is 5,931 cells over its estimate because the boundary unit, with the two Newton steps of its reciprocal square root, is 18,083 cells, 42% of the tile, and serves both phases whatever P is. The top is 16,301 cells under its estimate because it holds no datapath, only control, counters and the paths between the pins, the SRAMs and the tiles, and the captures and snapshots sit in the SRAMs. Both levels stay within the specification's ceilings of 74,000 and 60,000 cells.
+The block is therefore about 357,000 cells, 8% over the estimate. The tile is 5,931 cells over its estimate because the boundary unit, with the two Newton steps of its reciprocal square root, is 18,083 cells, 42% of the tile, and serves both phases whatever P is. The top is 16,301 cells under its estimate because it holds no datapath, only control, counters and the paths between the pins, the SRAMs and the tiles, and the captures and snapshots sit in the SRAMs. Both levels stay within the specification's ceilings of 74,000 and 60,000 cells. Release 1.1 puts the boundary unit and the rotators behind clock gates (``runs/rtl-freeze.rst``), which takes the tile to 41,564 cells and 9,473 registers after synthesis and 47,349 cells after routing, and the block's routed cells to 415,882 with the top's 37,090 (run release-1.1).
 
 P could not be chosen by the tile's count alone. A trial synthesis of the tile at P = 1 (run tile-synth-p1) stopped at elaboration, because the RTL supports P = 2 only, so no P = 1 count exists. A rotator is 7,136 to 7,594 cells (runs tile-units-1 and tile-units-2), a sixth of the tile rather than the third that the estimate assumed. Without one rotator the tile has 35,671 cells, and the state of the second phase in the remaining rotator adds about 350 registers, so P = 1 is estimated at 36,000 to 36,500 cells a tile. The 330,000 cells are the block's estimate, so the choice is made on the block. At P = 2 the block has 357,147 cells, about 27,000 above the estimate. At P = 1 it would have eight such tiles and the same top, 302,000 to 306,000 cells, 24,000 to 28,000 below it. Within the estimate's error both values lie equally far from it, and P = 2 is kept as planned, because it updates in 59 cycles against 114 at P = 1.
 

@@ -54,3 +54,6 @@ release-1.0.1,661f83c,rls_solver,signoff,17.5,,7.6,,0,4546.9,38102
 release-1.0.1,661f83c,rls_solver,flat,13.7,0.0,7.9,,,,
 handoff-sdc-2,b6cc999,rls_solver,handoff,,,,,,,
 timer-compare-1,d91587d,rls_tile,timer-compare,19.7,,,,,,
+release-1.1,275cf47,rls_tile,signoff,22.5,,8.7,,0,7695.3,47349
+release-1.1,275cf47,rls_solver,signoff,15.8,,6.5,,0,4309.7,37090
+release-1.1,275cf47,rls_solver,flat,10.8,0.0,8.1,,,,
