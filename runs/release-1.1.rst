@@ -18,7 +18,9 @@ The lock check passed in both runs, and both goals of each level passed in its `
 .. code-block:: text
 
    SIGNOFF PASS rls_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-   RESULT_TOP_RELEASE
+   SIGNOFF PASS rls_solver: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run started once both tile runs had passed, and its levels and record checks passed (power 192.53 mW as recorded).
 
 The project's checks in the same run:
 
