@@ -27,7 +27,7 @@ line=$(bash tools/mutant_equiv.sh "$top" "$build/none/files.f" "$folder/files.f"
 eq_status=5
 [[ $line =~ mode\ reset:\ exit\ ([0-9]+) ]] && eq_status=${BASH_REMATCH[1]}
 eq_seconds=$(echo "$line" | grep -oE '[0-9.]+ s$' | cut -d' ' -f1)
-echo "$mutant eqcheck: $line"
+echo "$mutant equivalence checker: $line"
 
 line=$(bash "$here/seq_equiv.sh" "$top" "$build/none/files.f" "$folder/files.f" "$folder/seq" 2>&1 | tail -n 1)
 seq_status=2
@@ -39,7 +39,7 @@ echo "$mutant yosys+abc: $line"
 
 {
   echo "mutant,tool,result,seconds"
-  echo "$mutant,eqcheck mode reset,$(verdict "$eq_status"),${eq_seconds:-}"
+  echo "$mutant,\"equivalence checker, reset mode\",$(verdict "$eq_status"),${eq_seconds:-}"
   echo "$mutant,yosys miter + abc dprove,$(verdict "$seq_status"),${seq_seconds:-}"
 } > "$folder/proof.csv"
 [ "$eq_status" -ne 1 ] && [ "$seq_status" -ne 1 ]
