@@ -2,13 +2,13 @@
 # Sequential equivalence from reset of a mutated design to the original at the ports of TOP, with open
 # tools: Yosys builds a miter of the two (each flattened, x and undriven nets 0, every register starting
 # at 0 by zinit, which puts the tile's registered reset low on the first tick; for the tile both copies
-# stay whole, 18,628 latches), then ABC runs a bounded search of SEQ_BMC_FRAMES ticks, which finds a
-# difference near the reset at once, and dprove (scorr, induction, interpolation, property-directed
-# reachability) to prove that the miter's output never rises.
+# stay whole, 18,792 latches on release 1.1), then ABC runs a bounded search of SEQ_BMC_FRAMES ticks,
+# which finds a difference near the reset at once, and dprove (scorr, induction, interpolation,
+# property-directed reachability) to prove that the miter's output never rises.
 #   seq_equiv.sh TOP GOLDEN_FILES.f CANDIDATE_FILES.f FOLDER [EXTRA_FILES..]
-# EXTRA_FILES (a wrapper top, models) are read on both sides. Both sides read the clock gate's kit cell
-# as an enable on its flops (the factor file's entries load on their write hit), the same on both,
-# since the formal tools take one clock; the mutants lie outside the factor file.
+# EXTRA_FILES (a wrapper top, models) are read on both sides. Both sides read every clock gate as an
+# enable on its flops (formal_copy.py), the same on both, since the formal tools take one clock; the
+# mutants lie outside the gated registers.
 # Prints one line, "seq_equiv TOP: EQUIVALENT|NOT EQUIVALENT|UNDECIDED, N s", and exits 0, 1 or 2.
 set -euo pipefail
 top=$1
