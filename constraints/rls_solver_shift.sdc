@@ -17,8 +17,10 @@ set_clock_uncertainty -hold 48 -from [get_clocks axi_clk] -to [get_clocks clk]
 # test controls
 # shift: reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_mode]
-# shift: scan enable held high
-set_case_analysis 1 [get_ports scan_en]
+# shift: scan enable held high at the scan flops' select pins, the tiles' flops among them in the
+# flat timing of both levels, and not at the port, since the tiles' clock gates must keep their
+# clock in OpenROAD's timer and OpenSTA (the tile's shift constraints give the reason)
+set_case_analysis 1 [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -4,8 +4,13 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan enable
-# shift at the tester's 100 MHz with scan enable held high
-set_case_analysis 1 [get_ports scan_en]
+# Shift runs at the tester's 100 MHz with scan enable high. It is held at the scan flops' select
+# pins, where it picks the scan input, and not at the port: held there, it would also reach the
+# clock gates' test enables, and the kit's clock gate model then leaves OpenROAD's timer and OpenSTA
+# no rising edge through the gate (its one arc that rises is disabled by a condition that the
+# constant makes true), so that every gated register would go unclocked in those timers. At the
+# gates the enable is timed as a signal instead, which the gates' own checks judge.
+set_case_analysis 1 [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

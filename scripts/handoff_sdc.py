@@ -16,9 +16,11 @@ TOLERANCE_PS = 0.5
 # Every other group and side must be timed in both sessions.
 UNTIMED = {
     **{("rls_solver", mode, "scan_controls", side): "scan_en and scan_mode are held by case analysis"
-       for mode in ("func", "capture", "shift") for side in ("setup", "hold")},
+       for mode in ("func", "capture") for side in ("setup", "hold")},
     **{("rls_tile", mode, "scan_en", side): "scan_en is held by case analysis"
-       for mode in ("func", "capture", "shift") for side in ("setup", "hold")},
+       for mode in ("func", "capture") for side in ("setup", "hold")},
+    # In shift mode scan_en is held at the scan flops' select pins, not at the port, and is timed to
+    # the clock gates' test enables; scan_mode stays held.
     ("rls_solver", "func", "resets", "hold"): "the asynchronous resets have no hold check in the functional mode",
 }
 
@@ -32,7 +34,7 @@ def read_summary(folder):
     path = os.path.join(folder, "summary.txt")
     if not os.path.isfile(path):
         raise Failure(f"{path} is missing (the session failed or did not run)")
-    found = {"mean": {}, "chosen": {}, "register": {}, "arrival": {}, "group": {}}
+    found = {"mean": {}, "chosen": {}, "register": {}, "arrival": {}, "group": {}, "count": {}}
     lines = open(path).read().splitlines()
     if not lines or lines[-1] != "end":
         raise Failure(f"{path}: the summary is cut short")
@@ -47,6 +49,8 @@ def read_summary(folder):
                 found["chosen"][words[1]] = words[2]
             elif words[0] in ("register", "arrival") and len(words) == 5:
                 found[words[0]].setdefault(words[1], {})[words[2]] = (float(words[3]), float(words[4]))
+            elif words[0] == "count" and len(words) == 3:
+                found["count"][words[1]] = int(words[2])
             elif words[0] == "group" and len(words) == 5:
                 found["group"][(words[1], words[2])] = None if words[3] == "none" else float(words[3])
             else:
