@@ -12,7 +12,7 @@ flat-timing hierarchy-skew flat-sessions flat-timing-bad-inputs: THREADS := $(FL
 
 FLAT_TOP_DATABASE := $(BUILD)/rls_solver/layout/results/asap7/rls_solver/base/6_final.odb
 FLAT_TILE_DATABASE := $(BUILD)/rls_tile/layout/results/asap7/rls_tile/base/6_final.odb
-FLAT_SCRIPTS := flow/rls_solver/flat_timing.tcl flow/common/write_spef.tcl
+FLAT_SCRIPTS := flow/rls_solver/flat_timing.tcl flow/common/write_spef.tcl flow/common/untimed_counts.tcl
 FLAT_INPUTS := $(FLAT_TOP_DATABASE) $(FLAT_TILE_DATABASE) $(foreach mode,$(FLAT_MODES),constraints/rls_solver_$(mode).sdc)
 
 # Parasitics and netlist of a level, written again when its database is newer. The netlist comes
@@ -78,7 +78,8 @@ hierarchy-skew: $(FLAT_BUILD)/sessions.stamp
 	  --limit $(HIERARCHY_SKEW_LIMIT_PS) --report $(FLAT_BUILD)/hierarchy_skew.txt)
 
 # Each judge on inputs that must fail it, for the reason given: a missing tile SPEF, the shift
-# constraints with a 2 ns period against their 4 ns port delays, a skew limit of 1 ps, and a pair
+# constraints with a 2 ns period against their 4 ns port delays, the shift constraints with scan_en
+# held at the port (the tiles' gated registers then go unclocked), a skew limit of 1 ps, and a pair
 # list cut short. Each must exit non-zero and print its own FAIL line.
 FLAT_BAD := $(FLAT_BUILD)/bad
 flat_expect_fail = { ! $(1) > $(FLAT_BAD)/$(2).txt 2>&1 && grep -E '$(3)' $(FLAT_BAD)/$(2).txt; } \
@@ -94,6 +95,12 @@ flat-timing-bad-inputs: $(FLAT_BUILD)/sessions.stamp
 	@grep -q -- '-period 2000 ' $(FLAT_BAD)/short_period.sdc
 	@$(call flat_session,$(FLAT_BAD)/short_period/SS_shift,SS,shift,$(FLAT_BAD)/short_period.sdc,$(FLAT_BUILD)/rls_solver.spef,$(FLAT_BUILD)/rls_tile.spef) || true
 	@$(call flat_expect_fail,$(call flat_judge,timing,$(FLAT_BAD)/short_period,SS,shift),short_period,^FAIL SS shift: setup -)
+	@echo "bad input: the shift constraints with scan_en held at the port, as in release 1.1"
+	@sed 's/^set_case_analysis 1 \[get_pins -of_objects \[all_registers -cells\] -filter "lib_pin_name == SE"\]$$/set_case_analysis 1 [get_ports scan_en]/' \
+	  constraints/rls_solver_shift.sdc > $(FLAT_BAD)/scan_en_at_port.sdc
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(FLAT_BAD)/scan_en_at_port.sdc
+	@$(call flat_session,$(FLAT_BAD)/scan_en_at_port/FF_shift,FF,shift,$(FLAT_BAD)/scan_en_at_port.sdc,$(FLAT_BUILD)/rls_solver.spef,$(FLAT_BUILD)/rls_tile.spef) || true
+	@$(call flat_expect_fail,$(call flat_judge,timing,$(FLAT_BAD)/scan_en_at_port,FF,shift),scan_en_at_port,^FAIL FF shift: [1-9][0-9]* unclocked register clock pins)
 	@echo "bad input: a skew limit of 1 ps on the crossings"
 	@$(call flat_expect_fail,$(call flat_judge,skew,$(FLAT_BUILD),SS,func,--limit 1),limit_1ps,^FAIL SS func clk>axi_clk: )
 	@echo "bad input: the pair list of a session cut to half"

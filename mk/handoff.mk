@@ -151,7 +151,7 @@ handoff_timing = rm -f $(5)/summary.txt && mkdir -p $(5) \
 
 # a level's package, summed once for all its sessions
 $(HANDOFF_SDC_WORK)/%.package.sum: handoff-always
-	$(call handoff_sum,$@,$(handoff_package_$*) flow/common/handoff_sdc_session.tcl)
+	$(call handoff_sum,$@,$(handoff_package_$*) flow/common/handoff_sdc_session.tcl flow/common/untimed_counts.tcl)
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF_SDC_WORK)/$(level).package.sum: $(handoff_package_$(level))))
 
 # one session of a level and mode: level, mode, session, timer, corner, constraints, other inputs
@@ -164,7 +164,10 @@ endef
 
 # Sessions of a level and mode: the project's constraints at SS, TT and FF, the hand-off's at SS
 # and FF, and the hand-off's in OpenSTA and in the layout tool at SS. The hand-off file is written
-# to the work folder and replaces the delivered one only where it differs.
+# to the work folder and replaces the delivered one only where it differs. OpenSTA also times the
+# project's constraints at SS and FF and the hand-off's at FF, so that each open timer's untimed
+# counts (flow/common/untimed_counts.tcl) stand for both sets of constraints at both corners; the
+# check compares the sessions named above, and make timing-report judges the counts.
 define handoff_sdc_rules
 $(call handoff_session_rules,$(1),$(2),project_SS,handoff_signoff_timer,SS,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
 $(call handoff_session_rules,$(1),$(2),project_TT,handoff_signoff_timer,TT,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
@@ -173,6 +176,9 @@ $(call handoff_session_rules,$(1),$(2),handoff_SS,handoff_signoff_timer,SS,$(HAN
 $(call handoff_session_rules,$(1),$(2),handoff_FF,handoff_signoff_timer,FF,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_fast.sdc)
 $(call handoff_session_rules,$(1),$(2),open_SS,handoff_open_timer,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_slow.sdc)
 $(call handoff_session_rules,$(1),$(2),layout_SS,layout_session,SS,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_slow.sdc)
+$(call handoff_session_rules,$(1),$(2),open_FF,handoff_open_timer,FF,$(HANDOFF_DIR)/$(1)/$(1)_$(2)_fast.sdc)
+$(call handoff_session_rules,$(1),$(2),open_project_SS,handoff_open_timer,SS,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
+$(call handoff_session_rules,$(1),$(2),open_project_FF,handoff_open_timer,FF,constraints/$(1)_$(2).sdc,$(HANDOFF_HELPER))
 endef
 
 # A register's early and late arrival move apart by different amounts between the top's registers,
@@ -191,7 +197,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call 
   $(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_corner_sdc_rules,$(level),$(mode),$(corner),$(handoff_corner_$(corner)))))))
 
-HANDOFF_SDC_SESSIONS := project_SS project_FF handoff_SS handoff_FF open_SS layout_SS
+HANDOFF_SDC_SESSIONS := project_SS project_FF handoff_SS handoff_FF open_SS layout_SS open_FF open_project_SS open_project_FF
 HANDOFF_SDC_SUMMARIES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach session,$(HANDOFF_SDC_SESSIONS),$(HANDOFF_SDC_WORK)/$(level)_$(mode)/$(session)/summary.txt)))
 handoff_sdc_cases = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),--case $(level) $(mode)))

@@ -30,11 +30,14 @@ timing_top = $(call timing_session,rls_solver,$(1),$(2),$(HANDOFF_TOP_RESULTS)/6
   $(HANDOFF_TOP)/rls_solver_$(timing_suffix_$(2)).spef,\
   $(abspath $(HANDOFF_TOP_TILE)/rls_tile_$(timing_suffix_$(2)).lib) $(HANDOFF_SRAM_LIB),$(3))
 
-TIMING_INPUTS := flow/common/timing_report.tcl \
+TIMING_INPUTS := flow/common/timing_report.tcl flow/common/untimed_counts.tcl \
   $(foreach corner,$(TIMING_CORNERS),$(HANDOFF_TILE)/rls_tile_$(timing_suffix_$(corner)).spef \
     $(HANDOFF_TOP)/rls_solver_$(timing_suffix_$(corner)).spef)
+# The summary also gathers each session's untimed counts, this report's and those of the hand-off's
+# constraints check in OpenROAD's timer, OpenSTA and the layout tool, and fails on a nonzero count
+# that has no reason. $(call timing_summary,reports folder,summary,counts)
 timing_summary = python3 scripts/timing_summary.py --levels rls_tile rls_solver --modes $(TIMING_MODES) \
-  --corners $(TIMING_CORNERS)
+  --corners $(TIMING_CORNERS) --handoff $(HANDOFF_SDC_WORK) --folder $(1) --out $(2) --counts $(3)
 
 # A failed session leaves no summary, which the summary script then fails on.
 timing-report-files: $(TIMING_INPUTS)
@@ -42,12 +45,12 @@ timing-report-files: $(TIMING_INPUTS)
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(call timing_tile,$(mode),$(corner),$(TIMING_DIR)/rls_tile/$(mode)_$(corner)) || failed=1; \
 	  $(call timing_top,$(mode),$(corner),$(TIMING_DIR)/rls_solver/$(mode)_$(corner)) || failed=1;)) \
-	$(timing_summary) --folder $(TIMING_DIR) --out $(TIMING_DIR)/summary.csv && [ $$failed -eq 0 ]
+	$(call timing_summary,$(TIMING_DIR),$(TIMING_DIR)/summary.csv,$(TIMING_DIR)/untimed_counts.csv) && [ $$failed -eq 0 ]
 
 # The summary on reports that must fail it, each for its own reason: a session on parasitics that
 # are missing, a report whose worst setup slack reads n/a, and a report cut off before its end.
 TIMING_BAD := $(TIMING_DIR)/bad
-timing_expect_fail = { ! $(timing_summary) --folder $(TIMING_BAD)/$(1) --out $(TIMING_BAD)/$(1).csv > $(TIMING_BAD)/$(1).txt 2>&1 \
+timing_expect_fail = { ! $(call timing_summary,$(TIMING_BAD)/$(1),$(TIMING_BAD)/$(1).csv,$(TIMING_BAD)/$(1)_counts.csv) > $(TIMING_BAD)/$(1).txt 2>&1 \
   && grep -E '$(strip $(2))' $(TIMING_BAD)/$(1).txt; } || { echo "the summary did not fail on $(1)"; false; }
 timing_bad_copy = mkdir -p $(TIMING_BAD)/$(1) && cp -r $(TIMING_DIR)/rls_tile $(TIMING_DIR)/rls_solver $(TIMING_BAD)/$(1)/
 
@@ -67,4 +70,13 @@ timing-report-bad-inputs: $(TIMING_INPUTS)
 	@$(call timing_bad_copy,cut)
 	@head -n 20 $(TIMING_DIR)/rls_solver/func_FF/summary.txt > $(TIMING_BAD)/cut/rls_solver/func_FF/summary.txt
 	@$(call timing_expect_fail,cut,^FAIL .*rls_solver/func_FF/summary.txt: the report is cut short)
+	@echo "bad input: the tile's shift report with gated registers unclocked"
+	@$(call timing_bad_copy,unclocked)
+	@sed -i 's/^count unclocked_register_clock_pins .*/count unclocked_register_clock_pins 6513/' \
+	  $(TIMING_BAD)/unclocked/rls_tile/shift_SS/summary.txt
+	@$(call timing_expect_fail,unclocked,^FAIL rls_tile shift SS layout tool on the project constraints: 6513 unclocked register clock pins)
+	@echo "bad input: the top's capture report without its count of unconstrained endpoints"
+	@$(call timing_bad_copy,no_count)
+	@sed -i '/^count unconstrained_endpoints /d' $(TIMING_BAD)/no_count/rls_solver/capture_FF/summary.txt
+	@$(call timing_expect_fail,no_count,^FAIL .*rls_solver/capture_FF/summary.txt: line [0-9]+ unparsed|^FAIL .*rls_solver/capture_FF/summary.txt: no count unconstrained_endpoints)
 	@echo "the summary failed on every bad input"

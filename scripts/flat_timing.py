@@ -27,6 +27,8 @@ SUMMARY_LINES = [
     ("boundary_hold", rf"(\S+) ({NUMBER}|none)"),
     ("skew_other_ends", r"(\d+)"),
     ("skew_pairs", r"(\d+)"),
+    ("count", r"(register_clock_pins|unclocked_register_clock_pins|endpoints|unconstrained_endpoints|held_endpoints"
+              r"|blocked_endpoints) (\d+)"),
     ("end", r""),
 ]
 PAIR_ROW = re.compile(rf"^(\S+)\t(\S+)\t(\S+)\t(\S+)\t({NUMBER}|none)\t(\S+)\t({NUMBER}|none)$")
@@ -76,7 +78,7 @@ class Session:
                 if key == "end":
                     complete = True
                 elif key in ("mean_arrival", "reference", "boundary_setup", "boundary_hold",
-                             "setup_violations", "hold_violations"):
+                             "setup_violations", "hold_violations", "count"):
                     self.values.setdefault(key, {})[match.group(1)] = match.group(2)
                 elif key == "unannotated_loaded_driver":
                     self.values.setdefault(key, []).append(match.group(1))
@@ -91,6 +93,21 @@ class Session:
         if int(self.values.get("tiles", 0)) != tiles:
             self.fail(f"{self.values.get('tiles', 0)} tile instances found, {tiles} expected")
             return False
+        # every register clocked and every endpoint timed, held or blocked by case analysis
+        counts = self.values.get("count", {})
+        missing = [name for name in ("register_clock_pins", "unclocked_register_clock_pins", "endpoints",
+                                     "unconstrained_endpoints", "held_endpoints", "blocked_endpoints")
+                   if name not in counts]
+        untimed = os.path.join(self.folder, "untimed.txt")
+        if missing:
+            self.fail(f"summary {path} has no count {' '.join(missing)}")
+        elif int(counts["register_clock_pins"]) == 0:
+            self.fail(f"summary {path} counts no register clock pins")
+        else:
+            for name in ("unclocked_register_clock_pins", "unconstrained_endpoints"):
+                if int(counts[name]):
+                    self.fail(f"{counts[name]} {name.replace('_', ' ')} of {counts['register_clock_pins']} register "
+                              f"clock pins and {counts['endpoints']} endpoints (listed in {untimed})")
         loaded = int(self.values.get("unannotated_loaded_drivers", -1))
         if loaded != 0:
             names = ", ".join(self.values.get("unannotated_loaded_driver", []))
@@ -234,6 +251,15 @@ def judge_timing(arguments):
         for session in boundary_rows:
             for clock, pin in sorted(session.values.get("reference", {}).items()):
                 report.append(f"{session.name}: {clock} port delays count from {pin}")
+    report.append("")
+    report.append("Untimed objects by session (flow/common/untimed_counts.tcl; each pin in the session's untimed.txt):")
+    for session, _ in rows:
+        counts = session.values.get("count", {})
+        if counts:
+            report.append(f"{session.name}: {counts.get('unclocked_register_clock_pins')} of "
+                          f"{counts.get('register_clock_pins')} register clock pins unclocked; of "
+                          f"{counts.get('endpoints')} endpoints {counts.get('unconstrained_endpoints')} unconstrained, "
+                          f"{counts.get('held_endpoints')} held and {counts.get('blocked_endpoints')} blocked by case analysis")
     report.append("")
     report.extend(failures)
     checked = len(arguments.corners) * len(arguments.modes)

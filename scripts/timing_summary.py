@@ -8,6 +8,29 @@ import re
 import sys
 
 NUMBER = r"-?\d+(?:\.\d+)?"
+# the untimed counts of flow/common/untimed_counts.tcl
+COUNTS = ["register_clock_pins", "unclocked_register_clock_pins", "endpoints", "unconstrained_endpoints",
+          "held_endpoints", "blocked_endpoints"]
+# counts that must be zero unless a reason is given here, by (level, mode, count)
+JUDGED = ["unclocked_register_clock_pins", "unconstrained_endpoints"]
+REASONS = {}
+# counts whose pins carry their reason in their kind (flow/common/untimed_counts.tcl), each pin listed
+# in the session's untimed.txt
+EXPLAINED = {
+    "held_endpoints": "held: the mode's case analysis holds the pin itself at a constant",
+    "blocked_endpoints": "blocked: every load of the pin, or every arc of its cell from it, is held or disabled by the "
+                         "mode's case analysis, so that no path goes on from it",
+}
+# The sessions whose counts the summary gathers: those of this report, in the layout tool on the
+# project's constraints, and those of the hand-off's constraints check (mk/handoff.mk), as
+# (folder, timer, constraints, corner).
+HANDOFF_SESSIONS = [
+    ("project_SS", "OpenROAD", "project", "SS"), ("project_FF", "OpenROAD", "project", "FF"),
+    ("handoff_SS", "OpenROAD", "hand-off", "SS"), ("handoff_FF", "OpenROAD", "hand-off", "FF"),
+    ("open_project_SS", "OpenSTA", "project", "SS"), ("open_project_FF", "OpenSTA", "project", "FF"),
+    ("open_SS", "OpenSTA", "hand-off", "SS"), ("open_FF", "OpenSTA", "hand-off", "FF"),
+    ("layout_SS", "layout tool", "hand-off", "SS"),
+]
 LINES = [
     ("level", rf"^level (\S+)$"),
     ("mode", rf"^mode (\S+)$"),
@@ -21,6 +44,7 @@ LINES = [
     ("latency", rf"^latency (\S+) (?:none|\d+ {NUMBER} {NUMBER} {NUMBER} {NUMBER})$"),
     ("check", rf"^check (slew|capacitance|fanout) (\d+) ({NUMBER}|none)$"),
     ("fanout", rf"^fanout (signal|clock) (\d+) (\S+)$"),
+    ("count", rf"^count ({'|'.join(COUNTS)}) (\d+)$"),
     ("end", r"^end$"),
 ]
 FILES = ["clock.txt", "checks.txt"]
@@ -33,7 +57,7 @@ class Failure(Exception):
 def parse(path, level, mode, corner):
     if not os.path.isfile(path):
         raise Failure(f"{level} {mode} {corner}: {path} is missing")
-    found = {"group": {}, "total": {}, "failing": {}, "latency": [], "check": {}, "fanout": {}}
+    found = {"group": {}, "total": {}, "failing": {}, "latency": [], "check": {}, "fanout": {}, "count": {}}
     lines = open(path).read().splitlines()
     for number, line in enumerate(lines, 1):
         for key, pattern in LINES:
@@ -59,6 +83,8 @@ def parse(path, level, mode, corner):
             found["check"][match.group(1)] = int(match.group(2))
         elif key == "fanout":
             found["fanout"][match.group(1)] = int(match.group(2))
+        elif key == "count":
+            found["count"][match.group(1)] = int(match.group(2))
     if "end" not in found:
         raise Failure(f"{path}: the report is cut short, with no end line")
     for key, value in (("level", level), ("mode", mode), ("corner", corner)):
@@ -84,7 +110,58 @@ def parse(path, level, mode, corner):
     for name in FILES:
         if not os.path.isfile(os.path.join(os.path.dirname(path), name)):
             raise Failure(f"{path}: {name} is missing beside it")
+    check_counts(path, found["count"])
     return found
+
+
+def check_counts(path, counts):
+    missing = [name for name in COUNTS if name not in counts]
+    if missing:
+        raise Failure(f"{path}: no count {' '.join(missing)}")
+    if not os.path.isfile(os.path.join(os.path.dirname(path), "untimed.txt")):
+        raise Failure(f"{path}: untimed.txt is missing beside it")
+    if counts["register_clock_pins"] == 0 or counts["endpoints"] == 0:
+        raise Failure(f"{path}: no register clock pins or no endpoints counted")
+
+
+def handoff_counts(folder, level, mode):
+    """The untimed counts of the hand-off check's sessions of one level and mode."""
+    rows = []
+    for session, timer, constraints, corner in HANDOFF_SESSIONS:
+        path = os.path.join(folder, f"{level}_{mode}", session, "summary.txt")
+        if not os.path.isfile(path):
+            raise Failure(f"{level} {mode}: {path} is missing (run make handoff first)")
+        lines = open(path).read().splitlines()
+        if not lines or lines[-1] != "end":
+            raise Failure(f"{path}: the summary is cut short")
+        counts = {}
+        for line in lines:
+            match = re.match(r"^count (\S+) (\S+)$", line)
+            if match:
+                if match.group(1) not in COUNTS or not match.group(2).isdigit():
+                    raise Failure(f"{path}: count line unparsed: {line!r}")
+                counts[match.group(1)] = int(match.group(2))
+        check_counts(path, counts)
+        rows.append((timer, constraints, corner, counts, os.path.join(os.path.dirname(path), "untimed.txt")))
+    return rows
+
+
+def judge_counts(level, mode, corner, timer, constraints, counts, listing, failures):
+    """A row of the counts table; a nonzero count without its reason fails."""
+    reasons = []
+    for name in JUDGED:
+        if counts[name]:
+            reason = REASONS.get((level, mode, name))
+            if reason is None:
+                failures.append(f"{level} {mode} {corner} {timer} on the {constraints} constraints: "
+                                f"{counts[name]} {name.replace('_', ' ')}, with no reason given (see {listing})")
+                reasons.append(f"{name}: NO REASON")
+            else:
+                reasons.append(f"{name}: {reason}")
+    for name, reason in EXPLAINED.items():
+        if counts[name]:
+            reasons.append(f"{counts[name]} {reason} ({listing})")
+    return [level, mode, corner, timer, constraints] + [counts[name] for name in COUNTS] + ["; ".join(reasons) or "-"]
 
 
 def main():
@@ -94,9 +171,12 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="summary CSV")
+    parser.add_argument("--handoff", required=True, help="the hand-off check's sessions, LEVEL_MODE/SESSION/summary.txt")
+    parser.add_argument("--counts", required=True, help="CSV of the untimed counts of every session")
     args = parser.parse_args()
 
     rows = []
+    count_rows = []
     failures = []
     for level in args.levels:
         for mode in args.modes:
@@ -107,6 +187,8 @@ def main():
                 except Failure as failure:
                     failures.append(str(failure))
                     continue
+                count_rows.append(judge_counts(level, mode, corner, "layout tool", "project", found["count"],
+                                               os.path.join(os.path.dirname(path), "untimed.txt"), failures))
                 unmatched = [f"{name}:{side}" for name, sides in found["group"].items()
                              for side, (slack, _) in sides.items() if slack == "none"]
                 rows.append([level, mode, corner,
@@ -115,6 +197,25 @@ def main():
                              found["failing"]["setup"], found["failing"]["hold"],
                              found["check"]["slew"], found["check"]["capacitance"], found["check"]["fanout"],
                              " ".join(unmatched) or "-"])
+
+    for level in args.levels:
+        for mode in args.modes:
+            try:
+                for timer, constraints, corner, counts, listing in handoff_counts(args.handoff, level, mode):
+                    count_rows.append(judge_counts(level, mode, corner, timer, constraints, counts, listing, failures))
+            except Failure as failure:
+                failures.append(str(failure))
+
+    if os.path.exists(args.counts):
+        os.remove(args.counts)
+    with open(args.counts + ".partial", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["level", "mode", "corner", "timer", "constraints"] + COUNTS + ["reasons"])
+        writer.writerows(count_rows)
+    os.replace(args.counts + ".partial", args.counts)
+    for row in count_rows:
+        print(f"{row[0]:<11} {row[1]:<8} {row[2]:<3} {row[3]:<12} {row[4]:<9} unclocked {row[6]:>5} of {row[5]:>5}, "
+              f"unconstrained {row[8]:>5}, held {row[9]:>5}, blocked {row[10]:>5} of {row[7]:>6} endpoints")
 
     header = ["level", "mode", "corner", "wns_ps", "tns_ps", "whs_ps", "ths_ps",
               "setup_failing_endpoints", "hold_failing_endpoints",

@@ -130,6 +130,10 @@ dict for {pin clock} $pins {
   puts $summary "arrival $clock $pin [get_property $object arrival_min_rise] [get_property $object arrival_max_rise]"
 }
 
+# what the session leaves untimed (flow/common/untimed_counts.tcl), listed in untimed.txt
+source [file join [file dirname [file normalize [info script]]] untimed_counts.tcl]
+untimed_counts $summary $out_dir/untimed.txt
+
 write_sdc -no_timestamp -digits 4 $out_dir/constraints.sdc
 puts $summary "end"
 close $summary

@@ -257,5 +257,9 @@ foreach kind {SIGNAL CLOCK} {
 }
 close $checks_file
 
+# what the session leaves untimed (flow/common/untimed_counts.tcl), listed in untimed.txt
+source [file join [file dirname [file normalize [info script]]] untimed_counts.tcl]
+untimed_counts $summary $out_dir/untimed.txt
+
 puts $summary "end"
 close $summary

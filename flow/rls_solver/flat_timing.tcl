@@ -250,5 +250,9 @@ foreach {from to} {clk axi_clk axi_clk clk} {
 close $pairs
 puts $summary "skew_pairs $count"
 
+# what the session leaves untimed (flow/common/untimed_counts.tcl), listed in untimed.txt
+source [file join [file dirname [file normalize [info script]]] .. common untimed_counts.tcl]
+untimed_counts $summary $out_dir/untimed.txt
+
 puts $summary "end"
 close $summary
