@@ -59,6 +59,7 @@ signoff_step top-early signoff/rls_solver.toml --early build/rls_solver/place.de
 step floorplan-check make check-floorplan
 step floorplan-check-bad-inputs make check-floorplan-bad-inputs
 step own-checks make checks
+step clock-gate-case make clock-gate-case
 
 echo "checks: ${failures[*]:-none failed}"
 echo "$passed passed, $failed failed"
