@@ -28,7 +28,7 @@ SUMMARY_LINES = [
     ("skew_other_ends", r"(\d+)"),
     ("skew_pairs", r"(\d+)"),
     ("count", r"(register_clock_pins|unclocked_register_clock_pins|endpoints|unconstrained_endpoints|held_endpoints"
-              r"|blocked_endpoints) (\d+)"),
+              r"|blocked_endpoints|unread_endpoints) (\d+)"),
     ("end", r""),
 ]
 PAIR_ROW = re.compile(rf"^(\S+)\t(\S+)\t(\S+)\t(\S+)\t({NUMBER}|none)\t(\S+)\t({NUMBER}|none)$")
@@ -96,7 +96,8 @@ class Session:
         # every register clocked and every endpoint timed, held or blocked by case analysis
         counts = self.values.get("count", {})
         missing = [name for name in ("register_clock_pins", "unclocked_register_clock_pins", "endpoints",
-                                     "unconstrained_endpoints", "held_endpoints", "blocked_endpoints")
+                                     "unconstrained_endpoints", "held_endpoints", "blocked_endpoints",
+                                     "unread_endpoints")
                    if name not in counts]
         untimed = os.path.join(self.folder, "untimed.txt")
         if missing:
@@ -259,7 +260,8 @@ def judge_timing(arguments):
             report.append(f"{session.name}: {counts.get('unclocked_register_clock_pins')} of "
                           f"{counts.get('register_clock_pins')} register clock pins unclocked; of "
                           f"{counts.get('endpoints')} endpoints {counts.get('unconstrained_endpoints')} unconstrained, "
-                          f"{counts.get('held_endpoints')} held and {counts.get('blocked_endpoints')} blocked by case analysis")
+                          f"{counts.get('held_endpoints')} held and {counts.get('blocked_endpoints')} blocked by case analysis, "
+                          f"{counts.get('unread_endpoints')} unread inputs")
     report.append("")
     report.extend(failures)
     checked = len(arguments.corners) * len(arguments.modes)

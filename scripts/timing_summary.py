@@ -10,7 +10,7 @@ import sys
 NUMBER = r"-?\d+(?:\.\d+)?"
 # the untimed counts of flow/common/untimed_counts.tcl
 COUNTS = ["register_clock_pins", "unclocked_register_clock_pins", "endpoints", "unconstrained_endpoints",
-          "held_endpoints", "blocked_endpoints"]
+          "held_endpoints", "blocked_endpoints", "unread_endpoints"]
 # counts that must be zero unless a reason is given here, by (level, mode, count)
 JUDGED = ["unclocked_register_clock_pins", "unconstrained_endpoints"]
 REASONS = {}
@@ -20,7 +20,11 @@ EXPLAINED = {
     "held_endpoints": "held: the mode's case analysis holds the pin itself at a constant",
     "blocked_endpoints": "blocked: every load of the pin, or every arc of its cell from it, is held or disabled by the "
                          "mode's case analysis, so that no path goes on from it",
+    "unread_endpoints": "unread: an input port that drives nothing, which the layout tool counts as an endpoint (the AXI "
+                        "address bits below the word, listed as unread inputs in the top's sign-off configuration)",
 }
+# the only input ports that may be unread, by level
+UNREAD_PORTS = {"rls_solver": {"s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"}}
 # The sessions whose counts the summary gathers: those of this report, in the layout tool on the
 # project's constraints, and those of the hand-off's constraints check (mk/handoff.mk), as
 # (folder, timer, constraints, corner).
@@ -161,6 +165,15 @@ def judge_counts(level, mode, corner, timer, constraints, counts, listing, failu
     for name, reason in EXPLAINED.items():
         if counts[name]:
             reasons.append(f"{counts[name]} {reason} ({listing})")
+    if counts["unread_endpoints"]:
+        try:
+            unread = [line.split()[1] for line in open(listing) if line.startswith("unread ")]
+        except OSError:
+            unread = []
+        other = sorted(set(unread) - UNREAD_PORTS.get(level, set()))
+        if len(unread) != counts["unread_endpoints"] or other:
+            failures.append(f"{level} {mode} {corner} {timer} on the {constraints} constraints: unread input ports "
+                            f"{' '.join(other) or '(not listed)'} are not the ones allowed (see {listing})")
     return [level, mode, corner, timer, constraints] + [counts[name] for name in COUNTS] + ["; ".join(reasons) or "-"]
 
 
@@ -215,7 +228,7 @@ def main():
     os.replace(args.counts + ".partial", args.counts)
     for row in count_rows:
         print(f"{row[0]:<11} {row[1]:<8} {row[2]:<3} {row[3]:<12} {row[4]:<9} unclocked {row[6]:>5} of {row[5]:>5}, "
-              f"unconstrained {row[8]:>5}, held {row[9]:>5}, blocked {row[10]:>5} of {row[7]:>6} endpoints")
+              f"unconstrained {row[8]:>5}, held {row[9]:>5}, blocked {row[10]:>5}, unread {row[11]:>2} of {row[7]:>6} endpoints")
 
     header = ["level", "mode", "corner", "wns_ps", "tns_ps", "whs_ps", "ths_ps",
               "setup_failing_endpoints", "hold_failing_endpoints",

@@ -1,11 +1,12 @@
 # What a timing session leaves untimed, for its summary: the register clock pins that no rising
-# clock edge reaches, and the timer's endpoints that have neither a setup nor a hold check, in three
+# clock edge reaches, and the timer's endpoints that have neither a setup nor a hold check, in four
 # kinds: held (case analysis holds the pin itself at a constant), blocked (every load of the pin, or
-# every arc of its cell from it, is held or disabled by a constant, so that no path goes on) and
-# unconstrained (the rest). Each pin goes to a list with its kind and cell, and the counts to the
-# summary:
+# every arc of its cell from it, is held or disabled by a constant, so that no path goes on), unread
+# (an input port that drives nothing) and unconstrained (the rest). Each pin goes to a list with its
+# kind and cell, and the counts to the summary:
 #   count register_clock_pins N, count unclocked_register_clock_pins N, count endpoints N,
-#   count unconstrained_endpoints N, count held_endpoints N, count blocked_endpoints N
+#   count unconstrained_endpoints N, count held_endpoints N, count blocked_endpoints N,
+#   count unread_endpoints N
 # Call it after the session has timed the design.
 proc untimed_constant {pin} {
   return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
@@ -53,6 +54,15 @@ proc untimed_blocked {pin} {
   return [untimed_arcs_disabled $pin]
 }
 
+# an input port whose net has no load: some timers count it as an endpoint
+proc untimed_unread {pin} {
+  if {[get_property $pin direction] ne "input"} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  return [expr {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+}
+
 proc untimed_counts {summary list_file} {
   set handle [open $list_file w]
   set clock_pins 0
@@ -65,7 +75,7 @@ proc untimed_counts {summary list_file} {
     }
   }
   set endpoints 0
-  set counts [dict create unconstrained 0 held 0 blocked 0]
+  set counts [dict create unconstrained 0 held 0 blocked 0 unread 0]
   foreach pin [sta::endpoints] {
     incr endpoints
     if {[get_property $pin slack_max] ne "INF" || [get_property $pin slack_min] ne "INF"} {
@@ -74,7 +84,9 @@ proc untimed_counts {summary list_file} {
     set cell [expr {[get_property $pin is_port] ? "port" : [get_property [get_cells -of_objects $pin] ref_name]}]
     if {[untimed_constant $pin]} {
       set kind held
-    } elseif {![get_property $pin is_port] && [untimed_blocked $pin]} {
+    } elseif {[get_property $pin is_port]} {
+      set kind [expr {[untimed_unread $pin] ? "unread" : "unconstrained"}]
+    } elseif {[untimed_blocked $pin]} {
       set kind blocked
     } else {
       set kind unconstrained
@@ -89,4 +101,5 @@ proc untimed_counts {summary list_file} {
   puts $summary "count unconstrained_endpoints [dict get $counts unconstrained]"
   puts $summary "count held_endpoints [dict get $counts held]"
   puts $summary "count blocked_endpoints [dict get $counts blocked]"
+  puts $summary "count unread_endpoints [dict get $counts unread]"
 }
