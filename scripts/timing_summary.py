@@ -25,7 +25,7 @@ EXPLAINED = {
 }
 # the only input ports that may be unread, by level
 UNREAD_PORTS = {"rls_solver": {"s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"}}
-# The sessions whose counts the summary gathers: those of this report, in the layout tool on the
+# The sessions whose counts the summary gathers: those of this report, in OpenROAD's timer on the
 # project's constraints, and those of the hand-off's constraints check (mk/handoff.mk), as
 # (folder, timer, constraints, corner).
 HANDOFF_SESSIONS = [
@@ -39,7 +39,7 @@ LINES = [
     ("level", rf"^level (\S+)$"),
     ("mode", rf"^mode (\S+)$"),
     ("corner", rf"^corner (\S+)$"),
-    ("database", rf"^database (\S+)$"),
+    ("netlist", rf"^netlist (\S+)$"),
     ("spef", rf"^spef (\S+)$"),
     ("sdc", rf"^sdc (\S+)$"),
     ("total", rf"^(setup|hold)_(wns|tns) ({NUMBER})$"),
@@ -72,7 +72,7 @@ def parse(path, level, mode, corner):
             raise Failure(f"{path}: line {number} unparsed: {line!r}")
         if key == "end" and number != len(lines):
             raise Failure(f"{path}: line {number} ends the report before its last line")
-        if key in ("level", "mode", "corner", "database", "spef", "sdc", "end"):
+        if key in ("level", "mode", "corner", "netlist", "spef", "sdc", "end"):
             found[key] = match.group(1) if match.groups() else True
         elif key == "total":
             found["total"][(match.group(1), match.group(2))] = float(match.group(3))
@@ -200,7 +200,7 @@ def main():
                 except Failure as failure:
                     failures.append(str(failure))
                     continue
-                count_rows.append(judge_counts(level, mode, corner, "layout tool", "project", found["count"],
+                count_rows.append(judge_counts(level, mode, corner, "OpenROAD", "project (report)", found["count"],
                                                os.path.join(os.path.dirname(path), "untimed.txt"), failures))
                 unmatched = [f"{name}:{side}" for name, sides in found["group"].items()
                              for side, (slack, _) in sides.items() if slack == "none"]

@@ -11,7 +11,19 @@ foreach vt {LVT SLVT RVT} {
 foreach lib [expr {[info exists ::env(REPORT_MACRO_LIBS)] ? $::env(REPORT_MACRO_LIBS) : ""}] {
   read_liberty $lib
 }
-read_db $::env(REPORT_DATABASE)
+
+# the hand-off netlist, linked on the kit's and the macros' LEFs so that the session has a database
+# for the net fanouts below
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [expr {[info exists ::env(REPORT_MACRO_LEFS)] ? $::env(REPORT_MACRO_LEFS) : ""}] {
+  read_lef $lef
+}
+read_verilog $::env(REPORT_NETLIST)
+link_design $level
 
 # parasitics first, so that the port delays count from the clock arrival with wires
 read_spef $::env(REPORT_SPEF)
@@ -29,7 +41,7 @@ set summary [open $out_dir/summary.txt w]
 puts $summary "level $level"
 puts $summary "mode $::env(REPORT_MODE)"
 puts $summary "corner $corner"
-puts $summary "database $::env(REPORT_DATABASE)"
+puts $summary "netlist $::env(REPORT_NETLIST)"
 puts $summary "spef $::env(REPORT_SPEF)"
 puts $summary "sdc $::env(REPORT_SDC)"
 
@@ -138,7 +150,7 @@ proc instance_names {pins} {
   set names {}
   foreach pin $pins {
     if {![get_property $pin is_port]} {
-      dict set names [get_full_name [get_property $pin instance]] 1
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
   return $names
@@ -154,7 +166,7 @@ if {$level eq "rls_solver"} {
     dict set classes $class {}
   }
   foreach pin [all_registers -clock_pins -clock clk] {
-    set cell [get_property $pin instance]
+    set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {$master eq "rls_tile"} {
       dict lappend classes tile_clock_pins $pin
@@ -173,7 +185,7 @@ if {$level eq "rls_solver"} {
   dict set classes all_registers [all_registers -clock_pins -clock clk]
   dict set classes interface_registers {}
   foreach pin [dict get $classes all_registers] {
-    if {[dict exists $interface [get_full_name [get_property $pin instance]]]} {
+    if {[dict exists $interface [get_full_name [get_cells -of_objects $pin]]]} {
       dict lappend classes interface_registers $pin
     }
   }
@@ -228,12 +240,22 @@ foreach {check heading count} [list \
   puts $summary "check $check $count $worst"
 }
 
-# largest fanout of a signal net and of a clock net
+# largest fanout of a signal net and of a clock net; a clock net is one that loads a register's or a
+# clock gate's clock pin (a database linked from a netlist carries no net types)
+set clock_nets {}
+foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]] {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    dict set clock_nets [get_full_name $net] 1
+  }
+}
 foreach kind {SIGNAL CLOCK} {
   set largest 0
   set widest none
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne $kind} {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $clock_nets [$net getName]] != ($kind eq "CLOCK")} {
       continue
     }
     set loads 0
