@@ -407,7 +407,7 @@ The check times each level and mode once more at SS and at FF, on the hand-off f
    * -
      - ``scan_controls``
      - from ``scan_en``, ``scan_mode``
-     - every mode (case analysis)
+     - ``func`` and ``capture`` (case analysis); in ``shift``, ``scan_en`` is timed into the tiles' pins
    * -
      - ``resets``
      - from ``rst_n``, ``axi_rst_n``
@@ -423,11 +423,11 @@ The check times each level and mode once more at SS and at FF, on the hand-off f
    * -
      - ``scan_en``
      - from ``scan_en``
-     - every mode (case analysis)
+     - ``func`` and ``capture`` (case analysis); in ``shift``, timed into the clock gates' test enables
 
 Run handoff-sdc-2, on the signed-off databases of release-1.0, named at every corner the register that the helper picks there, and every port group's worst setup and hold slack on the hand-off files came out equal to the project's, to 0.001 ps, in every level, mode and corner checked. OpenSTA alone gave the same slacks as OpenROAD's timer, and both other timers read the same port delays and reference pins. The 30 new sessions took about 15 minutes as three sessions of one thread side by side.
 
-In the tile's shift mode the kit's Liberty puts the mean 0.88 ps earlier at SS than in the functional mode (174.62 against 175.50 ps), because its clock gates' arcs carry conditions on the scan enable, which the mode holds high. Sign-off's own timing of that mode reads the functional figure. The hand-off register of that mode is chosen on the kit's Liberty, with which a chip team loads the file.
+Up to release 1.1, the tile's shift mode put the mean 0.88 ps earlier at SS than the functional mode (174.62 against 175.50 ps in release 1.0). The cause was not the gates' delay: with ``scan_en`` held at the port, OpenROAD's timer and OpenSTA gave the gated registers no rising clock edge at all, so the mean left them out (section "Clock gates in shift mode" below). With the shift constraints of release 1.1.1 the mean of that mode is the functional one (200.10 ps at SS on release 1.1's tile, as in sign-off's own session).
 
 ``make handoff-bad-inputs`` gives the manifest and this check inputs on which they must fail. On run handoff-sdc-1 it gave, shortened::
 
@@ -450,6 +450,56 @@ In the tile's shift mode the kit's Liberty puts the mean 0.88 ps earlier at SS t
    every check failed on its bad input
 
 The earlier inputs (a missing Liberty view, an empty SDC view, an abstract without its M9 supply pins and a tile view other than the top's) fail as before. The bad input runs took 6 minutes, most of it in the four tile sessions. Run handoff-sdc-1 built the manifest and ran these bad inputs on the single-file constraints, with ``HANDOFF_SDC_TOLERANCE=1.2``.
+
+Clock gates in shift mode
+-------------------------
+
+The kit's clock gate (``ICGx1`` to ``ICGx5``) has three arcs from ``CLK`` to ``GCLK`` in its Liberty: one without a condition, with rising and falling delays, and two with falling delays only, under the conditions ``ENA + !ENA*SE`` and ``!ENA*!SE``. Where case analysis holds ``SE`` at 1, OpenROAD's timer and OpenSTA (3.1.0, as installed) take the first condition as true and then disable the arc without a condition, the only one that rises ("Disabled by constant" in ``report_edges``). The registers behind the gate then see only the clock's falling edge, their rising-edge checks disappear, and neither timer warns: ``check_setup`` lists none of them. The layout tool keeps the arc. Sign-off times the block with its own copy of the kit's sequential Liberty, in which that condition is left out (its run folder, ``liberty/``), so it clocks the gated registers in every mode.
+
+Up to release 1.1 the shift constraints held ``scan_en`` at the port. It reaches every gate's test enable, so in those two timers the shift mode left each gated register unclocked. In release 1.0.1 these were the factor file's registers, whose chain ends were not gated, so the port groups were timed and the hand-off check passed while the gated registers were not timed. Release 1.1 gated the boundary unit, which holds every tile chain's first and last register, and the tile's ``scan_in`` and ``scan_out`` groups lost their paths. ``make timing-report`` ran in the layout tool up to release 1.1, and its reports clocked every register (release 1.0.1's tile report of shift mode at SS measured a latency at all 9,422 registers); it runs in OpenROAD's timer since release 1.1.1. The flat timing runs in OpenSTA, so its shift sessions of releases 1.0.1 and 1.1 did not time the tiles' gated registers.
+
+Since release 1.1.1 the shift constraints of both levels hold ``scan_en`` at the scan flops' select pins instead (``set_case_analysis 1 [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"]``). Every scan flop still selects its scan input, and the gates' test enables stay free, so the timers keep the gate's rising arc and time ``scan_en`` into the test enables as a signal. No path is left out that was timed before.
+
+``make clock-gate-case`` shows the cause on the smallest netlist, one ``ICGx3_ASAP7_75t_L`` and one ``SDFHx1_ASAP7_75t_L`` with ``scan_en`` on both (``scripts/clock_gate_case``), in the three timers with ``scan_en`` held at the port and at the flop's select pin. With ``scan_en`` held at the port, both open timers report::
+
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 13.10:13.35
+     v -> v 14.11:14.34
+   CLK -> GCLK combinational
+     Disabled by constant
+     Condition: !ENA*!SE
+     v -> v 14.41:14.63
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 14.11:14.34
+   clock arrival at u_register/CLK: (clk v) r ---:--- f 5014.11:5014.34
+   setup to u_register/SI:
+   No paths found.
+
+and count the register unclocked and three endpoints unconstrained. With ``scan_en`` held at the select pin, both clock the register and count nothing untimed, and the layout tool clocks it either way. The target fails unless the open timers find the register unclocked in the first case, which is the count's bad input, and clocked in the second.
+
+``make chain-ends`` (``flow/common/chain_ends.tcl``) takes the first and last register of each tile chain, on the hand-off netlist with sign-off's parasitics at SS in shift mode, and gives in each timer the clock's arrival at its clock pin, the clock gate on its clock path with the constant on each of the gate's pins, the gate's arcs with what each timer disables, and the worst setup and hold path of the chain's ports, with sign-off's own slack lines for the same ports beside them. The first register of chain 0 on release 1.1's tile, with release 1.1's constraints, in OpenROAD's timer and OpenSTA alike::
+
+   first u_boundary.beta_high[13]$_DFF_P_ (SDFHx1_ASAP7_75t_L): no rising clock edge ((clk v) r ---:--- f 5182.9:5214.5)
+     clock gate u_boundary.g_stage[2].u_gate.u_icg (ICGx3_ASAP7_75t_L), pins CLK=free, ENA=free, SE=1, GCLK=free
+   setup from scan_in[0]: no path
+
+and with the constraints of release 1.1.1 (the layout tool gives the first line with either)::
+
+   first u_boundary.beta_high[13]$_DFF_P_ (SDFHx1_ASAP7_75t_L): rising edge at 181.8 to 213.7 ps
+     clock gate u_boundary.g_stage[2].u_gate.u_icg (ICGx3_ASAP7_75t_L), pins CLK=free, ENA=free, SE=free, GCLK=free
+   setup from scan_in[0]: slack 3812.1 ps at u_boundary.beta_high[13]$_DFF_P_/SI
+   hold from scan_in[0]: slack 47.3 ps at u_boundary.beta_high[13]$_DFF_P_/SI
+
+against sign-off's ``slack max setup 0 3.812053 u_boundary.beta_high[13]$_DFF_P_/SI scan_in[0]`` and ``slack min hold 0 0.047294``. The setup and hold slacks of all four chains' ports, sixteen figures, equal sign-off's to 0.1 ps in both open timers. The release record of 1.1.1 lists every chain.
+
+Untimed counts
+--------------
+
+Every timing session of the project counts what it leaves untimed (``flow/common/untimed_counts.tcl``): the register clock pins that no rising clock edge reaches, and the timer's endpoints that have neither a setup nor a hold check. The endpoints come in four kinds. Held endpoints are pins that case analysis holds at a constant. Blocked endpoints are pins from which no path goes on because every load, or every arc of the pin's cell from it, is held or disabled by case analysis; in shift mode these are the outputs of the scan enable tree's last buffers, whose loads are all select pins held at 1 (1,008 in the tile, 122 at the top), and in capture mode at the top the two reset bypass multiplexers' synchronizer inputs, which ``scan_mode`` at 1 deselects. Unread endpoints are input ports that drive nothing, which the layout tool alone counts as endpoints: the four AXI address bits below the word, ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, in the top's functional mode, which the top's sign-off configuration lists as unread inputs. The rest are unconstrained. Each session lists every such pin with its kind and cell in ``untimed.txt`` beside its summary.
+
+The hand-off's sessions count in OpenROAD's timer and in OpenSTA, each on the project's constraints and on the hand-off files at SS and FF, and in the layout tool on the hand-off files at SS; ``make timing-report`` counts once more in OpenROAD's timer on the project's constraints. ``scripts/timing_summary.py`` gathers all of them, per level, mode, corner, timer and set of constraints, into ``build/reports/timing/untimed_counts.csv``, with the reason of each nonzero count, and fails where an unclocked or unconstrained count is not zero and has no reason given, where an unread port is not one of those four, where a session lacks a count, or where a session counts no register or no endpoint. ``make timing-report-bad-inputs`` shows it failing on a tile shift report whose summary says 6,513 unclocked register clock pins and on a top report without its count of unconstrained endpoints. The flat timing counts in the same way and fails on an unclocked register or an unconstrained endpoint; ``make flat-timing-bad-inputs`` runs the top's shift constraints with ``scan_en`` held at the port again, on which it must fail.
 
 Limits of the checks
 --------------------
