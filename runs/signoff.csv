@@ -13,7 +13,7 @@ rls_solver,period_ns,0.952
 rls_solver,power_mw,192.529
 rls_solver,setup_slack_ns,0.0158
 rls_solver,synth_cells,13699
-rls_solver,timed_endpoints,27380
+rls_solver,timed_endpoints,27388
 rls_solver,wire_length_um,616167
 rls_tile,bench_update_cycles,59
 rls_tile,cell_area_um2,7695.31
@@ -26,5 +26,5 @@ rls_tile,period_ns,0.952
 rls_tile,power_mw,17.5435
 rls_tile,setup_slack_ns,0.022454
 rls_tile,synth_cells,41564
-rls_tile,timed_endpoints,57561
+rls_tile,timed_endpoints,57769
 rls_tile,wire_length_um,211908
