@@ -36,7 +36,7 @@ Views
 
 Each Liberty view is written from the extracted layout in a session with only its own corner loaded, from the functional constraints without a driving cell, so the arcs carry the block's clock insertion delay. The tile's views are written in the tile's own layout run from the layout tool's extraction, and the top was built and signed off on them. The top's views read sign-off's parasitics.
 
-The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off. In OpenSTA and in OpenROAD's timer the hand-off files give sign-off's port slacks to 0.001 ps (run release-1.0.1). Up to release 1.1, ``make timing-report`` read the same parasitics in the layout tool's timer, whose delay calculation reads some internal paths of the tile lower than sign-off does; since release 1.1.1 it runs in OpenROAD's timer on the hand-off netlists and gives sign-off's worst slacks (run release-1.1.1). In release 1.0.1 the layout tool put the tile's worst path at +7.3 ps at SS, in the first rotator's carry chain, against sign-off's +19.7 ps on a path of the boundary unit. Run timer-compare-1 timed both paths in both timers on the same files. The layout tool's timer adds about 12 ps at each of three gates of the carry chain whose inputs it takes to switch together, a delay that the Liberty tables do not hold, and with that delay off it agrees with OpenSTA to within 0.2 ps at every endpoint under 100 ps of slack. A chip team should time the block against sign-off's figure, which is made from the kit's Liberty tables with 5% OCV on sign-off's own extraction and which OpenSTA reproduces from the hand-off files. A timer that adds such a term reads internal paths of the tile up to 69 ps lower (release 1.0.1), and those readings are not violations of the signed-off figure.
+The SPEF files are sign-off's own extraction of the final DEF, the one that its timing read. The three corners share one file's content, since ASAP7 has one set of RC rules. Release 1.0 handed off the layout tool's own extraction instead, on which ``make timing-report`` gave the tile +2.6 ps of setup slack at SS against +19.7 ps in sign-off (run release-1.0). A chip team that times the block from these files starts from the parasitics that were signed off. In OpenSTA and in OpenROAD's timer the hand-off files give sign-off's port slacks to 0.001 ps (run release-1.0.1). Up to release 1.1, ``make timing-report`` read the same parasitics in the layout tool's timer, whose delay calculation reads some internal paths of the tile lower than sign-off does; since release 1.1.1 it runs in OpenROAD's timer on the hand-off netlists and gives sign-off's worst slacks (run release-1.1.1). In release 1.0.1 the layout tool put the tile's worst path at +7.3 ps at SS, in the first rotator's carry chain, against sign-off's +19.7 ps on a path of the boundary unit. Run timer-compare-1 timed both paths in both timers on the same files. The layout tool's timer adds about 12 ps at each of three gates of the carry chain whose inputs it takes to switch together, a delay that the Liberty tables do not hold, and with that delay off it agrees with OpenSTA to within 0.2 ps at every endpoint under 100 ps of slack. A chip team should time the block against sign-off's figure, which is made from the kit's Liberty tables with 5% OCV on sign-off's own extraction and which OpenSTA reproduces from the hand-off files. A timer that adds such a term reads internal paths of the tile up to 69 ps lower in release 1.0.1 and up to 79 ps lower in release 1.1.1 (the tap update's carry chain at -32.6 ps against +47.8 ps in OpenSTA, where sign-off's worst path is +22.5 ps; run release-1.1.1), and those readings are not violations of the signed-off figure.
 
 The SDC files load on their own, with the netlist, the SPEF, the tile's Liberty for the top and the kit's Liberty, in OpenSTA and in the layout tool. They hold the signed-off constraints of each mode with sign-off's side of every condition, and name in each port delay the register clock pin that it counts from (``-reference_pin``). That register is the one nearest the block's mean clock arrival at the file's corner, as in sign-off's session of that corner, so a corner's file must be used with that corner's Liberty. Clocks are propagated in the files. ``build/handoff/sdc_pins.csv`` gives each register and its distance from the mean, and the Project checks chapter describes how the files are checked. The shift files hold ``scan_en`` at the scan flops' select pins, not at the port. Held at the port, ``scan_en`` also reaches the clock gates' test enables, and OpenROAD's timer and OpenSTA then disable the kit gate's one rising ``CLK`` to ``GCLK`` arc, since a sibling arc's condition (``ENA + !ENA*SE``) becomes true, and leave every gated register unclocked without a warning (Project checks, section "Clock gates in shift mode"). A chip team that writes its own shift constraints should hold ``scan_en`` in the same way, or use a timer that keeps that arc, and should count its unclocked registers: with these files both open timers clock every register of both levels in every mode (``build/reports/timing/untimed_counts.csv``). Release 1.1's hand-off held ``scan_en`` at the port and so left the tile's scan ports and 6,513 of its 9,473 registers untimed in shift mode in those timers. ``make timing-report`` writes timing in every mode and corner under ``build/reports/timing``, and ``make bumps-top`` the bump map, a copy of which is ``doc/bump_map.csv``.
 

@@ -57,3 +57,9 @@ timer-compare-1,d91587d,rls_tile,timer-compare,19.7,,,,,,
 release-1.1,275cf47,rls_tile,signoff,22.5,,8.7,,0,7695.3,47349
 release-1.1,275cf47,rls_solver,signoff,15.8,,6.5,,0,4309.7,37090
 release-1.1,275cf47,rls_solver,flat,10.8,0.0,8.1,,,,
+release-1.1.1,43d381d,rls_tile,signoff,22.5,,8.7,,0,7695.3,47349
+release-1.1.1,43d381d,rls_solver,signoff,15.8,,6.5,,0,4309.7,37090
+release-1.1.1,43d381d,rls_solver,flat,10.8,0.0,8.1,,,,
+release-1.1.1,7d11211,rls_solver,handoff,,,,,,,
+release-1.1.1,7d11211,rls_tile,timing-report,22.5,0.0,8.7,,,,
+release-1.1.1,7d11211,rls_solver,timing-report,15.8,0.0,6.5,,,,
