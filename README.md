@@ -34,7 +34,7 @@ Figures come from run release-1.1.1 (`runs/runs.csv`), whose layouts are release
 | SLVT share of cells | at most 28%; 12.3% for the block in release 1.1 | 7.4% (11.3%) | 7.1% for the block (12.3%) |
 | update period | at most 59 cycles | 59 | 59 |
 | hand-off constraints against the project's, every port group, SS and FF | within 0.5 ps | 261 groups equal to 0.001 ps, 27 held by case analysis, none failing (12 failed in release 1.1) | |
-| registers unclocked and endpoints unconstrained, every timer, mode and corner | none without a reason | none unclocked or unconstrained in OpenROAD's timer, OpenSTA and the layout tool, both levels, every mode, SS and FF (release 1.1: 6,513 of the tile's 9,473 registers unclocked in shift mode in the two open timers) | |
+| registers unclocked and endpoints unconstrained, every timer, mode and corner | none without a reason | none unclocked or unconstrained in OpenROAD's timer and OpenSTA at SS and FF and in the layout tool at SS, both levels, every mode (release 1.1: 6,513 of the tile's 9,473 registers unclocked in shift mode in the two open timers) | |
 | lane port register clock latency, SS | 150 ps (clock plan); release 1.0.1's 366.0 / 373.0 / 385.3 ps | | 386.1 / 391.5 / 400.0 ps, missed |
 
 ## Open items
