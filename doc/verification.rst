@@ -258,9 +258,14 @@ The seven mutants that survived at the top were planted by hand in the same way,
 
 The other four still pass the extended bench in Verilator and in the four-state simulator. They cannot be seen at the top's ports, or only after a run far longer than the bench. An inverted low bit of the rotator's mode at the stage that reports column products only makes a regularized start report them, and every frame begins with a read-only pass that rewrites all stored products before an update reads one. With bit 0 of the sequencer's window position held at 0 on each step, the position stays at 4 and the sequencer does not see the last update of a frame. It then waits for a next word, which the sample unit never reports at position 255, and the frame ends on its 251st update as before. A lost stall state in the sequencer matters only when a tile waits for a word, and the top never starves a tile, because the scheduler streams only a captured frame and has priority over the window on the capture SRAM (the workload and phases runs measure 59 cycles an update on every lane). Bit 13 of a lane's update counter is first set after 8,192 updates of that lane, which is 33 frames and at least 483,000 core cycles. The soak run makes that run (see below). The sign-off mutant check has not been run on either extended bench.
 
-The survivors were then planted again, each in a copy of the RTL under ``build/mutants`` (``scripts/mutants/plant.py``; a rotator mutant in rotator 0 through its ``PHASE``, M4 in lane 3 through a renamed copy of the lane). The design itself is unchanged. Two are now killed by a run. For the others, the proof compares the mutated tile with the original at the tile's ports, because M1 and M2 also lie inside the tile, and the top reaches a tile only through its ports. The first proof uses the equivalence checker from a reset of 4 ticks (``tools/mutant_equiv.sh``: the synthesized mutant against the reference of the RTL, budget 900 s). The second uses Yosys and ABC from a start of zeros as a stand-in (``scripts/mutants/seq_equiv.sh``: a miter of the two tiles, 12 ticks of bounded search, then ``dprove``). ``make mutant-kills`` and ``make mutant-proofs`` run them. An undecided proof is not a pass.
+Release 1.1 changed the tile's clocking and not its benches, which are kept as they were. The tile's sign-off run on the release 1.1 layout caught every mutant of the first draw (100%) and 18 of 20 control mutants (90%), and the two survivors are the same two as before: the lost reset of the seventh valid stage of a rotator and the tap update ignoring its mode during a restart. The draw also held a mutant of the new clock gating, the enable of the boundary unit's stage 8 held at 1, which the check set aside. With the gate held open the stage loads in every cycle, as every stage did in release 1.0, and no reader takes a stage's value without its valid tag, so the bench cannot see it. Such mutants of the gates' enables cost only power, which no bench checks.
 
-.. list-table::
+Planted survivors
+~~~~~~~~~~~~~~~~~
+
+The survivors were then planted again, each in a copy of the RTL under ``build/mutants`` (``scripts/mutants/plant.py``; a rotator mutant in rotator 0 through its ``PHASE``, M4 in lane 3 through a renamed copy of the lane). The design itself is unchanged. Two are now killed by a run. For the others, the proof compares the mutated tile with the original at the tile's ports, because M1 and M2 also lie inside the tile, and the top reaches a tile only through its ports. The first proof uses the equivalence checker from a reset of 4 ticks (``tools/mutant_equiv.sh``: the synthesized mutant against the reference of the RTL, within a wall budget). The second uses Yosys and ABC from a start of zeros as a stand-in (``scripts/mutants/seq_equiv.sh``: a miter of the two tiles, 12 ticks of bounded search, then ``dprove``). ``make mutant-kills`` and ``make mutant-proofs`` run them. An undecided proof is not a pass. They were first run on the RTL of release 1.0.1, with a checker budget of 900 s, and the table below is the record of that run. Run mutants-1.1.1 repeated them on the RTL of release 1.1 (see below).
+
+.. list-table:: Planted survivors on release 1.0.1
    :header-rows: 1
    :widths: 26 30 44
 
@@ -286,9 +291,39 @@ The survivors were then planted again, each in a copy of the RTL under ``build/m
      - top bench, ``soak`` run: 33 frames on every lane, 8,283 updates each
      - killed (lane 3 reads 0x5b, expected 0x205b, 146 s). The RTL passes in 129 to 138 s. The run is in ``make sim-top`` but not in ``design.json``, because sign-off allows 40 s for all runs of a bench.
 
-The checker proved the original equivalent to itself in 38 s. On a mutant that the ports show, ``tap_value`` resetting to 1, both proofs fail. The checker found it not equivalent (exit 1, 122 s) and ABC's bounded search found it at tick 1, in 6 minutes with the synthesis (``make mutant-proofs-bad-inputs``). The miter keeps both tiles whole (18,628 latches), which is likely why ABC does not finish. A narrower proof that cuts the datapath away was not tried. T1, T1h, T2, M1, M2 and, at the top, M3 remain survivors with no proof.
+On release 1.0.1 the checker proved the original equivalent to itself in 38 s. On a mutant that the ports show, ``tap_value`` resetting to 1, both proofs fail. The checker found it not equivalent (exit 1, 122 s) and ABC's bounded search found it at tick 1, in 6 minutes with the synthesis (``make mutant-proofs-bad-inputs``). The miter keeps both tiles whole (18,628 latches), which is likely why ABC does not finish. A narrower proof that cuts the datapath away was not tried. T1, T1h, T2, M1, M2 and, at the top, M3 remained survivors with no proof on release 1.0.1.
 
-Release 1.1 changed the tile's clocking and not its benches, which are kept as they were. The tile's sign-off run on the release 1.1 layout caught every mutant of the first draw (100%) and 18 of 20 control mutants (90%), and the two survivors are the same two as before: the lost reset of the seventh valid stage of a rotator and the tap update ignoring its mode during a restart. The draw also held a mutant of the new clock gating, the enable of the boundary unit's stage 8 held at 1, which the check set aside. With the gate held open the stage loads in every cycle, as every stage did in release 1.0, and no reader takes a stage's value without its valid tag, so the bench cannot see it. Such mutants of the gates' enables cost only power, which no bench checks.
+Run mutants-1.1.1
+~~~~~~~~~~~~~~~~~
+
+Run mutants-1.1.1 repeated the planted survivors on the RTL of release 1.1 (unchanged since commit 2107353), in a build folder of its own on four threads. Release 1.1 gated the boundary unit's and the rotators' registers, so the formal copy that the second proof reads (``scripts/mutants/formal_copy.py``) now turns every clock gate of the tile into an enable: each gated register loads on ``clk`` when its gate's enable is high, which is what the gate does with ``scan_en`` at 0, the kit cell becomes a stub whose output nothing reads, and the copy stops on any clock or gate that its table does not list. Both sides of a proof get the same change, and no planted mutant lies in a gate's enable.
+
+``make mutant-proofs-bad-inputs`` (281 s) failed where it must: on ``tap_value`` resetting to 1 the checker found the tile not equivalent in 88 s and ABC's bounded search in 133 s (frame 1), the formal copy stopped on four broken copies of the RTL (a stage's registers taken off its gate, a renamed gate output, a gate on another enable, the boundary unit's file missing), and the tile bench failed all six runs on a formal copy with the gain rows' gates held open, while it passed all six on the formal copy itself.
+
+.. list-table:: Planted survivors on release 1.1 (run mutants-1.1.1)
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mutant
+     - run or proof
+     - result
+   * - M3
+     - tile bench, ``frames`` run
+     - killed (2.2 s)
+   * - M4
+     - top bench, ``soak`` run
+     - killed (233 s)
+   * - T1
+     - both proofs at the tile's ports
+     - undecided: the checker at exit 2 after 1,527 s, ABC's ``dprove`` after 3,753 s
+   * - T1h
+     - both proofs at the tile's ports
+     - undecided: the checker at exit 2 after 1,471 s, ABC's ``dprove`` after 3,754 s
+   * - T2, M1, M2
+     - both proofs at the tile's ports
+     - not finished: T2's proofs were still running and M1's and M2's had not started when the release was recorded
+
+No planted mutant was proved equivalent and none was found not equivalent, so T1, T1h, T2, M1 and M2 remain survivors with no proof, and M3 remains a survivor at the top, as in release 1.0.1. The miter keeps both tiles whole (18,792 latches on release 1.1), which is likely why neither tool ends.
 
 Limits of the benches
 ---------------------
