@@ -319,9 +319,12 @@ Run mutants-1.1.1 repeated the planted survivors on the RTL of release 1.1 (unch
    * - T1h
      - both proofs at the tile's ports
      - undecided: the checker at exit 2 after 1,471 s, ABC's ``dprove`` after 3,754 s
-   * - T2, M1, M2
+   * - T2
      - both proofs at the tile's ports
-     - not finished: T2's proofs were still running and M1's and M2's had not started when the release was recorded
+     - undecided: the checker at exit 2 after 1,531 s, ABC's ``dprove`` after 3,770 s
+   * - M1, M2
+     - both proofs at the tile's ports
+     - not finished: M1's proofs were running and M2's had not started when the release was recorded
 
 No planted mutant was proved equivalent and none was found not equivalent, so T1, T1h, T2, M1 and M2 remain survivors with no proof, and M3 remains a survivor at the top, as in release 1.0.1. The miter keeps both tiles whole (18,792 latches on release 1.1), which is likely why neither tool ends.
 
