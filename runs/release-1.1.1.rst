@@ -257,4 +257,4 @@ Not run
 
 Layout files: the 221 files under the build's layout folders were listed after sign-off and again after the last target, and were the same; the only new files under a folder named ``layout`` were the timer comparison's own session (``build/reports/timer_compare/layout``).
 
-CI: a clean clone of commit 975e169, whose scripts and makefiles are those of this release, ran ``.ci/run`` with an empty home folder and passed 18 of 18 steps in 42 minutes (``make clock-gate-case`` is the new step); later commits change records, documents and ``runs/signoff.csv``.
+CI: a clean clone of commit 975e169, whose scripts and makefiles are those of this release, ran ``.ci/run`` with an empty home folder and passed 18 of 18 steps in 42 minutes (``make clock-gate-case`` is the new step), and a clean clone of commit 8d20ec0 passed the same 18 steps again; later commits change records and documents only.
