@@ -296,37 +296,78 @@ On release 1.0.1 the checker proved the original equivalent to itself in 38 s. O
 Run mutants-1.1.1
 ~~~~~~~~~~~~~~~~~
 
-Run mutants-1.1.1 repeated the planted survivors on the RTL of release 1.1 (unchanged since commit 2107353), in a build folder of its own on four threads. Release 1.1 gated the boundary unit's and the rotators' registers, so the formal copy that the second proof reads (``scripts/mutants/formal_copy.py``) now turns every clock gate of the tile into an enable: each gated register loads on ``clk`` when its gate's enable is high, which is what the gate does with ``scan_en`` at 0, the kit cell becomes a stub whose output nothing reads, and the copy stops on any clock or gate that its table does not list. Both sides of a proof get the same change, and no planted mutant lies in a gate's enable.
+Run mutants-1.1.1 repeated the kills and proofs on the RTL of release 1.1, which is the RTL of commit 2107353 and was unchanged at the run's checkout, with the mutant scripts of commit 1b91f29. Every survivor still plants, each edit matching its file once. Release 1.1 put the boundary unit's pipeline stages, product store, squares and previous roots and the rotators' pair, held gain, gain rows and final gain behind clock gates, besides the factor file's entries. The formal copy that Yosys reads (``scripts/mutants/formal_copy.py``) turns every one of these registers into one that loads on the rising edge of ``clk`` when its gate's enable is high, which is what the gate does with ``scan_en`` at 0, and reads the kit cell as a stub. It counts each gate and each register block on a gated clock against a table of the numbers expected, and stops when one is missing or extra, when a gate is enabled by another signal, or when a clock other than ``clk`` is left. The copy covers functional mode only (``scan_en`` at 0, as the checker's job holds it). The gated registers start at 0 in the miter, as every register does there, where silicon powers them up unknown. Both sides of a proof get the same copy, and no survivor lies in a gated register. The checker reads the RTL and the synthesized mutant itself and does not use the copy.
 
-``make mutant-proofs-bad-inputs`` (281 s) failed where it must: on ``tap_value`` resetting to 1 the checker found the tile not equivalent in 88 s and ABC's bounded search in 133 s (frame 1), the formal copy stopped on four broken copies of the RTL (a stage's registers taken off its gate, a renamed gate output, a gate on another enable, the boundary unit's file missing), and the tile bench failed all six runs on a formal copy with the gain rows' gates held open, while it passed all six on the formal copy itself.
+``make mutant-formal-copy-bench`` builds the tile bench on the formal copy, and all six tile runs pass on it (59 cycles an update). The copy as it was for release 1.0.1, which left the new gates open, failed all six runs in one build of the same kind outside make. ``make mutant-formal-copy-bad-inputs``, which ``make mutant-proofs-bad-inputs`` runs first, shows the copy stopping on four broken copies of the RTL (stage 28 of the boundary on the free clock, a renamed gated clock in the rotator, the pair gate enabled by ``slot_valid``, and the boundary's file missing) and the bench failing all six runs on a copy with the gain rows' gates held open.
 
-.. list-table:: Planted survivors on release 1.1 (run mutants-1.1.1)
+The run used ``THREADS=4`` and a build folder of its own, on a machine that others were loading at the same time.
+
+.. list-table:: Commands of run mutants-1.1.1
    :header-rows: 1
-   :widths: 12 44 44
+   :widths: 34 14 52
 
-   * - mutant
-     - run or proof
+   * - command
+     - wall time
      - result
-   * - M3
-     - tile bench, ``frames`` run
-     - killed (2.2 s)
-   * - M4
-     - top bench, ``soak`` run
-     - killed (233 s)
-   * - T1
-     - both proofs at the tile's ports
-     - undecided: the checker at exit 2 after 1,527 s, ABC's ``dprove`` after 3,753 s
-   * - T1h
-     - both proofs at the tile's ports
-     - undecided: the checker at exit 2 after 1,471 s, ABC's ``dprove`` after 3,754 s
-   * - T2
-     - both proofs at the tile's ports
-     - undecided: the checker at exit 2 after 1,531 s, ABC's ``dprove`` after 3,770 s
-   * - M1, M2
-     - both proofs at the tile's ports
-     - not finished: M1's proofs were running and M2's had not started when the release was recorded
+   * - ``make mutant-proofs-bad-inputs``
+     - 281 s
+     - the formal copy's bad inputs as above. On BAD-tap-reset the checker finds the mutant not equivalent (exit 1, 88 s) and ABC's bounded search finds it at tick 1 (133 s with the miter)
+   * - ``make mutant-kills``
+     - 1,176 s
+     - M3 and M4 killed, most of the time spent building the top bench
+   * - ``make mutant-proofs``
+     - 26,478 s
+     - 0 of 10 proofs passed, 10 undecided
+   * - ``make mutant-formal-copy-bench``
+     - 19 s
+     - 6 of 6 tile runs pass on the formal copy
+   * - ``make sim-tile`` and ``make sim-top`` on the RTL, the reference of the kills
+     - 43 s and 1,331 s
+     - 6 of 6 and 11 of 11 runs pass, the soak run in 212 s
+   * - ``tools/mutant_equiv.sh`` on the original against itself, mode reset
+     - 75 s
+     - equivalent (exit 0, 24 s for the checker)
 
-No planted mutant was proved equivalent and none was found not equivalent, so T1, T1h, T2, M1 and M2 remain survivors with no proof, and M3 remains a survivor at the top, as in release 1.0.1. The miter keeps both tiles whole (18,792 latches on release 1.1), which is likely why neither tool ends.
+The checker's budget was 1,800 s. In each proof its search for a relation between the registers used up its share of the budget with none found. ABC's miter holds 18,792 latches (18,784 for M2). Its bounded search found no difference in 12 ticks, and ``dprove`` then gave no answer within the script's time-out of 3,600 s.
+
+.. list-table:: Planted survivors on release 1.1, run mutants-1.1.1
+   :header-rows: 1
+   :widths: 22 26 32 20
+
+   * - survivor
+     - checker, mode reset
+     - Yosys and ABC
+     - result
+   * - T1, lost reset of stage 7 of rotator 0's valid pipeline, the flop without its reset
+     - undecided, exit 2, 1,527 s
+     - undecided, ``dprove`` stopped by the time-out (status 124), 3,753 s
+     - survives, no proof
+   * - T1h, the same stage holding its value through the reset
+     - undecided, exit 2, 1,471 s
+     - undecided, ``dprove`` stopped by the time-out (status 124), 3,754 s
+     - survives, no proof
+   * - T2, mode term of the tap update's error part stuck at 1
+     - undecided, exit 2, 1,531 s
+     - undecided, ``dprove`` stopped by the time-out (status 124), 3,770 s
+     - survives, no proof
+   * - M1, low bit of rotator 0's mode inverted at stage 7
+     - undecided, exit 2, 1,492 s
+     - undecided, ``dprove`` ended at its conflict limit with "UNDECIDED" after 3,569 s (status 0), 3,730 s
+     - survives, no proof
+   * - M2, bit 0 of the sequencer's window position held at 0
+     - undecided, exit 2, 1,430 s
+     - undecided, ``dprove`` stopped by the time-out (status 124), 3,728 s
+     - survives, no proof
+   * - M3, the sequencer's stall state stuck at 0
+     - not run
+     - not run
+     - killed at the tile's ports by the tile's ``frames`` run (word 121 of the second frame not taken, 2.2 s). At the top it survives, with no proof there
+   * - M4, bit 13 of lane 3's ``LANE_UPDATES`` stuck at 0
+     - not run
+     - not run
+     - killed by the top's ``soak`` run (lane 3 reads 0x5b, expected 0x205b, 233 s)
+
+No planted mutant was proved equivalent and none was found not equivalent, so on release 1.1 T1, T1h, T2, M1 and M2 remain survivors with no proof, and M3 remains a survivor at the top, as on release 1.0.1. The miter keeps both tiles whole, which is likely why neither tool ends. No narrower proof that cuts the datapath away was tried.
 
 Limits of the benches
 ---------------------
