@@ -246,14 +246,14 @@ Run mutants-1.1.1 on the RTL of release 1.1 (unchanged since commit 2107353), wi
 
 - ``make mutant-proofs-bad-inputs`` (281 s): the proofs fail on ``tap_value`` resetting to 1 (the checker not equivalent in 88 s, ABC at frame 1 in 133 s); the formal copy stops on four broken copies of the RTL (a stage's registers taken off its gate, a renamed gate output, a gate on another enable, the boundary file missing); and the tile bench fails all six runs on a copy with the gain rows' gates held open, while it passes all six on the formal copy itself.
 - ``make mutant-kills`` (1,176 s, most of it the build of the two benches): M3, the sequencer's stall state, is killed by the tile bench's frames run in 2.2 s, and M4, bit 13 of a lane's update counter, by the top's soak run in 233 s.
-- ``make mutant-proofs``: T1, T1h and T2 ended undecided in both proofs (the checker at exit 2 after 1,527, 1,471 and 1,531 s, ABC's ``dprove`` undecided after 3,753, 3,754 and 3,770 s). M1 and M2 had not finished when this record was written (M1's proofs were running, M2's had not started), and their results are not part of this release. No mutant was proved equivalent, and none was found not equivalent.
+- ``make mutant-proofs`` (26,478 s): T1, T1h, T2, M1 and M2 ended undecided in both proofs (the checker at exit 2 after 1,527, 1,471, 1,531, 1,492 and 1,430 s of its 1,800 s budget; ABC found no difference in 12 ticks and ``dprove`` gave no answer, stopped by its 3,600 s time-out, and for M1 at its conflict limit after 3,569 s). No mutant was proved equivalent, and none was found not equivalent.
 
 The survivors of sign-off's own mutant check are those of release 1.1 (tile 100% and 90%, top 93% and 90%). ``doc/verification.rst`` gives each mutant.
 
 Not run
 -------
 
-``--release`` was not run again on the unchanged layouts. The project constraints of release 1.0.1 were not counted (only its hand-off files), and the functional and capture modes of release 1.1 were not counted on release 1.1's own commit (their constraints and databases are those counted above). The mutant proofs of M1 and M2 did not finish. The SRAM clock gates (review rows P9 to P15) were not built, and ``lane_port_clock_latency`` stays in ``signoff/pending`` as in release 1.1.
+``--release`` was not run again on the unchanged layouts. The project constraints of release 1.0.1 were not counted (only its hand-off files), and the functional and capture modes of release 1.1 were not counted on release 1.1's own commit (their constraints and databases are those counted above). No planted mutant has a proof. The SRAM clock gates (review rows P9 to P15) were not built, and ``lane_port_clock_latency`` stays in ``signoff/pending`` as in release 1.1.
 
 Layout files: the 221 files under the build's layout folders were listed after sign-off and again after the last target, and were the same; the only new files under a folder named ``layout`` were the timer comparison's own session (``build/reports/timer_compare/layout``).
 

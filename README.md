@@ -40,7 +40,7 @@ Figures come from run release-1.1.1 (`runs/runs.csv`), whose layouts are release
 ## Open items
 
 - `lane_port_clock_latency` (`signoff/pending`): the lane port registers are clocked 18.5 ps later at SS (mean) than in release 1.0.1; `runs/release-1.1.rst`.
-- Mutant survivors: two in the tile and four at the top survive sign-off's mutant check, within its limits. On release 1.1's RTL the hand-planted stall state and update counter bit are killed by the tile bench and the top's soak run, and the equivalence proofs of the tile mutants at the tile's ports end undecided or were not run to an end (`doc/verification.rst`, `runs/release-1.1.1.rst`).
+- Mutant survivors: two in the tile and four at the top survive sign-off's mutant check, within its limits. On release 1.1's RTL the hand-planted stall state and update counter bit are killed by the tile bench and the top's soak run, and the equivalence proofs of the five tile mutants at the tile's ports all end undecided (`doc/verification.rst`, `runs/release-1.1.1.rst`).
 - Five SRAMs are clocked 64 to 68 ps after their registers' mean at SS, as scheduled skew, and the SRAM clock gates of the design review (rows P9 to P15) are not built; `runs/release-1.1.rst`.
 - The middle tile columns drop more than the outer ones (VSS up to 1.55% against 1.18%), from where sign-off feeds each instance's current; `runs/release-1.1.rst`.
 - The layout tool's timer reads some carry chains inside the tile lower than sign-off (-32.6 ps against +22.5 ps on release 1.1's tile), so the timing reports now run in OpenROAD's timer; a chip team should time against sign-off's figures (integration notes, Views); `runs/timer-compare-1.rst`, repeated on release 1.1.1 in `runs/release-1.1.1.rst`.
