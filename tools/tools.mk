@@ -5,6 +5,8 @@ LAYPNR ?= /usr/local/bin/laypnr
 PNR_RUN = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # repair and reroute of a routed database, sourced by the layout's ECO script
 ECO_REPAIR := tools/eco_repair.tcl
+# layers of the tile clock trunk at the top, before global routing
+TRUNK_ROUTING := tools/trunk_routing.tcl
 # the tile's clock tree within 20 ps, which its interface registers need against the top's (skew across levels)
 TILE_TREE ?= CTS_ARGS="-max_skew 20"
 # effort of every layout step, high took the placed tile from -57 to +19 ps
