@@ -27,7 +27,7 @@ $(FLOW_TOP_TILE)/%:
 FLOW_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 FLOW_TOP_VARIABLES := RLS_TILE_LEF=$(abspath $(RLS_TILE_LEF)) RLS_TILE_LIB=$(if $(RLS_TILE_LIB),$(abspath $(RLS_TILE_LIB))) \
   RLS_TILE_FAST_LIB=$(abspath $(RLS_TILE_FAST_LIB)) RLS_TILE_GDS=$(abspath $(RLS_TILE_GDS)) \
-  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" $(TOP_TREE)
+  DONT_USE_CELLS="$(FLOW_TOP_DONT_USE)" RLS_TRUNK_ROUTING=$(abspath $(TRUNK_ROUTING)) $(TOP_TREE)
 flow_top_layout = $(call layout,flow/rls_solver/config.mk,$(FLOW_TOP_LAYOUT),rls_solver,$(FLOW_TOP_NETLIST),$(FLOW_TOP_SDC),$(1),$(FLOW_TOP_VARIABLES))
 
 # The stock flow tracks neither the hooks nor the tile's views, so a change of content in either
@@ -40,9 +40,9 @@ top-hooks: tile-views-top
 	if $(call stamp_differs,$(FLOW_TOP_LAYOUT)/hooks.sum,$(FLOW_TOP_PLACE_HOOKS) $(filter-out $(RLS_TILE_GDS),$(FLOW_TOP_TILE_FILES)),$(FLOW_TOP_DONT_USE) $(TOP_TREE)); then \
 	  rm -f $(FLOW_TOP_RESULTS)/2_1_floorplan.odb && $(call stamp_renew,$(FLOW_TOP_LAYOUT)/hooks.sum); \
 	else $(call hooks_current,$(FLOW_TOP_LAYOUT)/hooks.sum,$(FLOW_TOP_PLACE_HOOKS)); fi
-	if $(call stamp_differs,$(FLOW_TOP_LAYOUT)/cts_hooks.sum,$(wildcard flow/rls_solver/cts_*.tcl)); then \
+	if $(call stamp_differs,$(FLOW_TOP_LAYOUT)/cts_hooks.sum,$(wildcard flow/rls_solver/cts_*.tcl) $(TRUNK_ROUTING)); then \
 	  rm -f $(FLOW_TOP_RESULTS)/4_1_cts.odb && $(call stamp_renew,$(FLOW_TOP_LAYOUT)/cts_hooks.sum); \
-	else $(call hooks_current,$(FLOW_TOP_LAYOUT)/cts_hooks.sum,$(wildcard flow/rls_solver/cts_*.tcl)); fi
+	else $(call hooks_current,$(FLOW_TOP_LAYOUT)/cts_hooks.sum,$(wildcard flow/rls_solver/cts_*.tcl) $(TRUNK_ROUTING)); fi
 
 floorplan-top: $(FLOW_TOP_NETLIST) top-hooks
 	$(call flow_top_layout,floorplan)
@@ -72,7 +72,7 @@ route-top: cts-top
 # the final step: 5_route from 5_3_fillcell
 FLOW_TOP_LOGS := $(FLOW_TOP_LAYOUT)/logs/asap7/rls_solver/base
 # The stage runs again when the routed database, a script, the settings or the tile's views change.
-FLOW_TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_SKEW_MARGIN=6 RLS_TILE_INSERTION=168 \
+FLOW_TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_SKEW_MARGIN=6 \
   RLS_VT_ROOM=40 RLS_VT_MARGIN=20 RLS_VT_SLEW=150
 FLOW_TOP_ECO_INPUTS := $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl flow/rls_solver/eco_clock.tcl \
   flow/rls_solver/cts_procs.tcl flow/common/vt_recover.tcl $(ECO_REPAIR) $(FLOW_TOP_SDC) $(RLS_TILE_LIB) $(RLS_TILE_FAST_LIB)

@@ -76,8 +76,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RLS_TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export RLS_AXI_CLOCK_OFFSET = 10
-export RLS_TILE_PIN_WINDOW = 15
-export RLS_TILE_PIN_DELAY_CELL = BUFx2_ASAP7_75t_L
+# tile clock trunk, derived in the floorplan chapter
+export RLS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export RLS_PIN_BUFFER_OFFSET = 20
+export RLS_INNER_PIN_REACH = 100
+export RLS_TREE_LEAD = 35
+# sram branches of the register tree
+export RLS_RAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+export RLS_RAM_CLOCK_REACH = 80
+
+# global routing: the trunk's layers
+export PRE_GLOBAL_ROUTE_TCL = $(RLS_TRUNK_ROUTING)
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(RLS_TOP_FLOW)/final_report_rc.tcl

@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 
-# constraints again now that the tree is built, so that port delays count from the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(RLS_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -8,57 +7,140 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] cts_procs.tcl]
 
-# tile clock pins brought together
-# The tree builder reaches the eight tile clock pins over long branches, and after routing they lay
-# 36 ps apart at SS (154 to 191 ps), so that u_tile_4's registers ran 30 ps early against the top's.
-# Each pin more than RLS_TILE_PIN_WINDOW ps ahead of the latest gets delay buffers in front of it.
-# A buffer adds about 27 ps there, so the window is a little over half that, and a padded pin
-# ends within about 12 ps of the latest.
-set tile_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rls_tile"} {
-    lappend tile_pins [$inst findITerm clk]
-  }
+proc trunk_buffer {pins x y name} {
+  set buffer [insert_buffer -buffer_cell $::env(RLS_TRUNK_CELL) -load_pins [lmap pin $pins {sta_pin $pin}] \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  return $buffer
 }
-set tile_latency [tile_pin_latencies $tile_pins]
-set tile_target [tcl::mathfunc::max {*}[dict values $tile_latency]]
-set padded 0
-foreach pin $tile_pins {
-  set name [[$pin getInst] getName]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 2}]]
-  for {set count 0} {$count < 8} {incr count} {
-    set value [latency clk [sta_pin $pin]]
-    if {$value >= $tile_target - $::env(RLS_TILE_PIN_WINDOW)} {
-      break
-    }
-    set buffer [insert_buffer -buffer_cell $::env(RLS_TILE_PIN_DELAY_CELL) -load_pins [get_pins $name/clk] \
-      -location $location -buffer_name tile_clock_delay -net_name tile_clock_delay]
-    set_dont_touch $buffer
-    estimate_parasitics -placement
-    incr padded
-  }
-}
-dict for {name value} [tile_pin_latencies $tile_pins] {
-  puts [format "clock tree: %s clock pin at %.1f ps, was %.1f ps" $name $value [dict get $tile_latency $name]]
-}
-puts "clock tree: $padded delay buffers ahead of tile clock pins"
 
-# The srams were taken off the clock for the tree. Each gets a buffer of its own, placed at a
-# driver of the register tree near it that is about 60 ps ahead of the registers: its 55 ps hold
-# time (with the 10% derate) then needs few hold buffers on its 138 inputs, and its reads leave
-# earlier. A longer wire on an upper net of the tree would slow every register below it.
-set core_latency [mean_latency clk]
-set ram_target [expr {$core_latency - 60}]
+proc group_mean {pins} {
+  set values [lmap pin $pins {latency clk [sta_pin $pin]}]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# tile clock trunk
+# The north tiles' pins face the channel between the rows and the south tiles' pins face the band.
+# A root beside the clock pin feeds four branch buffers: two at the crossing of the middle column
+# channel with the row channel, one a side for the north tiles, and two on the band under the srams
+# for the south ones. Each branch reaches its pair of pins over wide M6 and M7 at about 4 ohm/um,
+# which let one buffer drive 200 um, and the buffer of the inner pin stands on the far side of it,
+# which brings the inner arm nearer the outer one's length. Each tile pin has a buffer of its own
+# beside it, because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps, which the
+# tile's own tree then lengthens.
+set clk_net [$block findNet clk]
+set tile_pins {}
+foreach entry $::rls_tile_clocks {
+  set pin [[$block findInst [lindex $entry 0]] findITerm clk]
+  $pin connect $clk_net
+  lappend tile_pins $pin
+}
+set port [[$block findBTerm clk] getBBox]
+set ::trunk_x [ord::dbu_to_microns [expr {([$port xMin] + [$port xMax]) / 2}]]
+set trunk_x $::trunk_x
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+proc pin_xy {pin} {
+  lassign [$pin getAvgXY] found x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+set pin_rows [lsort -real -unique [lmap pin $tile_pins {lindex [pin_xy $pin] 1}]]
+if {[llength $pin_rows] != 2} {
+  error "clock tree: tile clock pins stand in [llength $pin_rows] rows, not 2"
+}
+lassign $pin_rows south_y north_y
+
+# row channel between the south tiles' tops and the north tiles' pins, band under the srams
+set south_top [tcl::mathfunc::max {*}[lmap pin $tile_pins {
+  expr {[lindex [pin_xy $pin] 1] == $south_y ? [ord::dbu_to_microns [[[$pin getInst] getBBox] yMax]] : [continue]}}]]
+set row_channel_y [expr {($south_top + $north_y) / 2}]
+set ram_bottom [tcl::mathfunc::min {*}[lmap entry $::rls_ram_clocks {ord::dbu_to_microns [[[$block findInst [lindex $entry 0]] getBBox] yMin]}]]
+set band_y [expr {($core_bottom + $ram_bottom) / 2}]
+
+# a buffer beside each pin, since the south pins stand over sram pairs
+set feeds {}
+foreach pin $tile_pins {
+  lassign [pin_xy $pin] x y
+  set toward [expr {$x < $trunk_x ? 1 : -1}]
+  if {abs($x - $trunk_x) < $::env(RLS_INNER_PIN_REACH)} {
+    set toward [expr {-$toward}]
+  }
+  set x [expr {$x + $toward * $::env(RLS_PIN_BUFFER_OFFSET)}]
+  set buffer [trunk_buffer [list $pin] $x [expr {$y - 2}] tile_clock_pin]
+  lappend feeds [list $pin [[$block findInst [get_name $buffer]] findITerm A]]
+}
+proc inputs {feeds} {
+  lmap feed $feeds {lindex $feed 1}
+}
+
+# root, and a branch a row and side
+trunk_buffer [inputs $feeds] $trunk_x [expr {$core_bottom + 1}] tile_clock_root
+foreach row [list $north_y $south_y] branch_y [list $row_channel_y $band_y] name {tile_clock_north tile_clock_south} {
+  foreach side {west east} {
+    set side_feeds {}
+    foreach feed $feeds {
+      lassign [pin_xy [lindex $feed 0]] x y
+      if {$y == $row && (($side eq "west") == ($x < $trunk_x))} {
+        lappend side_feeds $feed
+      }
+    }
+    trunk_buffer [inputs $side_feeds] $trunk_x $branch_y $name
+  }
+}
+detailed_placement
+
+estimate_parasitics -placement
+dict for {name value} [tile_pin_latencies $tile_pins] {
+  puts [format "clock tree: %s clock pin at %.1f ps" $name $value]
+}
+set tile_pin_mean [group_mean $tile_pins]
+set tile_slew [tcl::mathfunc::max {*}[lmap pin $tile_pins {pin_slew [sta_pin $pin]}]]
+
+# register tree behind the tiles' interface registers
+# The tiles' interface registers sit at the clock pin plus the tile's earliest clock tree delay,
+# which its slow view gives at the pin's slew. The register tree, built alone, comes earlier, so a
+# chain at its root brings its registers' mean there. The M5 estimate puts the wide trunk about
+# 40 ps later than routing does and the register tree 10 to 30 ps later, so the chain aims
+# RLS_TREE_LEAD lower, and the ECO stage lifts the root to the tiles on the routed wires.
+set tile_insertion [view_insertion $::env(RLS_TILE_LIB) min_clock_tree_path $tile_slew]
+set tile_registers [expr {$tile_pin_mean + $tile_insertion}]
+set tree_loads {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && ![string match tile_clock_root* [[$iterm getInst] getName]]} {
+    lappend tree_loads [sta_pin $iterm]
+  }
+}
+set register_tree [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $tree_loads \
+  -location [list $trunk_x [expr {$core_bottom + 2}]] -buffer_name register_clock_delay -net_name register_clock_delay]
+proc register_mean {} {
+  estimate_parasitics -placement
+  mean_latency clk
+}
+set register_delay [expr {1 + [pad_to [get_name $register_tree]/A [list $trunk_x [expr {$core_bottom + 2}]] register_mean \
+  [expr {$tile_registers - $::env(RLS_TREE_LEAD)}] register_clock_delay 8]}]
+set core_latency [register_mean]
+foreach inst [$block getInsts] {
+  if {[regexp {^(tile_clock_|register_clock_delay)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+puts [format "clock tree: tile pins at %.1f ps, %.1f ps of tile tree at %.1f ps slew, tile registers at %.1f ps" \
+  $tile_pin_mean $tile_insertion $tile_slew $tile_registers]
+puts [format "clock tree: clk registers at %.1f ps after %d delay buffers at the root" $core_latency $register_delay]
+
+# sram branches
+# Each sram gets a buffer of its own, hung from the node above its nearest register leaf that
+# brings it nearest below the registers' mean, measured with its buffer and wire. Release 1.1
+# counted 20 ps for a BUFx4 and its wire, which took 65 to 80 ps into the sram's 25 fF clock pin,
+# and five srams came out 64 to 68 ps late. A node over RLS_RAM_CLOCK_REACH um away is not tried.
 foreach entry $::rls_ram_clocks {
   lassign $entry name root_name
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
 
-  # nearest leaf
   set net ""
   set best_distance 0
-  foreach leaf [tree_leaves [$block findNet $root_name]] {
+  foreach leaf [tree_leaves [[output_iterm [$block findInst [get_name $register_tree]]] getNet]] {
     lassign [[driver_iterm $leaf] getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$net eq "" || $distance < $best_distance} {
@@ -67,37 +149,53 @@ foreach entry $::rls_ram_clocks {
     }
   }
   if {$net eq ""} {
-    error "clock tree: no register leaf of $root_name for $name"
+    error "clock tree: no register leaf for $name"
   }
 
-  # Up through the tree's buffers to the target latency, less the new buffer and its wire, but not
-  # to a driver over 40 um from the pin, whose wire would cost the SRAM more than the level gains.
-  while {1} {
-    set driver [driver_iterm $net]
-    set arrival [latency clk [sta_pin $driver]]
-    set inst [$driver getInst]
-    if {$arrival <= $ram_target - 20 || ![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    set parent [[$inst findITerm A] getNet]
-    set parent_driver [driver_iterm $parent]
-    if {$parent_driver eq "NULL"} {
-      break
-    }
-    lassign [$parent_driver getAvgXY] found x y
-    if {[ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > 40} {
-      break
-    }
-    set net $parent
-  }
-
-  lassign [$driver getAvgXY] found x y
   $pin connect $net
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ram_clock -net_name ram_clock]
+  set buffer [insert_buffer -buffer_cell $::env(RLS_RAM_CLOCK_CELL) -load_pins [get_pins $name/clk] \
+    -location [pin_xy [driver_iterm $net]] -buffer_name ram_clock -net_name ram_clock]
+  set buffer_inst [$block findInst [get_name $buffer]]
+  set input [$buffer_inst findITerm A]
+  estimate_parasitics -placement
+  set arrival [latency clk [get_pins $name/clk]]
+
+  # every node up the tree within reach
+  set candidates [list [list $net $arrival]]
+  set node $net
+  while {1} {
+    set driver [driver_iterm $node]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set node [[[$driver getInst] findITerm A] getNet]
+    set node_driver [driver_iterm $node]
+    if {$node_driver eq "NULL"} {
+      break
+    }
+    lassign [pin_xy $node_driver] x y
+    if {abs($x - [ord::dbu_to_microns $pin_x]) + abs($y - [ord::dbu_to_microns $pin_y]) > $::env(RLS_RAM_CLOCK_REACH)} {
+      break
+    }
+    $input disconnect
+    $input connect $node
+    $buffer_inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    estimate_parasitics -placement
+    lappend candidates [list $node [latency clk [get_pins $name/clk]]]
+  }
+  set early [lmap candidate $candidates {expr {[lindex $candidate 1] <= $core_latency ? $candidate : [continue]}}]
+  if {[llength $early]} {
+    set net [lindex [lsort -real -index 1 $early] end 0]
+  } else {
+    set net [lindex [lsort -real -index 1 $candidates] 0 0]
+  }
+  $input disconnect
+  $input connect $net
+  $buffer_inst setLocation {*}[lmap value [pin_xy [driver_iterm $net]] {ord::microns_to_dbu $value}]
   set_dont_touch $buffer
-  puts [format "clock tree: %s from %s, at %.1f ps and %.1f um" $name [$net getName] $arrival \
-    [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]]
+  estimate_parasitics -placement
+  puts [format "clock tree: %s from %s at %.1f ps, registers %.1f ps" $name [$net getName] \
+    [latency clk [get_pins $name/clk]] $core_latency]
 }
 estimate_parasitics -placement
 
@@ -108,7 +206,6 @@ estimate_parasitics -placement
 # aims RLS_AXI_CLOCK_OFFSET (10 ps) below them.
 set axi_target [expr {$core_latency - $::env(RLS_AXI_CLOCK_OFFSET)}]
 set axi_port [[$block findBTerm axi_clk] getBBox]
-set core [$block getCoreArea]
 set axi_x [expr {min(max(([$axi_port xMin] + [$axi_port xMax]) / 2, [$core xMin]), [$core xMax])}]
 set axi_y [expr {min(max(([$axi_port yMin] + [$axi_port yMax]) / 2, [$core yMin]), [$core yMax])}]
 set axi_location [list [ord::dbu_to_microns $axi_x] [expr {[ord::dbu_to_microns $axi_y] + 3}]]
@@ -124,6 +221,21 @@ for {set count 0} {$count < 48} {incr count} {
 }
 puts [format "clock tree: clk registers at %.1f ps, axi_clk registers at %.1f ps after %d delay buffers, aim %.1f ps" \
   $core_latency $axi_latency $count $axi_target]
+
+# trunk nets wide on M6 and M7
+create_ndr -name tile_clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.08}
+foreach net [$block getNets] {
+  if {[string match tile_clock_* [$net getName]]} {
+    assign_ndr -ndr tile_clock_trunk -net [$net getName]
+  }
+}
+detailed_placement
+check_placement
+
+# constraints again, so that port delays count from the new mean arrival
+read_sdc $::env(RLS_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 

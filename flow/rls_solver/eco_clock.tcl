@@ -2,39 +2,13 @@ source [file join [file dirname [info script]] cts_procs.tcl]
 
 # Every register pair across a tile boundary must see the clock within 30 ps at SS, and
 # the port budgets count from the block's mean clock arrival, which the tiles' registers make. A
-# tile's interface registers sit at its clock pin plus its own insertion delay (RLS_TILE_INSERTION,
-# from the tile's routed clock tree), within a few ps of each other. The top's registers spread
+# tile's interface registers sit at its clock pin plus its earliest clock tree delay, which its slow
+# view gives at the pin's slew, within a few ps of each other. The top's registers spread
 # wider, so the tiles are delayed to RLS_ECO_SKEW_MARGIN below the latest top register, and every
 # top leaf that leads the tiles then gets delay buffers ahead of its driver, and every sram last
 # follows the registers that it exchanges data with. Each step only adds delay, measured on the
 # extracted wires of the routed tree.
 set block [ord::get_db_block]
-set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
-
-# Delay buffers ahead of a load pin until the measured arrival reaches the target. Each buffer takes
-# the flavor whose delay lands nearest the target, which gives steps of about 6 ps where one
-# buffer alone adds 20 to 30 ps.
-proc pad_to {load_pin location measure target name} {
-  set count 0
-  while {[{*}$measure] < $target - 3 && $count < 4} {
-    set buffer [insert_buffer -buffer_cell [lindex $::delay_cells 0] -load_pins [get_pins $load_pin] \
-      -location $location -buffer_name $name -net_name $name]
-    set best ""
-    foreach cell $::delay_cells {
-      replace_cell $buffer $cell
-      set miss [expr {abs([{*}$measure] - $target)}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $cell
-        set best_miss $miss
-      }
-    }
-    replace_cell $buffer $best
-    set_dont_touch $buffer
-    incr count
-  }
-  return $count
-}
-
 proc leaf_span {leaf clock} {
   set values {}
   foreach iterm [$leaf getITerms] {
@@ -67,8 +41,9 @@ proc top_spans {} {
 
 proc tile_arrivals {pins} {
   set result {}
-  dict for {name value} [tile_pin_latencies $pins] {
-    dict set result $name [expr {$value + $::env(RLS_TILE_INSERTION)}]
+  foreach pin $pins {
+    set insertion [view_insertion $::env(RLS_TILE_LIB) min_clock_tree_path [pin_slew [sta_pin $pin]]]
+    dict set result [[$pin getInst] getName] [expr {[latency clk [sta_pin $pin]] + $insertion}]
   }
   return $result
 }
@@ -86,6 +61,24 @@ set tiles [tile_arrivals $tile_pins]
 puts [format "eco clock: top registers %.1f to %.1f ps, tile registers %.1f to %.1f ps, before" $top_early $top_late \
   [tcl::mathfunc::min {*}[dict values $tiles]] [tcl::mathfunc::max {*}[dict values $tiles]]]
 
+# register tree up to the tiles
+# The tree stage aims the register tree's root a little early, and its delay chain grows here to
+# RLS_ECO_SKEW_MARGIN below the tiles' mean, on the routed wires.
+set tile_mean [expr {[tcl::mathop::+ {*}[dict values $tiles]] / [dict size $tiles]}]
+set root_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match register_clock_delay* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    unset_dont_touch [get_cells [$inst getName]]
+    set root_buffers [pad_to [$inst getName]/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      [list mean_latency clk] [expr {$tile_mean - $::env(RLS_ECO_SKEW_MARGIN)}] register_clock_delay 6]
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+set spans [top_spans]
+set top_late [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]]
+puts [format "eco clock: %d buffers at the register tree's root, clk registers at %.1f ps" $root_buffers [mean_latency clk]]
+
 # tiles up to the latest top register
 proc tile_arrival {pin} {
   dict get [tile_arrivals [list $pin]] [[$pin getInst] getName]
@@ -93,10 +86,12 @@ proc tile_arrival {pin} {
 set tile_target [expr {max($top_late, [tcl::mathfunc::max {*}[dict values $tiles]]) - $::env(RLS_ECO_SKEW_MARGIN)}]
 set tile_buffers 0
 foreach pin $tile_pins {
-  set name [[$pin getInst] getName]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - 2}]]
-  incr tile_buffers [pad_to $name/clk $location [list tile_arrival $pin] $tile_target tile_clock_delay]
+  set driver [[driver_iterm [$pin getNet]] getInst]
+  lassign [[$driver findITerm A] getAvgXY] found x y
+  unset_dont_touch [get_cells [$driver getName]]
+  incr tile_buffers [pad_to [$driver getName]/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    [list tile_arrival $pin] $tile_target tile_clock_delay]
+  set_dont_touch [get_cells [$driver getName]]
 }
 set tiles [tile_arrivals $tile_pins]
 set leaf_target [expr {[tcl::mathop::+ {*}[dict values $tiles]] / [dict size $tiles]}]
@@ -204,8 +199,8 @@ detailed_placement
 
 set spans [top_spans]
 set tiles [tile_arrivals $tile_pins]
-puts [format "eco clock: %d buffers ahead of tile clock pins, %d ahead of %d top leaves, %d ahead of srams" $tile_buffers \
-  $leaf_buffers $leaves_delayed $ram_buffers]
+puts [format "eco clock: %d buffers at the register root, %d ahead of tile clock pins, %d ahead of %d top leaves, %d ahead of srams" \
+  $root_buffers $tile_buffers $leaf_buffers $leaves_delayed $ram_buffers]
 puts [format "eco clock: top registers %.1f to %.1f ps, tile registers %.1f to %.1f ps, without the new wires" \
   [tcl::mathfunc::min {*}[lmap span $spans {lindex $span 2}]] [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]] \
   [tcl::mathfunc::min {*}[dict values $tiles]] [tcl::mathfunc::max {*}[dict values $tiles]]]
