@@ -21,8 +21,9 @@ proc group_mean {pins} {
 # tile clock trunk
 # The north tiles' pins face the channel between the rows and the south tiles' pins face the band.
 # A root beside the clock pin feeds four branch buffers: two at the crossing of the middle column
-# channel with the row channel, one a side for the north tiles, and two on the band under the srams
-# for the south ones. Each branch reaches its pair of pins over wide M6 and M7 at about 4 ohm/um,
+# channel with the row channel, one a side for the north tiles, and two in the band below the south
+# tiles' pins for the south ones, so that both rows have one long wire ahead of the branch and two
+# arms behind it. Each branch reaches its pair of pins over wide M6 and M7 at about 4 ohm/um,
 # which let one buffer drive 200 um, and the buffer of the inner pin stands on the far side of it,
 # which brings the inner arm nearer the outer one's length. Each tile pin has a buffer of its own
 # beside it, because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps, which the
@@ -50,12 +51,11 @@ if {[llength $pin_rows] != 2} {
 }
 lassign $pin_rows south_y north_y
 
-# row channel between the south tiles' tops and the north tiles' pins, band under the srams
+# row channel between the south tiles' tops and the north tiles' pins, band strip below the south pins
 set south_top [tcl::mathfunc::max {*}[lmap pin $tile_pins {
   expr {[lindex [pin_xy $pin] 1] == $south_y ? [ord::dbu_to_microns [[[$pin getInst] getBBox] yMax]] : [continue]}}]]
 set row_channel_y [expr {($south_top + $north_y) / 2}]
-set ram_bottom [tcl::mathfunc::min {*}[lmap entry $::rls_ram_clocks {ord::dbu_to_microns [[[$block findInst [lindex $entry 0]] getBBox] yMin]}]]
-set band_y [expr {($core_bottom + $ram_bottom) / 2}]
+set band_y [expr {$south_y - 2}]
 
 # a buffer beside each pin, since the south pins stand over sram pairs
 set feeds {}
