@@ -1,4 +1,4 @@
-.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top finish-top clock-report-top check-route-top equiv-top bumps-top ir-estimate-top ir-report image-top image-routed-top
+.PHONY: floorplan-top place-top cts-top grt-top route-top eco-top finish-top clock-report-top clock-stages-top check-route-top equiv-top bumps-top ir-estimate-top ir-report image-top image-routed-top
 
 FLOW_TOP_BUILD := $(BUILD)/rls_solver
 FLOW_TOP_LAYOUT := $(FLOW_TOP_BUILD)/layout
@@ -197,6 +197,23 @@ clock-report-top: $(FLOW_TOP_BUILD)/final.def
 	$(call clock_report,SS,$(RLS_TILE_LIB))
 	$(call clock_report,FF,$(RLS_TILE_FAST_LIB))
 	cat $(FLOW_TOP_BUILD)/clock_SS.txt $(FLOW_TOP_BUILD)/clock_FF.txt
+
+# the same groups at SS at the tree stage, on the placement estimate, and routed ahead of the clock ECO,
+# on the routed database's extraction
+CLOCK_STAGES := $(FLOW_TOP_BUILD)/clock_stages
+clock-stages-top: $(FLOW_TOP_BUILD)/final.def
+	mkdir -p $(CLOCK_STAGES)
+	REPORT_DATABASE=$(abspath $(FLOW_TOP_RESULTS))/4_cts.odb REPORT_SDC=$(abspath $(FLOW_TOP_SDC)) REPORT_CORNER=SS \
+	  REPORT_TILE_LIB=$(abspath $(RLS_TILE_LIB)) REPORT_FILE=$(abspath $(CLOCK_STAGES))/tree_SS.txt \
+	  $(PNR_RUN) flow/rls_solver/clock_report.tcl > $(CLOCK_STAGES)/tree_SS.log 2>&1 || { tail -20 $(CLOCK_STAGES)/tree_SS.log; false; }
+	SPEF_DATABASE=$(abspath $(FLOW_TOP_RESULTS))/5_3_fillcell.odb SPEF_FILE=$(abspath $(CLOCK_STAGES))/routed.spef \
+	  SPEF_NETLIST=$(abspath $(CLOCK_STAGES))/routed.v $(PNR_RUN) flow/common/write_spef.tcl > $(CLOCK_STAGES)/routed_spef.log 2>&1 \
+	  || { tail -20 $(CLOCK_STAGES)/routed_spef.log; false; }
+	REPORT_DATABASE=$(abspath $(FLOW_TOP_RESULTS))/5_3_fillcell.odb REPORT_SPEF=$(abspath $(CLOCK_STAGES))/routed.spef \
+	  REPORT_SDC=$(abspath $(FLOW_TOP_SDC)) REPORT_CORNER=SS REPORT_TILE_LIB=$(abspath $(RLS_TILE_LIB)) \
+	  REPORT_FILE=$(abspath $(CLOCK_STAGES))/routed_SS.txt $(PNR_RUN) flow/rls_solver/clock_report.tcl \
+	  > $(CLOCK_STAGES)/routed_SS.log 2>&1 || { tail -20 $(CLOCK_STAGES)/routed_SS.log; false; }
+	head -7 $(CLOCK_STAGES)/tree_SS.txt $(CLOCK_STAGES)/routed_SS.txt
 
 # router DRC count after the ECO stage and final slack, each miss listed in the pending list or failed
 check-route-top:
