@@ -63,3 +63,4 @@ release-1.1.1,43d381d,rls_solver,flat,10.8,0.0,8.1,,,,
 release-1.1.1,7d11211,rls_solver,handoff,,,,,,,
 release-1.1.1,7d11211,rls_tile,timing-report,22.5,0.0,8.7,,,,
 release-1.1.1,7d11211,rls_solver,timing-report,15.8,0.0,6.5,,,,
+tile-tree-1,e5e9716,rls_tile,route,15.6,0.0,7.3,,0,7725.1,47913
