@@ -392,46 +392,113 @@ Clock entry and lane port timing
 
 ``clk`` enters at the middle of the south edge (x = 266.028), with ``axi_clk`` beside it (x = 266.220), so that both trees start together.
 
-One balanced tree clocks the top's registers, the lane port registers among them. Its buffers are LVT, from ``BUFx4`` to ``BUFx12f``, and its wires are estimated on M5, as in the tile. The tree builder takes each tile's insertion delay from its timing view and reaches the tile clock pins that much earlier, so the registers at both ends of a tile interface path see nearly the same clock. Each SRAM is taken off the clock while the tree is built and is then driven by a ``BUFx4`` of its own, from the node of the tree above its nearest leaf that the tree stage estimates at about 60 ps ahead of the registers. A node over 40 um from the SRAM is not taken, because its wire would cost more than the level gains. The stage counts 20 ps for the new buffer and its wire, which in fact take 65 to 80 ps at SS into the SRAM's 25 fF clock pin, so most SRAMs come out late after the tree, and hold repair puts about 1,100 buffers on their inputs (run top-sramclock-1). The ``axi_clk`` tree is shallow, so a chain of buffers at its root can bring its registers to within 10 ps below the mean latency of the ``clk`` registers. In run top-route-14 they already came out later than that aim, and the chain is empty.
+signoff counts the port budgets from the mean clock arrival at the top's own registers (tiles and SRAMs left out) and holds every register on a port path within 30 ps of that mean. The top's registers exchange data with the tiles' interface registers, which must also stay within 30 ps of them. The lane port registers therefore sit at the tiles' interface registers, that is at the tile clock pin plus the tile's own insertion delay, and the block's insertion delay is made short by making those two segments short. The first plan's 150 ps early branch for the lane port registers cannot stand. At the 305 ps mean arrival of release 1.2 it would put them about 155 ps before the mean, five times the 30 ps limit.
 
-The tree builder balances on the placement estimate, and after routing the top's register leaves spread over about 60 ps at SS, so some stood more than 30 ps from the tile registers they exchange data with. The ECO stage therefore balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. Each tile clock pin gets ``BUFx2`` delay buffers until the tile's registers (the pin's arrival plus the tile's own 168 ps, 162 ps before release 1.1) stand 6 ps below the latest top register. Then every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. The constraints are read again after it, so that the port budgets count from the new mean arrival. In run top-route-14 this took 9 buffers at the tile pins and 309 at 170 leaves, and flat timing then found every tile interface and crossing register pair within 17.1 ps at SS and 19.5 ps at FF (flat-timing-11, functional mode). Each SRAM is taken last. Delay buffers ahead of its ``BUFx4`` bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. Delay cannot bring a late SRAM forward, so an SRAM that is late after the tree stays late, as scheduled skew that its write paths use (run top-sramclock-1 gives their slack with and without it).
+Clock plan
+^^^^^^^^^^
 
-The latencies below are those of the routed top (run release-1.0.1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late.
+The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT takes 25 to 30 ps at SS into 20 to 40 fF. The trunk's wires are 0.16 um wide on M6 and M7, which extraction gives about 4.3 ohm/um and 0.20 fF/um, so 200 um of it adds about 17 ps of wire delay (0.5 r c L\ :sup:`2`) and 40 fF of load. The plain M5 wires of the tree builder's estimate have 19.3 ohm/um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 30 30
+   :widths: 30 34 36
 
-   * - sinks
-     - count
-     - SS, min / mean / max (ps)
-     - FF, min / mean / max (ps)
-   * - lane port registers
-     - 704
-     - 366.0 / 373.0 / 385.3
-     - 215.5 / 224.8 / 239.2
-   * - other ``clk`` registers
-     - 2,275
-     - 366.1 / 375.4 / 388.7
-     - 215.7 / 224.8 / 238.0
-   * - tile clock pins
-     - 8
-     - 206.2 / 210.2 / 213.9
-     - 126.9 / 134.2 / 139.9
-   * - SRAM clock pins
-     - 10
-     - 371.0 / 397.4 / 445.9
-     - 218.4 / 236.4 / 264.1
+   * - segment
+     - budget at SS
+     - basis
+   * - ``clk`` pin to each tile clock pin
+     - at most 145 ps, the eight within 10 ps
+     - the port's driving cell and the root (about 38 ps), a branch buffer behind up to 161 um (about 50 ps), a pin buffer behind an arm of up to 195 um (about 50 ps)
+   * - tile clock pin to its interface registers
+     - 165 ps
+     - the tile's slow view, ``min_clock_tree_path`` at the 20 to 26 ps that the pin buffers give
+   * - tile clock pin to its gated registers
+     - 200 ps at most
+     - the same view's ``max_clock_tree_path``
+   * - ``clk`` pin to the top's register leaves, the lane port registers among them
+     - 305 ps at the mean, within 15 ps of it
+     - the two segments above, since the register tree follows the tiles
+   * - ``clk`` pin to each SRAM clock pin
+     - within 10 ps of its registers' mean
+     - hung from the node that brings it nearest below, then delayed to them
    * - ``axi_clk`` registers
-     - 511
-     - 370.5 / 373.4 / 376.3
-     - 222.1 / 223.9 / 226.2
+     - up to 10 ps below the ``clk`` registers' mean
+     - a delay chain at the root of a shallow tree
 
-Six SRAMs lie within 3.6 ps of their registers' mean at SS. ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` stay 26 to 70 ps late, because the tree stage hung them from a register leaf or above the latest registers, and the ECO can only add delay. Their write paths are at +39.0 to +43.7 ps of setup at SS with that offset and would be at -29.3 to +17.6 ps without it (run top-sramclock-1).
+Tile clock trunk
+^^^^^^^^^^^^^^^^
 
-signoff counts the port budgets from the mean clock arrival at all registers of the clock, macros left out, and holds the registers on port paths within 30 ps of that mean. The lane port registers therefore stay on the main tree. An early branch for them, as first planned, would put the capture inputs about 350 ps behind that reference, and the port registers would fail the skew check. On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against that mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (1,768 buffers in run top-route-2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup. On the same routed layout the worst sign-off setup slack went from -7.5 ps to +12.0 ps, with hold at +2.8 ps.
+The tiles come off the clock while the tree builder builds the register trees, and get a trunk of their own afterwards. The north tiles' pins face the channel between the rows and the south tiles' pins face the band. A ``BUFx16f`` root beside the clock pin drives four branch buffers. Two stand where the middle column channel meets the row channel, one a side for the north tiles, and two in the band just below the south tiles' pins, so that both rows have one long wire ahead of the branch and two arms behind it. Each branch drives the pin buffers of its pair of tiles. The pin buffer of an outer tile stands 20 um toward the middle of the die and that of an inner tile 20 um away from it, which brings the two arms nearer each other in length. Each tile pin has its own buffer beside it because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps in a trial, and the tile's tree is about 10 ps longer at that slew. The trunk's nets carry a non-default rule of 0.16 um width and 0.08 um spacing on M6 and M7, and are held to those layers in global routing.
 
-The clock plan's budget is not met. The lane outputs leave 952 - 620 - 30 = 302 ps for clock latency, clock-to-output and the output buffer, and the port registers alone have a latency of about 373 ps at SS (top-route-14), against the 150 ps planned for them. The chip must then balance its lane DSP to the block's insertion delay.
+The tree builder's estimate reads the trunk 20 to 40 ps slower than routing, because it assumes narrow M5, so the trunk is balanced by its geometry and not by delay cells set from the estimate. Routed ahead of the clock ECO, the eight pins arrive 133.0 to 141.9 ps after ``clk`` (run release-1.2, ``make clock-stages-top``).
+
+Register trees and SRAMs
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree builder builds the ``clk`` register tree alone, with LVT buffers from ``BUFx4`` to ``BUFx12f`` and wires estimated on M5, as in the tile. Its root is then delayed by a chain of ``BUFx2`` cells, each in the flavor whose delay lands nearest the aim, to the tiles' interface registers, whose delay the stage reads from the tile's slow view at the pins' slew. The estimate puts the trunk about 40 ps and the register tree 10 to 30 ps later than routing does, so the chain aims 35 ps lower (``RLS_TREE_LEAD``), and the ECO stage can lengthen it on the routed wires.
+
+Each SRAM is taken off the clock while the tree is built. It then gets a ``BUFx12f`` of its own, and every node above its nearest register leaf within 80 um is tried with that buffer and its wire. The node that brings the SRAM nearest below its registers' mean is kept. Release 1.1 counted 20 ps for a ``BUFx4`` and its wire, which took 65 to 80 ps into the SRAM's 25 fF clock pin, and five SRAMs came out 64 to 68 ps late. The ``axi_clk`` tree is shallow, and a chain of ``BUFx4`` cells at its root brings its registers to within 10 ps below the mean of the ``clk`` registers.
+
+Clock ECO
+^^^^^^^^^
+
+The tree builder balances on the placement estimate, so the ECO stage balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. It first lengthens the register tree's root chain to 6 ps below the tiles' mean, if it is early. Then each tile pin gets delay buffers ahead of its pin buffer until the tile's registers (the pin's arrival plus the view's delay) stand 6 ps below the latest top register, and every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. Each SRAM is taken last. Delay buffers ahead of its own buffer bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. The constraints are read again after the ECO, so that the port budgets count from the new mean arrival. In release 1.2 the root chain needed no buffer, and the ECO put 4 buffers at tile pins and 111 at as many leaves, against 6 and 509 at 257 leaves in release 1.1.
+
+Measured latencies
+^^^^^^^^^^^^^^^^^^
+
+The latencies below are at SS on the layouts of run release-1.2, for a rising edge, midway between early and late: at the tree stage on the placement estimate and routed ahead of the clock ECO on the routed database's extraction (``make clock-stages-top``), and after the ECO on the final layout with its parasitics (``make clock-report-top``). The tile's own segment is that of its slow view, since the tile is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - segment (min / mean / max, ps)
+     - budget
+     - tree stage
+     - routed
+     - final
+   * - tile clock pins
+     - 145, within 10
+     - 153.9 / 168.8 / 184.0
+     - 133.0 / 138.2 / 141.9
+     - 138.5 / 145.7 / 153.0
+   * - tile pin to interface registers
+     - 165
+     -
+     -
+     - 164.7 to 165.5
+   * - tile pin to gated registers
+     - 200
+     -
+     -
+     - 198.5 to 199.2
+   * - lane port registers
+     - 305 ± 15
+     - 317.7 / 324.5 / 333.1
+     - 302.2 / 307.4 / 313.3
+     - 300.1 / 311.9 / 321.7
+   * - other ``clk`` registers
+     - 305 ± 15
+     - 317.1 / 322.7 / 330.6
+     - 301.4 / 307.3 / 313.0
+     - 299.7 / 311.1 / 323.1
+   * - SRAM clock pins
+     - registers ± 10
+     - 291.4 / 319.3 / 358.5
+     - 250.3 / 285.2 / 320.8
+     - 303.9 / 314.4 / 321.3
+   * - ``axi_clk`` registers
+     - ``clk`` mean - 10 to + 10
+     - 317.1 / 318.2 / 319.0
+     - 300.3 / 303.3 / 305.5
+     - 309.4 / 313.1 / 319.2
+
+At FF the final layout gives 170.6 / 182.0 / 189.9 ps at the lane port registers, 84.0 / 89.2 / 94.3 ps at the tile pins and 99.7 to 123.6 ps inside the tiles. Every SRAM lies within 9.0 ps of its registers' mean at SS, and the hold repair put 247 buffers on SRAM inputs, against 1,057 in release 1.1. The tile pins, routed ahead of the ECO, lie within 8.9 ps of each other, against 47.5 ps in release 1.1 (175.5 to 223.0 ps).
+
+On the clock path that the chip and the block do not share, 5% OCV acts on about twice the lane port registers' latency, which now costs about 31 ps at SS (39 ps in release 1.1).
+
+On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against the mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (2,006 buffers in release 1.2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup.
 
 Scan
 ~~~~

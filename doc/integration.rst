@@ -80,7 +80,7 @@ Both clock pins are on M5 at the middle of the south edge (``clk`` at x = 266.02
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block has one balanced tree a clock, and the port registers sit on it at the block's mean insertion delay, because the port budgets count from that mean. The figures below are those of the routed top of release 1.1 (run release-1.1, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late. Release 1.0.1 clocked the lane port registers at 366.0 / 373.0 / 385.3 ps at SS. In release 1.1 the gated tile's interface registers sit about 6.6 ps further behind its clock pin, and the clock ECO brings every tile and top leaf up to the latest tile, whose routed clock pin came 47 ps after the earliest, so the block's insertion delay at SS is about 18 ps longer. At FF it is unchanged.
+The port registers sit at the block's mean insertion delay, because the port budgets count from that mean, and the top's registers follow the tiles' interface registers. Release 1.2 shortens that delay with a trunk of its own to the eight tile clock pins (floorplan chapter, Clock plan). The figures below are those of the routed top of release 1.2 (run release-1.2, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late. The tiles' registers sit behind their clock pins by their slow and fast views' ``min_clock_tree_path`` and ``max_clock_tree_path``, at the pins' slew.
 
 .. list-table::
    :header-rows: 1
@@ -90,16 +90,24 @@ The block has one balanced tree a clock, and the port registers sit on it at the
      - SS, min / mean / max (ps)
      - FF, min / mean / max (ps)
    * - lane port registers (``clk``)
-     - 386.1 / 391.5 / 400.0
-     - 219.5 / 223.5 / 234.1
+     - 300.1 / 311.9 / 321.7
+     - 170.6 / 182.0 / 189.9
    * - other ``clk`` registers
-     - 385.4 / 395.2 / 403.7
-     - 218.4 / 227.1 / 236.2
+     - 299.7 / 311.1 / 323.1
+     - 168.6 / 182.9 / 196.7
    * - ``axi_clk`` registers
-     - 396.2 / 400.8 / 406.3
-     - 233.4 / 236.7 / 240.0
+     - 309.4 / 313.1 / 319.2
+     - 189.6 / 192.7 / 195.5
+   * - tile clock pins
+     - 138.5 / 145.7 / 153.0
+     - 84.0 / 89.2 / 94.3
+   * - tile registers (pin plus view)
+     - 303.2 to 352.2
+     - 183.7 to 217.9
 
-The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 39 ps at SS. The block's branches scale from SS to FF by about 0.57 to 0.60, so a chip branch that scales otherwise adds about 12 ps at FF.
+The block's insertion delay is therefore 299.7 to 352.2 ps at SS and 168.6 to 217.9 ps at FF, from the earliest top register to the latest gated register inside a tile. Release 1.1 clocked the lane port registers at 386.1 / 391.5 / 400.0 ps at SS and 219.5 / 223.5 / 234.1 ps at FF.
+
+The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 31 ps at SS and 18 ps at FF (39 ps at SS in release 1.1). The block's branches scale from SS to FF by about 0.57 to 0.62, so a chip branch that scales otherwise adds about 12 ps at FF.
 
 Resets
 ------
@@ -146,5 +154,5 @@ Test
 Open items
 ----------
 
-* The lane port registers' insertion delay (above) is not the 150 ps early branch of the clock plan, so the chip balances its lane DSP to the block's delay and carries the cost given there.
+* The lane port registers' insertion delay (above) is not the 150 ps early branch of the first clock plan, so the chip balances its lane DSP to the block's delay (311.9 ps at SS since release 1.2) and carries the cost given there.
 * Six SRAM clock pins arrive within 3.6 ps of their registers' mean at SS, and ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` 26 to 70 ps after it (371.0 to 445.9 ps), as skew that their write paths use. Their paths rest on the typical-only model.
