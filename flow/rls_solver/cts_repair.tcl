@@ -21,13 +21,13 @@ proc group_mean {pins} {
 # tile clock trunk
 # The north tiles' pins face the channel between the rows and the south tiles' pins face the band.
 # A root beside the clock pin feeds four branch buffers: two at the crossing of the middle column
-# channel with the row channel, one a side for the north tiles, and two in the band below the south
-# tiles' pins for the south ones, so that both rows have one long wire ahead of the branch and two
-# arms behind it. Each branch reaches its pair of pins over wide M6 and M7 at about 4 ohm/um,
-# which let one buffer drive 200 um, and the buffer of the inner pin stands on the far side of it,
-# which brings the inner arm nearer the outer one's length. Each tile pin has a buffer of its own
-# beside it, because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps, which the
-# tile's own tree then lengthens.
+# channel with the row channel, one a side for the north tiles, and two on the band under the srams
+# for the south ones. Each branch reaches its pair of pins over M6 and M7. The buffer of an outer
+# pin stands toward the trunk and that of an inner pin away from it, which brings the two arms
+# nearer each other in length. Each tile pin has a buffer of its own beside it, because a long
+# wire into the pin's 9.3 fF slowed its edge to over 100 ps, which the tile's own tree then
+# lengthens. Wider trunk wires were tried, but sign-off's extraction gives them the resistance of
+# a minimum-width wire, so the trunk is drawn at minimum width and double spacing.
 set clk_net [$block findNet clk]
 set tile_pins {}
 foreach entry $::rls_tile_clocks {
@@ -55,17 +55,18 @@ lassign $pin_rows south_y north_y
 set south_top [tcl::mathfunc::max {*}[lmap pin $tile_pins {
   expr {[lindex [pin_xy $pin] 1] == $south_y ? [ord::dbu_to_microns [[[$pin getInst] getBBox] yMax]] : [continue]}}]]
 set row_channel_y [expr {($south_top + $north_y) / 2}]
-set band_y [expr {$south_y - 2}]
+set ram_bottom [tcl::mathfunc::min {*}[lmap entry $::rls_ram_clocks {ord::dbu_to_microns [[[$block findInst [lindex $entry 0]] getBBox] yMin]}]]
+set band_y [expr {($core_bottom + $ram_bottom) / 2}]
 
-# a buffer beside each pin, since the south pins stand over sram pairs
+# a buffer beside each pin, moved along the row, since the south pins stand over sram pairs
 set feeds {}
 foreach pin $tile_pins {
   lassign [pin_xy $pin] x y
-  set toward [expr {$x < $trunk_x ? 1 : -1}]
   if {abs($x - $trunk_x) < $::env(RLS_INNER_PIN_REACH)} {
-    set toward [expr {-$toward}]
+    set x [expr {$x < $trunk_x ? $x - $::env(RLS_INNER_PIN_OFFSET) : $x + $::env(RLS_INNER_PIN_OFFSET)}]
+  } else {
+    set x [expr {$x < $trunk_x ? $x + $::env(RLS_PIN_BUFFER_OFFSET) : $x - $::env(RLS_PIN_BUFFER_OFFSET)}]
   }
-  set x [expr {$x + $toward * $::env(RLS_PIN_BUFFER_OFFSET)}]
   set buffer [trunk_buffer [list $pin] $x [expr {$y - 2}] tile_clock_pin]
   lappend feeds [list $pin [[$block findInst [get_name $buffer]] findITerm A]]
 }
@@ -222,8 +223,8 @@ for {set count 0} {$count < 48} {incr count} {
 puts [format "clock tree: clk registers at %.1f ps, axi_clk registers at %.1f ps after %d delay buffers, aim %.1f ps" \
   $core_latency $axi_latency $count $axi_target]
 
-# trunk nets wide on M6 and M7
-create_ndr -name tile_clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.08}
+# trunk nets at double spacing
+create_ndr -name tile_clock_trunk -spacing *2
 foreach net [$block getNets] {
   if {[string match tile_clock_* [$net getName]]} {
     assign_ndr -ndr tile_clock_trunk -net [$net getName]
