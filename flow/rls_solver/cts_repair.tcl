@@ -51,7 +51,7 @@ if {[llength $pin_rows] != 2} {
 }
 lassign $pin_rows south_y north_y
 
-# row channel between the south tiles' tops and the north tiles' pins, band strip below the south pins
+# row channel between the south tiles' tops and the north tiles' pins, band under the srams
 set south_top [tcl::mathfunc::max {*}[lmap pin $tile_pins {
   expr {[lindex [pin_xy $pin] 1] == $south_y ? [ord::dbu_to_microns [[[$pin getInst] getBBox] yMax]] : [continue]}}]]
 set row_channel_y [expr {($south_top + $north_y) / 2}]
