@@ -91,7 +91,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The clock plan's 150 ps early branch for the lane port registers cannot stand, because the port budgets count from the block's mean clock arrival and sign-off holds port registers within 30 ps of it.
      - serious
      - The lane port registers stay on the balanced tree, and the open item states their insertion delay at SS and FF and the chip-side cost of balancing to it. From release 1.2 the block's insertion delay is shortened instead, by a matched trunk to the tile clock pins (floorplan chapter, Clock plan).
-     - Sign-off clocks group on the release layout (release-1.0, 24 of 24 items), ``make clock-report-top`` and ``make timing-report``. Release 1.2: 300.1 / 311.9 / 321.7 ps at SS (release-1.2, ``make clock-report-top``).
+     - Sign-off clocks group on the release layout (release-1.0, 24 of 24 items), ``make clock-report-top`` and ``make timing-report``. Release 1.2: 314.9 / 327.8 / 339.3 ps at SS (release-1.2, ``make clock-report-top``).
    * - 17
      - On the shorter band of the new outline, the control region's floor at core bottom + 15 um lies above the SRAM bottoms, so the region is inverted.
      - serious
@@ -111,7 +111,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - A balanced tree that clocks the lane port registers at the tiles' insertion delay leaves too little of the 332 ps inside the block for the lane outputs.
      - serious
      - See the clock plan in the floorplan section of the specification.
-     - Clock latency of the lane port registers on the routed top of the new outline: 365.9 / 373.0 / 385.6 ps at SS (top-route-14, ``make clock-report-top``). The case holds: the lane outputs cannot meet the clock plan's budget, and the chip balances its lane DSP to the block's insertion delay, whose cost the integration notes give. Release 1.2 brings that delay to a mean of 311.9 ps at SS (release-1.2), within the 320 ps set for it, and ``lane_port_clock_latency`` leaves the open items.
+     - Clock latency of the lane port registers on the routed top of the new outline: 365.9 / 373.0 / 385.6 ps at SS (top-route-14, ``make clock-report-top``). The case holds: the lane outputs cannot meet the clock plan's budget, and the chip balances its lane DSP to the block's insertion delay, whose cost the integration notes give. Release 1.2 brings that delay from a mean of 391.5 ps to 327.8 ps at SS (release-1.2), above the 320 ps set for it, and ``lane_port_clock_latency`` stays open with that figure.
    * - R2.3
      - A capture cut short by a DAC retrain cannot be abandoned and mixes old and new samples in one frame.
      - serious

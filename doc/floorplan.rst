@@ -392,12 +392,12 @@ Clock entry and lane port timing
 
 ``clk`` enters at the middle of the south edge (x = 266.028), with ``axi_clk`` beside it (x = 266.220), so that both trees start together.
 
-signoff counts the port budgets from the mean clock arrival at the top's own registers (tiles and SRAMs left out) and holds every register on a port path within 30 ps of that mean. The top's registers exchange data with the tiles' interface registers, which must also stay within 30 ps of them. The lane port registers therefore sit at the tiles' interface registers, that is at the tile clock pin plus the tile's own insertion delay, and the block's insertion delay is made short by making those two segments short. The first plan's 150 ps early branch for the lane port registers cannot stand. At the 305 ps mean arrival of release 1.2 it would put them about 155 ps before the mean, five times the 30 ps limit.
+signoff counts the port budgets from the mean clock arrival at the top's own registers (tiles and SRAMs left out) and holds every register on a port path within 30 ps of that mean. The top's registers exchange data with the tiles' interface registers, which must also stay within 30 ps of them. The lane port registers therefore sit at the tiles' interface registers, that is at the tile clock pin plus the tile's own insertion delay, and the block's insertion delay is made short by making those two segments short. The first plan's 150 ps early branch for the lane port registers cannot stand. At the 326 ps mean arrival of release 1.2 it would put them about 176 ps before the mean, almost six times the 30 ps limit.
 
 Clock plan
 ^^^^^^^^^^
 
-The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT takes 25 to 30 ps at SS into 20 to 40 fF. The trunk's wires are 0.16 um wide on M6 and M7, which extraction gives about 4.3 ohm/um and 0.20 fF/um, so 200 um of it adds about 17 ps of wire delay (0.5 r c L\ :sup:`2`) and 40 fF of load. The plain M5 wires of the tree builder's estimate have 19.3 ohm/um.
+The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT takes 25 to 30 ps at SS into 20 to 40 fF. M6 and M7 at minimum width have about 12 ohm/um and 0.16 fF/um, so an arm of 195 um adds about 36 ps of wire delay (0.5 r c L\ :sup:`2`) and 31 fF of load, and the best spacing of buffers on them is about 120 um. The farthest tile pins, those of the north tiles in the outer columns, lie 355 um of routing from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -407,16 +407,16 @@ The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT
      - budget at SS
      - basis
    * - ``clk`` pin to each tile clock pin
-     - at most 145 ps, the eight within 10 ps
-     - the port's driving cell and the root (about 38 ps), a branch buffer behind up to 161 um (about 50 ps), a pin buffer behind an arm of up to 195 um (about 50 ps)
+     - at most 165 ps, the eight within 10 ps
+     - the port's driving cell and the root (about 31 ps), a branch buffer behind up to 161 um (about 60 ps for the north row), a pin buffer behind an arm of up to 195 um (about 65 ps)
    * - tile clock pin to its interface registers
-     - 165 ps
-     - the tile's slow view, ``min_clock_tree_path`` at the 20 to 26 ps that the pin buffers give
+     - 166 ps
+     - the tile's slow view, ``min_clock_tree_path`` at the 21 to 36 ps that the pin buffers give
    * - tile clock pin to its gated registers
-     - 200 ps at most
+     - 201 ps at most
      - the same view's ``max_clock_tree_path``
    * - ``clk`` pin to the top's register leaves, the lane port registers among them
-     - 305 ps at the mean, within 15 ps of it
+     - 330 ps at the mean, within 15 ps of it
      - the two segments above, since the register tree follows the tiles
    * - ``clk`` pin to each SRAM clock pin
      - within 10 ps of its registers' mean
@@ -425,29 +425,31 @@ The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT
      - up to 10 ps below the ``clk`` registers' mean
      - a delay chain at the root of a shallow tree
 
+The lane port registers' budget of 330 ps is above the 320 ps set for release 1.2. On this floorplan the trunk to the farthest tile pins needs three buffer stages and 355 um of wire, about 160 ps at SS, and the tile's own tree adds 166 ps. The 320 ps would need the trunk at about 150 ps with the tile as it is, or the tile's tree about 10 ps shorter. A trunk of 0.16 um wires reached the pins at 133 to 142 ps in the layout tool's extraction, but sign-off's extraction gives such a wire the resistance of a minimum-width one, so it was not kept (run release-1.2, first build). A shallower tile tree gained 3.5 ps (run tile-tree-1).
+
 Tile clock trunk
 ^^^^^^^^^^^^^^^^
 
-The tiles come off the clock while the tree builder builds the register trees, and get a trunk of their own afterwards. The north tiles' pins face the channel between the rows and the south tiles' pins face the band. A ``BUFx16f`` root beside the clock pin drives four branch buffers. Two stand where the middle column channel meets the row channel, one a side for the north tiles, and two in the band just below the south tiles' pins, so that both rows have one long wire ahead of the branch and two arms behind it. Each branch drives the pin buffers of its pair of tiles. The pin buffer of an outer tile stands 20 um toward the middle of the die and that of an inner tile 20 um away from it, which brings the two arms nearer each other in length. Each tile pin has its own buffer beside it because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps in a trial, and the tile's tree is about 10 ps longer at that slew. The trunk's nets carry a non-default rule of 0.16 um width and 0.08 um spacing on M6 and M7, and are held to those layers in global routing.
+The tiles come off the clock while the tree builder builds the register trees, and get a trunk of their own afterwards. The north tiles' pins face the channel between the rows and the south tiles' pins face the band. A ``BUFx16f`` root beside the clock pin drives four branch buffers. Two stand where the middle column channel meets the row channel, one a side for the north tiles, and two on the band under the SRAMs for the south ones. Each branch drives the pin buffers of its pair of tiles. The pin buffer of an outer tile stands 20 um toward the middle of the die and that of an inner tile 40 um away from it, which brings the two arms nearer each other in length. Each tile pin has its own buffer beside it because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps in a trial, and the tile's tree is about 10 ps longer at that slew. The trunk's nets carry a non-default rule of double spacing and are held to M6 and M7 in global routing.
 
-The tree builder's estimate reads the trunk 20 to 40 ps slower than routing, because it assumes narrow M5, so the trunk is balanced by its geometry and not by delay cells set from the estimate. Routed ahead of the clock ECO, the eight pins arrive 133.0 to 141.9 ps after ``clk`` (run release-1.2, ``make clock-stages-top``).
+Routed ahead of the clock ECO, the eight pins arrive 142.0 to 162.4 ps after ``clk`` (run release-1.2, ``make clock-stages-top``). The north row is about 8 ps later than the south one and each outer tile about 8 ps later than the inner one of its pair, so the pins miss their 10 ps window by 10.4 ps, and the ECO pads the early ones.
 
 Register trees and SRAMs
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tree builder builds the ``clk`` register tree alone, with LVT buffers from ``BUFx4`` to ``BUFx12f`` and wires estimated on M5, as in the tile. Its root is then delayed by a chain of ``BUFx2`` cells, each in the flavor whose delay lands nearest the aim, to the tiles' interface registers, whose delay the stage reads from the tile's slow view at the pins' slew. The estimate puts the trunk about 40 ps and the register tree 10 to 30 ps later than routing does, so the chain aims 35 ps lower (``RLS_TREE_LEAD``), and the ECO stage can lengthen it on the routed wires.
+The tree builder builds the ``clk`` register tree alone, with LVT buffers from ``BUFx4`` to ``BUFx12f`` and wires estimated on M5, as in the tile. Its root is then delayed by a chain of ``BUFx2`` cells, each in the flavor whose delay lands nearest the aim, to the tiles' interface registers, whose delay the stage reads from the tile's slow view at the pins' slew. The estimate puts the register tree 10 to 30 ps later than routing does, so the chain aims 35 ps lower (``RLS_TREE_LEAD``), and the ECO stage lengthens it on the routed wires.
 
 Each SRAM is taken off the clock while the tree is built. It then gets a ``BUFx12f`` of its own, and every node above its nearest register leaf within 80 um is tried with that buffer and its wire. The node that brings the SRAM nearest below its registers' mean is kept. Release 1.1 counted 20 ps for a ``BUFx4`` and its wire, which took 65 to 80 ps into the SRAM's 25 fF clock pin, and five SRAMs came out 64 to 68 ps late. The ``axi_clk`` tree is shallow, and a chain of ``BUFx4`` cells at its root brings its registers to within 10 ps below the mean of the ``clk`` registers.
 
 Clock ECO
 ^^^^^^^^^
 
-The tree builder balances on the placement estimate, so the ECO stage balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. It first lengthens the register tree's root chain to 6 ps below the tiles' mean, if it is early. Then each tile pin gets delay buffers ahead of its pin buffer until the tile's registers (the pin's arrival plus the view's delay) stand 6 ps below the latest top register, and every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. Each SRAM is taken last. Delay buffers ahead of its own buffer bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. The constraints are read again after the ECO, so that the port budgets count from the new mean arrival. In release 1.2 the root chain needed no buffer, and the ECO put 4 buffers at tile pins and 111 at as many leaves, against 6 and 509 at 257 leaves in release 1.1.
+The tree builder balances on the placement estimate, so the ECO stage balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. It first lengthens the register tree's root chain to 6 ps below the tiles' mean, if it is early. Then each tile pin gets delay buffers ahead of its pin buffer until the tile's registers (the pin's arrival plus the view's delay) stand 6 ps below the latest top register, and every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. Each SRAM is taken last. Delay buffers ahead of its own buffer bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. The constraints are read again after the ECO, so that the port budgets count from the new mean arrival. In release 1.2 the ECO put 1 buffer at the register tree's root, 6 at tile pins, 126 at 121 leaves and 14 at SRAMs, against 0, 6, 509 at 257 leaves and 12 in release 1.1. The root's step of about 14 ps and the tiles' 20 ps spread together lift the whole block about 8 ps above the tiles' mean before the ECO.
 
 Measured latencies
 ^^^^^^^^^^^^^^^^^^
 
-The latencies below are at SS on the layouts of run release-1.2, for a rising edge, midway between early and late: at the tree stage on the placement estimate and routed ahead of the clock ECO on the routed database's extraction (``make clock-stages-top``), and after the ECO on the final layout with its parasitics (``make clock-report-top``). The tile's own segment is that of its slow view, since the tile is unchanged.
+The latencies below are at SS on the layouts of run release-1.2, for a rising edge, midway between early and late: at the tree stage on the placement estimate and routed ahead of the clock ECO on the routed database's extraction (``make clock-stages-top``), and after the ECO on the final layout with its parasitics (``make clock-report-top``). The tile's own segment is that of its slow view at the pins' slew, since the tile is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -459,46 +461,46 @@ The latencies below are at SS on the layouts of run release-1.2, for a rising ed
      - routed
      - final
    * - tile clock pins
-     - 145, within 10
-     - 153.9 / 168.8 / 184.0
-     - 133.0 / 138.2 / 141.9
-     - 138.5 / 145.7 / 153.0
+     - 165, within 10
+     - 170.2 / 176.7 / 183.1
+     - 142.0 / 153.0 / 162.4
+     - 159.4 / 162.3 / 166.9
    * - tile pin to interface registers
-     - 165
+     - 166
      -
      -
-     - 164.7 to 165.5
+     - 165.1 to 167.1
    * - tile pin to gated registers
-     - 200
+     - 201
      -
      -
-     - 198.5 to 199.2
+     - 198.8 to 200.8
    * - lane port registers
-     - 305 ± 15
-     - 317.7 / 324.5 / 333.1
-     - 302.2 / 307.4 / 313.3
-     - 300.1 / 311.9 / 321.7
+     - 330 ± 15
+     - 317.9 / 324.6 / 333.1
+     - 301.9 / 307.7 / 315.6
+     - 314.9 / 327.8 / 339.3
    * - other ``clk`` registers
-     - 305 ± 15
+     - 330 ± 15
      - 317.1 / 322.7 / 330.6
-     - 301.4 / 307.3 / 313.0
-     - 299.7 / 311.1 / 323.1
+     - 299.7 / 307.0 / 315.8
+     - 315.5 / 325.9 / 338.8
    * - SRAM clock pins
      - registers ± 10
-     - 291.4 / 319.3 / 358.5
-     - 250.3 / 285.2 / 320.8
-     - 303.9 / 314.4 / 321.3
+     - 291.4 / 319.4 / 358.5
+     - 251.1 / 285.0 / 321.1
+     - 323.1 / 330.0 / 334.8
    * - ``axi_clk`` registers
      - ``clk`` mean - 10 to + 10
-     - 317.1 / 318.2 / 319.0
-     - 300.3 / 303.3 / 305.5
-     - 309.4 / 313.1 / 319.2
+     - 317.1 / 318.2 / 319.2
+     - 300.2 / 302.9 / 304.9
+     - 324.7 / 330.4 / 343.5
 
-At FF the final layout gives 170.6 / 182.0 / 189.9 ps at the lane port registers, 84.0 / 89.2 / 94.3 ps at the tile pins and 99.7 to 123.6 ps inside the tiles. Every SRAM lies within 9.0 ps of its registers' mean at SS, and the hold repair put 247 buffers on SRAM inputs, against 1,057 in release 1.1. The tile pins, routed ahead of the ECO, lie within 8.9 ps of each other, against 47.5 ps in release 1.1 (175.5 to 223.0 ps).
+At FF the final layout gives 180.7 / 191.8 / 199.0 ps at the lane port registers, 106.1 / 112.0 / 117.7 ps at the tile pins and 99.9 to 124.3 ps inside the tiles. Every SRAM lies within 9.2 ps of its registers' mean at SS, and the hold repair put 277 buffers on SRAM inputs, against 1,057 in release 1.1.
 
-On the clock path that the chip and the block do not share, 5% OCV acts on about twice the lane port registers' latency, which now costs about 31 ps at SS (39 ps in release 1.1).
+On the clock path that the chip and the block do not share, 5% OCV acts on about twice the lane port registers' latency, which now costs about 33 ps at SS (39 ps in release 1.1).
 
-On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against the mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (2,006 buffers in release 1.2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup.
+On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against the mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (2,000 buffers in release 1.2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup.
 
 Scan
 ~~~~

@@ -90,24 +90,24 @@ The port registers sit at the block's mean insertion delay, because the port bud
      - SS, min / mean / max (ps)
      - FF, min / mean / max (ps)
    * - lane port registers (``clk``)
-     - 300.1 / 311.9 / 321.7
-     - 170.6 / 182.0 / 189.9
+     - 314.9 / 327.8 / 339.3
+     - 180.7 / 191.8 / 199.0
    * - other ``clk`` registers
-     - 299.7 / 311.1 / 323.1
-     - 168.6 / 182.9 / 196.7
+     - 315.5 / 325.9 / 338.8
+     - 178.2 / 191.7 / 206.9
    * - ``axi_clk`` registers
-     - 309.4 / 313.1 / 319.2
-     - 189.6 / 192.7 / 195.5
+     - 324.7 / 330.4 / 343.5
+     - 195.7 / 199.6 / 207.8
    * - tile clock pins
-     - 138.5 / 145.7 / 153.0
-     - 84.0 / 89.2 / 94.3
+     - 159.4 / 162.3 / 166.9
+     - 106.1 / 112.0 / 117.7
    * - tile registers (pin plus view)
-     - 303.2 to 352.2
-     - 183.7 to 217.9
+     - 324.5 to 367.7
+     - 206.0 to 242.0
 
-The block's insertion delay is therefore 299.7 to 352.2 ps at SS and 168.6 to 217.9 ps at FF, from the earliest top register to the latest gated register inside a tile. Release 1.1 clocked the lane port registers at 386.1 / 391.5 / 400.0 ps at SS and 219.5 / 223.5 / 234.1 ps at FF.
+The block's insertion delay is therefore 314.9 to 367.7 ps at SS and 178.2 to 242.0 ps at FF, from the earliest top register to the latest gated register inside a tile. Release 1.1 clocked the lane port registers at 386.1 / 391.5 / 400.0 ps at SS and 219.5 / 223.5 / 234.1 ps at FF.
 
-The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 31 ps at SS and 18 ps at FF (39 ps at SS in release 1.1). The block's branches scale from SS to FF by about 0.57 to 0.62, so a chip branch that scales otherwise adds about 12 ps at FF.
+The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 33 ps at SS and 19 ps at FF (39 ps at SS in release 1.1). The block's branches scale from SS to FF by about 0.59 to 0.69, the tile trunk's wires the least, so a chip branch that scales otherwise adds about 12 ps at FF.
 
 Resets
 ------
@@ -154,5 +154,5 @@ Test
 Open items
 ----------
 
-* The lane port registers' insertion delay (above) is not the 150 ps early branch of the first clock plan, so the chip balances its lane DSP to the block's delay (311.9 ps at SS since release 1.2) and carries the cost given there.
+* The lane port registers' insertion delay (above) is not the 150 ps early branch of the first clock plan, so the chip balances its lane DSP to the block's delay (327.8 ps at SS in release 1.2) and carries the cost given there.
 * Six SRAM clock pins arrive within 3.6 ps of their registers' mean at SS, and ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` 26 to 70 ps after it (371.0 to 445.9 ps), as skew that their write paths use. Their paths rest on the typical-only model.
