@@ -64,3 +64,11 @@ release-1.1.1,7d11211,rls_solver,handoff,,,,,,,
 release-1.1.1,7d11211,rls_tile,timing-report,22.5,0.0,8.7,,,,
 release-1.1.1,7d11211,rls_solver,timing-report,15.8,0.0,6.5,,,,
 tile-tree-1,e5e9716,rls_tile,route,15.6,0.0,7.3,,0,7725.1,47913
+release-1.2-wide,70faf10,rls_tile,signoff,22.5,,8.7,,0,7695.3,47349
+release-1.2-wide,70faf10,rls_solver,signoff,-18.9,,-21.0,,0,4069.0,
+release-1.2,2843e09,rls_tile,signoff,22.5,,8.7,,0,7695.3,47349
+release-1.2,2843e09,rls_solver,signoff,12.6,,5.5,,0,4053.1,33651
+release-1.2,2843e09,rls_solver,flat,16.3,0.0,5.9,,,,
+release-1.2,bf77df4,rls_solver,handoff,,,,,,,
+release-1.2,bf77df4,rls_tile,timing-report,22.5,0.0,8.7,,,,
+release-1.2,bf77df4,rls_solver,timing-report,12.6,0.0,5.5,,,,
