@@ -15,6 +15,7 @@ module rls_frame_sched
   output logic                 armed,
   output logic                 capturing,
   output logic                 streaming,
+  output logic                 stream_end,
   output logic                 captured,
 
   // capture writer
@@ -69,6 +70,7 @@ module rls_frame_sched
   assign handshake = smp_valid && smp_ready;
   assign last_word = read_address == 8'(FRAME_WORDS - 1);
   assign captured = capturing && frame_full && !discard;
+  assign stream_end = streaming && handshake && last_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,7 +97,7 @@ module rls_frame_sched
           end
         end
         STREAM: begin
-          if (handshake && last_word) begin
+          if (stream_end) begin
             state <= IDLE;
           end
         end

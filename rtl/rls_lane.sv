@@ -78,6 +78,7 @@ module rls_lane
   logic [7:0]           write_address;
   logic [WORD_BITS-1:0] write_data;
   logic                 frame_full;
+  logic                 stream_end;
 
   // last reset stage, level with the tile's boundary register
   always_ff @(posedge clk) begin
@@ -106,6 +107,7 @@ module rls_lane
     .held            (held),
     .hold            (hold),
     .streaming       (streaming),
+    .stream_end      (stream_end),
     .captured        (captured),
     .snapshot_done   (snapshot_done),
     .st_idle         (st_idle),
@@ -144,6 +146,7 @@ module rls_lane
     .armed          (armed),
     .capturing      (capturing),
     .streaming      (streaming),
+    .stream_end     (stream_end),
     .captured       (captured),
     .write_request  (write_request),
     .write_address  (write_address),

@@ -24,6 +24,7 @@ module rls_lane_ctl
 
   // lane and tile state
   input  logic                  streaming,
+  input  logic                  stream_end,
   input  logic                  captured,
   input  logic                  snapshot_done,
   input  logic                  st_idle,
@@ -45,6 +46,8 @@ module rls_lane_ctl
   logic       frame_done;
   logic       saturated;
   logic       frame_active;
+  logic       hold_release;
+  logic       copy_load;
   logic       tick_seen;
   logic       aligned;
   logic [3:0] raised;
@@ -88,12 +91,17 @@ module rls_lane_ctl
   end
 
   // control copies: enable and mode between frames, beta while the tile is idle, because the tile
-  // takes its own copy before each frame and keeps it to the frame's end
+  // takes its own copy before each frame and keeps it to the frame's end. Enable and mode are also
+  // loaded at the edge that ends a stream or a hold, so that the lane's next decision, in the
+  // following cycle, is made on the registers' values and never on copies still being loaded.
+  assign hold_release = hold && axi_running && !frame_active;
+  assign copy_load = (!held && (!streaming || stream_end)) || hold_release;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enabled <= 1'b0;
       continuous <= 1'b0;
-    end else if (!held && !streaming) begin
+    end else if (copy_load) begin
       enabled <= lane_enable;
       continuous <= lane_continuous;
     end

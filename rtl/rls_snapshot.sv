@@ -86,6 +86,7 @@ module rls_snapshot
   logic                                  engine_access;
   logic                                  engine_write;
   logic [1:0]                            window_grant;
+  logic [LANES-1:0]                      reset_start;
 
   always_ff @(posedge clk) begin
     common_rst_n <= rst_n;
@@ -257,11 +258,22 @@ module rls_snapshot
     snap_wdata <= slot[1] ? pack[2] : slot[0] ? pack[1] : pack[0];
   end
 
-  // start value, loaded while no restart waits or runs and no lane is held
+  // the regularized start that every tile runs after reset lasts until its tile is first idle
+  always_ff @(posedge clk) begin
+    if (!common_rst_n) begin
+      reset_start <= '1;
+    end else begin
+      reset_start <= reset_start & ~lane_tile_idle;
+    end
+  end
+
+  // start value, loaded while no restart waits or runs, no regularized start after reset runs and
+  // no lane is held, so that the start after reset uses the copy held when the core left reset
   always_ff @(posedge clk) begin
     if (!common_rst_n) begin
       ctl_init <= init_value;
-    end else if (axi_running && !(|lane_held) && !(|restart_pending) && state != RESTART && state != RESTART_WAIT) begin
+    end else if (axi_running && !(|lane_held) && !(|restart_pending) && !(|reset_start)
+                 && state != RESTART && state != RESTART_WAIT) begin
       ctl_init <= init_value;
     end
   end
