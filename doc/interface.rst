@@ -221,14 +221,14 @@ While a domain is in reset, its ports accept no transfer. During ``rst_n``, capt
 What ``rst_n`` alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every core flop returns to its reset value, so every lane is idle with its capture and any captured frame discarded, every pending command is dropped and the status counters are zero. After the reset each tile runs a regularized start from the core's copy of ``INIT``, which takes about 100 ``clk`` cycles, and ``TILE_IDLE`` is low until it has finished. The SRAM contents are kept, because the SRAM wrappers hold chip enable low during reset. The core's copies of the lane controls are loaded from the registers once the core leaves reset.
+Every core flop returns to its reset value, so every lane is idle with its capture and any captured frame discarded, every pending command is dropped and the status counters are zero. After the reset each tile runs a regularized start from the core's copy of ``INIT``, which takes about 100 ``clk`` cycles, and ``TILE_IDLE`` is low until it has finished. It uses the copy of ``INIT`` held when the core leaves reset, and a write of ``INIT`` during it takes effect at the next restart. The SRAM contents are kept, because the SRAM wrappers hold chip enable low during reset. The core's copies of the lane controls are loaded from the registers once the core leaves reset.
 
 The AXI slave goes on serving the registers of the AXI domain. It holds ``s_axi_awready`` and ``s_axi_arready`` low for an address backed by the core (marked "core" in the register map) until the core has left reset. A core-backed access that was accepted before the AXI side saw the core enter reset ends with SLVERR and has no effect, and a write of a command that the core had not yet taken is lost.
 
 What ``axi_rst_n`` alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers, the interrupt flags and the AXI slave return to their reset values. Any transaction in progress is abandoned without a response. The core finishes the frame that each lane is streaming with the controls that it holds, carries out every command that it has already taken, and drops every response and event meant for the AXI side. For each lane, no control copy is loaded from the start of the AXI reset until the later of its end and the first cycle in which the lane is not streaming and its tile is idle, which is the end of the lane's current frame (or of a regularized start that the tile is running). No new frame starts and no new capture starts on the lane in that time, and a capture in progress goes on. When the copies are next loaded, they take the registers' reset values, so the lane is disabled and returns to idle, discarding a capture in progress or a captured frame.
+The registers, the interrupt flags and the AXI slave return to their reset values. Any transaction in progress is abandoned without a response. The core finishes the frame that each lane is streaming with the controls that it holds, carries out every command that it has already taken, and drops every response and event meant for the AXI side. For each lane, no control copy is loaded from the start of the AXI reset until the later of its end and the first cycle in which the lane is not streaming and its tile is idle, which is the end of the lane's current frame (or of a regularized start that the tile is running). No new frame starts and no new capture starts on the lane in that time, and a capture in progress goes on. When the copies are next loaded, they take the registers' values, which are the reset values unless software has written them since, so the lane is disabled and returns to idle, discarding a capture in progress or a captured frame.
 
 Toggles across a reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -240,9 +240,9 @@ AXI4-Lite slave
 
 The slave has 32-bit data and a 16-bit byte address. Address bits 1:0 are ignored. It handles one transaction at a time: after accepting a write address it accepts no read until that write's response handshake, and after accepting a read address it accepts nothing until that read's data handshake.
 
-A write address and its data may arrive in either order or together. The slave accepts the write data only in the cycle of the write address handshake or later, so ``s_axi_wready`` stays low until the address has been accepted or is accepted with it. When a read and a write address are both valid and both can be accepted, the write goes first.
+A write address and its data may arrive in either order or together. The slave accepts the write data only in the cycle of the write address handshake or later, so ``s_axi_wready`` stays low until the address has been accepted or is accepted with it. ``s_axi_wready`` rises with ``s_axi_awready`` when the slave sees ``s_axi_wvalid`` at that edge, and otherwise at the first edge after the write address handshake at which it sees ``s_axi_wvalid``. When a read and a write address are both valid and both can be accepted, the write goes first.
 
-Every ready is a registered output and is high for one cycle at a time. A ready rises at the first ``axi_clk`` edge at which the slave sees the valid and can take the transfer, so the handshake comes at the next edge, at least two cycles after the valid rose. ``s_axi_rvalid`` rises at the ``axi_clk`` edge after the edge of the read address handshake, so a bench sampling at each edge sees it high at the second edge. ``s_axi_bvalid`` likewise rises at the edge after the later of the two write handshakes. A write of ``WIN_CMD`` is the exception: its response waits for the SRAM access, as described under the SRAM window.
+Every ready is a registered output and is high for one cycle at a time. A ready rises at the first ``axi_clk`` edge at which the slave sees the valid and can take the transfer, so the handshake comes at the next edge, at least two cycles after the valid rose. ``s_axi_rvalid`` rises at the ``axi_clk`` edge after the edge of the read address handshake, so a bench sampling at each edge sees it high at the second edge. ``s_axi_bvalid`` likewise rises at the edge after the later of the two write handshakes. A ready of the next transaction rises at the earliest at the edge after the handshake that ends the previous one. A write of ``WIN_CMD`` is the exception: its response waits for the SRAM access, as described under the SRAM window.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ Every ready is a registered output and is high for one cycle at a time. A ready 
      - OKAY, read data 0
    * - core-backed access accepted while the core is in reset, or the core enters reset before the access completes
      - SLVERR, read data 0, no effect
-   * - ``WIN_CMD`` with ``RAM`` of ``WIN_ADDR`` above 9
+   * - ``WIN_CMD`` with byte 0 strobed and ``RAM`` of ``WIN_ADDR`` above 9
      - SLVERR, no access
 
 ``s_axi_wstrb`` selects the bytes written. Bytes whose strobe is low keep their value, and a command or write-one-to-clear bit in such a byte has no effect. ``s_axi_awprot`` and ``s_axi_arprot`` are not ports of the block.
@@ -383,6 +383,8 @@ Global registers
      - core
      - bits 63:32 of that word, reset 0
 
+An event sets its bit of ``IRQ_STATUS`` 4 or 5 ``clk`` cycles after the last ``lane_tap_valid`` of a frame appears at the pins (``FRAME``) or word 255 is presented with ``lane_cap_valid`` (``CAPTURE``), and 2 or 3 ``clk`` cycles after ``LANE_SATURATIONS`` steps (``SATURATION``) or ``BUSY`` falls (``SNAPSHOT``). The spread is the wait for a ``clk`` edge that coincides with an ``axi_clk`` edge. ``irq`` follows one ``axi_clk`` cycle after the bit.
+
 Lane registers
 ~~~~~~~~~~~~~~
 
@@ -503,7 +505,7 @@ The registers of lane n are at 0x0100 + 0x20 n, so lane 0 is at 0x0100 and lane 
      - 31:0
      - RO
      - core
-     - updates made by the tile, wraps
+     - updates made by the tile, 251 a frame; the read-only pass and the regularized start count none, wraps
    * - 0x14
      - ``LANE_FRAMES``
      - ``COUNT``
@@ -533,7 +535,7 @@ A lane captures a frame of 256 words into its capture SRAM, streams the frame to
    * - state
      - behaviour
    * - idle
-     - Capture words are ignored. The lane enters capture when its ``ENABLED`` copy is 1, an arm is pending or the ``CONTINUOUS`` copy is 1, and the copies are not held.
+     - Capture words are ignored. The lane enters capture when its ``ENABLED`` copy is 1, either an arm is pending or its ``CONTINUOUS`` copy is 1, and the copies are not held.
    * - capture
      - Every word presented with ``lane_cap_valid`` high is stored at the next word address, starting at word 0. Gaps in valid are allowed. After word 255 is stored, the ``CAPTURE`` event is raised and the lane enters ready.
    * - ready
@@ -541,7 +543,7 @@ A lane captures a frame of 256 words into its capture SRAM, streams the frame to
    * - stream
      - The scheduler hands words 0 to 255 to the tile, one for each ``smp_valid`` and ``smp_ready`` handshake, with ``smp_first`` on word 0. After word 255 is handed over the lane is idle again, and with ``CONTINUOUS`` it starts the next capture at once.
 
-An arm written while the lane is idle and enabled starts a capture. The capture stores every word presented with valid from the first ``clk`` edge after the write response handshake of ``LANE_CMD``. An arm written while the lane is not idle is held (``ARMED``) and starts the next capture when the lane is idle. An arm to a lane whose ``ENABLED`` copy is 0 is dropped, and so is a held arm when the copy falls to 0.
+An arm written while the lane is idle and enabled starts a capture. The capture stores every word presented with valid from the third ``clk`` edge after the write data handshake of ``LANE_CMD``. An arm written while the lane is not idle is held (``ARMED``) and starts the next capture when the lane is idle. An arm to a lane whose ``ENABLED`` copy is 0 is dropped, and so is a held arm when the copy falls to 0.
 
 The tile makes one update for each word whose regressor window lies inside the frame, as the tile specification states, and finishes the frame by returning its 20 taps. The tile raises ``st_frame`` for the ``FRAME`` event and ``st_idle`` when it has finished. A new frame can be captured while the tile is still finishing the previous one.
 
@@ -562,13 +564,13 @@ The registers live in the AXI domain, and the core keeps its own copy of each la
    * - copy
      - loaded
    * - ``ENABLE``, ``CONTINUOUS``
-     - in every ``clk`` cycle in which the lane is not in stream, so between frames
+     - in every ``clk`` cycle in which the lane is not in stream, so between frames, and at the ``clk`` edge of the last handshake of a stream
    * - ``BETA`` (``ctl_lambda``)
      - in every ``clk`` cycle in which ``st_idle`` is high, so between frames
    * - ``INIT`` (``ctl_init``)
-     - in every ``clk`` cycle in which no restart is pending or running on any lane
+     - in every ``clk`` cycle in which no restart is pending or running on any lane and no tile runs its regularized start after ``rst_n``
 
-No copy is loaded while the AXI domain is in reset, nor while a lane's copies are held (``HOLD``), as described under ``axi_rst_n``. ``INIT`` is not loaded while any lane is held.
+No copy is loaded while the AXI domain is in reset, nor while a lane's copies are held (``HOLD``), as described under ``axi_rst_n``. ``ENABLE`` and ``CONTINUOUS`` are loaded at the ``clk`` edge that ends the hold. ``INIT`` is not loaded while any lane is held. A lane decides on its next capture from the copies loaded when it leaves stream or a hold, so clearing ``ENABLE`` or ``CONTINUOUS`` during a stream stops the lane after that frame.
 
 Because a disable is loaded at once while the lane is not streaming, a disable or an abort takes effect at once in capture or ready. It discards the partial or captured frame and the lane returns to idle, and the next capture starts at word 0. No word presented after the write response handshake of the disable or abort is stored. A disable or abort during stream does not stop the frame: the tile finishes it, and a disable then leaves the lane idle. An abort in stream or idle only drops a held arm. With ``CONTINUOUS`` still set, an abort makes the lane start a new capture from word 0, which is how software restarts a capture cut short by a DAC retrain.
 
@@ -577,7 +579,7 @@ Snapshots and restart
 
 A snapshot holds the tile's 130 entries, three 20-bit entries in a 64-bit word, in 44 words. ``u_snap_ram_0`` holds lanes 0 to 3 and ``u_snap_ram_1`` lanes 4 to 7. The snapshot of lane n starts at word 64 (n mod 4) of its SRAM. Word w holds entry 3w in bits 19:0, entry 3w+1 in bits 39:20 and entry 3w+2 in bits 59:40, and bits 63:60 are 0. Word 43 holds only entry 129, and its other bits are 0. Words 44 to 63 of each lane's area are never written by the snapshot engine. Entry numbers are the tile's ``snap_index``.
 
-``SAVE`` reads the 130 entries through the tile's snapshot port and writes the 44 words. ``RELOAD`` reads the 44 words and writes the 130 entries. A restart (``RESTART``) pulses the tile's ``cmd_restart``, which returns the lane's factors and taps to the regularized start given by ``INIT``. Each of these commands waits until the lane is not in stream and ``st_idle`` is high, runs with the tile idle, and raises the ``SNAPSHOT`` event when it has finished. ``LANE_STATUS.BUSY`` is high from the command until that event. One engine serves all lanes, one command at a time, starting with the lowest lane that has a command pending and can run it.
+``SAVE`` reads the 130 entries through the tile's snapshot port and writes the 44 words. ``RELOAD`` reads the 44 words and writes the 130 entries. ``RELOAD`` ignores bits 63:60 of each word and bits 63:20 of word 43. A restart (``RESTART``) pulses the tile's ``cmd_restart``, which returns the lane's factors and taps to the regularized start given by ``INIT``. Each of these commands waits until the lane is not in stream and ``st_idle`` is high, runs with the tile idle, and raises the ``SNAPSHOT`` event when it has finished. ``LANE_STATUS.BUSY`` is high from the write response of the command until that event. One engine serves all lanes, one command at a time, starting with the lowest lane that has a command pending and can run it.
 
 A reload from words that were never written loads unknown values, so software must save or write a snapshot before reloading it.
 
@@ -602,7 +604,7 @@ Where requests meet
    * - SRAM window and snapshot engine on one snapshot SRAM
      - One access a cycle, the engine first. On one word the order is free. Software that needs a defined result accesses a lane's snapshot area only while its ``BUSY`` is 0.
    * - save and reload on one lane
-     - One command runs at a time. If both are pending when the engine takes the lane, the save runs first and then the reload, whatever the order in which they were written. A command written while the same command is pending runs once.
+     - One command runs at a time. If both are pending when the engine takes the lane, the save runs first and then the reload, whatever the order in which they were written. A command written while the same command is pending runs once. One written while the same command runs is carried out again after it.
    * - restart and save or reload on one lane
      - The restart runs after any pending save and reload.
    * - snapshot command and frame on one lane
@@ -638,7 +640,7 @@ Resets during transfers
      - SLVERR, the access is made only if it reached the SRAM before the reset
      - abandoned, no response; the core drops an access that has not reached the SRAM
    * - capture
-     - discarded, words ignored until the lane is enabled and armed again
+     - discarded; the lane is idle and captures again as from idle (an arm, or ``CONTINUOUS``)
      - goes on, then discarded when the copies are loaded after the hold
    * - stream
      - stopped, the tile is reset
@@ -659,7 +661,7 @@ Tile-facing behaviour
 The tile registers every input at its boundary, as the tile specification states. The top drives each tile as follows.
 
 * ``smp_valid``, ``smp_first`` and ``smp_data`` come from registers and stay stable while ``smp_valid`` is high and ``smp_ready`` low. A word is handed over in a cycle in which both are high. ``smp_first`` marks word 0 of a frame.
-* ``ctl_lambda`` changes only while ``st_idle`` is high. ``ctl_init`` changes only while no restart is pending or running on any lane, and after ``rst_n`` it already holds the copy of ``INIT`` for the tile's first regularized start.
+* ``ctl_lambda`` changes only while ``st_idle`` is high. ``ctl_init`` changes only while no restart is pending or running on any lane and no tile runs its regularized start after ``rst_n``, and after ``rst_n`` it already holds the copy of ``INIT`` for the tile's first regularized start.
 * ``cmd_restart`` is a one-cycle pulse, given only while ``st_idle`` is high and no frame is streaming on the lane.
 * The snapshot port is driven only while ``st_idle`` is high and no frame is streaming on the lane. ``snap_write``, ``snap_index`` and ``snap_wdata`` are shared by all tiles, and ``snap_en`` selects one. A read holds ``snap_en`` and ``snap_index`` for five cycles and takes ``snap_rdata`` at the end of the fifth, so the tile may return it up to four cycles after the index reaches its pins. A write lasts one cycle.
 * The tile's ``rst_n`` is the second stage of the core reset distribution, and the tile registers it once more.
