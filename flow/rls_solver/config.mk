@@ -77,11 +77,12 @@ export POST_CTS_TCL = $(RLS_TOP_FLOW)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export RLS_AXI_CLOCK_OFFSET = 10
 # tile clock trunk, derived in the floorplan chapter
-export RLS_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export RLS_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export RLS_PIN_BUFFER_OFFSET = 20
 export RLS_INNER_PIN_REACH = 100
 export RLS_INNER_PIN_OFFSET = 40
 export RLS_TREE_LEAD = 35
+export RLS_RETURN_HEIGHT = 120
 # sram branches of the register tree
 export RLS_RAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
 export RLS_RAM_CLOCK_REACH = 80

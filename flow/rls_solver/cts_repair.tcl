@@ -75,7 +75,7 @@ proc inputs {feeds} {
 }
 
 # root, and a branch a row and side
-trunk_buffer [inputs $feeds] $trunk_x [expr {$core_bottom + 1}] tile_clock_root
+set trunk_root [get_name [trunk_buffer [inputs $feeds] $trunk_x [expr {$core_bottom + 1}] tile_clock_root]]
 foreach row [list $north_y $south_y] branch_y [list $row_channel_y $band_y] name {tile_clock_north tile_clock_south} {
   foreach side {west east} {
     set side_feeds {}
@@ -111,17 +111,26 @@ foreach iterm [$clk_net getITerms] {
     lappend tree_loads [sta_pin $iterm]
   }
 }
-set register_tree [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $tree_loads \
-  -location [list $trunk_x [expr {$core_bottom + 2}]] -buffer_name register_clock_delay -net_name register_clock_delay]
+# register tree's root, up the middle channel
+# The trunk's wires carry about a third of the tiles' clock delay and scale from SS to FF far
+# less than cells, so tile interface pairs balanced at SS drifted 20 ps apart at FF. The register
+# tree's root therefore hangs from the trunk root's net RLS_RETURN_HEIGHT um up the middle channel
+# and drives the tree back down on M6 and M7, so that its path holds wire as the trunk's does.
+set register_y [expr {$core_bottom + $::env(RLS_RETURN_HEIGHT)}]
+set register_tree [insert_buffer -buffer_cell $::env(RLS_TRUNK_CELL) -load_pins $tree_loads \
+  -location [list $trunk_x $register_y] -buffer_name register_clock_root -net_name tile_clock_return]
+set register_input [[$block findInst [get_name $register_tree]] findITerm A]
+$register_input disconnect
+$register_input connect [[output_iterm [$block findInst $trunk_root]] getNet]
 proc register_mean {} {
   estimate_parasitics -placement
   mean_latency clk
 }
-set register_delay [expr {1 + [pad_to [get_name $register_tree]/A [list $trunk_x [expr {$core_bottom + 2}]] register_mean \
+set register_delay [expr {1 + [pad_to [get_name $register_tree]/A [list $trunk_x $register_y] register_mean \
   [expr {$tile_registers - $::env(RLS_TREE_LEAD)}] register_clock_delay 8]}]
 set core_latency [register_mean]
 foreach inst [$block getInsts] {
-  if {[regexp {^(tile_clock_|register_clock_delay)} [$inst getName]]} {
+  if {[regexp {^(tile_clock_|register_clock_)} [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -67,7 +67,7 @@ puts [format "eco clock: top registers %.1f to %.1f ps, tile registers %.1f to %
 set tile_mean [expr {[tcl::mathop::+ {*}[dict values $tiles]] / [dict size $tiles]}]
 set root_buffers 0
 foreach inst [$block getInsts] {
-  if {[string match register_clock_delay* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+  if {[string match register_clock_root* [$inst getName]]} {
     lassign [[$inst findITerm A] getAvgXY] found x y
     unset_dont_touch [get_cells [$inst getName]]
     set root_buffers [pad_to [$inst getName]/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -113,6 +113,58 @@ foreach span $spans {
     [list leaf_early $leaf $clock] $leaf_target leaf_clock_delay]
   incr leaves_delayed
 }
+
+# registers across each tile's boundary
+# After their pads the tiles still spread over about 10 ps, and the registers that a tile
+# exchanges data with sit in leaves of their own near it, so the pairs of the latest tile reached
+# 33 ps at SS. Every leaf that holds such registers is lifted until their mean reaches its tile.
+proc tile_partners {name} {
+  set inputs [get_pins $name/* -filter "direction == input && lib_pin_name != clk && lib_pin_name !~ scan*"]
+  set outputs [get_pins $name/* -filter "direction == output && lib_pin_name !~ scan*"]
+  set leaves {}
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_property $pin instance]
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  return $leaves
+}
+
+proc partner_mean {pins} {
+  set values [lmap pin $pins {latency clk $pin}]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set partner_buffers 0
+set partner_leaves 0
+set partner_unknown 0
+foreach pin $tile_pins {
+  set tile [[$pin getInst] getName]
+  set aim [tile_arrival $pin]
+  dict for {leaf_name pins} [tile_partners $tile] {
+    set leaf [$block findNet $leaf_name]
+    if {$leaf eq "NULL"} {
+      incr partner_unknown
+      continue
+    }
+    if {[partner_mean $pins] >= $aim - 3} {
+      continue
+    }
+    set driver [[driver_iterm $leaf] getInst]
+    lassign [[$driver findITerm A] getAvgXY] found x y
+    incr partner_buffers [pad_to [$driver getName]/A [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      [list partner_mean $pins] $aim partner_clock_delay]
+    incr partner_leaves
+  }
+}
+puts [format "eco clock: %d buffers ahead of %d leaves of tile partner registers, %d leaves not found" \
+  $partner_buffers $partner_leaves $partner_unknown]
 
 # clock pins of the registers that an sram exchanges data with: the start points of its inputs and
 # the end points of its read data
