@@ -355,6 +355,23 @@ def top_cases(generator):
     case.setup += [BETA_SLOW, frames] + counts
     cases.append(case)
 
+    # lanes 0 to 4 solve frame 0 and then see frame 1 with valid still high, lane 5 captures and discards
+    case = TopCase("lane_copies", 40000)
+    case.setup += [BETA_SLOW]
+    for lane in range(6):
+        for index in range(2):
+            case.frame(lane, index, random_frame(generator))
+    for lane in range(5):
+        taps, flags, _ = model.Tile(INIT_RESET).run_frame(case.words[lane][0], BETA_SLOW)
+        assert not any(flags)
+        case.result(lane, 0, taps)
+    cases.append(case)
+
+    # start values of the INIT sweep, no frames
+    case = TopCase("init_start", 40000)
+    case.setup += [0x19000, 0x39000]
+    cases.append(case)
+
     return cases
 
 
