@@ -38,6 +38,7 @@ module rls_solver_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int STATE_IDLE = 0;
   localparam int STATE_CAPTURE = 1;
+  localparam int STATE_READY = 2;
   localparam int STATE_STREAM = 3;
   localparam int CORE_RESET_MIN = 8;
 
@@ -700,9 +701,13 @@ module rls_solver_tb;
   int  frames_open [LANES];
   bit [TAP_COUNT-1:0] tap_mask [LANES];
 
+  // a tap with no frame open fails once for each 20, so that a stray tap return is one error
+  int  stray_taps [LANES];
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       result_index[lane] = 0;
+      stray_taps[lane] = 0;
       taps_seen[lane] = 0;
       frames_open[lane] = 0;
       tap_mask[lane] = '0;
@@ -722,7 +727,10 @@ module rls_solver_tb;
   task automatic check_tap(int lane, int index, logic [17:0] value);
     logic [17:0] expected;
     if (frames_open[lane] == 0) begin
-      fail($sformatf("lane %0d returned a tap with no frame open", lane));
+      if (stray_taps[lane] % TAP_COUNT == 0) begin
+        fail($sformatf("lane %0d returned a tap with no frame open", lane));
+      end
+      stray_taps[lane]++;
       return;
     end
     if (index >= TAP_COUNT) begin
@@ -1058,6 +1066,7 @@ module rls_solver_tb;
   int irq_rise_edge = -1;
   int irq_fall_edge = -1;
   int write_data_edge = -1;
+  int write_data_cycle = -1;
   bit last_irq = 1'b0;
 
   always @(posedge axi_clk) begin
@@ -1070,6 +1079,7 @@ module rls_solver_tb;
     end
     if (wvalid && wready) begin
       write_data_edge = axi_edge;
+      write_data_cycle = cycle;
     end
     last_irq = (irq === 1'b1);
   end
@@ -2065,6 +2075,380 @@ module rls_solver_tb;
     end
   endtask
 
+  // lane n presents frame 0 and then frame 1 over and over, valid high in every cycle until its hold is cleared
+  bit cap_hold [LANES];
+
+  task automatic feed_and_hold(int lane);
+    int word;
+    word = 0;
+    while (word < FRAME_WORDS || cap_hold[lane]) begin
+      @(negedge clk);
+      cap_valid[lane] = 1'b1;
+      cap_data[64*lane+:64] = lane_word(lane, (word < FRAME_WORDS) ? 0 : 1, word % FRAME_WORDS);
+      word++;
+    end
+    @(negedge clk);
+    cap_valid[lane] = 1'b0;
+  endtask
+
+  task automatic start_feed(int lane);
+    cap_hold[lane] = 1'b1;
+    fork
+      feed_and_hold(lane);
+    join_none
+  endtask
+
+  // words 0 to 3, every word at the stride and word 255 of an idle lane's capture SRAM, one error for the SRAM
+  task automatic check_capture_ram(int lane, int stride, string label);
+    logic [63:0] data;
+    int read;
+    int wrong;
+    string first;
+    read = 0;
+    wrong = 0;
+    for (int word = 0; word < FRAME_WORDS; word++) begin
+      if (word < 4 || word % stride == 0 || word == FRAME_WORDS - 1) begin
+        window_read(lane, word, data);
+        read++;
+        if (data !== lane_word(lane, 0, word)) begin
+          if (wrong == 0) begin
+            first = $sformatf("word %0d 0x%016h, frame 0 has 0x%016h", word, data, lane_word(lane, 0, word));
+          end
+          wrong++;
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: capture SRAM %0d differs from frame 0 in %0d of %0d words, first %s", label, lane, wrong,
+                     read, first));
+    end
+  endtask
+
+  // a captured frame waits in ready behind a save of its lane, and a long axi_rst_n covers the end of the save
+  localparam int AXI_RESET_LONG = 40;
+  int ready_reset_cycle = 0;
+
+  task automatic ready_frame_reset(int lane, int save_cycles, int lead, output bit ok);
+    logic [31:0] status;
+    int saved;
+    ok = 1'b0;
+    write_ok(lane_register(lane, LANE_CTRL), 32'h1);
+    lane_command(lane, CMD_ARM);
+    lane_command(lane, CMD_SAVE);
+    saved = cycle;
+    while (cycle < saved + save_cycles - lead - 30) begin
+      @(negedge clk);
+    end
+    lane_status(lane, status);
+    if (status[1:0] != STATE_READY || !status[4]) begin
+      fail($sformatf("lane %0d status 0x%02h before axi_rst_n, expected a frame in ready behind the save", lane,
+                     status));
+    end
+    while (cycle < saved + save_cycles - lead) begin
+      @(negedge clk);
+    end
+    axi_reset_pulse(AXI_RESET_LONG);
+    ready_reset_cycle = cycle;
+    lane_status(lane, status);
+    if (status[4]) begin
+      fail($sformatf("lane %0d save still running after axi_rst_n (lead %0d cycles)", lane, lead));
+    end
+    if (status !== 32'h04) begin
+      fail($sformatf("lane %0d status 0x%02h after axi_rst_n over the end of its save (lead %0d cycles), expected 0x04",
+                     lane, status, lead));
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // decisions after a stream or a hold take the registers' values: disable, mode change and axi_rst_n
+  task automatic run_lane_copies();
+    int leads [3] = '{60, 40, 20};
+    int saved;
+    int save_cycles;
+    bit ok;
+    axi_fixed_timing = 1'b1;
+
+    // lane 5: the save's length with the frame discarded, then axi_rst_n at three points before its end
+    start_feed(5);
+    write_ok(IRQ_ENABLE, 32'h0020_0000);
+    write_ok(lane_register(5, LANE_CTRL), 32'h1);
+    lane_command(5, CMD_ARM);
+    lane_command(5, CMD_SAVE);
+    saved = cycle;
+    wait_state(5, STATE_READY, 1000);
+    write_ok(lane_register(5, LANE_CTRL), 32'h0);
+    while (irq !== 1'b1 && cycle - saved < 3000) begin
+      @(negedge clk);
+    end
+    save_cycles = cycle - saved;
+    $display("lane 5 save: SNAPSHOT interrupt %0d cycles after the command", save_cycles);
+    if (irq !== 1'b1) begin
+      fail("lane 5 save raised no interrupt");
+    end
+    expect_status(5, 8'hFF, 8'h04, "lane 5 disabled in ready");
+    write_ok(IRQ_ENABLE, 32'h0);
+    write_ok(IRQ_STATUS, 32'hFFFF_FFFF);
+    // a frame left streaming would meet every later pass, so the passes stop at the first failure
+    foreach (leads[k]) begin
+      ready_frame_reset(5, save_cycles, leads[k], ok);
+      if (!ok) begin
+        break;
+      end
+    end
+    axi_fixed_timing = 1'b0;
+
+    // lane 4 streams in continuous capture through a minimum axi_rst_n
+    setup_lane(4, case_setup[1], 32'h3);
+    wait_state(4, STATE_CAPTURE, 2000);
+    frames_open[4]++;
+    start_feed(4);
+    wait_state(4, STATE_STREAM, 2000);
+    repeat (100 + $urandom % 200) @(negedge clk);
+    axi_reset_pulse(AXI_RESET_MIN);
+    expect_status(4, 8'hFB, 8'hE3, "lane 4 streams on with its controls held");
+
+    // lanes 0 to 3 stream, then each changes its controls during the stream
+    setup_lane(0, case_setup[1], 32'h3);
+    setup_lane(1, case_setup[1], 32'h3);
+    setup_lane(2, case_setup[1], 32'h1);
+    setup_lane(3, case_setup[1], 32'h3);
+    lane_command(2, CMD_ARM);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_state(lane, STATE_CAPTURE, 2000);
+      frames_open[lane]++;
+      start_feed(lane);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_state(lane, STATE_STREAM, 2000);
+    end
+    repeat (20) @(negedge clk);
+    write_ok(IRQ_STATUS, 32'hFFFF_FFFF);
+    write_ok(lane_register(0, LANE_CTRL), 32'h0);
+    write_ok(lane_register(1, LANE_CTRL), 32'h2);
+    lane_command(2, CMD_ARM);
+    expect_status(2, 8'hCB, 8'h4B, "lane 2 arm held in stream");
+    write_ok(lane_register(2, LANE_CTRL), 32'h0);
+    write_ok(lane_register(3, LANE_CTRL), 32'h1);
+    expect_status(0, 8'hC3, 8'hC3, "lane 0 copies kept in stream");
+    expect_status(1, 8'hC3, 8'hC3, "lane 1 copies kept in stream");
+    expect_status(2, 8'hCB, 8'h4B, "lane 2 copies and arm kept in stream");
+    expect_status(3, 8'hC3, 8'hC3, "lane 3 copies kept in stream");
+
+    // every frame ends, no capture follows, and the capture SRAMs keep the frames
+    for (int lane = 0; lane < 5; lane++) begin
+      wait_results(lane, 1, 20000);
+    end
+    repeat (200) @(negedge clk);
+    expect_status(0, 8'hFF, 8'h04, "lane 0 idle after a disable in its stream");
+    expect_status(1, 8'hFF, 8'h84, "lane 1 idle after CONTINUOUS without ENABLE in its stream");
+    expect_status(2, 8'hFF, 8'h04, "lane 2 idle, held arm dropped by the disable");
+    expect_status(3, 8'hFF, 8'h44, "lane 3 idle after CONTINUOUS cleared in its stream");
+    expect_status(4, 8'hFF, 8'h04, "lane 4 idle and disabled after its hold");
+    axi_fixed_timing = 1'b1;
+    check_capture_ram(0, 8, "lane 0 after a disable in its stream");
+    for (int lane = 1; lane < 5; lane++) begin
+      check_capture_ram(lane, 64, $sformatf("lane %0d after its stream", lane));
+    end
+    axi_fixed_timing = 1'b0;
+    for (int lane = 0; lane < 5; lane++) begin
+      expect_status(lane, 8'h03, 8'h00, $sformatf("lane %0d still idle", lane));
+      check_counters(lane, UPDATES, 1, 0);
+    end
+    check_counters(5, 0, 0, 0);
+    expect_irq_status(32'h0000_001F, "frame events of lanes 0 to 4 and no capture event");
+    if (cycle - ready_reset_cycle < FRAME_WORDS * UPDATE_CYCLES + 1000) begin
+      fail($sformatf("lane 5 tap return watched for %0d cycles only", cycle - ready_reset_cycle));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      cap_hold[lane] = 1'b0;
+    end
+  endtask
+
+  // the regularized start after rst_n uses the INIT copy held when the core left reset. A train of INIT writes, one
+  // every few axi_clk cycles, and a reset shifted by one clk cycle a pass put a write in every cycle of the start.
+  localparam int INIT_WRITES = 18;
+  localparam int INIT_PASSES = 10;
+  localparam int INIT_FIRST = -4;
+  localparam int INIT_LAST = 150;
+  localparam int INIT_STEP = 32'h400;
+
+  // the core acts on the rise of rst_n at most 7 cycles after it, so a write in this span may land on either side
+  localparam int CORE_EXIT_FIRST = 2;
+  localparam int CORE_EXIT_LAST = 9;
+
+  function automatic int diagonal_entry(int phase, int row);
+    return FACTOR_ENTRIES * phase + row * (row + 1) / 2 + row;
+  endfunction
+
+  function automatic bit on_diagonal(int index);
+    for (int k = 0; k < TAP_COUNT; k++) begin
+      if (index == diagonal_entry(k / TAPS, k % TAPS)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  logic [ENTRY_BITS-1:0] init_value [INIT_WRITES];
+  logic [ENTRY_BITS-1:0] init_held [INIT_PASSES];
+  int init_at [INIT_PASSES][INIT_WRITES];
+
+  // the snapshot that a pass saved: one value on the whole diagonal, the copy at the core's exit from reset or that
+  // of a write that met that edge, and zero elsewhere
+  task automatic check_start_snapshot(int pass);
+    logic [ENTRY_BITS-1:0] entries [ENTRIES];
+    logic [ENTRY_BITS-1:0] expected;
+    logic [63:0] data;
+    int lane;
+    int wrong;
+    bit allowed;
+    bit seen;
+    string diagonal;
+    string leaks;
+    lane = pass % LANES;
+    for (int word = 0; word < SNAP_WORDS; word++) begin
+      window_read(snap_ram(lane), snap_base(lane) + word, data);
+      for (int slot = 0; slot < 3; slot++) begin
+        if (3 * word + slot < ENTRIES) begin
+          entries[3 * word + slot] = data[20 * slot +: 20];
+        end
+      end
+      if (data[63:60] !== '0 || (word == SNAP_WORDS - 1 && data[59:20] !== '0)) begin
+        fail($sformatf("init start pass %0d lane %0d: snapshot word %0d 0x%016h has unused bits set", pass, lane,
+                       word, data));
+      end
+    end
+
+    expected = entries[diagonal_entry(0, 0)];
+    allowed = (expected === init_held[pass]);
+    for (int m = 0; m < INIT_WRITES; m++) begin
+      if (init_at[pass][m] >= CORE_EXIT_FIRST && init_at[pass][m] <= CORE_EXIT_LAST && expected === init_value[m]) begin
+        allowed = 1'b1;
+      end
+    end
+    if (!allowed) begin
+      expected = init_held[pass];
+    end
+    wrong = 0;
+    diagonal = "";
+    for (int k = 0; k < TAP_COUNT; k++) begin
+      diagonal = {diagonal, $sformatf(" %05h", entries[diagonal_entry(k / TAPS, k % TAPS)])};
+      if (entries[diagonal_entry(k / TAPS, k % TAPS)] !== expected) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      leaks = "";
+      for (int m = 0; m < INIT_WRITES; m++) begin
+        seen = 1'b0;
+        for (int k = 0; k < TAP_COUNT; k++) begin
+          seen |= (entries[diagonal_entry(k / TAPS, k % TAPS)] === init_value[m]);
+        end
+        if (seen && init_value[m] !== expected) begin
+          leaks = {leaks, $sformatf(" %0d", init_at[pass][m])};
+        end
+      end
+      if (leaks != "") begin
+        leaks = {" (writes seen:", leaks, " cycles after rst_n rose)"};
+      end
+      fail($sformatf("init start pass %0d lane %0d: %0d of 20 diagonal entries differ from 0x%05h:%s%s", pass, lane,
+                     wrong, expected, diagonal, leaks));
+    end
+
+    wrong = 0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (!on_diagonal(index) && entries[index] !== '0) begin
+        if (wrong == 0) begin
+          fail($sformatf("init start pass %0d lane %0d: entry %0d 0x%05h, expected 0", pass, lane, index,
+                         entries[index]));
+        end
+        wrong++;
+      end
+    end
+  endtask
+
+  task automatic run_init_start();
+    logic [ENTRY_BITS-1:0] base;
+    logic [31:0] status;
+    int handshake [INIT_WRITES];
+    int rise;
+    int idle;
+    int first;
+    int last;
+    bit covered [INIT_LAST-INIT_FIRST+1];
+    base = ENTRY_BITS'(case_setup[1]);
+    for (int m = 0; m < INIT_WRITES; m++) begin
+      init_value[m] = ENTRY_BITS'(case_setup[2] + m * INIT_STEP);
+    end
+    foreach (covered[k]) begin
+      covered[k] = 1'b0;
+    end
+    axi_fixed_timing = 1'b1;
+
+    // cycles from the rise of rst_n until lane 0's tile is idle
+    core_reset_pulse(CORE_RESET_MIN);
+    rise = cycle;
+    do begin
+      lane_status(0, status);
+    end while (!status[2] && cycle - rise < 1000);
+    idle = cycle - rise + 1;
+    $display("init start: lane 0 idle %0d cycles after rst_n rose", idle);
+    if (idle + 10 > INIT_LAST) begin
+      fail($sformatf("tile idle %0d cycles after rst_n rose, the sweep ends at %0d", idle, INIT_LAST));
+    end
+
+    for (int pass = 0; pass < INIT_PASSES; pass++) begin
+      write_ok(INIT, 32'(base));
+      repeat (8) @(negedge clk);
+      fork
+        begin
+          repeat (pass) @(negedge clk);
+          core_reset_pulse(CORE_RESET_MIN);
+          rise = cycle;
+        end
+        for (int m = 0; m < INIT_WRITES; m++) begin
+          write_ok(INIT, 32'(init_value[m]));
+          handshake[m] = write_data_cycle;
+        end
+      join
+
+      // data handshake of each write in clk cycles after the rise, 1 for the first edge after it
+      init_held[pass] = base;
+      for (int m = 0; m < INIT_WRITES; m++) begin
+        init_at[pass][m] = handshake[m] - rise + 1;
+        if (init_at[pass][m] < CORE_EXIT_FIRST) begin
+          init_held[pass] = init_value[m];
+        end
+        if (init_at[pass][m] >= INIT_FIRST && init_at[pass][m] <= INIT_LAST) begin
+          covered[init_at[pass][m] - INIT_FIRST] = 1'b1;
+        end
+      end
+
+      // the previous pass's snapshot is read while this one is saved
+      lane_command(pass % LANES, CMD_SAVE);
+      if (pass > 0) begin
+        check_start_snapshot(pass - 1);
+      end
+      wait_not_busy(pass % LANES, 3000);
+    end
+    check_start_snapshot(INIT_PASSES - 1);
+
+    first = INIT_LAST;
+    last = INIT_FIRST;
+    foreach (init_at[pass, m]) begin
+      first = (init_at[pass][m] < first) ? init_at[pass][m] : first;
+      last = (init_at[pass][m] > last) ? init_at[pass][m] : last;
+    end
+    $display("init start: %0d writes from %0d to %0d cycles after rst_n rose", INIT_PASSES * INIT_WRITES, first, last);
+    for (int k = INIT_FIRST; k <= INIT_LAST; k++) begin
+      if (!covered[k - INIT_FIRST]) begin
+        fail($sformatf("no INIT write %0d cycles after rst_n rose", k));
+      end
+    end
+    axi_fixed_timing = 1'b0;
+  endtask
+
   initial begin
     #0;
     load_case();
@@ -2086,6 +2470,8 @@ module rls_solver_tb;
       "conflicts": run_conflicts();
       "phases": run_phases();
       "soak": run_soak();
+      "lane_copies": run_lane_copies();
+      "init_start": run_init_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
