@@ -72,7 +72,9 @@
       "+test=saturation",
       "+test=frames",
       "+test=conflicts",
-      "+test=phases"
+      "+test=phases",
+      "+test=lane_copies",
+      "+test=init_start"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,7 +13,8 @@ BENCH_TOP_FILES := $(BENCH_RTL) tb/rls_solver_tb.sv
 BENCH_CASES := $(wildcard tests/cases/*.hex)
 
 TILE_RUNS := frames workload restart snapshot saturation reset
-TOP_RUNS := workload registers core_reset axi_reset both_resets snapshot saturation frames conflicts phases soak
+TOP_RUNS := workload registers core_reset axi_reset both_resets snapshot saturation frames conflicts phases lane_copies init_start \
+  soak
 
 BENCH_VERILATOR := verilator --binary --timing --assert -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS)
 
