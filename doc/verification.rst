@@ -128,6 +128,12 @@ Top runs
    * - ``phases``
      - eight captures ending one core cycle apart, so that their ``CAPTURE`` events cross on both ``clk`` phases; each flag cleared on its own and not raised again; window reads of every capture SRAM while the scheduler streams from it (the captured word); the update rate of every lane over 20 updates
      - Interface specification, Clocks and SRAM window; design review, strobes across the 2:1 clocks
+   * - ``lane_copies``
+     - valid high in every cycle after each frame. Lane 5 with a captured frame in ready behind a save, and an ``axi_rst_n`` of 40 ``axi_clk`` cycles that starts 60, 40 and 20 core cycles before the save ends, as timed in a first pass: ``BUSY`` set before the reset and clear after it, the lane idle and disabled, no update and no tap. Lane 4 in continuous capture through a minimum ``axi_rst_n`` in its stream: idle and disabled after its hold. During their streams lane 0 disabled, lane 1 set to ``CONTINUOUS`` alone, lane 2 armed again (``ARMED`` held) and disabled, lane 3 left enabled without ``CONTINUOUS``: the copies unchanged in stream, each lane idle after its frame with the copies of the registers and no arm, no ``CAPTURE`` flag, one result of taps each, and the capture SRAM still holding the frame (words 0 to 3, every eighth word and word 255 of lane 0, words 0 to 3, every 64th word and word 255 of the others)
+     - Interface specification, Control copies, Lane operation and What axi_rst_n alone does
+   * - ``init_start``
+     - ``rst_n`` alone with a train of ``INIT`` writes, one every 10 core cycles, across the reset and the regularized start that follows it. The reset moves by one core cycle in each of ten passes, so that a data handshake falls in every cycle from 4 before to 150 after the rise of ``rst_n``, and the run fails unless the tile it times is idle at least 10 cycles before the end of that span. Each pass saves one lane (lanes 0 to 7 in turn) and reads its 44 words: all 20 diagonal entries hold the copy of ``INIT`` that the core held when it left reset, and every other entry and tap is 0
+     - Solver tile, Regularized start; Interface specification, Tile-facing behaviour and Control copies
 
 Update period figure
 ~~~~~~~~~~~~~~~~~~~~
@@ -228,8 +234,18 @@ The table gives the result of each run in Verilator and in the four-state simula
      - pass
      - pass
      -
+   * - top
+     - ``lane_copies``
+     - pass, 4.5 s
+     - pass
+     - save of lane 5 flagged 830 cycles after its command
+   * - top
+     - ``init_start``
+     - pass, 4.6 s
+     - pass
+     - tile idle 116 cycles after ``rst_n`` rose
 
-The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench.
+The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench. The ``lane_copies`` and ``init_start`` rows are from the commit that added them. There all twelve top runs of the sign-off list passed under ``make sim-top`` in 56.5 s together, and both new runs also passed with timing seeds 2 to 6 in Verilator and 2 and 3 in the four-state simulator, where ``make sim-four-state`` passed all 6 tile and 13 top runs with seed 1. The sign-off bench check has not been run with them.
 
 The sign-off command's bench, coverage and mutant checks were run on both levels. The gate-level check was not run. Coverage reached 99.2% of lines and 98.6% of branches at the top and 99.0% and 98.4% in the tile. The branches not reached are the saturation of cb and sb in the boundary, the scan-mode arm of the reset synchronizer, and a few arms of the tap saturation, the frame scheduler and the command decode. No input reaches the saturation of sb, because s stays below 1 in magnitude and beta below 2. The saturation of cb is reached where the rounded c comes out above 1.0 at beta 0xFFFFF, which the top's saturation run has made since it was extended.
 
@@ -372,4 +388,4 @@ No planted mutant was proved equivalent and none was found not equivalent, so on
 Limits of the benches
 ---------------------
 
-The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run and the top's saturation run make that case. The top's cut falls at a random cycle of the update, and in the 4 idle cycles of 59 in which a rotator issues no entry such a fault of that rotator is not seen. The top's built frames are cut after a few updates, so their returned taps are not checked. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency.
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run and the top's saturation run make that case. The top's cut falls at a random cycle of the update, and in the 4 idle cycles of 59 in which a rotator issues no entry such a fault of that rotator is not seen. The top's built frames are cut after a few updates, so their returned taps are not checked. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency. The core acts on the rise of ``rst_n`` at most 7 core cycles after it, so for an ``INIT`` write whose data handshake comes 2 to 9 cycles after the rise ``init_start`` accepts the old or the new value on the diagonal, as long as all 20 entries agree. The ``lane_copies`` run places its long ``axi_rst_n`` from the length of the save measured in its first pass, and fails unless ``BUSY`` is set at a read shortly before the reset and clear at the first read after it.
