@@ -2161,7 +2161,7 @@ module rls_solver_tb;
     ok = 1'b1;
   endtask
 
-  // decisions after a stream or a hold take the registers' values: disable, mode change and axi_rst_n
+  // decisions after a stream or a hold take the registers' values, after a disable, a mode change or axi_rst_n
   task automatic run_lane_copies();
     int leads [3] = '{60, 40, 20};
     int saved;
@@ -2169,7 +2169,7 @@ module rls_solver_tb;
     bit ok;
     axi_fixed_timing = 1'b1;
 
-    // lane 5: the save's length with the frame discarded, then axi_rst_n at three points before its end
+    // length of a save on lane 5 with its frame discarded, then axi_rst_n at three points before the end
     start_feed(5);
     write_ok(IRQ_ENABLE, 32'h0020_0000);
     write_ok(lane_register(5, LANE_CTRL), 32'h1);
@@ -2294,8 +2294,8 @@ module rls_solver_tb;
   logic [ENTRY_BITS-1:0] init_held [INIT_PASSES];
   int init_at [INIT_PASSES][INIT_WRITES];
 
-  // the snapshot that a pass saved: one value on the whole diagonal, the copy at the core's exit from reset or that
-  // of a write that met that edge, and zero elsewhere
+  // the snapshot that a pass saved holds one value on the whole diagonal, the copy at the core's exit from reset or
+  // that of a write that met that edge, and zero elsewhere
   task automatic check_start_snapshot(int pass);
     logic [ENTRY_BITS-1:0] entries [ENTRIES];
     logic [ENTRY_BITS-1:0] expected;
