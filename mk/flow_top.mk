@@ -72,7 +72,7 @@ route-top: cts-top
 # the final step: 5_route from 5_3_fillcell
 FLOW_TOP_LOGS := $(FLOW_TOP_LAYOUT)/logs/asap7/rls_solver/base
 # The stage runs again when the routed database, a script, the settings or the tile's views change.
-FLOW_TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_SKEW_MARGIN=6 \
+FLOW_TOP_ECO_SETTINGS := HOLD_SLACK_MARGIN=5 RLS_ECO_SETUP_MARGIN=15 RLS_ECO_SKEW_MARGIN=6 RLS_ECO_PARTNER_LIFT=7 \
   RLS_VT_ROOM=40 RLS_VT_MARGIN=20 RLS_VT_SLEW=150
 FLOW_TOP_ECO_INPUTS := $(FLOW_TOP_RESULTS)/5_3_fillcell.odb flow/rls_solver/eco.tcl flow/rls_solver/eco_clock.tcl \
   flow/rls_solver/cts_procs.tcl flow/common/vt_recover.tcl $(ECO_REPAIR) $(FLOW_TOP_SDC) $(RLS_TILE_LIB) $(RLS_TILE_FAST_LIB)

@@ -219,6 +219,21 @@ set axi_port [[$block findBTerm axi_clk] getBBox]
 set axi_x [expr {min(max(([$axi_port xMin] + [$axi_port xMax]) / 2, [$core xMin]), [$core xMax])}]
 set axi_y [expr {min(max(([$axi_port yMin] + [$axi_port yMax]) / 2, [$core yMin]), [$core yMax])}]
 set axi_location [list [ord::dbu_to_microns $axi_x] [expr {[ord::dbu_to_microns $axi_y] + 3}]]
+
+# The clk register tree's path holds the wire up the middle channel and back, so the axi_clk tree
+# takes the same way to keep the crossings together at FF, where the wire does not scale.
+set axi_loads {}
+foreach iterm [[$block findNet axi_clk] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend axi_loads [sta_pin $iterm]
+  }
+}
+set axi_root [insert_buffer -buffer_cell $::env(RLS_TRUNK_CELL) -load_pins $axi_loads \
+  -location [list [lindex $axi_location 0] $register_y] -buffer_name axi_clock_root -net_name tile_clock_axi_return]
+set axi_feed [insert_buffer -buffer_cell $::env(RLS_TRUNK_CELL) -load_pins [get_pins [get_name $axi_root]/A] \
+  -location $axi_location -buffer_name axi_clock_feed -net_name tile_clock_axi_feed]
+set_dont_touch [list $axi_root $axi_feed]
+estimate_parasitics -placement
 for {set count 0} {$count < 48} {incr count} {
   set axi_latency [mean_latency axi_clk]
   if {$axi_latency > $axi_target - 12} {

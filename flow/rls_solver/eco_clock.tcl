@@ -3,11 +3,11 @@ source [file join [file dirname [info script]] cts_procs.tcl]
 # Every register pair across a tile boundary must see the clock within 30 ps at SS, and
 # the port budgets count from the block's mean clock arrival, which the tiles' registers make. A
 # tile's interface registers sit at its clock pin plus its earliest clock tree delay, which its slow
-# view gives at the pin's slew, within a few ps of each other. The top's registers spread
-# wider, so the tiles are delayed to RLS_ECO_SKEW_MARGIN below the latest top register, and every
-# top leaf that leads the tiles then gets delay buffers ahead of its driver, and every sram last
-# follows the registers that it exchanges data with. Each step only adds delay, measured on the
-# extracted wires of the routed tree.
+# view gives at the pin's slew, within a few ps of each other. The tiles are delayed to
+# RLS_ECO_SKEW_MARGIN below the latest tile, every top leaf that leads the tiles then gets delay
+# buffers ahead of its driver, the leaves of each tile's partner registers follow that tile, and
+# every sram last follows the registers that it exchanges data with. Each step only adds delay,
+# measured on the extracted wires of the routed tree.
 set block [ord::get_db_block]
 proc leaf_span {leaf clock} {
   set values {}
@@ -79,11 +79,11 @@ set spans [top_spans]
 set top_late [tcl::mathfunc::max {*}[lmap span $spans {lindex $span 3}]]
 puts [format "eco clock: %d buffers at the register tree's root, clk registers at %.1f ps" $root_buffers [mean_latency clk]]
 
-# tiles up to the latest top register
+# tiles up to the latest tile
 proc tile_arrival {pin} {
   dict get [tile_arrivals [list $pin]] [[$pin getInst] getName]
 }
-set tile_target [expr {max($top_late, [tcl::mathfunc::max {*}[dict values $tiles]]) - $::env(RLS_ECO_SKEW_MARGIN)}]
+set tile_target [expr {[tcl::mathfunc::max {*}[dict values $tiles]] - $::env(RLS_ECO_SKEW_MARGIN)}]
 set tile_buffers 0
 foreach pin $tile_pins {
   set driver [[driver_iterm [$pin getNet]] getInst]
@@ -117,7 +117,9 @@ foreach span $spans {
 # registers across each tile's boundary
 # After their pads the tiles still spread over about 10 ps, and the registers that a tile
 # exchanges data with sit in leaves of their own near it, so the pairs of the latest tile reached
-# 33 ps at SS. Every leaf that holds such registers is lifted until their mean reaches its tile.
+# 33 ps at SS. Every leaf that holds such registers is lifted until their mean stands within a
+# pad step below its tile. In flat timing the interface registers stand 10 to 12 ps after the
+# view's earliest clock tree path, so the aim is RLS_ECO_PARTNER_LIFT above that estimate.
 proc tile_partners {name} {
   set inputs [get_pins $name/* -filter "direction == input && lib_pin_name != clk && lib_pin_name !~ scan*"]
   set outputs [get_pins $name/* -filter "direction == output && lib_pin_name !~ scan*"]
@@ -146,7 +148,7 @@ set partner_leaves 0
 set partner_unknown 0
 foreach pin $tile_pins {
   set tile [[$pin getInst] getName]
-  set aim [tile_arrival $pin]
+  set aim [expr {[tile_arrival $pin] + $::env(RLS_ECO_PARTNER_LIFT)}]
   dict for {leaf_name pins} [tile_partners $tile] {
     set leaf [$block findNet $leaf_name]
     if {$leaf eq "NULL"} {
