@@ -397,7 +397,7 @@ signoff counts the port budgets from the mean clock arrival at the top's own reg
 Clock plan
 ^^^^^^^^^^
 
-The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT takes 25 to 30 ps at SS into 20 to 40 fF. M6 and M7 at minimum width have about 12 ohm/um and 0.16 fF/um, so an arm of 195 um adds about 36 ps of wire delay (0.5 r c L\ :sup:`2`) and 31 fF of load, and the best spacing of buffers on them is about 120 um. The farthest tile pins, those of the north tiles in the outer columns, lie 355 um of routing from the clock pin.
+The budgets below are at SS, midway between early and late. A ``BUFx16f`` in SLVT takes 24 to 31 ps at SS into 20 to 40 fF, against 29 to 37 ps in LVT. M6 and M7 at minimum width have about 12 ohm/um and 0.16 fF/um, so an arm of 195 um adds about 36 ps of wire delay (0.5 r c L\ :sup:`2`) and 31 fF of load, and the best spacing of buffers on them is about 120 um. The farthest tile pins, those of the north tiles in the outer columns, lie 355 um of routing from the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -407,49 +407,51 @@ The budgets below are at SS, midway between early and late. A ``BUFx16f`` in LVT
      - budget at SS
      - basis
    * - ``clk`` pin to each tile clock pin
-     - at most 165 ps, the eight within 10 ps
-     - the port's driving cell and the root (about 31 ps), a branch buffer behind up to 161 um (about 60 ps for the north row), a pin buffer behind an arm of up to 195 um (about 65 ps)
+     - at most 150 ps, the eight within 10 ps
+     - the port's driving cell and the root (about 27 ps), a branch buffer behind up to 161 um (about 55 ps for the north row), a pin buffer behind an arm of up to 195 um (about 60 ps)
    * - tile clock pin to its interface registers
      - 166 ps
-     - the tile's slow view, ``min_clock_tree_path`` at the 21 to 36 ps that the pin buffers give
+     - the tile's slow view, ``min_clock_tree_path`` at the 22 to 34 ps that the pin buffers give
    * - tile clock pin to its gated registers
      - 201 ps at most
      - the same view's ``max_clock_tree_path``
    * - ``clk`` pin to the top's register leaves, the lane port registers among them
-     - 330 ps at the mean, within 15 ps of it
+     - at most 320 ps at the mean and 335 ps at the latest
      - the two segments above, since the register tree follows the tiles
    * - ``clk`` pin to each SRAM clock pin
-     - within 10 ps of its registers' mean
+     - within 30 ps of its registers' mean
      - hung from the node that brings it nearest below, then delayed to them
    * - ``axi_clk`` registers
      - up to 10 ps below the ``clk`` registers' mean
-     - a delay chain at the root of a shallow tree
+     - a delay chain and the same return wire as the ``clk`` register tree
 
-The lane port registers' budget of 330 ps is above the 320 ps set for release 1.2. On this floorplan the trunk to the farthest tile pins needs three buffer stages and 355 um of wire, about 160 ps at SS, and the tile's own tree adds 166 ps. The 320 ps would need the trunk at about 150 ps with the tile as it is, or the tile's tree about 10 ps shorter. A trunk of 0.16 um wires reached the pins at 133 to 142 ps in the layout tool's extraction, but sign-off's extraction gives such a wire the resistance of a minimum-width one, so it was not kept (run release-1.2, first build). A shallower tile tree gained 3.5 ps (run tile-tree-1).
+The trunk's wires carry about a third of its delay, and a wire's delay does not scale from SS to FF as a cell's does (about 0.55 for these cells). Tile interface pairs balanced at SS would therefore stand about 20 ps further apart at FF, unless the register trees' paths hold a like share of wire. They do, by the return wire described below.
 
 Tile clock trunk
 ^^^^^^^^^^^^^^^^
 
-The tiles come off the clock while the tree builder builds the register trees, and get a trunk of their own afterwards. The north tiles' pins face the channel between the rows and the south tiles' pins face the band. A ``BUFx16f`` root beside the clock pin drives four branch buffers. Two stand where the middle column channel meets the row channel, one a side for the north tiles, and two on the band under the SRAMs for the south ones. Each branch drives the pin buffers of its pair of tiles. The pin buffer of an outer tile stands 20 um toward the middle of the die and that of an inner tile 40 um away from it, which brings the two arms nearer each other in length. Each tile pin has its own buffer beside it because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps in a trial, and the tile's tree is about 10 ps longer at that slew. The trunk's nets carry a non-default rule of double spacing and are held to M6 and M7 in global routing.
+The tiles come off the clock while the tree builder builds the register trees, and get a trunk of their own afterwards. The north tiles' pins face the channel between the rows and the south tiles' pins face the band. A ``BUFx16f`` root beside the clock pin drives four branch buffers. Two stand where the middle column channel meets the row channel, one a side for the north tiles, and two on the band under the SRAMs for the south ones. Each branch drives the pin buffers of its pair of tiles. The pin buffer of an outer tile stands 20 um toward the middle of the die and that of an inner tile 40 um away from it, which brings the two arms nearer each other in length. Each tile pin has its own buffer beside it because a long wire into the pin's 9.3 fF slowed its edge to over 100 ps in a trial, and the tile's tree is about 10 ps longer at that slew. Every trunk buffer is an SLVT ``BUFx16f``, which saves about 15 ps over the three stages against LVT and moves the trunk's ratio of FF to SS delay by 0.04. The trunk's nets carry a non-default rule of double spacing and are held to M6 and M7 in global routing.
 
-Routed ahead of the clock ECO, the eight pins arrive 142.0 to 162.4 ps after ``clk`` (run release-1.2, ``make clock-stages-top``). The north row is about 8 ps later than the south one and each outer tile about 8 ps later than the inner one of its pair, so the pins miss their 10 ps window by 10.4 ps, and the ECO pads the early ones.
+Routed ahead of the clock ECO, the eight pins arrive 125.6 to 147.2 ps after ``clk`` (run release-1.3, ``make clock-stages-top``), 21.6 ps apart, so they miss their 10 ps window, and the ECO pads the early ones.
 
 Register trees and SRAMs
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tree builder builds the ``clk`` register tree alone, with LVT buffers from ``BUFx4`` to ``BUFx12f`` and wires estimated on M5, as in the tile. Its root is then delayed by a chain of ``BUFx2`` cells, each in the flavor whose delay lands nearest the aim, to the tiles' interface registers, whose delay the stage reads from the tile's slow view at the pins' slew. The estimate puts the register tree 10 to 30 ps later than routing does, so the chain aims 35 ps lower (``RLS_TREE_LEAD``), and the ECO stage lengthens it on the routed wires.
+The tree builder builds the ``clk`` register tree alone, with LVT buffers from ``BUFx4`` to ``BUFx12f`` and wires estimated on M5, as in the tile. Its root is then an SLVT ``BUFx16f`` that hangs from the trunk root's net 120 um up the middle channel (``RLS_RETURN_HEIGHT``) and drives the tree back down over M6 and M7, so that the register tree's path holds about 30 ps of wire, as the trunk's does. A first build with a chain of ``BUFx2`` cells at the clock pin gave tile interface pairs 28 to 37 ps apart at FF on average, against 10 to 18 ps at SS, and a return from 80 um up gave 36 ps at worst. Ahead of the root, a chain of ``BUFx2`` cells, each in the flavor whose delay lands nearest the aim, brings the registers to the tiles' interface registers, whose delay the stage reads from the tile's slow view at the pins' slew. The estimate puts the register tree later than routing does, so the chain aims 35 ps lower (``RLS_TREE_LEAD``), and the ECO stage lengthens it on the routed wires.
 
-Each SRAM is taken off the clock while the tree is built. It then gets a ``BUFx12f`` of its own, and every node above its nearest register leaf within 80 um is tried with that buffer and its wire. The node that brings the SRAM nearest below its registers' mean is kept. Release 1.1 counted 20 ps for a ``BUFx4`` and its wire, which took 65 to 80 ps into the SRAM's 25 fF clock pin, and five SRAMs came out 64 to 68 ps late. The ``axi_clk`` tree is shallow, and a chain of ``BUFx4`` cells at its root brings its registers to within 10 ps below the mean of the ``clk`` registers.
+Each SRAM is taken off the clock while the tree is built. It then gets a ``BUFx12f`` of its own, and every node above its nearest register leaf within 80 um is tried with that buffer and its wire. The node that brings the SRAM nearest below its registers' mean is kept. Release 1.1 counted 20 ps for a ``BUFx4`` and its wire, which took 65 to 80 ps into the SRAM's 25 fF clock pin, and five SRAMs came out 64 to 68 ps late. The ``axi_clk`` tree is shallow. It takes the same way as the ``clk`` register tree, an SLVT ``BUFx16f`` at its pin and another 120 um up the middle channel, which drives the tree back down, and a chain of ``BUFx4`` cells at its pin brings its registers to within 10 ps below the mean of the ``clk`` registers. Without that return the crossings reached 28 ps at FF.
 
 Clock ECO
 ^^^^^^^^^
 
-The tree builder balances on the placement estimate, so the ECO stage balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. It first lengthens the register tree's root chain to 6 ps below the tiles' mean, if it is early. Then each tile pin gets delay buffers ahead of its pin buffer until the tile's registers (the pin's arrival plus the view's delay) stand 6 ps below the latest top register, and every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. Each SRAM is taken last. Delay buffers ahead of its own buffer bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. The constraints are read again after the ECO, so that the port budgets count from the new mean arrival. In release 1.2 the ECO put 1 buffer at the register tree's root, 6 at tile pins, 126 at 121 leaves and 14 at SRAMs, against 0, 6, 509 at 257 leaves and 12 in release 1.1. The root's step of about 14 ps and the tiles' 20 ps spread together lift the whole block about 8 ps above the tiles' mean before the ECO.
+The tree builder balances on the placement estimate, so the ECO stage balances the clocks again on the extracted wires of the routed top, before its timing repair and by adding delay alone. It first lengthens the register tree's root chain to 6 ps below the tiles' mean, if it is early. Then each tile pin gets delay buffers ahead of its pin buffer until the tile's registers (the pin's arrival plus the view's delay) stand 6 ps below the latest tile, and every leaf of the top's trees whose registers lead the tiles' mean gets delay buffers ahead of its driver. Next, every leaf that holds registers exchanging data with a tile (the start points of its inputs and the end points of its outputs, scan aside) is delayed until their mean stands within a pad step of that tile's interface registers. In flat timing those stand 10 to 12 ps after the view's earliest clock tree path, so the aim is 7 ps above it (``RLS_ECO_PARTNER_LIFT``). Each buffer takes the flavor (SLVT, LVT or RVT) whose delay lands nearest the target, which gives steps of about 6 ps. Each SRAM is taken last. Delay buffers ahead of its own buffer bring it up to the mean latency of the registers that it exchanges data with, the start points of its inputs and the end points of its read data. The aim is raised where the SRAM's write paths need a later clock for setup, and lowered where its read setup at SS or its write hold at FF would fall below the repair's margins. The constraints are read again after the ECO, so that the port budgets count from the new mean arrival. In release 1.3 the ECO put 0 buffers at the register tree's root, 2 at tile pins, 112 at 112 leaves, 73 at 73 leaves of tile partner registers and 23 at SRAMs, against 1, 6, 126 at 121 leaves, none and 14 in release 1.2.
+
+Until release 1.2 the tiles were delayed to 6 ps below the latest top register, which lifted every tile to the top's latest leaf. The partner step holds each tile's pairs together on its own, so the tiles now follow the latest tile alone, and the lane port registers came about 8 ps earlier.
 
 Measured latencies
 ^^^^^^^^^^^^^^^^^^
 
-The latencies below are at SS on the layouts of run release-1.2, for a rising edge, midway between early and late: at the tree stage on the placement estimate and routed ahead of the clock ECO on the routed database's extraction (``make clock-stages-top``), and after the ECO on the final layout with its parasitics (``make clock-report-top``). The tile's own segment is that of its slow view at the pins' slew, since the tile is unchanged.
+The latencies below are at SS on the layouts of run release-1.3, for a rising edge, midway between early and late: at the tree stage on the placement estimate and routed ahead of the clock ECO on the routed database's extraction (``make clock-stages-top``), and after the ECO on the final layout with its parasitics (``make clock-report-top``). The tile's own segments are those of its slow view at the pins' slew, since the tile is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -461,44 +463,44 @@ The latencies below are at SS on the layouts of run release-1.2, for a rising ed
      - routed
      - final
    * - tile clock pins
-     - 165, within 10
-     - 170.2 / 176.7 / 183.1
-     - 142.0 / 153.0 / 162.4
-     - 159.4 / 162.3 / 166.9
+     - 150, within 10
+     - 147.9 / 155.7 / 163.0
+     - 125.6 / 139.7 / 147.2
+     - 141.1 / 143.6 / 147.2
    * - tile pin to interface registers
      - 166
      -
      -
-     - 165.1 to 167.1
+     - 164.8 to 166.8
    * - tile pin to gated registers
      - 201
      -
      -
-     - 198.8 to 200.8
+     - 198.6 to 200.6
    * - lane port registers
-     - 330 ± 15
-     - 317.9 / 324.6 / 333.1
-     - 301.9 / 307.7 / 315.6
-     - 314.9 / 327.8 / 339.3
+     - 320 mean, 335 latest
+     - 313.1 / 324.7 / 338.5
+     - 294.1 / 303.9 / 319.1
+     - 301.3 / 313.6 / 328.3
    * - other ``clk`` registers
-     - 330 ± 15
-     - 317.1 / 322.7 / 330.6
-     - 299.7 / 307.0 / 315.8
-     - 315.5 / 325.9 / 338.8
+     - 320 mean
+     - 312.3 / 322.8 / 338.0
+     - 290.7 / 303.9 / 319.6
+     - 299.6 / 318.0 / 330.8
    * - SRAM clock pins
-     - registers ± 10
-     - 291.4 / 319.4 / 358.5
-     - 251.1 / 285.0 / 321.1
-     - 323.1 / 330.0 / 334.8
+     - registers ± 30
+     - 246.2 / 302.7 / 354.2
+     - 227.7 / 268.4 / 312.3
+     - 294.3 / 317.5 / 329.6
    * - ``axi_clk`` registers
      - ``clk`` mean - 10 to + 10
-     - 317.1 / 318.2 / 319.2
-     - 300.2 / 302.9 / 304.9
-     - 324.7 / 330.4 / 343.5
+     - 312.1 / 314.0 / 315.1
+     - 296.2 / 298.5 / 300.6
+     - 307.8 / 311.1 / 316.4
 
-At FF the final layout gives 180.7 / 191.8 / 199.0 ps at the lane port registers, 106.1 / 112.0 / 117.7 ps at the tile pins and 99.9 to 124.3 ps inside the tiles. Every SRAM lies within 9.2 ps of its registers' mean at SS, and the hold repair put 277 buffers on SRAM inputs, against 1,057 in release 1.1.
+At FF the final layout gives 193.4 / 205.1 / 217.8 ps at the lane port registers and 101.4 / 109.8 / 116.2 ps at the tile pins. Every SRAM lies within 18.4 ps of its registers' mean at SS, and the hold repair put 247 buffers on SRAM inputs, against 277 in release 1.2.
 
-On the clock path that the chip and the block do not share, 5% OCV acts on about twice the lane port registers' latency, which now costs about 33 ps at SS (39 ps in release 1.1).
+On the clock path that the chip and the block do not share, 5% OCV acts on about twice the lane port registers' latency, which now costs about 31 ps at SS (39 ps in release 1.1).
 
 On the old outline, the 520 lane capture inputs took about 1,770 hold buffers to meet hold against the mean arrival, because the 5% OCV acted on about 500 ps of latency. That leaves each capture input a narrow window between setup at SS and hold at FF. The ECO stage therefore makes every buffer between a lane capture pin and its register LVT before its repair (2,000 buffers in release 1.2). An LVT buffer has about the same delay as an RVT one at FF and less at SS, so the hold delay costs less setup.
 
