@@ -2,19 +2,19 @@ name,figure,value
 rls_solver,bench_update_cycles,59
 rls_solver,bench_workload_end_ns,13205
 rls_solver,bench_workload_start_ns,1353
-rls_solver,cell_area_um2,4053.09
+rls_solver,cell_area_um2,4051.04
 rls_solver,core_area_um2,139969
 rls_solver,die_area_um2,141689
 rls_solver,excepted_endpoints,8
 rls_solver,exceptions,8
-rls_solver,hold_slack_ns,0.005538
+rls_solver,hold_slack_ns,0.009123
 rls_solver,max_delays_ns,0.476
 rls_solver,period_ns,0.952
-rls_solver,power_mw,192.02
-rls_solver,setup_slack_ns,0.01262
-rls_solver,synth_cells,13699
-rls_solver,timed_endpoints,27388
-rls_solver,wire_length_um,606125
+rls_solver,power_mw,192.208
+rls_solver,setup_slack_ns,0.009617
+rls_solver,synth_cells,13776
+rls_solver,timed_endpoints,27436
+rls_solver,wire_length_um,606702
 rls_tile,bench_update_cycles,59
 rls_tile,cell_area_um2,7695.31
 rls_tile,core_area_um2,11372.9
