@@ -129,7 +129,7 @@ Top runs
      - eight captures ending one core cycle apart, so that their ``CAPTURE`` events cross on both ``clk`` phases; each flag cleared on its own and not raised again; window reads of every capture SRAM while the scheduler streams from it (the captured word); the update rate of every lane over 20 updates
      - Interface specification, Clocks and SRAM window; design review, strobes across the 2:1 clocks
    * - ``lane_copies``
-     - valid high in every cycle after each frame. Lane 5 with a captured frame in ready behind a save, and an ``axi_rst_n`` of 40 ``axi_clk`` cycles that starts 60, 40 and 20 core cycles before the save ends, as timed in a first pass: ``BUSY`` set before the reset and clear after it, the lane idle and disabled, no update and no tap. Lane 4 in continuous capture through a minimum ``axi_rst_n`` in its stream: idle and disabled after its hold. During their streams lane 0 disabled, lane 1 set to ``CONTINUOUS`` alone, lane 2 armed again (``ARMED`` held) and disabled, lane 3 left enabled without ``CONTINUOUS``: the copies unchanged in stream, each lane idle after its frame with the copies of the registers and no arm, no ``CAPTURE`` flag, one result of taps each, and the capture SRAM still holding the frame (words 0 to 3, every eighth word and word 255 of lane 0, words 0 to 3, every 64th word and word 255 of the others)
+     - valid high in every cycle after each frame. Lane 5 with a captured frame in ready behind a save, and an ``axi_rst_n`` of 40 ``axi_clk`` cycles that starts 60, 40 and 20 core cycles before the save ends, as timed in a first pass: ``BUSY`` set before the reset and clear after it, the lane idle and disabled, no update and no tap. Lane 4 in continuous capture through a minimum ``axi_rst_n`` in its stream: idle and disabled after its hold. During their streams lane 0 disabled, lane 1 set to ``CONTINUOUS`` alone, lane 2 armed again (``ARMED`` held) and disabled, lane 3 left enabled without ``CONTINUOUS``: the copies unchanged in stream, each lane idle after its frame with the copies of the registers and no arm, no ``CAPTURE`` flag, one result of taps each, and the capture SRAM still holding the frame (words 0 to 3, every eighth word and word 255 of lane 0, words 0 to 3, every 64th word and word 255 of the others). Lane 0 then captures through an ``axi_rst_n`` of 40 ``axi_clk`` cycles: words 96 to 111, presented while the reset is low, are stored, and the lane ends idle and disabled
      - Interface specification, Control copies, Lane operation and What axi_rst_n alone does
    * - ``init_start``
      - ``rst_n`` alone with a train of ``INIT`` writes, one every 10 core cycles, across the reset and the regularized start that follows it. The reset moves by one core cycle in each of ten passes, so that a data handshake falls in every cycle from 4 before to 150 after the rise of ``rst_n``, and the run fails unless the tile it times is idle at least 10 cycles before the end of that span. Each pass saves one lane (lanes 0 to 7 in turn) and reads its 44 words: all 20 diagonal entries hold the copy of ``INIT`` that the core held when it left reset, and every other entry and tap is 0
@@ -245,7 +245,7 @@ The table gives the result of each run in Verilator and in the four-state simula
      - pass
      - tile idle 116 cycles after ``rst_n`` rose
 
-The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench. The ``lane_copies`` and ``init_start`` rows are from the commit that added them. There all twelve top runs of the sign-off list passed under ``make sim-top`` in 56.5 s together, and both new runs also passed with timing seeds 2 to 6 in Verilator and 2 and 3 in the four-state simulator, where ``make sim-four-state`` passed all 6 tile and 13 top runs with seed 1. The sign-off bench check has not been run with them.
+The times in the table are those of ``make sim-tile`` and ``make sim-top`` on a loaded machine. The sign-off bench check, which builds the benches itself, ran the ten top runs in 15 s together and the six tile runs in under 3 s, against the 40 s allowed for a bench. The ``lane_copies`` and ``init_start`` rows are from the commit that added them. There all twelve top runs of the sign-off list passed under ``make sim-top`` in 56.5 s together, and both new runs also passed with timing seeds 2 to 6 in Verilator and 2 and 3 in the four-state simulator, where ``make sim-four-state`` passed all 6 tile and 13 top runs with seed 1. In run release-1.3 the sign-off bench check passed all twelve top runs, before the capture through ``axi_rst_n`` was added to ``lane_copies``; that check was added because the mutant that inverts the hold release term of the lane control copies survived sign-off's mutant check there, and it fails on that mutant (the words stored during the reset differ from the frame in 16 of 16).
 
 The sign-off command's bench, coverage and mutant checks were run on both levels. The gate-level check was not run. Coverage reached 99.2% of lines and 98.6% of branches at the top and 99.0% and 98.4% in the tile. The branches not reached are the saturation of cb and sb in the boundary, the scan-mode arm of the reset synchronizer, and a few arms of the tap saturation, the frame scheduler and the command decode. No input reaches the saturation of sb, because s stays below 1 in magnitude and beta below 2. The saturation of cb is reached where the rounded c comes out above 1.0 at beta 0xFFFFF, which the top's saturation run has made since it was extended.
 

@@ -2161,6 +2161,10 @@ module rls_solver_tb;
     ok = 1'b1;
   endtask
 
+  // words that the capture stored while axi_rst_n was low, 48 to 128 cycles after it began
+  localparam int RESET_WORDS_FIRST = 96;
+  localparam int RESET_WORDS_LAST = 112;
+
   // decisions after a stream or a hold take the registers' values, after a disable, a mode change or axi_rst_n
   task automatic run_lane_copies();
     int leads [3] = '{60, 40, 20};
@@ -2262,6 +2266,39 @@ module rls_solver_tb;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       cap_hold[lane] = 1'b0;
+    end
+
+    // a capture in progress goes on through axi_rst_n and is discarded when the copies are next loaded
+    repeat (300) @(negedge clk);
+    axi_fixed_timing = 1'b1;
+    for (int word = RESET_WORDS_FIRST; word < RESET_WORDS_LAST; word++) begin
+      window_write(0, word, 64'h0);
+    end
+    axi_fixed_timing = 1'b0;
+    write_ok(lane_register(0, LANE_CTRL), 32'h1);
+    lane_command(0, CMD_ARM);
+    start_feed(0);
+    repeat (48) @(negedge clk);
+    axi_reset_pulse(AXI_RESET_LONG);
+    cap_hold[0] = 1'b0;
+    repeat (40) @(negedge clk);
+    expect_status(0, 8'hFF, 8'h04, "lane 0 idle and disabled after axi_rst_n over its capture");
+    check_reset_capture();
+  endtask
+
+  task automatic check_reset_capture();
+    logic [63:0] data;
+    int wrong;
+    wrong = 0;
+    for (int word = RESET_WORDS_FIRST; word < RESET_WORDS_LAST; word++) begin
+      window_read(0, word, data);
+      if (data !== lane_word(0, 0, word)) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("lane 0 capture through axi_rst_n: %0d of %0d words stored during the reset differ from frame 0",
+                     wrong, RESET_WORDS_LAST - RESET_WORDS_FIRST));
     end
   endtask
 
