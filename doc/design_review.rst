@@ -31,7 +31,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - Taking the outside divider's delay as zero leaves about 300 ps of hold to repair on every crossing bit once the trees are built.
      - serious
      - A pin skew window of 40 ps either way is added to the uncertainty between the two clocks (a source latency on the generated clock would replace the measured one), and the ``axi_clk`` tree is built to the latency of the top's ``clk`` flops.
-     - Timing in every mode at SS and FF (run top-signoff-2 passes). The skew report on crossing registers across levels has no script yet.
+     - Timing in every mode at SS and FF (run top-signoff-2 passes). ``make hierarchy-skew`` judges the crossing pairs in every mode at SS and FF (run release-1.3).
    * - 5
      - The throughput goal of 59 cycles holds only at P = 2.
      - serious
@@ -91,7 +91,7 @@ The plan was reviewed before design work against the requirements alone, by work
      - The clock plan's 150 ps early branch for the lane port registers cannot stand, because the port budgets count from the block's mean clock arrival and sign-off holds port registers within 30 ps of it.
      - serious
      - The lane port registers stay on the balanced tree, and the open item states their insertion delay at SS and FF and the chip-side cost of balancing to it. From release 1.2 the block's insertion delay is shortened instead, by a matched trunk to the tile clock pins (floorplan chapter, Clock plan).
-     - Sign-off clocks group on the release layout (release-1.0, 24 of 24 items), ``make clock-report-top`` and ``make timing-report``. Release 1.2: 314.9 / 327.8 / 339.3 ps at SS (release-1.2, ``make clock-report-top``).
+     - Sign-off clocks group on the release layout (release-1.0, 24 of 24 items), ``make clock-report-top`` and ``make timing-report``. Release 1.3: 301.3 / 313.6 / 328.3 ps at SS (release-1.3, ``make clock-report-top``), 314.9 / 327.8 / 339.3 ps in release 1.2.
    * - 17
      - On the shorter band of the new outline, the control region's floor at core bottom + 15 um lies above the SRAM bottoms, so the region is inverted.
      - serious

@@ -80,7 +80,7 @@ Both clock pins are on M5 at the middle of the south edge (``clk`` at x = 266.02
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-The port registers sit at the block's mean insertion delay, because the port budgets count from that mean, and the top's registers follow the tiles' interface registers. Release 1.2 shortens that delay with a trunk of its own to the eight tile clock pins (floorplan chapter, Clock plan). The figures below are those of the routed top of release 1.2 (run release-1.2, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late. The tiles' registers sit behind their clock pins by their slow and fast views' ``min_clock_tree_path`` and ``max_clock_tree_path``, at the pins' slew.
+The port registers sit at the block's mean insertion delay, because the port budgets count from that mean, and the top's registers follow the tiles' interface registers. The tiles' pins have a trunk of their own, and both register trees take their root over a return wire up the middle channel, so that they scale from SS to FF with the trunk (floorplan chapter, Clock plan). The figures below are those of the routed top of release 1.3 (run release-1.3, ``make clock-report-top``), on extracted wires, for a rising edge, midway between early and late. The tiles' registers sit behind their clock pins by their slow and fast views' ``min_clock_tree_path`` and ``max_clock_tree_path``, at the pins' slew.
 
 .. list-table::
    :header-rows: 1
@@ -90,24 +90,24 @@ The port registers sit at the block's mean insertion delay, because the port bud
      - SS, min / mean / max (ps)
      - FF, min / mean / max (ps)
    * - lane port registers (``clk``)
-     - 314.9 / 327.8 / 339.3
-     - 180.7 / 191.8 / 199.0
+     - 301.3 / 313.6 / 328.3
+     - 193.4 / 205.1 / 217.8
    * - other ``clk`` registers
-     - 315.5 / 325.9 / 338.8
-     - 178.2 / 191.7 / 206.9
+     - 299.6 / 318.0 / 330.8
+     - 196.2 / 208.9 / 221.2
    * - ``axi_clk`` registers
-     - 324.7 / 330.4 / 343.5
-     - 195.7 / 199.6 / 207.8
+     - 307.8 / 311.1 / 316.4
+     - 204.3 / 206.6 / 208.9
    * - tile clock pins
-     - 159.4 / 162.3 / 166.9
-     - 106.1 / 112.0 / 117.7
+     - 141.1 / 143.6 / 147.2
+     - 101.4 / 109.8 / 116.2
    * - tile registers (pin plus view)
-     - 324.5 to 367.7
-     - 206.0 to 242.0
+     - 307.2 to 346.2
+     - 201.3 to 239.3
 
-The block's insertion delay is therefore 314.9 to 367.7 ps at SS and 178.2 to 242.0 ps at FF, from the earliest top register to the latest gated register inside a tile. Release 1.1 clocked the lane port registers at 386.1 / 391.5 / 400.0 ps at SS and 219.5 / 223.5 / 234.1 ps at FF.
+The block's insertion delay is therefore 299.6 to 346.2 ps at SS and 193.4 to 239.3 ps at FF, from the earliest top register to the latest gated register inside a tile. Release 1.2 clocked the lane port registers at 314.9 / 327.8 / 339.3 ps at SS and 180.7 / 191.8 / 199.0 ps at FF, and release 1.1 at 386.1 / 391.5 / 400.0 ps and 219.5 / 223.5 / 234.1 ps.
 
-The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 33 ps at SS and 19 ps at FF (39 ps at SS in release 1.1). The block's branches scale from SS to FF by about 0.59 to 0.69, the tile trunk's wires the least, so a chip branch that scales otherwise adds about 12 ps at FF.
+The chip's lane DSP must be clocked to match the lane port registers. On the clock path that the two do not share, 5% OCV acts on about twice this latency, which costs about 31 ps at SS and 21 ps at FF (39 ps at SS in release 1.1). The block's register trees scale from SS to FF by about 0.65, and its tile trunk by about 0.76, so a chip branch of cells alone, at about 0.55, reaches the lane port registers about 30 ps early at FF when balanced at SS.
 
 Resets
 ------
@@ -154,5 +154,5 @@ Test
 Open items
 ----------
 
-* The lane port registers' insertion delay (above) is not the 150 ps early branch of the first clock plan, so the chip balances its lane DSP to the block's delay (327.8 ps at SS in release 1.2) and carries the cost given there.
-* Six SRAM clock pins arrive within 3.6 ps of their registers' mean at SS, and ``u_cap_ram_3``, ``u_cap_ram_5``, ``u_cap_ram_6`` and ``u_snap_ram_1`` 26 to 70 ps after it (371.0 to 445.9 ps), as skew that their write paths use. Their paths rest on the typical-only model.
+* The lane port registers' insertion delay (above) is not the 150 ps early branch of the first clock plan, so the chip balances its lane DSP to the block's delay (313.6 ps at SS in release 1.3) and carries the cost given there.
+* Every SRAM clock pin arrives within 18.4 ps of its registers' mean at SS (run release-1.3), ``u_cap_ram_5`` the earliest. Their paths rest on the typical-only model.

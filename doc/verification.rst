@@ -276,6 +276,8 @@ The other four still pass the extended bench in Verilator and in the four-state 
 
 Release 1.1 changed the tile's clocking and not its benches, which are kept as they were. The tile's sign-off run on the release 1.1 layout caught every mutant of the first draw (100%) and 18 of 20 control mutants (90%), and the two survivors are the same two as before: the lost reset of the seventh valid stage of a rotator and the tap update ignoring its mode during a restart. The draw also held a mutant of the new clock gating, the enable of the boundary unit's stage 8 held at 1, which the check set aside. With the gate held open the stage loads in every cycle, as every stage did in release 1.0, and no reader takes a stage's value without its valid tag, so the bench cannot see it. Such mutants of the gates' enables cost only power, which no bench checks.
 
+Release 1.3 changed the top's lane control copies and ``INIT`` copy. Its sign-off run (run release-1.3) caught 27 of 30 of all top mutants and 18 of 20 control mutants. One survivor was new, the inverted ``hold && axi_running`` in the hold release term of the copies, and the capture through ``axi_rst_n`` in ``lane_copies`` was added for it. With that check the same draw gave 28 of 30 and 18 of 20. The survivors left are the rotator mode bit and the sequencer's window position bit described above, a held reset of the sequencer's wait for a word in the tile, and bit 13 of a lane's update counter, which only the soak run reaches.
+
 Planted survivors
 ~~~~~~~~~~~~~~~~~
 

@@ -72,3 +72,17 @@ release-1.2,2843e09,rls_solver,flat,16.3,0.0,5.9,,,,
 release-1.2,bf77df4,rls_solver,handoff,,,,,,,
 release-1.2,bf77df4,rls_tile,timing-report,22.5,0.0,8.7,,,,
 release-1.2,bf77df4,rls_solver,timing-report,12.6,0.0,5.5,,,,
+clock-1,28d7975,rls_solver,route,18.1,0.0,6.9,,,,
+clock-2,28d7975,rls_solver,route,19.2,0.0,5.7,,,,
+clock-3,28d7975,rls_solver,route,16.1,0.0,9.0,,,,
+clock-4,28d7975,rls_solver,route,16.8,0.0,5.2,,,,
+clock-5,28d7975,rls_solver,route,17.9,0.0,10.0,,,,
+clock-6,774659b,rls_solver,route,16.9,0.0,6.7,,,,
+clock-7,774659b,rls_solver,route,16.6,0.0,9.7,,,,
+clock-8,774659b,rls_solver,route,25.6,0.0,9.7,,,,
+release-1.3,757cb7c,rls_tile,signoff,22.5,,8.7,,0,7695.3,47349
+release-1.3,757cb7c,rls_solver,signoff,9.6,,9.1,,0,4051.0,34306
+release-1.3,757cb7c,rls_solver,flat,16.3,0.0,9.2,,,,
+release-1.3,cc00258,rls_solver,handoff,,,,,,,
+release-1.3,cc00258,rls_tile,timing-report,22.5,0.0,8.7,,,,
+release-1.3,cc00258,rls_solver,timing-report,9.6,0.0,9.1,,,,
