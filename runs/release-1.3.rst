@@ -3,7 +3,7 @@ Release 1.3: lane control copies, the INIT copy, and the top's clock
 
 Release 1.3 mends two faults of the top's RTL and lays the top out again. A lane decided on its next capture, on a discard and on the move from ready to stream from copies of ``ENABLE`` and ``CONTINUOUS`` that were still being loaded, and the ``INIT`` copy could change while the tiles ran their regularized start after ``rst_n``. The top's clock was rebuilt on the new netlist: the tile trunk in SLVT, both register trees reached over a return wire that holds as much wire as the trunk, and a clock ECO that lifts each tile's partner registers to that tile. The lane port registers are now clocked 301.3 / 313.6 / 328.3 ps after ``clk`` at SS (release 1.2: 314.9 / 327.8 / 339.3), and the tile interface pairs stay within 20.9 ps at FF (46.2 ps), so both open items of release 1.2 are met. The tile is unchanged: the clean build below gave its final DEF bit for bit (``89cdc0d54675f73d``, the first 16 digits of the file's SHA-256). The top's final DEF is ``3907bc8fd35c931e``.
 
-The layouts and sign-off come from commit 757cb7c, cloned into an empty folder beside the locked limits with an empty build folder: ``signoff lock``, ``make finish-top THREADS=8``, ``make clock-report-top`` and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, with ``signoff run signoff/rls_tile.toml --release`` beside it on the same build. The top's figures were then committed (b9ad937), the clone brought to that commit, and the top's ``--release`` run (SIGNOFF PASS, 30 checks), ``make -j3 handoff THREADS=3 HANDOFF_RUN=release-1.3`` and ``make clock-stages-top`` ran on the same build. One target is missed: the top's setup slack at SS is +9.6 ps against the release goal of +10 ps (``setup_margin`` in ``signoff/pending``).
+The layouts and sign-off come from commit 757cb7c, cloned into an empty folder beside the locked limits with an empty build folder: ``signoff lock``, ``make finish-top THREADS=8``, ``make clock-report-top`` and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, with ``signoff run signoff/rls_tile.toml --release`` beside it on the same build. The top's figures were then committed (b9ad937, with the pictures in cc00258), the clone brought to cc00258, and the top's ``--release`` run (SIGNOFF PASS, 30 checks), ``make -j3 handoff THREADS=3 HANDOFF_RUN=release-1.3``, ``make timing-report``, ``make power-breakdown`` and ``make clock-stages-top`` ran on the same build. One target is missed: the top's setup slack at SS is +9.6 ps against the release goal of +10 ps (``setup_margin`` in ``signoff/pending``).
 
 RTL faults
 ----------
@@ -263,4 +263,4 @@ Not run
 
 The tile is release 1.2's, and its own figures, views and checks are unchanged. ``make timer-compare`` was not run on this build. The mutant proofs were not run again: the top's mutants passed sign-off's check in the release run and in CI, and the hand-planted mutants and proofs concern the tile. The bad-input targets of the timing report, the hand-off and the flat timing, and ``make chain-ends``, were not run on this build. ``make clock-stages-top`` is a report of latencies, which judges nothing. The SRAM clock gates (design review, rows P9 to P15) were not built.
 
-CI: a clean clone of commit 757cb7c ran ``.ci/run`` with an empty home folder and passed 18 of 18 steps in 24 minutes. The commits after it change documents, records and ``signoff/pending`` only.
+CI: a clean clone of commit 757cb7c ran ``.ci/run`` with an empty home folder and passed 18 of 18 steps in 24 minutes, and a clean clone of commit 227270a, with the added bench check and the records, passed 18 of 18 in 20 minutes.
