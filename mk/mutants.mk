@@ -1,5 +1,6 @@
-# Survivors of the sign-off mutant check, planted by hand in copies of the RTL under $(MUTANT_BUILD)
-# (scripts/mutants/plant.py): the runs that kill them and the proofs of those that no input shows.
+# Survivors of the sign-off mutant check, and one-line faults that passed every bench run, planted by
+# hand in copies of the RTL under $(MUTANT_BUILD) (scripts/mutants/plant.py): the runs that kill them and
+# the proofs of those that no input shows.
 MUTANT_BUILD ?= $(BUILD)/mutants
 MUTANT_PLANT := python3 scripts/mutants/plant.py
 # mk/sim.mk's cell models, named here since this file is read before it
@@ -8,7 +9,7 @@ MUTANT_CELLS_AND_MODELS := tb/models/fakeram_256x64.sv $(addprefix $(FLOW_HOME)/
   SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v)
 
 .PRECIOUS: $(MUTANT_BUILD)/%/files.f
-.PHONY: mutant-kills mutant-kill-M3 mutant-kill-M4 mutant-proofs mutant-proofs-bad-inputs \
+.PHONY: mutant-kills mutant-kill-M3 mutant-kill-M4 mutant-kill-F1 mutant-proofs mutant-proofs-bad-inputs \
   mutant-formal-copy-bench mutant-formal-copy-bad-inputs
 
 # a copy of the RTL with one mutant: $(MUTANT_BUILD)/NAME/files.f
@@ -46,7 +47,11 @@ mutant-kill-M4: $(MUTANT_BUILD)/M4/bench/top/Vrls_solver_tb
 mutant-kill-M3: $(MUTANT_BUILD)/M3/bench/tile/Vrls_tile_tb
 	$(call mutant_kill,M3,tile,frames,Vrls_tile_tb)
 
-mutant-kills: mutant-kill-M3 mutant-kill-M4
+# the AXI phase flop stuck at 0: the workload run times a CAPTURE event on each clk phase
+mutant-kill-F1: $(MUTANT_BUILD)/F1/bench/top/Vrls_solver_tb
+	$(call mutant_kill,F1,top,workload,Vrls_solver_tb)
+
+mutant-kills: mutant-kill-M3 mutant-kill-M4 mutant-kill-F1
 
 # proofs of the survivors that no input shows, at the tile's ports (the top sees a tile only at its
 # ports): the equivalence checker from a reset, and the open tools' sequential check as a stand-in.

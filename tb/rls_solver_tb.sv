@@ -674,6 +674,63 @@ module rls_solver_tb;
     return (frame_kind == FRAME_FROM_CASE) ? lane_word(lane, frame, word) : built_word(frame_kind, word);
   endfunction
 
+  // Event latency at the pins, counted in clk edges: a clk edge is numbered by the value of cycle before
+  // that edge's increment, which is also the value seen at the falling edge before it. last_word_edge is
+  // the edge at which a lane's word 255 appears at the pins, the edge before the one that samples it
+  // (the bench drives it at the falling edge between them, for a source that launches it from a flop);
+  // irq_rise_edge_clk is the edge at which irq rose; an edge coincides with an axi_clk edge when its
+  // parity is axi_edge_parity.
+  int last_word_edge [LANES];
+  int irq_rise_edge_clk = -1;
+  int axi_edge_parity = -1;
+  bit irq_high_clk = 1'b0;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      last_word_edge[lane] = -1;
+    end
+  end
+
+  always @(posedge axi_clk) begin
+    axi_edge_parity = cycle % 2;
+  end
+
+  always @(negedge clk) begin
+    if (axi_rst_n && irq === 1'b1 && !irq_high_clk) begin
+      irq_rise_edge_clk = cycle - 1;
+    end
+    irq_high_clk = (irq === 1'b1);
+  end
+
+  // A CAPTURE event with only its bit enabled, so that it alone raises irq: the interface specification
+  // (Global registers) sets the IRQ_STATUS bit 4 or 5 clk cycles after word 255 is presented, the spread
+  // being the wait for a clk edge that coincides with an axi_clk edge, and irq follows one axi_clk cycle
+  // (2 clk cycles) later. Word 255 presented at a coinciding edge gives 4 + 2 clk cycles, at the edge
+  // between two axi_clk edges 5 + 2. The caller clears irq_rise_edge_clk before the capture.
+  task automatic check_capture_latency(int lane, output bit coinciding);
+    int start;
+    int delay;
+    int expected;
+    string phase;
+    start = cycle;
+    while ((irq_rise_edge_clk < 0 || irq_rise_edge_clk < last_word_edge[lane]) && cycle - start < 200) begin
+      @(negedge clk);
+    end
+    coinciding = (last_word_edge[lane] % 2) == axi_edge_parity;
+    expected = coinciding ? 6 : 7;
+    phase = coinciding ? "a coinciding" : "an intermediate";
+    delay = irq_rise_edge_clk - last_word_edge[lane];
+    if (last_word_edge[lane] < 0 || axi_edge_parity < 0) begin
+      fail($sformatf("lane %0d: no word 255 or no axi_clk edge recorded for the event latency", lane));
+    end else if (irq_rise_edge_clk < last_word_edge[lane]) begin
+      fail($sformatf("lane %0d: CAPTURE event did not raise irq", lane));
+    end else if (delay != expected) begin
+      fail($sformatf("lane %0d: irq rose %0d clk cycles after word 255 at %s clk edge, expected %0d",
+                     lane, delay, phase, expected));
+    end
+    $display("lane %0d CAPTURE event: irq %0d clk cycles after word 255 at %s clk edge", lane, delay, phase);
+  endtask
+
   // lane capture: words change on the falling clk edge, valid gaps come from $urandom (timing only)
   task automatic feed_lane(int lane, int frame, int words, int gap_percent);
     int word;
@@ -686,6 +743,9 @@ module rls_solver_tb;
       end else begin
         cap_valid[lane] = 1'b1;
         cap_data[64*lane+:64] = frame_word(lane, frame, word);
+        if (word == FRAME_WORDS - 1) begin
+          last_word_edge[lane] = cycle - 1;
+        end
         word++;
       end
     end
@@ -1247,15 +1307,22 @@ module rls_solver_tb;
 
   task automatic run_workload();
     logic [31:0] status;
-    write_ok(IRQ_ENABLE, 32'h0000_FFFF);
+    bit coinciding [2];
+    write_ok(IRQ_ENABLE, 32'h0000_0100);
     for (int lane = 0; lane < LANES; lane++) begin
       setup_lane(lane, case_setup[1], 32'h1);
       lane_command(lane, CMD_ARM);
       frames_open[lane]++;
     end
 
-    // lane n starts n clk cycles late, so half of the lanes see every event on the other clk phase
+    // lane n starts n clk cycles late, so half of the lanes see every event on the other clk phase.
+    // Started after an axi_clk edge, lane 0 presents word 0 at that edge and word 255 at the clk edge
+    // between two axi_clk edges, and lane 1 presents word 255 at a coinciding edge; lane 0's CAPTURE
+    // event is timed on irq in this frame and lane 1's in the second.
+    irq_rise_edge_clk = -1;
+    @(posedge axi_clk);
     feed_all(0);
+    check_capture_latency(0, coinciding[0]);
 
     // hold the next arm, so every lane captures again as soon as its stream ends
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1268,7 +1335,16 @@ module rls_solver_tb;
       wait_state(lane, STATE_CAPTURE, 20000);
       frames_open[lane]++;
     end
+    write_ok(IRQ_STATUS, 32'h0000_0200);
+    write_ok(IRQ_ENABLE, 32'h0000_0200);
+    irq_rise_edge_clk = -1;
+    @(posedge axi_clk);
     feed_all(1);
+    check_capture_latency(1, coinciding[1]);
+    if (coinciding[0] == coinciding[1]) begin
+      fail("capture event latency timed on one clk phase only");
+    end
+    write_ok(IRQ_ENABLE, 32'h0000_FFFF);
 
     for (int lane = 0; lane < LANES; lane++) begin
       wait_results(lane, 2, 20000);

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Plants one of the surviving mutants of the sign-off mutant check in a copy of the RTL.
+"""Plants one mutant in a copy of the RTL: a survivor of the sign-off mutant check, or a one-line
+fault that passed every bench run (F1).
 
     plant.py NAME OUT_DIR      copies rtl/ to OUT_DIR/rtl with the mutant NAME in it, and writes
                                OUT_DIR/files.f (package first, as the benches and synthesis read them)
@@ -80,6 +81,15 @@ MUTANTS = {
         [("rls_lane_ctl.sv", "rls_lane_ctl_m4.sv", {"module rls_lane_ctl": "module rls_lane_ctl_m4"}),
          ("rls_lane.sv", "rls_lane_m4.sv", {"module rls_lane": "module rls_lane_m4",
                                              "  rls_lane_ctl u_ctl (": "  rls_lane_ctl_m4 u_ctl ("})],
+    ),
+    "F1": (
+        "top: the AXI domain's phase flop (axi_tick in rls_regs) held in reset while the AXI reset is released, "
+        "so it stays 0 and the core takes every clk edge as one that coincides with an axi_clk edge",
+        "top",
+        [("rls_regs.sv",
+          "    if (!rst_n) begin\n      axi_tick <= 1'b0;",
+          "    if (!(!rst_n)) begin\n      axi_tick <= 1'b0;")],
+        [],
     ),
     "BAD-tap-reset": (
         "bad input, observable: the tile's tap_value output register resets to 1 instead of 0",
