@@ -383,7 +383,7 @@ Global registers
      - core
      - bits 63:32 of that word, reset 0
 
-An event sets its bit of ``IRQ_STATUS`` 4 or 5 ``clk`` cycles after the last ``lane_tap_valid`` of a frame appears at the pins (``FRAME``) or word 255 is presented with ``lane_cap_valid`` (``CAPTURE``), and 2 or 3 ``clk`` cycles after ``LANE_SATURATIONS`` steps (``SATURATION``) or ``BUSY`` falls (``SNAPSHOT``). The spread is the wait for a ``clk`` edge that coincides with an ``axi_clk`` edge. ``irq`` follows one ``axi_clk`` cycle after the bit.
+An event sets its bit of ``IRQ_STATUS`` 4 or 5 ``clk`` cycles after the last ``lane_tap_valid`` of a frame appears at the pins (``FRAME``) or word 255 is presented with ``lane_cap_valid`` (``CAPTURE``), and 2 or 3 ``clk`` cycles after ``LANE_SATURATIONS`` steps (``SATURATION``) or ``BUSY`` falls (``SNAPSHOT``). The spread is the wait for a ``clk`` edge that coincides with an ``axi_clk`` edge. For ``CAPTURE``, counted from the ``clk`` edge at which word 255 appears at the pins (the edge before the one that samples it), the bit is set 4 cycles after an edge that coincides with an ``axi_clk`` edge and 5 cycles after an edge between two ``axi_clk`` edges. ``irq`` follows one ``axi_clk`` cycle after the bit.
 
 Lane registers
 ~~~~~~~~~~~~~~

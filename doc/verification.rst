@@ -55,7 +55,7 @@ Checks made in every cycle
    * - AXI responses
      - only for accepted transfers, one cycle after the handshake (except ``WIN_CMD`` writes), held with their data until taken, OKAY or SLVERR, read data 0 with SLVERR, low during ``axi_rst_n``
    * - ``irq``
-     - low during ``axi_rst_n``, equal to the OR of the enabled status bits wherever the bench reads the status with no event in flight
+     - low during ``axi_rst_n``, equal to the OR of the enabled status bits wherever the bench reads the status with no event in flight; in ``workload``, rising 6 ``clk`` cycles after word 255 of a capture appears at the pins at a ``clk`` edge that coincides with an ``axi_clk`` edge and 7 after one that does not, with that lane's ``CAPTURE`` bit alone enabled
 
 Tile runs
 ---------
@@ -99,7 +99,7 @@ Top runs
      - stimulus and checks
      - rule checked
    * - ``workload``
-     - all eight lanes capture random frames back to back (two each, the second armed while the first streams), lane n starting n core cycles late so that every event falls on both ``clk`` phases; taps of every frame, counters, ``CAPTURE`` and ``FRAME`` flags and ``irq``; prints ``FIGURE update_cycles``
+     - all eight lanes capture random frames back to back (two each, the second armed while the first streams), lane n starting n core cycles late so that every event falls on both ``clk`` phases; taps of every frame, counters, ``CAPTURE`` and ``FRAME`` flags and ``irq``; each frame fed from an ``axi_clk`` edge, and the ``CAPTURE`` event of lane 0 in the first frame and of lane 1 in the second timed on ``irq`` with its bit alone enabled, one on each ``clk`` phase; prints ``FIGURE update_cycles``
      - Interface specification, Lane operation; design review, throughput and update counters
    * - ``registers``
      - reset value of every register, field widths, byte strobes, ignored address bits, unmapped addresses including aliases of mapped ones, read-only and write-only registers, a command in an unstrobed byte, a write and read of one address together, a window word in every SRAM, ``WIN_CMD`` on SRAM 10 and 15, and a clear of the ``SNAPSHOT`` flag swept across the cycle in which it is set
@@ -387,7 +387,42 @@ The checker's budget was 1,800 s. In each proof its search for a relation betwee
 
 No planted mutant was proved equivalent and none was found not equivalent, so on release 1.1 T1, T1h, T2, M1 and M2 remain survivors with no proof, and M3 remains a survivor at the top, as on release 1.0.1. The miter keeps both tiles whole, which is likely why neither tool ends. No narrower proof that cuts the datapath away was tried.
 
+Fault F1: the AXI phase flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+F1 holds the AXI domain's phase flop (``axi_tick`` in ``rls_regs``) in reset while the AXI reset is released, by inverting its reset condition. The flop then stays 0, the core takes every ``clk`` edge as one that coincides with an ``axi_clk`` edge and changes its event toggles on any edge. Each toggle still changes only once an event, and events of one kind in one lane are at least 59 ``clk`` cycles apart (one update), so by the RTL's reading no event is lost; a ``CAPTURE`` event whose word 255 appears at the pins at the ``clk`` edge between two ``axi_clk`` edges sets its ``IRQ_STATUS`` bit one ``axi_clk`` cycle early. Of the twelve runs of the sign-off list only ``workload`` fails on F1 (run mutant-f1); the others read ``IRQ_STATUS`` only after their events. ``workload`` times the ``CAPTURE`` event of lane 0 and of lane 1 on ``irq``, each with its bit alone enabled and its word 255 on a different phase, against the latency of the interface specification (Global registers). ``scripts/mutants/plant.py`` plants F1 and ``make mutant-kill-F1`` runs ``workload`` on it.
+
+Run mutant-f1, at commit 335b686 (the bench of that commit, the RTL of release 1.3):
+
+.. list-table:: Commands of run mutant-f1
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - command
+     - wall time
+     - result
+   * - ``make sim-top`` on the RTL
+     - 241 s
+     - 13 of 13 runs pass; in ``workload``, ``irq`` rises 7 ``clk`` cycles after lane 0's word 255 (edge between two ``axi_clk`` edges) and 6 after lane 1's (coinciding edge)
+   * - ``workload`` on the RTL with ``+verilator+seed+2`` to ``+verilator+seed+6``
+     - 10 s each
+     - pass, 7 and 6 cycles in each
+   * - ``workload`` in the four-state simulator, seeds 1 and 2, on the RTL and (seed 1) on F1
+     - 7 s each
+     - the RTL passes with 7 and 6 cycles; F1 fails, lane 0 at 5 cycles, lane 1 at 6
+   * - ``make mutant-kill-F1``
+     - 9.5 s for the run
+     - killed: lane 0's ``irq`` rose 5 ``clk`` cycles after word 255, expected 7
+   * - the other eleven runs of the sign-off list on F1's bench
+     - 10 s together
+     - all pass
+   * - the sign-off command on the top with ``--only lock,design,bench,coverage,mutants``
+     - about 14 minutes
+     - SIGNOFF PARTIAL as asked, every check run passed: bench 16 of 16 items (the twelve runs of the sign-off list), coverage 99.6% of lines and 99.3% of branches, mutants 28 of 30 (93.3%) and 18 of 20 control (90%), four survivors of the kinds listed for release 1.3 above
+
+The sign-off draw of this commit holds no mutant of ``axi_tick`` (none of its 56 drawn mutants names it), so its figures do not reflect this check.
+
 Limits of the benches
 ---------------------
 
-The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run and the top's saturation run make that case. The top's cut falls at a random cycle of the update, and in the 4 idle cycles of 59 in which a rotator issues no entry such a fault of that rotator is not seen. The top's built frames are cut after a few updates, so their returned taps are not checked. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency. The core acts on the rise of ``rst_n`` at most 7 core cycles after it, so for an ``INIT`` write whose data handshake comes 2 to 9 cycles after the rise ``init_start`` accepts the old or the new value on the diagonal, as long as all 20 entries agree. The ``lane_copies`` run places its long ``axi_rst_n`` from the length of the save measured in its first pass, and fails unless ``BUSY`` is set at a read shortly before the reset and clear at the first read after it.
+The order in which the 20 taps of a frame are returned is not specified, so only the set of indices is checked. Event latency is timed at ``clk`` precision only for ``CAPTURE``, in ``workload`` on lanes 0 and 1. The latencies that the interface specification gives for ``FRAME``, ``SATURATION`` and ``SNAPSHOT`` are not timed at the pins; ``SNAPSHOT`` is timed only against its own command in ``axi_clk`` edges, in the set and clear sweep. The set and clear sweep relies on ``irq`` following the status with the same latency for a set and for a clear, and runs its AXI transfers with fixed timing so that one clear meets the cycle of the event whatever the seed. Where the specification leaves an outcome free (a window write racing a capture on one word, a snapshot area accessed during a command), the benches check only that the access completes. A ready is checked never to rise before the slave has seen its valid, but not to rise at the first edge at which the slave can take the transfer, because that condition depends on the state of the other domain. A lost reset of an early stage of a rotator's valid pipeline shows only when a reset cuts an update in which entries saturate. The tile's reset run and the top's saturation run make that case. The top's cut falls at a random cycle of the update, and in the 4 idle cycles of 59 in which a rotator issues no entry such a fault of that rotator is not seen. The top's built frames are cut after a few updates, so their returned taps are not checked. The tile bench reads the snapshot port as the top does (index held for five cycles), so a tile that returns its read data later than four cycles fails, and an earlier one passes whatever its latency. The core acts on the rise of ``rst_n`` at most 7 core cycles after it, so for an ``INIT`` write whose data handshake comes 2 to 9 cycles after the rise ``init_start`` accepts the old or the new value on the diagonal, as long as all 20 entries agree. The ``lane_copies`` run places its long ``axi_rst_n`` from the length of the save measured in its first pass, and fails unless ``BUSY`` is set at a read shortly before the reset and clear at the first read after it.

@@ -32,7 +32,7 @@ Figures come from run release-1.3 (`runs/runs.csv`); release 1.2's figure is giv
 | static IR drop at 1.25 times peak | 3% per rail | 0.31% VDD, 0.37% VSS | worst instance 1.55% (`u_tile_3`, VSS) |
 | die area | tile at most 11,900 um2, top at most 145,000 um2 | 11,841 um2 | 141,689 um2 |
 | coverage, lines and branches (RTL) | 90% | 98.9%, 98.1% | 99.6%, 99.3% (99.5%, 99.0%) |
-| mutants caught, all and control | 85%, 70% | 100%, 90% | 93%, 90% at commit 526fe45, 90%, 90% in the release run (93%, 90%) |
+| mutants caught, all and control | 85%, 70% | 100%, 90% | 93%, 90% at commits 526fe45 and 335b686 (run mutant-f1), 90%, 90% in the release run (93%, 90%) |
 | router DRC and the kit's rules | 0 | 0 | 0 |
 | scan chains shifting | every chain | 4 of 4 | 36 of 36 |
 | SLVT share of cells | at most 28%, and not above release 1.1's 7.1% for the block | 7.4% | 7.0% for the block |
@@ -44,7 +44,7 @@ Figures come from run release-1.3 (`runs/runs.csv`); release 1.2's figure is giv
 
 - `setup_margin` (`signoff/pending`): the top's sign-off setup slack is +9.6 ps at SS against the release goal of +10 ps, on the path from `u_tile_7`'s snapshot read data to the snapshot engine's packing registers, which the layout tool's ECO reads at about +21 ps and so leaves; `runs/release-1.3.rst`.
 - The eight tile clock pins, routed ahead of the clock ECO, lie 21.6 ps apart against the 10 ps target, and the ECO pads the early ones.
-- Mutant survivors: at the top, sign-off's mutant check leaves three in the tiles and the update counter's bit 13 at the top; the hold release term of the lane control copies survived the release run and is now caught by a capture through `axi_rst_n` (commit 526fe45, bench, coverage and mutant checks run again); the hand-planted stall state and update counter bit are killed by the tile bench and the top's soak run, and the equivalence proofs of the five tile mutants at the tile's ports all end undecided (`doc/verification.rst`, `runs/release-1.1.1.rst`).
+- Mutant survivors: at the top, sign-off's mutant check leaves three in the tiles and the update counter's bit 13 at the top; the hold release term of the lane control copies survived the release run and is now caught by a capture through `axi_rst_n` (commit 526fe45, bench, coverage and mutant checks run again); the hand-planted stall state and update counter bit are killed by the tile bench and the top's soak run, and F1, the AXI domain's phase flop held in reset, is killed only by the `workload` run's timing of a `CAPTURE` event on each clock phase (commit 335b686, `runs/mutant-f1.rst`); the latencies of the other events are not timed at the pins; and the equivalence proofs of the five tile mutants at the tile's ports all end undecided (`doc/verification.rst`, `runs/release-1.1.1.rst`).
 - The SRAM clock gates of the design review (rows P9 to P15) are not built; `runs/release-1.1.rst`.
 - The middle tile columns drop more than the outer ones (VSS up to 1.55% against 1.18%), from where sign-off feeds each instance's current; `runs/release-1.1.rst`.
 - The layout tool's timer reads some carry chains inside the tile lower than sign-off (-32.6 ps against +22.5 ps on release 1.1's tile), so the timing reports run in OpenROAD's timer; a chip team should time against sign-off's figures (integration notes, Views); `runs/timer-compare-1.rst`, repeated on release 1.1.1 in `runs/release-1.1.1.rst`.
