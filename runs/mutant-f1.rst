@@ -30,3 +30,5 @@ Commit 335b686: the top bench's ``workload`` run times the ``CAPTURE`` event of 
      - SIGNOFF PARTIAL, as ``--only`` gives; lock, design, bench (16 of 16 items), coverage (99.6% lines, 99.3% branches) and mutants (28 of 30, 93.3%; 18 of 20 control, 90%) pass. The four survivors are of the kinds listed for release 1.3 in ``doc/verification.rst`` (a rotator's mode bit, the sequencer's window position bit, a held reset of its wait for a word, bit 13 of a lane's update counter); the draw holds no mutant of ``axi_tick``
 
 Open: event latency is timed at ``clk`` precision only for ``CAPTURE``; ``FRAME``, ``SATURATION`` and ``SNAPSHOT`` latencies are not timed at the pins (``doc/verification.rst``, Limits of the benches).
+
+CI: ``.ci/run`` with an empty ``HOME`` on a clean clone of commit bd28966, which adds this record's first form and the documents to 335b686, passed 18 of 18 steps in 21 minutes (the top's bench, coverage and mutant step in 586 s).
